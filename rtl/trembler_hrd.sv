@@ -1,0 +1,268 @@
+// ============================================================================
+// trembler_hrd.sv : hierarchical residual decoder, top level
+// ============================================================================
+
+module trembler_hrd #(
+  parameter int LANES = hrd_pkg::LANES
+) (
+  // ---------------------------------------------------------------- clocks and resets
+  input  logic         core_clk,
+  input  logic         ring_clk,
+  input  logic         core_rst_n,
+  input  logic         ring_rst_n,
+
+  // ---------------------------------------------------------------- lower-echelon samples
+  input  logic [127:0] s_base_tdata,
+  input  logic         s_base_tvalid,
+  input  logic         s_base_tlast,
+  input  logic         s_base_tuser,
+  output logic         s_base_tready,
+
+  // ---------------------------------------------------------------- residual bitstream
+  input  logic [127:0] s_bits_tdata,
+  input  logic         s_bits_tvalid,
+  input  logic         s_bits_tlast,
+  input  logic         s_bits_tuser,
+  output logic         s_bits_tready,
+
+  // ---------------------------------------------------------------- output stream
+  output logic [127:0] m_out_tdata,
+  output logic         m_out_tvalid,
+  output logic         m_out_tlast,
+  output logic         m_out_tuser,
+  input  logic         m_out_tready,
+
+  // ---------------------------------------------------------------- register ring
+  input  logic         ring_in_valid,
+  input  logic         ring_in_sop,
+  input  logic [15:0]  ring_in_data,
+  output logic         ring_out_valid,
+  output logic         ring_out_sop,
+  output logic [15:0]  ring_out_data,
+
+  // ---------------------------------------------------------------- scan
+  input  logic         scan_en,
+  input  logic [7:0]   scan_in,
+  output logic [7:0]   scan_out
+);
+
+  // ==========================================================================
+  // Reset tree
+  // ==========================================================================
+
+  // Pin register, then one copy per region. Every unit registers its own
+  // local copy again, so no reset net crosses the die in one cycle.
+  logic core_reset_q;
+  logic core_reset_west_q;
+  logic core_reset_north_q;
+  logic core_reset_south_q;
+  logic core_reset_east_q;
+  logic ring_reset_q;
+
+  always_ff @(posedge core_clk) begin
+    core_reset_q       <= ~core_rst_n;
+    core_reset_west_q  <= core_reset_q;
+    core_reset_north_q <= core_reset_q;
+    core_reset_south_q <= core_reset_q;
+    core_reset_east_q  <= core_reset_q;
+  end
+
+  always_ff @(posedge ring_clk) begin
+    ring_reset_q <= ~ring_rst_n;
+  end
+
+  // ==========================================================================
+  // Output stall
+  // ==========================================================================
+
+  // Every copy is loaded from the same port logic. The west copy drives only
+  // the two input readies.
+  logic stall_next;
+  logic stall_west_q;
+  logic stall_north_q;
+  logic stall_south_q;
+  logic stall_east_q;
+
+  assign stall_next = m_out_tvalid & ~m_out_tready;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset_q) begin
+      stall_west_q  <= 1'b0;
+      stall_north_q <= 1'b0;
+      stall_south_q <= 1'b0;
+      stall_east_q  <= 1'b0;
+    end else begin
+      stall_west_q  <= stall_next;
+      stall_north_q <= stall_next;
+      stall_south_q <= stall_next;
+      stall_east_q  <= stall_next;
+    end
+  end
+
+  // ==========================================================================
+  // Shared nets between the unit groups
+  // ==========================================================================
+
+  // Active configuration
+  logic [7:0]   config_width_beats;
+  logic [10:0]  config_height;
+  logic [63:0]  config_taps;
+  logic [83:0]  config_code_count;
+  logic [155:0] config_code_first;
+  logic [83:0]  config_code_index;
+  logic [11:0]  config_escape_code;
+  logic [3:0]   config_escape_length;
+  logic [767:0] config_symbols;
+
+  // Pass control
+  logic         core_idle;
+  logic         commit_taken;
+  logic [15:0]  pass_count;
+
+  // Residuals in raster order, one half-beat per entry
+  logic         resid_valid;
+  logic [71:0]  resid_data;
+  logic         resid_take;
+
+  // Sticky error flags
+  logic [1:0]   base_errors;
+  logic [3:0]   bits_errors;
+
+  // ==========================================================================
+  // Memories
+  // ==========================================================================
+
+  logic         index_ram_enable;
+  logic         index_ram_write;
+  logic [7:0]   index_ram_address;
+  logic [31:0]  index_ram_write_data;
+  logic [31:0]  index_ram_read_data;
+
+  logic         bits_ram_enable     [2];
+  logic         bits_ram_write      [2];
+  logic [7:0]   bits_ram_address    [2];
+  logic [127:0] bits_ram_write_data [2];
+  logic [127:0] bits_ram_read_data  [2];
+
+  logic         resid_ram_enable     [2];
+  logic         resid_ram_write      [2];
+  logic [7:0]   resid_ram_address    [2];
+  logic [127:0] resid_ram_write_data [2];
+  logic [127:0] resid_ram_read_data  [2];
+
+  logic         line_ram_enable     [4];
+  logic         line_ram_write      [4];
+  logic [7:0]   line_ram_address    [4];
+  logic [127:0] line_ram_write_data [4];
+  logic [127:0] line_ram_read_data  [4];
+
+  hrd_sram_256x32 u_tile_index_ram (
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .enable      (index_ram_enable),
+    .write       (index_ram_write),
+    .address     (index_ram_address),
+    .write_data  (index_ram_write_data),
+    .read_data   (index_ram_read_data)
+  );
+
+  hrd_sram_256x128 u_bits_ram_0 (
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .enable      (bits_ram_enable[0]),
+    .write       (bits_ram_write[0]),
+    .address     (bits_ram_address[0]),
+    .write_data  (bits_ram_write_data[0]),
+    .read_data   (bits_ram_read_data[0])
+  );
+
+  hrd_sram_256x128 u_bits_ram_1 (
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .enable      (bits_ram_enable[1]),
+    .write       (bits_ram_write[1]),
+    .address     (bits_ram_address[1]),
+    .write_data  (bits_ram_write_data[1]),
+    .read_data   (bits_ram_read_data[1])
+  );
+
+  hrd_sram_256x128 u_resid_ram_0 (
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .enable      (resid_ram_enable[0]),
+    .write       (resid_ram_write[0]),
+    .address     (resid_ram_address[0]),
+    .write_data  (resid_ram_write_data[0]),
+    .read_data   (resid_ram_read_data[0])
+  );
+
+  hrd_sram_256x128 u_resid_ram_1 (
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .enable      (resid_ram_enable[1]),
+    .write       (resid_ram_write[1]),
+    .address     (resid_ram_address[1]),
+    .write_data  (resid_ram_write_data[1]),
+    .read_data   (resid_ram_read_data[1])
+  );
+
+  hrd_sram_256x128 u_line_ram_0 (
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .enable      (line_ram_enable[0]),
+    .write       (line_ram_write[0]),
+    .address     (line_ram_address[0]),
+    .write_data  (line_ram_write_data[0]),
+    .read_data   (line_ram_read_data[0])
+  );
+
+  hrd_sram_256x128 u_line_ram_1 (
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .enable      (line_ram_enable[1]),
+    .write       (line_ram_write[1]),
+    .address     (line_ram_address[1]),
+    .write_data  (line_ram_write_data[1]),
+    .read_data   (line_ram_read_data[1])
+  );
+
+  hrd_sram_256x128 u_line_ram_2 (
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .enable      (line_ram_enable[2]),
+    .write       (line_ram_write[2]),
+    .address     (line_ram_address[2]),
+    .write_data  (line_ram_write_data[2]),
+    .read_data   (line_ram_read_data[2])
+  );
+
+  hrd_sram_256x128 u_line_ram_3 (
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .enable      (line_ram_enable[3]),
+    .write       (line_ram_write[3]),
+    .address     (line_ram_address[3]),
+    .write_data  (line_ram_write_data[3]),
+    .read_data   (line_ram_read_data[3])
+  );
+
+  // ==========================================================================
+  // Configuration: ring node and registers
+  // ==========================================================================
+
+  // ==========================================================================
+  // Residual path: tile router, lanes, residual store
+  // ==========================================================================
+
+  // ==========================================================================
+  // Sample path: unpacker, line store, filters, correction, packer, control
+  // ==========================================================================
+
+  // ==========================================================================
+  // Scan
+  // ==========================================================================
+
+  // Chains are stitched after placement.
+  assign scan_out = '0;
+
+endmodule
