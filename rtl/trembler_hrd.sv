@@ -250,6 +250,54 @@ module trembler_hrd #(
   // Configuration: ring node and registers
   // ==========================================================================
 
+  logic         register_write;
+  logic [7:0]   register_address;
+  logic [15:0]  register_write_data;
+  logic [7:0]   register_read_address;
+  logic [15:0]  register_read_data;
+
+  hrd_ring_node u_ring_node (
+    .clk                   (ring_clk),
+    .reset                 (ring_reset_q),
+    .in_valid              (ring_in_valid),
+    .in_sop                (ring_in_sop),
+    .in_data               (ring_in_data),
+    .out_valid             (ring_out_valid),
+    .out_sop               (ring_out_sop),
+    .out_data              (ring_out_data),
+    .register_write        (register_write),
+    .register_address      (register_address),
+    .register_write_data   (register_write_data),
+    .register_read_address (register_read_address),
+    .register_read_data    (register_read_data)
+  );
+
+  hrd_config u_config (
+    .ring_clk              (ring_clk),
+    .ring_reset            (ring_reset_q),
+    .register_write        (register_write),
+    .register_address      (register_address),
+    .register_write_data   (register_write_data),
+    .register_read_address (register_read_address),
+    .register_read_data    (register_read_data),
+    .core_clk              (core_clk),
+    .core_reset            (core_reset_south_q),
+    .core_idle             (core_idle),
+    .pass_count            (pass_count),
+    .base_errors           (base_errors),
+    .bits_errors           (bits_errors),
+    .commit_taken          (commit_taken),
+    .config_width_beats    (config_width_beats),
+    .config_height         (config_height),
+    .config_taps           (config_taps),
+    .config_code_count     (config_code_count),
+    .config_code_first     (config_code_first),
+    .config_code_index     (config_code_index),
+    .config_escape_code    (config_escape_code),
+    .config_escape_length  (config_escape_length),
+    .config_symbols        (config_symbols)
+  );
+
   // ==========================================================================
   // Residual path: tile router, lanes, residual store
   // ==========================================================================
