@@ -1,0 +1,1107 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py : writes the testbench cases into tests/cases
+# ============================================================================
+
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from hrd_model import (BASE_FRAMING, BEAT_SAMPLES, BITS_FRAMING, CONTROL,
+                       CodeTable, DISCARDED, DROPPED, ERRORS, ESCAPE,
+                       GROUP_SAMPLES, HEIGHT, KERNEL0, MAX_TILE_BITS, PASSES,
+                       PassConfig, REGISTER_MASKS, STATE, ShadowRegisters,
+                       TILE_COLUMNS, TILE_GROUPS, WIDTH, base_beats,
+                       build_tile_row,
+                       check_base_framing, encode_residual, encode_tile,
+                       encode_tree, header, make_table,
+                       needed_base_beat, run_pass, tiles_per_row,
+                       to_unsigned)
+
+ROOT    = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES   = os.path.join(ROOT, "tests", "cases")
+COMMAND = "python3 model/gen_cases.py"
+
+# ============================================================================
+# Bench encodings
+# ============================================================================
+
+# program operations
+OP_FRAME        = 0x01
+OP_POLL         = 0x02
+OP_HEADER_ONLY  = 0x03
+OP_DATA_ONLY    = 0x04
+OP_RING_IDLE    = 0x05
+OP_RING_RESET   = 0x06
+OP_CORE_RESET   = 0x07
+OP_WAIT_CORE    = 0x08
+OP_WAIT_OUT     = 0x09
+OP_WAIT_BASE    = 0x0A
+OP_WAIT_BITS    = 0x0B
+OP_BASE_CONTROL = 0x0C
+OP_BITS_CONTROL = 0x0D
+OP_SINK_CONTROL = 0x0E
+OP_EXPECT_QUIET = 0x0F
+OP_EXPECT_HELD  = 0x10
+OP_END          = 0x11
+
+# source modes
+STOP   = 0
+ALWAYS = 1
+RANDOM = 2
+
+# sink modes
+READY          = 0
+RANDOM_READY   = 1
+WAIT_FOR_VALID = 2
+REFUSALS       = 3
+HOLD           = 4
+
+KEEP_POINTER = 0xFFFFFF
+
+# expected output beat flags
+FLAG_TLAST      = 0x1
+FLAG_TUSER      = 0x2
+FLAG_PASS_END   = 0x4
+FLAG_LATENCY    = 0x8
+
+POLL_TIMEOUT = 6000
+
+# ============================================================================
+# Code tables and kernels
+# ============================================================================
+
+FILLER = [to_unsigned(random.Random(7).randint(-2048, 2047), 12)
+          for _ in range(64)]
+
+
+def typical_table():
+    entries = [(0, 1), (1, 3), (-1, 3), (2, 4), (-2, 4), (3, 5), (-3, 5),
+               (4, 6), (-4, 6), (5, 8), (-5, 8), (6, 8), (-6, 8), (ESCAPE, 8),
+               (7, 9), (-7, 9), (8, 10), (-8, 10), (9, 11), (-9, 11),
+               (10, 11), (-10, 11)]
+    entries += [(value, 12) for value in (11, -11, 12, -12, 13, -13, 14, -14)]
+    return make_table(entries, FILLER)
+
+
+def every_length_table():
+    """One code word of each length 1 to 11 and two of 12 bits, the second
+    being the escape, so the code space is full."""
+    entries = [(0, 1), (1, 2), (-1, 3), (2, 4), (-2, 5), (3, 6), (-3, 7),
+               (5, 8), (-7, 9), (100, 10), (-100, 11), (511, 12), (ESCAPE, 12)]
+    return make_table(entries, FILLER)
+
+
+def wrapping_table():
+    """71 symbols, so indices 64 to 70 read Q[0] to Q[6]. Index 67 reads
+    Q[3] although 3 is the escape index."""
+    counts = [0] * 12
+    counts[2 - 1] = 1
+    counts[8 - 1] = 64
+    counts[9 - 1] = 6
+    rng = random.Random(11)
+    values = rng.sample(range(-900, 900), 80)
+    symbols = [0] + [to_unsigned(value, 12) for value in values[:63]]
+    symbols[3] = to_unsigned(777, 12)
+    return CodeTable(counts, symbols, 3)
+
+
+KERNEL_STANDARD = [[-2, 14, 58, -6], [-6, 58, 14, -2]]
+KERNEL_SOFT     = [[-4, 20, 52, -4], [-4, 52, 20, -4]]
+KERNEL_SHARP    = [[-10, 30, 50, -6], [0, 64, 0, 0]]
+KERNEL_EXTREME  = [[-128, 127, 127, -128], [127, -128, 127, 127]]
+
+# ============================================================================
+# Content
+# ============================================================================
+
+
+def image_rows(rng, width, height, conforming=True):
+    """Lower rows with gradients, texture, noise and flat areas at both
+    clamps, followed by the two rows that the source repeats."""
+    rows = []
+    frequency_x = rng.uniform(0.004, 0.03)
+    frequency_y = rng.uniform(0.05, 0.3)
+    phase = rng.uniform(0, 6.28)
+    for r in range(height):
+        row = []
+        for c in range(width):
+            value = 512 + 380 * math.sin(c * frequency_x + phase) \
+                * math.cos(r * frequency_y) \
+                + 60 * math.sin(c * 0.37 + r * 0.11) + rng.randint(-24, 24)
+            area = (c // 37 + r // 3) % 13
+            if area == 3:
+                value = 0
+            elif area == 7:
+                value = 1023
+            row.append(min(max(int(value), 0), 1023))
+        rows.append(row)
+    if conforming:
+        rows += [list(rows[-1]), list(rows[-1])]
+    else:
+        rows += [[rng.randint(0, 1023) for _ in range(width)] for _ in range(2)]
+    return rows
+
+
+def small_value(rng, spread):
+    value = 0
+    while value == 0 and rng.random() < 0.7:
+        value = int(rng.expovariate(1.0 / spread)) * rng.choice((-1, 1))
+    return value
+
+
+class Tile:
+    """One tile as it goes on the stream: its bits, its length L, and the
+    residuals that a correct decoder gives (None when malformed)."""
+
+    def __init__(self, bits, length, residuals, coded_groups=()):
+        self.bits = bits
+        self.length = length
+        self.residuals = residuals
+        self.coded_groups = set(coded_groups)
+
+
+def coded_tile(rng, table, groups, extra_nodes=(), escapes=None, padding=0,
+               choose=None):
+    bits = encode_tile(table, groups, extra_nodes, escapes, choose)
+    residuals = [0] * (TILE_GROUPS * GROUP_SAMPLES)
+    for group, values in groups.items():
+        residuals[group * GROUP_SAMPLES:(group + 1) * GROUP_SAMPLES] = values
+    return Tile(bits, len(bits) + padding, residuals, groups)
+
+
+def in_plane_groups(width_beats, tile):
+    width = 2 * BEAT_SAMPLES * width_beats
+    return [g for g in range(TILE_GROUPS)
+            if TILE_COLUMNS * tile + 4 * g < width]
+
+
+def typical_tile(rng, table, width_beats, tile, density=0.3, spread=1.5,
+                 escape_rate=0.01, beyond_edge=False, choose=None,
+                 palette=None):
+    groups = {}
+    allowed = in_plane_groups(width_beats, tile)
+    for g in range(TILE_GROUPS):
+        if g not in allowed and not beyond_edge:
+            continue
+        if rng.random() >= density:
+            continue
+        values = []
+        for _ in range(GROUP_SAMPLES):
+            if rng.random() < escape_rate:
+                values.append(rng.choice((-1, 1)) * rng.randint(20, 2047))
+            elif palette:
+                values.append(rng.choice(palette))
+            else:
+                values.append(small_value(rng, spread))
+        groups[g] = values
+    extra = []
+    if rng.random() < 0.2:
+        level = rng.randint(0, 3)
+        extra.append((level, rng.randrange(1 << level)))
+    padding = rng.randint(0, 9) if rng.random() < 0.3 else 0
+    return coded_tile(rng, table, groups, extra, None, padding, choose)
+
+
+def dense_tile(rng, table, kind):
+    """Every group coded: mixed lengths, all 12-bit codes, or all escapes."""
+    groups = {}
+    escapes = set()
+    values_by_length = {}
+    for index in range(table.total):
+        if index != table.escape_index:
+            word = table.code_word(index)
+            values_by_length.setdefault(word[1], []).append(table.value_of(index))
+    lengths = sorted(values_by_length)
+    for g in range(TILE_GROUPS):
+        values = []
+        for position in range(GROUP_SAMPLES):
+            if kind == "twelve":
+                values.append(rng.choice(values_by_length[12]))
+            elif kind == "escape":
+                values.append(rng.randint(-2048, 2047))
+                escapes.add((g, position))
+            elif rng.random() < 0.1:
+                values.append(rng.randint(-2048, 2047))
+                escapes.add((g, position))
+            else:
+                values.append(rng.choice(values_by_length[rng.choice(lengths)]))
+        groups[g] = values
+    return coded_tile(rng, table, groups, (), escapes)
+
+
+def overlong_tile(rng, length):
+    return Tile([rng.getrandbits(1) for _ in range(length)], length, None)
+
+
+def unmatched_tile(rng, table, position):
+    """A tile whose code at the given residual position matches no word."""
+    values = [1, -1, 2, 0, 0, 1, 0, -2] + [3, 0, 0, -1, 0, 0, 0, 4]
+    bits = encode_tree([3, 9])
+    for value in values[:position]:
+        bits += encode_residual(table, value)
+    peek = rng.choice(table.unmatched_peeks())
+    bits += [(peek >> (11 - n)) & 1 for n in range(12)]
+    bits += [rng.getrandbits(1) for _ in range(20)]
+    return Tile(bits, len(bits), None)
+
+
+def overrun_tile(rng, table, cut):
+    tile = typical_tile(rng, table, 160, 0, density=0.5)
+    if len(tile.bits) <= cut + 2:
+        tile = coded_tile(rng, table, {0: [5] * 8, 7: [-4] * 8})
+    return Tile(tile.bits, len(tile.bits) - cut, None)
+
+
+def medium_tile(rng, table, target_bits):
+    """Groups coded until the tile reaches about target_bits."""
+    groups = {}
+    order = list(range(TILE_GROUPS))
+    rng.shuffle(order)
+    tile = coded_tile(rng, table, {})
+    for g in order:
+        groups[g] = [small_value(rng, 2.5) for _ in range(GROUP_SAMPLES)]
+        tile = coded_tile(rng, table, dict(groups))
+        if len(tile.bits) >= target_bits:
+            break
+    return tile
+
+
+# ============================================================================
+# Case builder
+# ============================================================================
+
+
+class Case:
+
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.base = []
+        self.bits = []
+        self.out = []
+        self.program = []
+        self.passes = []
+        self.shadow = ShadowRegisters()
+        self.neighbour = {}
+        self.commit_open = False
+        self.dropped = 0
+        self.errors = 0
+        self.pass_count = 0
+        self.coded = 0
+        self.frames = 0
+        self.core_cycles = 0
+
+    # ------------------------------------------------------------------ streams
+
+    def add_pass(self, config, rows, tile_rows, measure_latency=False,
+                 truncate_at=None, missing_tlast=False, bits_tuser_at=None,
+                 base_edit=None):
+        """Appends one pass to the three streams and returns its indices.
+
+        truncate_at is a beat number of the pass's s_bits stream that gets
+        tlast. base_edit changes the sample beats' markers in place."""
+        rng = self.rng
+        base_start = len(self.base)
+        bits_start = len(self.bits)
+        out_start = len(self.out)
+
+        # samples
+        beats = base_beats(rows, config.width_beats, rng)
+        if base_edit:
+            base_edit(beats)
+        base_errors = check_base_framing(beats, config.width_beats,
+                                         config.height)
+        self.base.extend(beats)
+
+        # bitstream
+        stream = []
+        for tiles in tile_rows:
+            index_beats, data_beats = build_tile_row(
+                [tile.bits for tile in tiles], [tile.length for tile in tiles],
+                rng)
+            stream.extend(index_beats + data_beats)
+        flagged = [[data, False, False] for data in stream]
+        flagged[0][2] = True
+        if truncate_at is not None:
+            flagged = flagged[:truncate_at + 1]
+            flagged[-1][1] = True
+        elif not missing_tlast:
+            flagged[-1][1] = True
+        if bits_tuser_at is not None:
+            flagged[bits_tuser_at][2] = True
+        sent = [tuple(beat) for beat in flagged]
+        self.bits.extend(sent)
+
+        # expected output
+        output, decoded = run_pass(config, rows, sent)
+        assert decoded.beats_taken == len(sent)
+        broken = 0
+        for row_number, tiles in enumerate(tile_rows):
+            for tile_number, tile in enumerate(tiles):
+                got = decoded.tiles.get((row_number, tile_number))
+                if got is None:
+                    continue
+                if tile.residuals is None:
+                    broken += 1
+                    assert got == [0] * 128
+                else:
+                    assert got == tile.residuals, (self.name, row_number,
+                                                   tile_number)
+        assert broken == decoded.malformed_tiles, (self.name, broken)
+        for number, (data, tlast, tuser) in enumerate(output):
+            row_pair, beat = divmod(number, 4 * config.width_beats)
+            flags = (FLAG_TLAST if tlast else 0) | (FLAG_TUSER if tuser else 0)
+            if number == len(output) - 1:
+                flags |= FLAG_PASS_END
+            if measure_latency:
+                flags |= FLAG_LATENCY
+            needed = base_start + needed_base_beat(config.width_beats,
+                                                   row_pair, beat)
+            self.out.append((data, flags, needed))
+
+        # coded residuals in the plane
+        coded = 0
+        for tiles in tile_rows:
+            for tile_number, tile in enumerate(tiles):
+                if tile.residuals is None:
+                    continue
+                for group in in_plane_groups(config.width_beats, tile_number):
+                    coded += 8 if group in tile.coded_groups else 0
+
+        self.errors |= decoded.errors | base_errors
+        self.core_cycles += 8 * config.width_beats * config.height \
+            + 2 * config.width_beats
+        info = {"base": base_start, "bits": bits_start, "out": out_start,
+                "base_end": len(self.base), "bits_end": len(self.bits),
+                "out_end": len(self.out), "coded": coded,
+                "errors": decoded.errors | base_errors,
+                "malformed": decoded.malformed_tiles}
+        self.passes.append(info)
+        return info
+
+    def add_junk(self, base_count, bits_count):
+        """Beats without tuser, which the ports discard before a pass."""
+        for _ in range(base_count):
+            self.base.append((self.rng.getrandbits(128), False, False))
+        for _ in range(bits_count):
+            self.bits.append((self.rng.getrandbits(128), False, False))
+
+    # ------------------------------------------------------------------ program
+
+    def op(self, code, a=0, b=0, c=0, d=0, e=0):
+        self.program.append((code, a, b, c, d, e))
+
+    def frame(self, frame_header, data=0, gap=0, expect=0, mask=0):
+        self.frames += 1
+        self.op(OP_FRAME, gap, frame_header, data, expect, mask)
+
+    def shadow_write_applies(self, address):
+        return address in REGISTER_MASKS or address == CONTROL
+
+    def write(self, address, data, hop=0, gap=0, reserved=0):
+        if hop == 0 and self.shadow_write_applies(address):
+            if self.commit_open:
+                self.dropped = min(self.dropped + 1, 0xFFFF)
+            elif address == CONTROL:
+                if data & 1:
+                    self.commit_open = True
+            else:
+                self.shadow.write(address, data)
+        elif hop == 1:
+            self.neighbour[address] = data
+        self.frame(header(hop, address, reserved=reserved), data, gap)
+
+    def read(self, address, expect=None, mask=0xFFFF, hop=0):
+        if expect is None:
+            if hop == 0:
+                expect = self.shadow.read(address)
+            else:
+                expect = self.neighbour.get(address, 0)
+        self.frame(header(hop, address, read=True), 0, 0, expect, mask)
+
+    def poll(self, address, expect, mask=0xFFFF, timeout=POLL_TIMEOUT):
+        self.op(OP_POLL, timeout, header(0, address, read=True), 0, expect,
+                mask)
+
+    def commit(self):
+        self.write(CONTROL, 1)
+
+    def wait_commit(self, timeout=POLL_TIMEOUT):
+        """The request and the synchronized acknowledge are both low."""
+        self.poll(CONTROL, 0, 0x3, timeout)
+        self.commit_open = False
+
+    def configure(self, config):
+        for address, data in config.ring_writes():
+            if self.shadow.read(address) != data & REGISTER_MASKS[address]:
+                self.write(address, data)
+
+    def check_status(self, timeout=POLL_TIMEOUT, error_mask=0x1F):
+        self.poll(PASSES, self.pass_count, 0xFFFF, timeout)
+        self.read(ERRORS, self.errors, error_mask)
+        self.read(DROPPED, self.dropped, 0xFFFF)
+
+    def wait_idle(self):
+        """Core idle and no commit request open."""
+        self.poll(STATE, 0x1, 0x3)
+
+    def sources(self, mode, base_pointer=KEEP_POINTER,
+                bits_pointer=KEEP_POINTER, probability=256, base_limit=0,
+                bits_limit=0):
+        """A limit of zero lets a source run to the end of its file."""
+        self.op(OP_BITS_CONTROL, bits_pointer, mode, probability, bits_limit)
+        self.op(OP_BASE_CONTROL, base_pointer, mode, probability, base_limit)
+
+    def sink(self, mode, probability=256):
+        self.op(OP_SINK_CONTROL, 0, mode, probability)
+
+    def wait_out(self, count):
+        self.op(OP_WAIT_OUT, count)
+
+    def wait_core(self, cycles):
+        self.op(OP_WAIT_CORE, cycles)
+
+    def core_reset(self, cycles, jump_to):
+        self.op(OP_CORE_RESET, jump_to, cycles, 1)
+        self.errors = 0
+        self.pass_count = 0
+
+    def ring_reset(self, cycles):
+        self.op(OP_RING_RESET, cycles)
+        self.dropped = 0
+
+    def end(self):
+        self.op(OP_END)
+
+    # ------------------------------------------------------------------ files
+
+    def write_files(self):
+        folder = os.path.join(CASES, self.name)
+        os.makedirs(folder, exist_ok=True)
+        banner = "// generated by %s, do not edit\n" % COMMAND
+
+        def dump(name, lines):
+            with open(os.path.join(folder, name), "w") as handle:
+                handle.write(banner)
+                for line in lines:
+                    handle.write(line + "\n")
+
+        dump("base.hex", ["%01x%032x" % ((2 if tuser else 0) | (1 if tlast else 0),
+                                         data)
+                          for data, tlast, tuser in self.base])
+        dump("bits.hex", ["%01x%032x" % ((2 if tuser else 0) | (1 if tlast else 0),
+                                         data)
+                          for data, tlast, tuser in self.bits])
+        dump("out.hex", ["%01x%05x%032x" % (flags, needed, data)
+                         for data, flags, needed in self.out])
+        dump("program.hex", ["%02x%06x%04x%04x%04x%04x" % item
+                             for item in self.program])
+        watchdog = 40000 + 4 * self.core_cycles + 400 * self.frames
+        dump("counts.hex", ["%08x" % value for value in
+                            (len(self.base), len(self.bits), len(self.out),
+                             len(self.program), self.coded, watchdog)])
+
+
+def tile_rows_for(rng, config, maker):
+    tiles = tiles_per_row(config.width_beats)
+    return [[maker(r, t) for t in range(tiles)] for r in range(config.height)]
+
+
+def typical_rows(rng, config, **options):
+    table = config.table
+    rows = tile_rows_for(rng, config, lambda r, t: typical_tile(
+        rng, table, config.width_beats, t, **options))
+    return rows
+
+
+def start_pass(case, config):
+    case.configure(config)
+    case.commit()
+    case.wait_commit()
+
+
+# ============================================================================
+# Runs
+# ============================================================================
+
+
+def run_workload():
+    case = Case("workload", 101)
+    rng = case.rng
+    config = PassConfig(160, 8, KERNEL_STANDARD, typical_table())
+    rows = image_rows(rng, config.width, config.height)
+    case.add_pass(config, rows, typical_rows(rng, config))
+    case.sink(READY)
+    start_pass(case, config)
+    case.sources(ALWAYS, 0, 0)
+    case.wait_out(len(case.out))
+    case.pass_count = 1
+    case.check_status()
+    case.wait_idle()
+    case.end()
+    return case
+
+
+def run_dense():
+    case = Case("dense", 202)
+    rng = case.rng
+    config = PassConfig(160, 4, KERNEL_SOFT, every_length_table())
+    rows = image_rows(rng, config.width, config.height)
+    kinds = ["mixed", "mixed", "twelve", "escape"]
+    tile_rows = tile_rows_for(rng, config, lambda r, t: dense_tile(
+        rng, config.table, rng.choice(kinds)))
+    info = case.add_pass(config, rows, tile_rows)
+    case.coded = info["coded"]
+    assert case.coded == 128 * len(tile_rows) * len(tile_rows[0])
+    assert any(len(tile.bits) == MAX_TILE_BITS
+               for tiles in tile_rows for tile in tiles)
+    case.sink(READY)
+    start_pass(case, config)
+    case.sources(ALWAYS, KEEP_POINTER, 0)
+    case.op(OP_BITS_CONTROL, 0, ALWAYS, 256)
+    case.wait_core(300)
+    case.op(OP_BASE_CONTROL, 0, ALWAYS, 256)
+    case.wait_out(info["out_end"])
+    case.pass_count = 1
+    case.check_status()
+    case.end()
+    return case
+
+
+def run_latency():
+    case = Case("latency", 303)
+    rng = case.rng
+    narrow = PassConfig(4, 12, KERNEL_STANDARD, typical_table())
+    wide = PassConfig(160, 3, KERNEL_STANDARD, typical_table())
+    first = case.add_pass(narrow, image_rows(rng, narrow.width, narrow.height),
+                          typical_rows(rng, narrow, density=0.2),
+                          measure_latency=True)
+    second = case.add_pass(wide, image_rows(rng, wide.width, wide.height),
+                           typical_rows(rng, wide, density=0.2),
+                           measure_latency=True)
+    case.sink(READY)
+    start_pass(case, narrow)
+    case.sources(ALWAYS, 0, 0)
+    case.configure(wide)
+    case.commit()
+    case.wait_out(first["out_end"])
+    case.wait_commit()
+    case.wait_out(second["out_end"])
+    case.pass_count = 2
+    case.check_status()
+    case.end()
+    return case
+
+
+def run_passes():
+    case = Case("passes", 404)
+    rng = case.rng
+    typical = typical_table()
+    wrapping = wrapping_table()
+    palette = [wrapping.value_of(index) for index in range(wrapping.total)
+               if index != wrapping.escape_index]
+    assert 777 in palette
+    configs = [
+        (PassConfig(16, 10, KERNEL_STANDARD, typical), True, {}),
+        (PassConfig(4, 80, KERNEL_SHARP, typical), False, {"beyond_edge": True}),
+        (PassConfig(25, 8, KERNEL_EXTREME, wrapping), True,
+         {"density": 0.6, "escape_rate": 0.05, "choose": rng,
+          "palette": palette}),
+        (PassConfig(160, 2, KERNEL_SOFT, wrapping), True,
+         {"choose": rng, "palette": palette}),
+        (PassConfig(7, 3, KERNEL_STANDARD, wrapping), True,
+         {"beyond_edge": True, "choose": rng, "palette": palette}),
+    ]
+    infos = []
+    for config, conforming, options in configs:
+        rows = image_rows(rng, config.width, config.height, conforming)
+        infos.append(case.add_pass(config, rows,
+                                   typical_rows(rng, config, **options)))
+    case.sink(READY)
+    start_pass(case, configs[0][0])
+    case.sources(ALWAYS, 0, 0)
+    for number in range(1, len(configs)):
+        case.configure(configs[number][0])
+        case.commit()
+        case.wait_commit()
+    case.wait_out(infos[-1]["out_end"])
+    case.pass_count = len(configs)
+    case.check_status()
+    case.wait_idle()
+    case.end()
+    return case
+
+
+def run_stalls():
+    case = Case("stalls", 505)
+    rng = case.rng
+    table = typical_table()
+    plans = [
+        (PassConfig(4, 6, KERNEL_STANDARD, table), RANDOM_READY, 128, 180),
+        (PassConfig(13, 5, KERNEL_SOFT, table), WAIT_FOR_VALID, 256, 256),
+        (PassConfig(8, 6, KERNEL_STANDARD, table), REFUSALS, 0, 256),
+        (PassConfig(30, 4, KERNEL_SHARP, table), REFUSALS, 1, 200),
+    ]
+    infos = []
+    for config, _, _, _ in plans:
+        rows = image_rows(rng, config.width, config.height)
+        infos.append(case.add_pass(config, rows, typical_rows(
+            rng, config, density=0.4, beyond_edge=True)))
+    start_pass(case, plans[0][0])
+    for number, (config, sink_mode, sink_setting, source_probability) \
+            in enumerate(plans):
+        case.sink(sink_mode, sink_setting)
+        if number == 0:
+            case.sources(RANDOM, 0, 0, source_probability)
+        else:
+            case.sources(RANDOM, KEEP_POINTER, KEEP_POINTER,
+                         source_probability)
+        if number + 1 < len(plans):
+            case.configure(plans[number + 1][0])
+            case.commit()
+            case.wait_out(infos[number]["out_end"])
+            case.wait_commit()
+    case.wait_out(infos[-1]["out_end"])
+    case.sink(READY)
+    case.pass_count = len(plans)
+    case.check_status()
+    case.end()
+    return case
+
+
+def run_core_reset():
+    case = Case("core_reset", 606)
+    rng = case.rng
+    table = typical_table()
+    configs = [PassConfig(20, 12, KERNEL_STANDARD, table),
+               PassConfig(16, 6, KERNEL_SOFT, table),
+               PassConfig(12, 4, KERNEL_SHARP, table)]
+    infos = []
+    for config in configs:
+        rows = image_rows(rng, config.width, config.height)
+        infos.append(case.add_pass(config, rows, typical_rows(rng, config)))
+    first, second, third = infos
+    case.sink(READY)
+
+    # reset in mid-pass with the next commit open
+    start_pass(case, configs[0])
+    case.sources(ALWAYS, first["base"], first["bits"])
+    case.configure(configs[1])
+    case.commit()
+    case.wait_out(first["out"] + 200)
+    case.core_reset(5, second["out"])
+    case.wait_core(60)
+    case.sources(STOP)
+    case.wait_idle()
+    case.wait_commit()
+    case.errors = DISCARDED
+
+    # the open commit armed nothing, so a pass start is discarded
+    case.sources(ALWAYS, second["base"], second["bits"])
+    case.op(OP_EXPECT_QUIET, 300)
+    case.sources(STOP)
+    case.check_status()
+
+    # second pass, one-cycle reset during an output stall
+    case.commit()
+    case.wait_commit()
+    case.sources(ALWAYS, second["base"], second["bits"])
+    case.configure(configs[2])
+    case.wait_out(second["out"] + 100)
+    case.sink(HOLD)
+    case.wait_core(40)
+    case.core_reset(1, third["out"])
+    case.wait_core(10)
+    case.sink(READY)
+    case.wait_core(60)
+    case.sources(STOP)
+    case.errors = DISCARDED
+    case.wait_idle()
+    case.check_status()
+
+    # recovery
+    case.commit()
+    case.wait_commit()
+    case.sources(ALWAYS, third["base"], third["bits"])
+    case.wait_out(third["out_end"])
+    case.pass_count = 1
+    case.check_status()
+    case.end()
+    return case
+
+
+def run_ring_reset():
+    case = Case("ring_reset", 707)
+    rng = case.rng
+    table = typical_table()
+    configs = [PassConfig(24, 14, KERNEL_STANDARD, table),
+               PassConfig(20, 8, KERNEL_SOFT, table),
+               PassConfig(10, 6, KERNEL_SHARP, table),
+               PassConfig(6, 4, KERNEL_STANDARD, table)]
+    infos = []
+    for config in configs:
+        rows = image_rows(rng, config.width, config.height)
+        infos.append(case.add_pass(config, rows, typical_rows(rng, config)))
+    # a fifth pass start that no commit arms
+    spare = case.add_pass(configs[3], image_rows(rng, configs[3].width,
+                                                 configs[3].height),
+                          typical_rows(rng, configs[3]))
+    case.out = case.out[:spare["out"]]
+    case.sink(READY)
+    start_pass(case, configs[0])
+    case.sources(ALWAYS, 0, 0)
+
+    # reset with the request open and not yet taken
+    case.configure(configs[1])
+    case.commit()
+    case.write(KERNEL0, 0x7F7F)
+    case.write(WIDTH, 99)
+    case.write(0x41, 0x0ABC)
+    case.read(DROPPED)
+    case.op(OP_RING_IDLE, 3)
+    case.ring_reset(3)
+    case.commit_open = False
+    case.read(CONTROL, 0, 0x3)
+    case.read(DROPPED)
+    case.read(WIDTH)
+    case.commit()
+    case.wait_commit()
+
+    # reset with no handshake open
+    case.ring_reset(2)
+    case.read(CONTROL, 0, 0x3)
+    case.configure(configs[2])
+    case.wait_out(infos[1]["out_end"])
+
+    # reset one cycle after a commit that the idle core takes at once
+    case.commit()
+    case.ring_reset(2)
+    case.commit_open = False
+    case.read(CONTROL, 0, 0x1)
+    case.wait_commit()
+    case.configure(configs[3])
+    case.wait_out(infos[2]["out_end"])
+
+    # reset while the request falls and the acknowledge is still high
+    case.commit()
+    case.op(OP_RING_IDLE, 3)
+    case.ring_reset(2)
+    case.commit_open = False
+    case.read(CONTROL, 0, 0x1)
+    case.wait_commit()
+    case.wait_out(infos[3]["out_end"])
+
+    # nothing more is armed
+    case.op(OP_EXPECT_HELD, 600)
+    case.pass_count = 4
+    case.check_status()
+    case.wait_idle()
+    case.end()
+    return case
+
+
+def run_ring():
+    case = Case("ring", 808)
+    rng = case.rng
+    table = typical_table()
+    configs = [PassConfig(20, 20, KERNEL_STANDARD, table),
+               PassConfig(12, 5, KERNEL_SOFT, table)]
+    infos = []
+    for config in configs:
+        rows = image_rows(rng, config.width, config.height)
+        infos.append(case.add_pass(config, rows, typical_rows(rng, config)))
+    case.sink(READY)
+
+    # unlisted addresses read zero and ignore writes
+    for address in (0x03, 0x09, 0x0F, 0x1C, 0x3F, 0x84, 0xFF):
+        case.read(address, 0)
+    case.write(0x03, 0x1234)
+    case.read(0x03, 0)
+
+    # shadow registers keep only their own bits
+    for address, data in ((WIDTH, 0xAB10), (HEIGHT, 0xFFFF), (0x08, 0xFFC5),
+                          (0x14, 0xFFFF), (0x49, 0xF123), (0x06, 0x8001)):
+        case.write(address, data)
+        case.read(address)
+    case.read(CONTROL, 0, 0x3)
+
+    # frames for the neighbour and past it
+    case.write(0x10, 0xBEEF, hop=1)
+    case.write(0x81, 0x5A5A, hop=1)
+    case.read(0x10, hop=1)
+    case.read(0x81, hop=1)
+    case.read(0x22, 0, 0, hop=2)
+    case.frame(header(5, 0x33, read=True, response=True, reserved=2), 0x1357)
+    case.write(0x44, 0x2468, hop=3, reserved=1)
+
+    # framing: idle gap, lone data, header after header, reset in a frame
+    case.write(WIDTH, 0x0021, gap=3)
+    case.read(WIDTH)
+    case.op(OP_DATA_ONLY, 0, 0, 0x0055)
+    case.read(WIDTH)
+    case.op(OP_HEADER_ONLY, 0, header(0, HEIGHT))
+    case.read(HEIGHT)
+    case.op(OP_HEADER_ONLY, 0, header(0, HEIGHT))
+    case.op(OP_RING_IDLE, 2)
+    case.ring_reset(2)
+    case.op(OP_DATA_ONLY, 0, 0, 0x0123)
+    case.read(HEIGHT)
+    case.op(OP_HEADER_ONLY, 0, header(0, WIDTH))
+    case.write(0x11, 0x0777, hop=1)
+    case.read(WIDTH)
+    case.read(0x11, hop=1)
+
+    # a pass with the next commit open, and writes on every ring cycle
+    start_pass(case, configs[0])
+    case.sources(ALWAYS, 0, 0)
+    case.configure(configs[1])
+    case.commit()
+    case.wait_out(infos[0]["out"] + 40)
+    for number in range(16):
+        address = (WIDTH, HEIGHT, KERNEL0, 0x05, 0x06, 0x07, 0x08, 0x10,
+                   0x15, 0x1B, 0x40, 0x41, 0x47, 0x60, 0x7F, 0x02)[number]
+        case.write(address, rng.getrandbits(16))
+        if number in (5, 11):
+            case.write(0x20 + number, rng.getrandbits(16), hop=1)
+    case.commit()
+    case.read(KERNEL0)
+    case.read(0x25, hop=1)
+    case.read(DROPPED)
+    case.wait_commit()
+    case.wait_out(infos[1]["out_end"])
+    case.pass_count = 2
+    case.check_status()
+    case.end()
+    return case
+
+
+def run_malformed():
+    case = Case("malformed", 909)
+    rng = case.rng
+    table = typical_table()
+    config = PassConfig(20, 5, KERNEL_STANDARD, table)
+    width_beats = config.width_beats
+
+    def typical(t, **options):
+        return typical_tile(rng, table, width_beats, t, **options)
+
+    tile_rows = [
+        [typical(0), overlong_tile(rng, MAX_TILE_BITS + 1), typical(2),
+         unmatched_tile(rng, table, 3), typical(4, density=0.8),
+         overrun_tile(rng, table, 1), typical(6), overrun_tile(rng, table, 40)],
+        [Tile([], 0, None) for _ in range(8)],
+        [overlong_tile(rng, 3500)] + [medium_tile(rng, table, 300)
+                                      for _ in range(7)],
+        [typical(t, density=0.5) for t in range(7)]
+        + [typical(7, beyond_edge=True, density=0.7)],
+        [typical(t) for t in range(7)] + [unmatched_tile(rng, table, 0)],
+    ]
+    rows = image_rows(rng, config.width, config.height)
+    first = case.add_pass(config, rows, tile_rows)
+    assert first["malformed"] == 4 + 8 + 1 + 1
+    clean = PassConfig(12, 4, KERNEL_SOFT, table)
+    second = case.add_pass(clean, image_rows(rng, clean.width, clean.height),
+                           typical_rows(rng, clean, density=0.5))
+    case.sink(READY)
+    start_pass(case, config)
+    case.sources(ALWAYS, 0, 0)
+    case.configure(clean)
+    case.commit()
+    case.wait_out(first["out_end"])
+    case.errors = first["errors"]
+    case.pass_count = 1
+    case.check_status()
+    case.wait_commit()
+    case.wait_out(second["out_end"])
+    case.errors |= second["errors"]
+    case.pass_count = 2
+    case.check_status()
+    case.end()
+    return case
+
+
+def run_truncated():
+    case = Case("truncated", 1010)
+    rng = case.rng
+    table = typical_table()
+    plans = []
+
+    # truncated inside the data of tile row 2
+    config = PassConfig(16, 6, KERNEL_STANDARD, table)
+    tile_rows = tile_rows_for(rng, config,
+                              lambda r, t: medium_tile(rng, table, 260))
+    index_count = math.ceil(tiles_per_row(16) / 4)
+    row_beats = []
+    for tiles in tile_rows:
+        data_bits = sum(tile.length for tile in tiles)
+        row_beats.append(index_count + math.ceil(data_bits / 128))
+    cut = row_beats[0] + row_beats[1] + index_count + 3
+    plans.append((config, tile_rows, cut))
+    plans.append((PassConfig(8, 4, KERNEL_SOFT, table), None, None))
+
+    # truncated at the last data beat of tile row 1, so later indices are lost
+    config = PassConfig(12, 5, KERNEL_SHARP, table)
+    tile_rows = tile_rows_for(rng, config,
+                              lambda r, t: medium_tile(rng, table, 200))
+    index_count = math.ceil(tiles_per_row(12) / 4)
+    row_beats = [index_count + math.ceil(sum(t.length for t in tiles) / 128)
+                 for tiles in tile_rows]
+    plans.append((config, tile_rows, row_beats[0] + row_beats[1] - 1))
+    plans.append((PassConfig(10, 4, KERNEL_STANDARD, table), None, None))
+
+    infos = []
+    for config, tile_rows, cut in plans:
+        if tile_rows is None:
+            tile_rows = typical_rows(rng, config, density=0.5)
+        rows = image_rows(rng, config.width, config.height)
+        infos.append(case.add_pass(config, rows, tile_rows, truncate_at=cut))
+    case.sink(READY)
+    start_pass(case, plans[0][0])
+    case.sources(ALWAYS, 0, 0)
+    for number, info in enumerate(infos):
+        if number + 1 < len(plans):
+            case.configure(plans[number + 1][0])
+            case.commit()
+        case.wait_out(info["out_end"])
+        case.errors |= info["errors"]
+        case.pass_count = number + 1
+        case.check_status()
+        if number + 1 < len(plans):
+            case.wait_commit()
+    case.end()
+    return case
+
+
+def run_sparse():
+    case = Case("sparse", 1111)
+    rng = case.rng
+    table = typical_table()
+    config = PassConfig(160, 5, KERNEL_STANDARD, table)
+    tiles = tiles_per_row(160)
+    tile_rows = []
+    for r in range(config.height):
+        row = []
+        for t in range(tiles):
+            if r == 0 and t < 32:
+                row.append(typical_tile(rng, table, 160, t, density=0.05))
+            else:
+                row.append(medium_tile(rng, table, 400))
+        tile_rows.append(row)
+    # the word holding the end of tile 31 also holds the start of tile 32
+    start_of_32 = sum(tile.length for tile in tile_rows[0][:32])
+    if start_of_32 % 128 < 8 or start_of_32 % 128 > 120:
+        tile_rows[0][31].length += 40
+    start_of_32 = sum(tile.length for tile in tile_rows[0][:32])
+    assert 0 < start_of_32 % 128 < 128
+    ahead = sum(tile.length for tile in tile_rows[0][32:]) \
+        + sum(tile.length for tiles in tile_rows[1:4] for tile in tiles)
+    assert ahead > 512 * 128
+    rows = image_rows(rng, config.width, config.height)
+    info = case.add_pass(config, rows, tile_rows)
+    case.sink(READY)
+    start_pass(case, config)
+    case.op(OP_BITS_CONTROL, 0, ALWAYS, 256)
+    case.wait_core(600)
+    case.op(OP_BASE_CONTROL, 0, ALWAYS, 256)
+    case.wait_out(info["out_end"])
+    case.pass_count = 1
+    case.check_status()
+    case.end()
+    return case
+
+
+def run_framing():
+    case = Case("framing", 1212)
+    rng = case.rng
+    table = typical_table()
+
+    def misplaced_tlast(beats):
+        width_beats = 8
+        number = 2 * width_beats - 1
+        beats[number] = (beats[number][0], False, beats[number][2])
+        number = 3 * width_beats + 2
+        beats[number] = (beats[number][0], True, beats[number][2])
+
+    def misplaced_tuser(beats):
+        number = 17
+        beats[number] = (beats[number][0], beats[number][1], True)
+
+    configs = [PassConfig(8, 4, KERNEL_STANDARD, table),
+               PassConfig(8, 4, KERNEL_SOFT, table),
+               PassConfig(10, 3, KERNEL_STANDARD, table),
+               PassConfig(9, 3, KERNEL_SHARP, table),
+               PassConfig(8, 3, KERNEL_STANDARD, table)]
+    infos = []
+    options = [{"base_edit": misplaced_tlast}, {},
+               {"missing_tlast": True, "bits_tuser_at": 4}, {},
+               {"base_edit": misplaced_tuser}]
+    for number, (config, extra) in enumerate(zip(configs, options)):
+        if number == 3:
+            case.add_junk(3, 2)
+        rows = image_rows(rng, config.width, config.height)
+        infos.append(case.add_pass(config, rows,
+                                   typical_rows(rng, config, density=0.4),
+                                   **extra))
+    assert infos[0]["errors"] == BASE_FRAMING
+    assert infos[2]["errors"] == BITS_FRAMING
+    assert infos[4]["errors"] == BASE_FRAMING
+    case.sink(READY)
+    start_pass(case, configs[0])
+    case.sources(ALWAYS, 0, 0, base_limit=infos[3]["base_end"],
+                 bits_limit=infos[3]["bits_end"])
+    for number in range(4):
+        case.configure(configs[number + 1])
+        if number < 3:
+            case.commit()
+        case.wait_out(infos[number]["out_end"])
+        case.errors |= infos[number]["errors"]
+        case.pass_count = number + 1
+        if number == 2:
+            # the junk ahead of the fourth pass may be discarded already
+            case.check_status(error_mask=0x0F)
+            case.errors |= DISCARDED
+        else:
+            case.check_status()
+        if number < 3:
+            case.wait_commit()
+
+    # a reset while idle clears the flags, then a misplaced tuser
+    case.wait_idle()
+    case.core_reset(3, infos[4]["out"])
+    case.wait_idle()
+    case.check_status()
+    case.commit()
+    case.wait_commit()
+    case.sources(ALWAYS, infos[4]["base"], infos[4]["bits"])
+    case.wait_out(infos[4]["out_end"])
+    case.errors |= infos[4]["errors"]
+    case.pass_count = 1
+    case.check_status()
+    case.end()
+    return case
+
+
+RUNS = [run_workload, run_dense, run_latency, run_passes, run_stalls,
+        run_core_reset, run_ring_reset, run_ring, run_malformed,
+        run_truncated, run_sparse, run_framing]
+
+
+def main():
+    selected = sys.argv[1:]
+    for run in RUNS:
+        name = run.__name__[4:]
+        if selected and name not in selected:
+            continue
+        case = run()
+        case.write_files()
+        print("%-12s base %5d  bits %5d  out %5d  program %4d  frames %4d"
+              % (name, len(case.base), len(case.bits), len(case.out),
+                 len(case.program), case.frames))
+
+
+if __name__ == "__main__":
+    main()
