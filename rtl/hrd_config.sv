@@ -362,12 +362,14 @@ module hrd_config (
   // ==========================================================================
 
   // One code length per cycle, from 1 to 12, after the copy. The first code
-  // word saturates at 4096 and the first index at 127. Both recurrences only
-  // grow, so a saturated value stays above anything a 12-bit peek or a 6-bit
-  // escape index can reach.
+  // word saturates at 4096 and the escape search's first index at 127. Both
+  // recurrences only grow, so a saturated value stays above anything a 12-bit
+  // peek or a 6-bit escape index can reach. The lanes get the first index
+  // modulo 128 instead, since a symbol value is looked up by index modulo 64.
   logic [3:0]   derive_length_q;
   logic [12:0]  derive_first_q;
   logic [6:0]   derive_index_q;
+  logic [6:0]   derive_wrap_q;
   logic         escape_found_q;
   logic [6:0]   derive_count;
   logic [13:0]  first_sum;
@@ -417,11 +419,13 @@ module hrd_config (
       derive_length_q <= 4'd1;
       derive_first_q  <= '0;
       derive_index_q  <= '0;
+      derive_wrap_q   <= '0;
       escape_found_q  <= 1'b0;
     end else if (deriving_q) begin
       derive_length_q <= derive_length_q + 4'd1;
       derive_first_q  <= first_next;
       derive_index_q  <= index_next;
+      derive_wrap_q   <= derive_wrap_q + derive_count;
       escape_found_q  <= escape_found_q | escape_here;
     end
   end
@@ -436,7 +440,7 @@ module hrd_config (
     always_ff @(posedge core_clk) begin
       if (deriving_q && derive_length_q == 4'(l + 1)) begin
         code_first_q[13*l +: 13] <= derive_first_q;
-        code_index_q[7*l +: 7]   <= derive_index_q;
+        code_index_q[7*l +: 7]   <= derive_wrap_q;
       end
     end
   end
