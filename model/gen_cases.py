@@ -72,7 +72,8 @@ POLL_TIMEOUT = 6000
 # Code tables and kernels
 # ============================================================================
 
-FILLER = [to_unsigned(random.Random(7).randint(-2048, 2047), 12)
+FILLER_RANDOM = random.Random(7)
+FILLER = [to_unsigned(FILLER_RANDOM.randint(-2048, 2047), 12)
           for _ in range(64)]
 
 
