@@ -1,0 +1,86 @@
+.. ============================================================================
+.. design_review.rst : review findings on the plan and their fixes
+.. ============================================================================
+
+=====================================
+Trembler-HRD design review
+=====================================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it. The table below keeps each finding with
+the failing case, its severity, the fix now in the specification and the bench
+run or flow result that covers it. Bench runs are named as ``+test=`` selects
+them in ``tb/hrd_tb.sv``.
+
+=====  ========  ===================================================  ===================================================  ====================================
+No.    Severity  Failing case                                         Fix                                                  Covered by
+=====  ========  ===================================================  ===================================================  ====================================
+R1     serious   The last sample beat of a row unlocks more           Taps aligned so that the last beat unlocks nine      ``latency`` at ``WB`` 4 and 160,
+                 half-beats than an interior one. With a separate     half-beats (specification 7.2). Offset, residual     every beat of whole passes
+                 offset stage the row end missed the bound of 12.     add and clamp share E3.
+R2     serious   Row pairs that read below the last lower row need    The source repeats the last row once for each such   ``latency`` over whole passes
+                 no new sample, so their beats left thousands of      row pair (specification 3.2).
+                 cycles after their last needed sample.
+R3     serious   Under just-in-time acceptance the fill rows were     Fill rows are accepted whenever a line buffer has    ``passes``, with ``s_base_tvalid``
+                 never accepted and a pass could not start.           room (specification 6.3).                            high from the first cycle
+R4     serious   The kit's SRAM model makes read data unknown after   Every SRAM is clocked only in cycles with an access  ``stalls`` on RTL and netlists
+                 an edge with ``ce_in`` low, so a read issued before  (specification 6.4).
+                 a stall was lost.
+R5     serious   Ring writes during an open commit mixed two          One commit arms one pass. Shadow writes are dropped  ``ring``, ``ring_reset``,
+                 configurations. A ring reset let the core copy       and counted while the handshake is open. Shadow      ``core_reset``
+                 zeroed shadow data. A core reset cleared the status  data and the status holding register have no reset
+                 being read.                                          (specification 5.4, 5.5).
+R6     serious   Frames marked only by valid lost their framing for   ``ring_in_sop`` marks headers, and a node            ``ring``, ``ring_reset``
+                 good after a reset between a header and its data.    resynchronizes on every header (specification 5.2).
+R7     serious   After a core reset in mid-pass every later pass was  ``tuser`` marks a pass's first beat. Lanes stop at    ``core_reset``, ``malformed``,
+                 out of step, and a far tile offset left a lane       their tile's length, and a tile that overruns it     ``truncated``
+                 waiting for ever.                                    gives zeros and ``MALFORMED``.
+R8     serious   Readies held low only by the pin register let a      Each ready is held low by the last reset copy of     ``core_reset``, ``framing``
+                 beat be accepted before the logic behind it left     its logic (specification 6.2).
+                 reset.
+R9     serious   With every residual slot full, a word shared by a    The free pointer is the first word of the oldest     ``sparse``
+                 completed tile and the next unassigned tile was      tile not yet decoded, counting tiles not yet
+                 freed and overwritten.                               handed to a lane (specification 8.2).
+R10    serious   Targets of 95% and 10% pass overhead fell short of   5,940 samples per kcycle, 990 coded residuals per    ``workload``, ``dense``,
+                 the four programs' rate.                             lane per kcycle and a pass gap of 2,000 cycles.      ``passes``
+R11    serious   An ``s_base`` register at the west edge and a plain  The input register sits beside the vertical pass,   placed timing at SS, floorplan
+                 four-tap multiply-add did not fit one cycle.         and older products are summed a cycle ahead.         check of ``sample_beat_q``
+R12    serious   The readies could not be driven from the east in     A west stall copy drives only the readies.           timing at SS on both readies,
+                 their 400 ps output budget.                                                                               ``stalls``
+R13    moderate  An escape found by symbol index cost two cycles.     The escape's code word is compared in the loop.      ``dense``
+R14    moderate  The kit's SRAM model ORs writes into the old word.   The project's own SRAM models overwrite.             gate-level runs of the bench
+R15    moderate  A 64-bit window refilled one word at a time          Each lane drains prefetch registers into its         ``dense``
+                 stalled on escape runs.                              window (specification 8.3).
+R16    moderate  The unit estimates gave five lanes before hold       ``LANES`` is set from the first placement's cell     cell counts in ``runs/``
+                 buffers and repair were counted.                     count.
+R17    moderate  The lane band would have held most of the cells     The ring node and shadow registers moved to the      density after global placement
+                 while the south west held almost none.               south west.
+R18    minor     Clock and reset pins under the line buffers added    A 10 um gap between the line-buffer pairs carries    pin check, clock latency report
+                 insertion delay.                                     the pins.
+=====  ========  ===================================================  ===================================================  ====================================
+
+2 Second review
+===============
+
+A second reading of the plan found the cases below.
+
+=====  ========  ===================================================  ===================================================  ====================================
+No.    Severity  Failing case                                         Fix                                                  Covered by
+=====  ========  ===================================================  ===================================================  ====================================
+S1     serious   A core reset soon after a commit was taken let       After a core reset, requests are acknowledged        ``core_reset``
+                 ``s_bits`` restart at the next pass while            without arming until the request has been seen low,
+                 ``s_base`` still offered the old one, and the core   and both ports discard beats until a new commit
+                 could take the still-open request a second time.     (specification 6.3).
+S2     serious   A bitstream cut short left a lane waiting for a      A tile is handed to a lane only when all its words   ``truncated``
+                 word that never came, and the block hung.            are present, and ``s_bits_tlast`` before the last
+                                                                      beat truncates the pass (specification 4.5).
+S3     serious   A one-cycle core reset during an output stall        A unit's reset copy forces its clock gates open      ``core_reset``
+                 reached no gated register.                           (specification 6.2).
+S4     serious   Counted to the edge that samples valid, the row end  Latency is defined to the sampling edge, and the     ``latency``
+                 took 13 edges.                                       taps are aligned for nine half-beats (7.2, 7.3).
+S5     moderate  One 128-bit next-word register could not sustain    Two prefetch registers per lane                      ``dense``, with runs of 24-bit
+                 one escape per cycle.                                (specification 8.3).                                 escapes
+=====  ========  ===================================================  ===================================================  ====================================
