@@ -1,0 +1,307 @@
+// ============================================================================
+// hrd_hfilter.sv : horizontal pass, one half-beat per cycle
+// ============================================================================
+
+module hrd_hfilter (
+  input  logic                 core_clk,
+  input  logic                 stall_east_q,
+
+  input  logic [63:0]          config_taps,
+
+  // token entering P, E1 and E2
+  input  logic                 advance_p,
+  input  logic [1:0]           next_pattern,
+  input  logic                 advance_e1,
+  input  logic                 advance_e2,
+
+  // column history of the vertical pass
+  input  logic [1:0][12:0]     newest_even,
+  input  logic [1:0][12:0]     newest_odd,
+  input  logic [1:0][9:0]      newest_base,
+  input  logic [1:0][12:0]     middle_even,
+  input  logic [1:0][12:0]     middle_odd,
+  input  logic [9:0]           middle_base_high,
+  input  logic [12:0]          oldest_even_high,
+  input  logic [12:0]          oldest_odd_high,
+
+  output logic [2:0][9:0]      block_base_q,
+  output logic [2:0][12:0]     upsampled_even_q,
+  output logic [2:0][12:0]     upsampled_odd_q
+);
+
+  // ==========================================================================
+  // Tap placement
+  // ==========================================================================
+
+  // A half-beat reads columns at positions 1 to 7 of the history: 1 is the
+  // high column of the oldest pair, 2 and 3 the middle pair, 4 and 5 the
+  // newest pair before the token's own shift, and 6 and 7 the pair that the
+  // token loads at E1. Taps on positions 1 to 5 are summed at E1, taps on 6
+  // and 7 at E2. The pattern is the token's place in a run of four
+  // half-beats, which repeats every six lower columns.
+  localparam int START [4][3] = '{'{3, 3, 4}, '{2, 3, 3}, '{2, 2, 3}, '{1, 2, 2}};
+  localparam int PHASE [4][3] = '{'{1, 0, 1}, '{0, 1, 0}, '{1, 0, 1}, '{0, 1, 0}};
+  localparam int BLOCK [4][3] = '{'{4, 5, 5}, '{4, 4, 5}, '{3, 4, 4}, '{3, 3, 4}};
+
+  // Position 1 is read only by slot 0, position 7 only by slot 2
+  localparam int FIRST_OLDER [3] = '{1, 2, 2};
+  localparam int LAST_NEWER  [3] = '{6, 6, 7};
+  localparam int OLDER_ROWS  [3] = '{20, 16, 16};
+  localparam int NEWER_ROWS  [3] = '{4, 4, 8};
+
+  // ==========================================================================
+  // Arithmetic helpers
+  // ==========================================================================
+
+  localparam int SUM_BITS = 23;
+  localparam int MAX_ROWS = 22;
+
+  // Rounding term, less the bias of the slot's products (six, five, six)
+  localparam logic [SUM_BITS-1:0] PRODUCT_BIAS = SUM_BITS'(85 << 13);
+  localparam logic [2:0][SUM_BITS-1:0] SLOT_BASE = {
+    SUM_BITS'(32) - SUM_BITS'(6) * PRODUCT_BIAS,
+    SUM_BITS'(32) - SUM_BITS'(5) * PRODUCT_BIAS,
+    SUM_BITS'(32) - SUM_BITS'(6) * PRODUCT_BIAS
+  };
+
+  function automatic logic [7:0] tap_at(
+    input logic [63:0] taps,
+    input logic [1:0]  pattern,
+    input logic [1:0]  slot,
+    input int          position
+  );
+    int k;
+    tap_at = '0;
+    for (int m = 0; m < 4; m++) begin
+      k = position - START[m][slot];
+      if (pattern == 2'(m) && k >= 0 && k <= 3) begin
+        tap_at = taps[8*(4*PHASE[m][slot] + k) +: 8];
+      end
+    end
+  endfunction
+
+  function automatic logic [2:0] negative_taps(input logic [63:0] taps, input int phase);
+    negative_taps = '0;
+    for (int k = 0; k < 4; k++) begin
+      negative_taps += {2'b00, taps[8*(4*phase + k) + 7]};
+    end
+  endfunction
+
+  function automatic logic [11:0] booth_digits(input logic [7:0] tap);
+    logic [8:0] bits;
+    bits = {tap, 1'b0};
+    for (int i = 0; i < 4; i++) begin
+      booth_digits[3*i]     = bits[2*i+1] ^ bits[2*i];
+      booth_digits[3*i + 1] = (bits[2*i+2] & ~bits[2*i+1] & ~bits[2*i])
+                            | (~bits[2*i+2] & bits[2*i+1] & bits[2*i]);
+      booth_digits[3*i + 2] = bits[2*i+2];
+    end
+  endfunction
+
+  // Four Booth rows of one product, sign extension folded into the slot
+  // constant and the negate bit of digit i - 1 in the free low bits of row i
+  function automatic logic [3:0][SUM_BITS-1:0] product_rows(
+    input logic [12:0] value,
+    input logic [11:0] digits
+  );
+    logic [13:0] magnitude;
+    logic [13:0] signed_row;
+    for (int i = 0; i < 4; i++) begin
+      magnitude  = ({14{digits[3*i]}} & {value[12], value})
+                 | ({14{digits[3*i + 1]}} & {value, 1'b0});
+      signed_row = magnitude ^ {14{digits[3*i + 2]}};
+      product_rows[i] = SUM_BITS'({~signed_row[13], signed_row[12:0]}) << (2*i);
+      if (i > 0) begin
+        product_rows[i][2*i - 2] = digits[3*i - 1];
+      end
+    end
+  endfunction
+
+  // Three-to-two compression in queue order, which builds a balanced tree
+  function automatic logic [1:0][SUM_BITS-1:0] compress(
+    input logic [MAX_ROWS-1:0][SUM_BITS-1:0] rows,
+    input int                                count
+  );
+    logic [SUM_BITS-1:0] queue [3*MAX_ROWS];
+    logic [SUM_BITS-1:0] a;
+    logic [SUM_BITS-1:0] b;
+    logic [SUM_BITS-1:0] c;
+    for (int i = 0; i < 3*MAX_ROWS; i++) begin
+      queue[i] = '0;
+    end
+    for (int i = 0; i < MAX_ROWS; i++) begin
+      queue[i] = rows[i];
+    end
+    for (int step = 0; step < MAX_ROWS - 2; step++) begin
+      if (step < count - 2) begin
+        a = queue[3*step];
+        b = queue[3*step + 1];
+        c = queue[3*step + 2];
+        queue[count + 2*step]     = a ^ b ^ c;
+        queue[count + 2*step + 1] = ((a & b) | (a & c) | (b & c)) << 1;
+      end
+    end
+    compress = {queue[3*count - 5], queue[3*count - 6]};
+  endfunction
+
+  function automatic logic [12:0] round_saturate(input logic [SUM_BITS-7:0] shifted);
+    if (!shifted[SUM_BITS-7] && shifted[SUM_BITS-8:12] != '0) begin
+      round_saturate = 13'h0FFF;
+    end else if (shifted[SUM_BITS-7] && shifted[SUM_BITS-8:12] != '1) begin
+      round_saturate = 13'h1000;
+    end else begin
+      round_saturate = shifted[12:0];
+    end
+  endfunction
+
+  // ==========================================================================
+  // Kernel constants
+  // ==========================================================================
+
+  logic [1:0][2:0] negative_count_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!stall_east_q) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        negative_count_q[phase] <= negative_taps(config_taps, phase);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // P: tap digits of the next half-beat
+  // ==========================================================================
+
+  logic [2:0][5:1][11:0] older_digits_q;
+  logic [2:0][7:6][11:0] newer_digits_q;
+  logic [1:0]            pattern_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!stall_east_q && advance_p) begin
+      pattern_q <= next_pattern;
+      for (int slot = 0; slot < 3; slot++) begin
+        for (int position = 1; position <= 5; position++) begin
+          if (position >= FIRST_OLDER[slot]) begin
+            older_digits_q[slot][position] <= booth_digits(tap_at(config_taps, next_pattern,
+                                                                  2'(slot), position));
+          end else begin
+            older_digits_q[slot][position] <= '0;
+          end
+        end
+        for (int position = 6; position <= 7; position++) begin
+          if (position <= LAST_NEWER[slot]) begin
+            newer_digits_q[slot][position] <= booth_digits(tap_at(config_taps, next_pattern,
+                                                                  2'(slot), position));
+          end else begin
+            newer_digits_q[slot][position] <= '0;
+          end
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // E1: older columns summed a cycle ahead
+  // ==========================================================================
+
+  logic [1:0][5:1][12:0]         older_column;
+  logic [1:0][2:0][SUM_BITS-1:0] older_sum;
+  logic [1:0][2:0][SUM_BITS-1:0] older_carry;
+  logic [2:0][9:0]               block_base;
+
+  always_comb begin
+    logic [MAX_ROWS-1:0][SUM_BITS-1:0] rows;
+    logic [1:0][SUM_BITS-1:0]          reduced;
+
+    older_column[0] = {newest_even[1], newest_even[0], middle_even[1], middle_even[0],
+                       oldest_even_high};
+    older_column[1] = {newest_odd[1], newest_odd[0], middle_odd[1], middle_odd[0],
+                       oldest_odd_high};
+
+    for (int row = 0; row < 2; row++) begin
+      for (int slot = 0; slot < 3; slot++) begin
+        rows = '0;
+        for (int position = 1; position <= 5; position++) begin
+          if (position >= FIRST_OLDER[slot]) begin
+            rows[4*(position - FIRST_OLDER[slot]) +: 4] =
+              product_rows(older_column[row][position], older_digits_q[slot][position]);
+          end
+        end
+        rows[OLDER_ROWS[slot]]     = SLOT_BASE[slot];
+        rows[OLDER_ROWS[slot] + 1] = SUM_BITS'({negative_count_q[(slot + pattern_q[0] + 1) & 1],
+                                                6'b0});
+        reduced = compress(rows, OLDER_ROWS[slot] + 2);
+        older_sum[row][slot]   = reduced[0];
+        older_carry[row][slot] = reduced[1];
+      end
+    end
+
+    for (int slot = 0; slot < 3; slot++) begin
+      block_base[slot] = '0;
+      for (int m = 0; m < 4; m++) begin
+        if (pattern_q == 2'(m)) begin
+          case (BLOCK[m][slot])
+            3:       block_base[slot] = middle_base_high;
+            4:       block_base[slot] = newest_base[0];
+            default: block_base[slot] = newest_base[1];
+          endcase
+        end
+      end
+    end
+  end
+
+  logic [1:0][2:0][SUM_BITS-1:0] older_sum_q;
+  logic [1:0][2:0][SUM_BITS-1:0] older_carry_q;
+  logic [2:0][7:6][11:0]         newer_digits_e1_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!stall_east_q && advance_e1) begin
+      older_sum_q       <= older_sum;
+      older_carry_q     <= older_carry;
+      newer_digits_e1_q <= newer_digits_q;
+      block_base_q      <= block_base;
+    end
+  end
+
+  // ==========================================================================
+  // E2: newest columns, round and saturate
+  // ==========================================================================
+
+  logic [1:0][2:0][12:0] upsampled;
+
+  always_comb begin
+    logic [MAX_ROWS-1:0][SUM_BITS-1:0] rows;
+    logic [1:0][SUM_BITS-1:0]          reduced;
+    logic [SUM_BITS-7:0]               rounded;
+    logic [5:0]                        unused_fraction;
+    logic [1:0][1:0][12:0]             newer_column;
+
+    newer_column[0] = newest_even;
+    newer_column[1] = newest_odd;
+
+    for (int row = 0; row < 2; row++) begin
+      for (int slot = 0; slot < 3; slot++) begin
+        rows = '0;
+        for (int position = 6; position <= 7; position++) begin
+          if (position <= LAST_NEWER[slot]) begin
+            rows[4*(position - 6) +: 4] =
+              product_rows(newer_column[row][position - 6], newer_digits_e1_q[slot][position]);
+          end
+        end
+        rows[NEWER_ROWS[slot]]     = older_sum_q[row][slot];
+        rows[NEWER_ROWS[slot] + 1] = older_carry_q[row][slot];
+        reduced = compress(rows, NEWER_ROWS[slot] + 2);
+        {rounded, unused_fraction} = reduced[0] + reduced[1];
+        upsampled[row][slot] = round_saturate(rounded);
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!stall_east_q && advance_e2) begin
+      upsampled_even_q <= upsampled[0];
+      upsampled_odd_q  <= upsampled[1];
+    end
+  end
+
+endmodule
