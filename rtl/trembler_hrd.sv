@@ -306,6 +306,213 @@ module trembler_hrd #(
   // Sample path: unpacker, line store, filters, correction, packer, control
   // ==========================================================================
 
+  // Unpacker to line store and control
+  logic [119:0]       sample_beat_q;
+  logic               base_accept;
+  logic               base_fill_done;
+  logic               beat_wanted;
+  logic               line_write_request;
+  logic [3:0]         line_write_mask;
+  logic [7:0]         line_write_word;
+  logic               line_write_grant;
+
+  // Line store to vertical pass
+  logic               window_read;
+  logic [7:0]         window_word;
+  logic [3:0][119:0]  window_words;
+  logic               window_valid;
+
+  // Token hand-off between the pipeline stages
+  logic               advance_p;
+  logic [5:0]         next_pair;
+  logic [3:0]         next_rotation;
+  logic [1:0]         next_pattern;
+  logic               advance_e1;
+  logic [5:0]         p_pair;
+  logic               p_shift;
+  logic               p_edge_left;
+  logic               p_edge_right;
+  logic               advance_e2;
+  logic               e2_valid;
+  logic               e2_odd;
+  logic               e2_first;
+  logic               e2_last;
+  logic               e2_end;
+
+  // Column history of the vertical pass
+  logic [1:0][12:0]   newest_even;
+  logic [1:0][12:0]   newest_odd;
+  logic [1:0][9:0]    newest_base;
+  logic [1:0][12:0]   middle_even;
+  logic [1:0][12:0]   middle_odd;
+  logic [9:0]         middle_base_high;
+  logic [12:0]        oldest_even_high;
+  logic [12:0]        oldest_odd_high;
+
+  // Horizontal pass to correction and packer
+  logic [2:0][9:0]    block_base;
+  logic [2:0][12:0]   upsampled_even;
+  logic [2:0][12:0]   upsampled_odd;
+  logic               beat_push;
+  logic [119:0]       beat_data;
+  logic               pass_done;
+
+  hrd_base_unpack u_base_unpack (
+    .core_clk           (core_clk),
+    .core_reset_west_q  (core_reset_west_q),
+    .stall_west_q       (stall_west_q),
+    .stall_south_q      (stall_south_q),
+    .s_base_tdata       (s_base_tdata),
+    .s_base_tvalid      (s_base_tvalid),
+    .s_base_tlast       (s_base_tlast),
+    .s_base_tuser       (s_base_tuser),
+    .s_base_tready      (s_base_tready),
+    .commit_taken       (commit_taken),
+    .config_width_beats (config_width_beats),
+    .config_height      (config_height),
+    .beat_wanted        (beat_wanted),
+    .sample_beat_q      (sample_beat_q),
+    .base_accept        (base_accept),
+    .base_fill_done     (base_fill_done),
+    .write_request_q    (line_write_request),
+    .write_mask_q       (line_write_mask),
+    .write_word_q       (line_write_word),
+    .write_grant        (line_write_grant),
+    .base_errors        (base_errors)
+  );
+
+  hrd_line_store u_line_store (
+    .core_clk            (core_clk),
+    .core_reset_south_q  (core_reset_south_q),
+    .stall_south_q       (stall_south_q),
+    .commit_taken        (commit_taken),
+    .window_read         (window_read),
+    .window_word         (window_word),
+    .window_words_q      (window_words),
+    .window_valid_q      (window_valid),
+    .write_request       (line_write_request),
+    .write_mask          (line_write_mask),
+    .write_word          (line_write_word),
+    .sample_beat_q       (sample_beat_q),
+    .write_grant         (line_write_grant),
+    .line_ram_enable     (line_ram_enable),
+    .line_ram_write      (line_ram_write),
+    .line_ram_address    (line_ram_address),
+    .line_ram_write_data (line_ram_write_data),
+    .line_ram_read_data  (line_ram_read_data)
+  );
+
+  hrd_vfilter u_vfilter (
+    .core_clk         (core_clk),
+    .stall_east_q     (stall_east_q),
+    .config_taps      (config_taps),
+    .window_words     (window_words),
+    .sample_beat_q    (sample_beat_q),
+    .advance_p        (advance_p),
+    .next_pair        (next_pair),
+    .next_rotation    (next_rotation),
+    .advance_e1       (advance_e1),
+    .p_pair           (p_pair),
+    .p_shift          (p_shift),
+    .p_edge_left      (p_edge_left),
+    .p_edge_right     (p_edge_right),
+    .newest_even      (newest_even),
+    .newest_odd       (newest_odd),
+    .newest_base      (newest_base),
+    .middle_even      (middle_even),
+    .middle_odd       (middle_odd),
+    .middle_base_high (middle_base_high),
+    .oldest_even_high (oldest_even_high),
+    .oldest_odd_high  (oldest_odd_high)
+  );
+
+  hrd_hfilter u_hfilter (
+    .core_clk         (core_clk),
+    .stall_east_q     (stall_east_q),
+    .config_taps      (config_taps),
+    .advance_p        (advance_p),
+    .next_pattern     (next_pattern),
+    .advance_e1       (advance_e1),
+    .advance_e2       (advance_e2),
+    .newest_even      (newest_even),
+    .newest_odd       (newest_odd),
+    .newest_base      (newest_base),
+    .middle_even      (middle_even),
+    .middle_odd       (middle_odd),
+    .middle_base_high (middle_base_high),
+    .oldest_even_high (oldest_even_high),
+    .oldest_odd_high  (oldest_odd_high),
+    .block_base_q     (block_base),
+    .upsampled_even_q (upsampled_even),
+    .upsampled_odd_q  (upsampled_odd)
+  );
+
+  hrd_correct u_correct (
+    .core_clk         (core_clk),
+    .stall_east_q     (stall_east_q),
+    .advance_e2       (advance_e2),
+    .block_base_q     (block_base),
+    .resid_data       (resid_data),
+    .e2_valid_q       (e2_valid),
+    .e2_odd_q         (e2_odd),
+    .upsampled_even_q (upsampled_even),
+    .upsampled_odd_q  (upsampled_odd),
+    .beat_push        (beat_push),
+    .beat_data        (beat_data)
+  );
+
+  hrd_pack u_pack (
+    .core_clk          (core_clk),
+    .core_reset_east_q (core_reset_east_q),
+    .stall_east_q      (stall_east_q),
+    .beat_push         (beat_push),
+    .beat_data         (beat_data),
+    .beat_first        (e2_first),
+    .beat_last         (e2_last),
+    .beat_end          (e2_end),
+    .m_out_tdata       (m_out_tdata),
+    .m_out_tvalid      (m_out_tvalid),
+    .m_out_tlast       (m_out_tlast),
+    .m_out_tuser       (m_out_tuser),
+    .m_out_tready      (m_out_tready),
+    .pass_done_q       (pass_done)
+  );
+
+  hrd_ctrl u_ctrl (
+    .core_clk           (core_clk),
+    .core_reset_east_q  (core_reset_east_q),
+    .stall_east_q       (stall_east_q),
+    .commit_taken       (commit_taken),
+    .config_width_beats (config_width_beats),
+    .config_height      (config_height),
+    .base_accept        (base_accept),
+    .base_fill_done     (base_fill_done),
+    .window_valid       (window_valid),
+    .resid_valid        (resid_valid),
+    .pass_done          (pass_done),
+    .core_idle          (core_idle),
+    .pass_count         (pass_count),
+    .beat_wanted        (beat_wanted),
+    .resid_take         (resid_take),
+    .window_read        (window_read),
+    .window_word        (window_word),
+    .advance_p          (advance_p),
+    .next_pair          (next_pair),
+    .next_rotation      (next_rotation),
+    .next_pattern       (next_pattern),
+    .advance_e1         (advance_e1),
+    .p_pair_q           (p_pair),
+    .p_shift_q          (p_shift),
+    .p_edge_left_q      (p_edge_left),
+    .p_edge_right_q     (p_edge_right),
+    .advance_e2         (advance_e2),
+    .e2_valid_q         (e2_valid),
+    .e2_odd_q           (e2_odd),
+    .e2_first_q         (e2_first),
+    .e2_last_q          (e2_last),
+    .e2_end_q           (e2_end)
+  );
+
   // ==========================================================================
   // Scan
   // ==========================================================================
