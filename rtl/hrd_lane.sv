@@ -87,17 +87,19 @@ module hrd_lane (
   logic [1:0]   state_q;
   logic         switch_q;
   logic [31:0]  head_q;
-  logic [11:0]  remaining_q;
   logic [4:0]   slot_q;
   logic [15:0]  map_q;
   logic [15:0]  pending_q;
-  logic [3:0]   group_q;
+  logic [30:0]  tree_held_q;
+  logic         map_load_q;
   logic [2:0]   residual_q;
 
-  // Prefetch words, oldest first
+  // Prefetch words, a ring of three from the oldest at word_head_q
   logic [127:0] word_q       [3];
   logic [1:0]   word_tag_q   [3];
+  logic [1:0]   word_head_q;
   logic [1:0]   word_count_q;
+  logic         pop_pending_q;
 
   // Fetch
   logic         fetch_request_q;
@@ -110,17 +112,19 @@ module hrd_lane (
 
   // Symbol lookup stage
   logic         lookup_valid_q;
+  logic         lookup_tree_q;
   logic         lookup_residual_q;
   logic         lookup_end_q;
   logic         lookup_miss_q;
   logic [4:0]   lookup_shift_q;
-  logic [11:0]  lookup_remaining_q;
+  logic [11:0]  lookup_length_q;
   logic [23:0]  lookup_peek_q;
   logic [11:0]  lookup_select_q;
   logic         lookup_escape_q;
   logic [2:0]   lookup_position_q;
   logic [3:0]   lookup_group_q;
   logic [4:0]   lookup_slot_q;
+  logic [11:0]  remaining_q;
   logic         tile_bad_q;
 
   // Group assembly and writes
@@ -139,10 +143,13 @@ module hrd_lane (
   // Presence tree
   // ==========================================================================
 
-  // Tree bit k is head bit 31 - k. The length needs only the number of ones
-  // per level, because each level's bits are contiguous on the stream.
+  // Tree bit k is head bit 31 - k. The length is one bit plus two for
+  // every 1 above the leaves. Each level's bits are contiguous on the
+  // stream, so the level-3 count is taken for every possible level-1 and
+  // level-2 count at once and the matching one is selected.
   logic [30:0]  tree_bits;
   logic [4:0]   tree_length;
+  logic         tree_coded;
   logic [15:0]  tree_map;
 
   always_comb begin
@@ -153,33 +160,61 @@ module hrd_lane (
 
   always_comb begin
     logic [1:0] level1_ones;
-    logic [2:0] level2_ones;
+    logic [2:0] level2_ones [3];
     logic [3:0] level3_ones;
-    logic [4:0] level3_start;
 
-    level1_ones  = 2'(tree_bits[1]) + 2'(tree_bits[2]);
-    level2_ones  = '0;
-    level3_ones  = '0;
-    level3_start = 5'd3 + {2'b0, level1_ones, 1'b0};
+    level1_ones    = 2'(tree_bits[1]) + 2'(tree_bits[2]);
+    level2_ones[0] = '0;
+    level2_ones[1] = 3'(tree_bits[3]) + 3'(tree_bits[4]);
+    level2_ones[2] = 3'(tree_bits[3]) + 3'(tree_bits[4]) + 3'(tree_bits[5]) + 3'(tree_bits[6]);
 
-    for (int k = 0; k < 4; k++) begin
-      if (k < 2 * int'(level1_ones)) begin
-        level2_ones = level2_ones + 3'(tree_bits[3 + k]);
+    tree_length = '0;
+    for (int k1 = 0; k1 <= 2; k1++) begin
+      for (int k2 = 0; k2 <= 2 * k1; k2++) begin
+        level3_ones = '0;
+        for (int k = 0; k < 2 * k2; k++) begin
+          level3_ones = level3_ones + 4'(tree_bits[3 + 2 * k1 + k]);
+        end
+        tree_length = tree_length
+                    | ({5{tree_bits[0] && level1_ones == 2'(k1) && level2_ones[k1] == 3'(k2)}}
+                       & (5'(3 + 2 * (k1 + k2)) + {level3_ones, 1'b0}));
       end
     end
+    tree_length = tree_length | {4'b0, !tree_bits[0]};
+  end
 
-    for (int k = 0; k < 8; k++) begin
-      if (k < 2 * int'(level2_ones)) begin
-        level3_ones = level3_ones + 4'(tree_bits[int'(level3_start) + k]);
+  // Whether any group is coded is found the same way, from the leaf bits
+  // that follow each possible level-3 count.
+  always_comb begin
+    logic [1:0] level1_ones;
+    logic [2:0] level2_ones [3];
+    logic [3:0] level3_ones;
+    logic       leaf_one;
+
+    level1_ones    = 2'(tree_bits[1]) + 2'(tree_bits[2]);
+    level2_ones[0] = '0;
+    level2_ones[1] = 3'(tree_bits[3]) + 3'(tree_bits[4]);
+    level2_ones[2] = 3'(tree_bits[3]) + 3'(tree_bits[4]) + 3'(tree_bits[5]) + 3'(tree_bits[6]);
+
+    tree_coded = 1'b0;
+    for (int k1 = 0; k1 <= 2; k1++) begin
+      for (int k2 = 0; k2 <= 2 * k1; k2++) begin
+        level3_ones = '0;
+        for (int k = 0; k < 2 * k2; k++) begin
+          level3_ones = level3_ones + 4'(tree_bits[3 + 2 * k1 + k]);
+        end
+        leaf_one = 1'b0;
+        for (int k = 0; k < 4 * k2; k++) begin
+          leaf_one = leaf_one || ((5'(k) < {level3_ones, 1'b0}) && tree_bits[3 + 2 * k1 + 2 * k2 + k]);
+        end
+        tree_coded = tree_coded
+                  || (tree_bits[0] && level1_ones == 2'(k1) && level2_ones[k1] == 3'(k2) && leaf_one);
       end
-    end
-
-    if (tree_bits[0]) begin
-      tree_length = 5'd3 + {2'b0, level1_ones, 1'b0} + {1'b0, level2_ones, 1'b0} + {level3_ones, 1'b0};
-    end else begin
-      tree_length = 5'd1;
     end
   end
+
+  // The map itself is decoded in the cycle after the tree, from the held
+  // tree bits, and is first needed at the end of the first group.
 
   always_comb begin
     logic [1:0] level1;
@@ -188,7 +223,7 @@ module hrd_lane (
     logic [4:0] position;
     logic [3:0] rank;
 
-    level1   = tree_bits[0] ? {tree_bits[2], tree_bits[1]} : 2'b00;
+    level1   = tree_held_q[0] ? {tree_held_q[2], tree_held_q[1]} : 2'b00;
     level2   = '0;
     level3   = '0;
     tree_map = '0;
@@ -197,8 +232,8 @@ module hrd_lane (
     rank     = '0;
     for (int m = 0; m < 2; m++) begin
       if (level1[m]) begin
-        level2[2 * m]     = tree_bits[int'(position) + 2 * int'(rank)];
-        level2[2 * m + 1] = tree_bits[int'(position) + 2 * int'(rank) + 1];
+        level2[2 * m]     = tree_held_q[int'(position) + 2 * int'(rank)];
+        level2[2 * m + 1] = tree_held_q[int'(position) + 2 * int'(rank) + 1];
         rank              = rank + 4'd1;
       end
     end
@@ -207,8 +242,8 @@ module hrd_lane (
     rank     = '0;
     for (int m = 0; m < 4; m++) begin
       if (level2[m]) begin
-        level3[2 * m]     = tree_bits[int'(position) + 2 * int'(rank)];
-        level3[2 * m + 1] = tree_bits[int'(position) + 2 * int'(rank) + 1];
+        level3[2 * m]     = tree_held_q[int'(position) + 2 * int'(rank)];
+        level3[2 * m + 1] = tree_held_q[int'(position) + 2 * int'(rank) + 1];
         rank              = rank + 4'd1;
       end
     end
@@ -217,8 +252,8 @@ module hrd_lane (
     rank     = '0;
     for (int m = 0; m < 8; m++) begin
       if (level3[m]) begin
-        tree_map[2 * m]     = tree_bits[int'(position) + 2 * int'(rank)];
-        tree_map[2 * m + 1] = tree_bits[int'(position) + 2 * int'(rank) + 1];
+        tree_map[2 * m]     = tree_held_q[int'(position) + 2 * int'(rank)];
+        tree_map[2 * m + 1] = tree_held_q[int'(position) + 2 * int'(rank) + 1];
         rank                = rank + 4'd1;
       end
     end
@@ -240,44 +275,51 @@ module hrd_lane (
 
   assign peek_code = head_q[31:20];
 
+  // Each compare is only as wide as its code length. The end of each
+  // length's range, first plus count, is registered here so that no adder
+  // of the table lies in the loop.
   for (genvar l = 1; l <= 12; l++) begin : g_length
-    logic [11:0] value;
-    logic [12:0] first;
-    logic [6:0]  count;
-    logic [13:0] limit;
+    logic [l - 1:0] value;
+    logic [12:0]    first;
+    logic [6:0]     count;
+    logic [13:0]    limit;
+    logic [l - 1:0] limit_low_q;
+    logic           limit_high_q;
+    logic           first_fits;
 
-    assign value = peek_code >> (12 - l);
+    assign value = peek_code[11 -: l];
     assign first = code_first[13 * (l - 1) +: 13];
     assign count = code_count[7 * (l - 1) +: 7];
     assign limit = {1'b0, first} + {7'b0, count};
 
-    assign code_match[l - 1]   = ({1'b0, value} >= first) && ({2'b0, value} < limit);
-    assign escape_equal[l - 1] = (escape_length == 4'(l)) && (value[l - 1:0] == escape_code[l - 1:0]);
+    always_ff @(posedge clk) begin
+      if (!stall) begin
+        limit_low_q  <= limit[l - 1:0];
+        limit_high_q <= |limit[13:l];
+      end
+    end
+
+    assign first_fits = ~|first[12:l];
+
+    assign code_match[l - 1]   = first_fits && (value >= first[l - 1:0])
+                              && (limit_high_q || value < limit_low_q);
+    assign escape_equal[l - 1] = (escape_length == 4'(l)) && (value == escape_code[l - 1:0]);
   end
 
   always_comb begin
-    logic seen;
-
-    seen        = 1'b0;
-    code_select = '0;
     for (int l = 0; l < 12; l++) begin
-      code_select[l] = code_match[l] && !seen;
-      seen           = seen || code_match[l];
+      code_select[l] = code_match[l] && !(|(code_match & ((12'd1 << l) - 12'd1)));
     end
   end
 
   assign code_escape = |(code_select & escape_equal);
   assign code_miss   = ~|code_match;
 
+  // Both shift amounts of a length are formed before its match is known
   always_comb begin
     code_shift = '0;
     for (int l = 0; l < 12; l++) begin
-      if (code_select[l]) begin
-        code_shift = 5'(l + 1);
-      end
-    end
-    if (code_escape) begin
-      code_shift = code_shift + 5'd12;
+      code_shift = code_shift | ({5{code_select[l]}} & (escape_equal[l] ? 5'(l + 13) : 5'(l + 1)));
     end
   end
 
@@ -287,13 +329,28 @@ module hrd_lane (
 
   // The 64-bit window is the held head and the next 32 bits taken from the
   // two oldest prefetch words at the read offset.
+  logic [1:0]   word_second;
+  logic [1:0]   word_third;
+  logic [1:0]   word_oldest;
+  logic [1:0]   word_after;
+  logic [1:0]   word_last;
+  logic [1:0]   word_count;
   logic [255:0] word_pair;
   logic [31:0]  fresh_bits;
   logic [63:0]  window;
   logic [31:0]  head_shifted;
   logic [4:0]   shift;
 
-  assign word_pair  = {word_q[0], word_q[1]};
+  // A word passed by the loop leaves the ring one cycle later, so that the
+  // loop drives only pop_pending_q. Until then the ring is read from the
+  // word after it.
+  assign word_second = (word_head_q == 2'd2) ? 2'd0 : word_head_q + 2'd1;
+  assign word_third  = (word_head_q == 2'd0) ? 2'd2 : word_head_q - 2'd1;
+  assign word_oldest = pop_pending_q ? word_second : word_head_q;
+  assign word_after  = pop_pending_q ? word_third  : word_second;
+  assign word_last   = pop_pending_q ? word_head_q : word_third;
+  assign word_count  = word_count_q - 2'(pop_pending_q);
+  assign word_pair   = {word_q[word_oldest], word_q[word_after]};
   assign fresh_bits = word_pair[8'd255 - {1'b0, read_offset_q} -: 32];
   assign window     = {head_q, fresh_bits};
 
@@ -321,8 +378,8 @@ module hrd_lane (
   logic         advance;
   logic [7:0]   offset_sum;
   logic         offset_carry;
-  logic [3:0]   pending_first;
-  logic [3:0]   map_first;
+  logic [15:0]  pending_rest;
+  logic [3:0]   group_current;
   logic         lookup_group_done;
 
   // Head loads from the fresh bits when a tile starts
@@ -330,15 +387,16 @@ module hrd_lane (
   assign decoding  = (state_q == STATE_DECODE);
 
   assign group_last = (residual_q == 3'd7);
-  assign tile_last  = group_last && (pending_q == '0);
+  assign tile_last  = group_last && (pending_rest == '0);
 
-  // Tile ends that were not foreseen one cycle ahead
-  assign tile_end = (state_q == STATE_TREE && tree_map == '0)
-                 || (decoding && tile_last && !switch_q);
+  // Last residuals that were not foreseen one cycle ahead. A tile with no
+  // coded group ends through the idle state, which keeps the tree decode
+  // out of the read side's controls.
+  assign tile_end = decoding && tile_last && !switch_q;
 
   // The read side moves to the waiting tile one cycle before the last
   // residual, so that the next tile's head loads in the last residual's cycle.
-  assign switch_predict = decoding && !switch_q && (residual_q == 3'd6) && (pending_q == '0)
+  assign switch_predict = decoding && !switch_q && (residual_q == 3'd6) && (pending_rest == '0)
                        && next_valid_q;
 
   assign switch_read = next_valid_q
@@ -347,8 +405,8 @@ module hrd_lane (
   // Words the fresh bits need
   assign need_head_word   = read_index_q < read_words_q;
   assign need_second_word = (read_offset_q > 7'd96) && ({1'b0, read_index_q} + 6'd1 < {1'b0, read_words_q});
-  assign have_head_word   = (word_count_q != 2'd0) && (word_tag_q[0] == read_tag_q);
-  assign have_second_word = (word_count_q >= 2'd2) && (word_tag_q[1] == read_tag_q);
+  assign have_head_word   = (word_count != 2'd0) && (word_tag_q[word_oldest] == read_tag_q);
+  assign have_second_word = (word_count >= 2'd2) && (word_tag_q[word_after] == read_tag_q);
   assign fresh_ready      = (!need_head_word || have_head_word) && (!need_second_word || have_second_word);
 
   // A full group or a finished tile waits for its register
@@ -372,21 +430,14 @@ module hrd_lane (
 
   assign offset_carry = offset_sum[7];
 
-  // Next coded group
-  always_comb begin
-    pending_first = '0;
-    for (int g = 15; g >= 0; g--) begin
-      if (pending_q[g]) begin
-        pending_first = 4'(g);
-      end
-    end
-  end
+  // Coded groups still to decode, the lowest being the current one
+  assign pending_rest = pending_q & (pending_q - 16'd1);
 
   always_comb begin
-    map_first = '0;
-    for (int g = 15; g >= 0; g--) begin
-      if (tree_map[g]) begin
-        map_first = 4'(g);
+    group_current = '0;
+    for (int g = 0; g < 16; g++) begin
+      if (pending_q[g] && !pending_rest[g]) begin
+        group_current = group_current | 4'(g);
       end
     end
   end
@@ -433,7 +484,7 @@ module hrd_lane (
       if (switch_read) begin
         read_active_q <= 1'b1;
         read_tag_q    <= read_tag_q + 2'd1;
-      end else if (tile_end) begin
+      end else if (tile_end || (state_q == STATE_TREE && !tree_coded)) begin
         read_active_q <= 1'b0;
       end
     end
@@ -477,13 +528,7 @@ module hrd_lane (
           state_q <= STATE_TREE;
         end
         STATE_TREE: begin
-          if (tree_map != '0) begin
-            state_q <= STATE_DECODE;
-          end else if (switch_read) begin
-            state_q <= STATE_LOAD;
-          end else begin
-            state_q <= STATE_IDLE;
-          end
+          state_q <= tree_coded ? STATE_DECODE : STATE_IDLE;
         end
         default: begin
           if (switch_q) begin
@@ -499,12 +544,10 @@ module hrd_lane (
   always_ff @(posedge clk) begin
     if (advance) begin
       if (head_load) begin
-        head_q      <= fresh_bits;
-        remaining_q <= read_length_q;
-        slot_q      <= read_slot_q;
+        head_q <= fresh_bits;
+        slot_q <= read_slot_q;
       end else if (state_q == STATE_TREE || decoding) begin
-        head_q      <= head_shifted;
-        remaining_q <= remaining_q - {7'b0, shift};
+        head_q <= head_shifted;
       end
     end
   end
@@ -512,17 +555,25 @@ module hrd_lane (
   always_ff @(posedge clk) begin
     if (advance) begin
       if (state_q == STATE_TREE) begin
-        map_q      <= tree_map;
-        pending_q  <= tree_map & ~(16'd1 << map_first);
-        group_q    <= map_first;
-        residual_q <= '0;
+        tree_held_q <= tree_bits;
+        residual_q  <= '0;
       end else if (decoding) begin
         residual_q <= residual_q + 3'd1;
-        if (group_last) begin
-          pending_q <= pending_q & ~(16'd1 << pending_first);
-          group_q   <= pending_first;
+        if (map_load_q) begin
+          map_q     <= tree_map;
+          pending_q <= tree_map;
+        end else if (group_last) begin
+          pending_q <= pending_rest;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      map_load_q <= 1'b0;
+    end else if (advance) begin
+      map_load_q <= (state_q == STATE_TREE);
     end
   end
 
@@ -531,11 +582,12 @@ module hrd_lane (
   // ==========================================================================
 
   // A tile switch drops every word of the old tile, and a capture of an old
-  // word that was already in flight is dropped on arrival.
+  // word that was already in flight is dropped on arrival. Pops only move
+  // the head, so the decode loop drives no wide register enable.
   logic [1:0]   read_tag_next;
   logic [1:0]   old_words;
   logic [1:0]   pop_count;
-  logic [1:0]   kept_count;
+  logic [1:0]   word_tail;
   logic         capture_keep;
   logic [127:0] capture_data;
 
@@ -543,52 +595,52 @@ module hrd_lane (
 
   always_comb begin
     old_words = '0;
-    if (word_count_q != 2'd0 && word_tag_q[0] == read_tag_q) begin
+    if (word_count != 2'd0 && word_tag_q[word_oldest] == read_tag_q) begin
       old_words = 2'd1;
-      if (word_count_q >= 2'd2 && word_tag_q[1] == read_tag_q) begin
+      if (word_count >= 2'd2 && word_tag_q[word_after] == read_tag_q) begin
         old_words = 2'd2;
-        if (word_count_q == 2'd3 && word_tag_q[2] == read_tag_q) begin
+        if (word_count == 2'd3 && word_tag_q[word_last] == read_tag_q) begin
           old_words = 2'd3;
         end
       end
     end
   end
 
+  assign pop_count = 2'(pop_pending_q) + ((advance && switch_read) ? old_words : 2'd0);
+
   always_comb begin
-    pop_count = '0;
-    if (advance) begin
-      if (switch_read) begin
-        pop_count = old_words;
-      end else if (offset_carry && need_head_word) begin
-        pop_count = 2'd1;
-      end
-    end
+    case (word_count_q)
+      2'd0:    word_tail = word_head_q;
+      2'd1:    word_tail = word_second;
+      default: word_tail = word_third;
+    endcase
   end
 
-  assign kept_count   = word_count_q - pop_count;
   assign capture_keep = capture_q && !stall
                      && (capture_tag_q == read_tag_next || capture_tag_q == read_tag_next + 2'd1);
   assign capture_data = bits_read_data[capture_bank_q];
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
-      word_count_q <= '0;
+      word_head_q   <= '0;
+      word_count_q  <= '0;
+      pop_pending_q <= 1'b0;
     end else if (!stall) begin
-      word_count_q <= kept_count + 2'(capture_keep);
+      pop_pending_q <= advance && !switch_read && offset_carry && need_head_word;
+      word_count_q  <= word_count_q - pop_count + 2'(capture_keep);
+      case (pop_count)
+        2'd0:    word_head_q <= word_head_q;
+        2'd1:    word_head_q <= word_second;
+        2'd2:    word_head_q <= word_third;
+        default: word_head_q <= word_head_q;
+      endcase
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!stall) begin
-      for (int e = 0; e < 3; e++) begin
-        if (capture_keep && 2'(e) == kept_count) begin
-          word_q[e]     <= capture_data;
-          word_tag_q[e] <= capture_tag_q;
-        end else if (pop_count != 2'd0 && e + int'(pop_count) < 3) begin
-          word_q[e]     <= word_q[e + int'(pop_count)];
-          word_tag_q[e] <= word_tag_q[e + int'(pop_count)];
-        end
-      end
+    if (capture_keep) begin
+      word_q[word_tail]     <= capture_data;
+      word_tag_q[word_tail] <= capture_tag_q;
     end
   end
 
@@ -615,7 +667,7 @@ module hrd_lane (
   assign fetch_left_next = fetch_left_q - 5'(fetch_taken);
 
   // Pops of this cycle are left out, so the count can only be high
-  assign fetch_occupancy = 3'(word_count_q) - 3'((advance && switch_read) ? old_words : 2'd0)
+  assign fetch_occupancy = 3'(word_count_q) - 3'(pop_count)
                          + 3'(capture_keep) + 3'(fetch_taken);
 
   always_ff @(posedge clk) begin
@@ -665,16 +717,17 @@ module hrd_lane (
 
   always_ff @(posedge clk) begin
     if (advance) begin
+      lookup_tree_q      <= (state_q == STATE_TREE);
       lookup_residual_q  <= decoding;
-      lookup_end_q       <= tile_end || (decoding && switch_q);
+      lookup_end_q       <= tile_end || (decoding && switch_q) || (state_q == STATE_TREE && !tree_coded);
       lookup_miss_q      <= decoding && code_miss;
       lookup_shift_q     <= shift;
-      lookup_remaining_q <= remaining_q;
+      lookup_length_q    <= read_length_q;
       lookup_peek_q      <= head_q[31:8];
       lookup_select_q    <= code_select;
       lookup_escape_q    <= code_escape;
       lookup_position_q  <= residual_q;
-      lookup_group_q     <= group_q;
+      lookup_group_q     <= group_current;
       lookup_slot_q      <= slot_q;
     end
   end
@@ -717,15 +770,25 @@ module hrd_lane (
     end
   end
 
-  // Overrun of the tile length shows one cycle after its code
-  assign entry_bad = lookup_miss_q || ({7'b0, lookup_shift_q} > lookup_remaining_q);
-  assign tile_bad  = tile_bad_q || entry_bad;
+  // Bits left in the tile are counted here, one cycle after the loop, so an
+  // overrun shows one cycle after its code.
+  logic [11:0]  remaining_base;
+
+  assign remaining_base = lookup_tree_q ? lookup_length_q : remaining_q;
+  assign entry_bad      = lookup_miss_q || ({7'b0, lookup_shift_q} > remaining_base);
+  assign tile_bad       = tile_bad_q || entry_bad;
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
       tile_bad_q <= 1'b0;
     end else if (advance && lookup_valid_q) begin
       tile_bad_q <= tile_bad && !lookup_end_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && lookup_valid_q) begin
+      remaining_q <= remaining_base - {7'b0, lookup_shift_q};
     end
   end
 
@@ -791,7 +854,7 @@ module hrd_lane (
   always_ff @(posedge clk) begin
     if (advance && lookup_valid_q && lookup_end_q) begin
       done_slot_q <= lookup_slot_q;
-      done_map_q  <= tile_bad ? '0 : map_q;
+      done_map_q  <= (tile_bad || lookup_tree_q) ? '0 : map_q;
     end
   end
 
