@@ -30,13 +30,17 @@ module hrd_correct (
   logic [2:0][12:0] base_resid_even_q;
   logic [2:0][12:0] base_resid_odd_q;
 
-  always_ff @(posedge core_clk) begin
-    if (!stall_east_q && advance_e2) begin
-      for (int slot = 0; slot < 3; slot++) begin
-        base_resid_even_q[slot] <= {3'b000, block_base_q[slot]}
-                                 + {resid_data[12*slot + 11], resid_data[12*slot +: 12]};
-        base_resid_odd_q[slot]  <= {3'b000, block_base_q[slot]}
-                                 + {resid_data[36 + 12*slot + 11], resid_data[36 + 12*slot +: 12]};
+  for (genvar slot = 0; slot < 3; slot++) begin : g_stage
+    logic [11:0] resid_even;
+    logic [11:0] resid_odd;
+
+    assign resid_even = resid_data[12*slot +: 12];
+    assign resid_odd  = resid_data[36 + 12*slot +: 12];
+
+    always_ff @(posedge core_clk) begin
+      if (!stall_east_q && advance_e2) begin
+        base_resid_even_q[slot] <= {3'b000, block_base_q[slot]} + {resid_even[11], resid_even};
+        base_resid_odd_q[slot]  <= {3'b000, block_base_q[slot]} + {resid_odd[11], resid_odd};
       end
     end
   end
@@ -47,36 +51,45 @@ module hrd_correct (
 
   // O = clamp(U + B + E - ((S + 2) >> 2)), with S the sum of the block's
   // four filter results. Index 0 is the left column, and even before odd.
+  function automatic logic [12:0] block_mean(
+    input logic [1:0][12:0] upsampled_even,
+    input logic [1:0][12:0] upsampled_odd
+  );
+    logic signed [14:0] block_sum;
+    logic        [1:0]  unused_quarter;
+    block_sum = 15'(signed'(upsampled_even[0])) + 15'(signed'(upsampled_even[1]))
+              + 15'(signed'(upsampled_odd[0]))  + 15'(signed'(upsampled_odd[1])) + 15'sd2;
+    {block_mean, unused_quarter} = block_sum;
+  endfunction
+
+  function automatic logic [9:0] corrected_sample(
+    input logic [12:0] upsampled,
+    input logic [12:0] base_resid,
+    input logic [12:0] mean
+  );
+    logic signed [14:0] value;
+    value = 15'(signed'(upsampled)) + 15'(signed'(base_resid)) - 15'(signed'(mean));
+    if (value < 0) begin
+      corrected_sample = '0;
+    end else if (value > 15'sd1023) begin
+      corrected_sample = 10'd1023;
+    end else begin
+      corrected_sample = value[9:0];
+    end
+  endfunction
+
   function automatic logic [1:0][1:0][9:0] correct_block(
     input logic [1:0][12:0] upsampled_even,
     input logic [1:0][12:0] upsampled_odd,
     input logic [1:0][12:0] base_resid_even,
     input logic [1:0][12:0] base_resid_odd
   );
-    logic signed [14:0] block_sum;
-    logic signed [12:0] mean;
-    logic signed [14:0] value;
-    logic        [1:0]  unused_quarter;
-    block_sum = 15'(signed'(upsampled_even[0])) + 15'(signed'(upsampled_even[1]))
-              + 15'(signed'(upsampled_odd[0]))  + 15'(signed'(upsampled_odd[1])) + 15'sd2;
-    {mean, unused_quarter} = block_sum;
-    for (int column = 0; column < 2; column++) begin
-      for (int row = 0; row < 2; row++) begin
-        if (row == 0) begin
-          value = 15'(signed'(upsampled_even[column])) + 15'(signed'(base_resid_even[column]));
-        end else begin
-          value = 15'(signed'(upsampled_odd[column])) + 15'(signed'(base_resid_odd[column]));
-        end
-        value = value - 15'(mean);
-        if (value < 0) begin
-          correct_block[row][column] = '0;
-        end else if (value > 15'sd1023) begin
-          correct_block[row][column] = 10'd1023;
-        end else begin
-          correct_block[row][column] = value[9:0];
-        end
-      end
-    end
+    logic [12:0] mean;
+    mean = block_mean(upsampled_even, upsampled_odd);
+    correct_block = {corrected_sample(upsampled_odd[1],  base_resid_odd[1],  mean),
+                     corrected_sample(upsampled_odd[0],  base_resid_odd[0],  mean),
+                     corrected_sample(upsampled_even[1], base_resid_even[1], mean),
+                     corrected_sample(upsampled_even[0], base_resid_even[0], mean)};
   endfunction
 
   // An even half-beat holds one whole block and the left column of a block

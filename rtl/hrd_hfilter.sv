@@ -39,15 +39,33 @@ module hrd_hfilter (
   // token loads at E1. Taps on positions 1 to 5 are summed at E1, taps on 6
   // and 7 at E2. The pattern is the token's place in a run of four
   // half-beats, which repeats every six lower columns.
-  localparam int START [4][3] = '{'{3, 3, 4}, '{2, 3, 3}, '{2, 2, 3}, '{1, 2, 2}};
-  localparam int PHASE [4][3] = '{'{1, 0, 1}, '{0, 1, 0}, '{1, 0, 1}, '{0, 1, 0}};
-  localparam int BLOCK [4][3] = '{'{4, 5, 5}, '{4, 4, 5}, '{3, 4, 4}, '{3, 3, 4}};
+  function automatic int start_position(input int pattern, input int slot);
+    case (pattern)
+      0:       start_position = slot == 2 ? 4 : 3;
+      1:       start_position = slot == 0 ? 2 : 3;
+      2:       start_position = slot == 2 ? 3 : 2;
+      default: start_position = slot == 0 ? 1 : 2;
+    endcase
+  endfunction
+
+  // Output column phase, which alternates across the three slots
+  function automatic int tap_phase(input int pattern, input int slot);
+    tap_phase = (pattern + slot + 1) % 2;
+  endfunction
+
+  // Position of the column whose lower sample offsets the slot's block
+  function automatic int block_position(input int pattern, input int slot);
+    block_position = start_position(pattern, slot) + 2 - tap_phase(pattern, slot);
+  endfunction
 
   // Position 1 is read only by slot 0, position 7 only by slot 2
-  localparam int FIRST_OLDER [3] = '{1, 2, 2};
-  localparam int LAST_NEWER  [3] = '{6, 6, 7};
-  localparam int OLDER_ROWS  [3] = '{20, 16, 16};
-  localparam int NEWER_ROWS  [3] = '{4, 4, 8};
+  function automatic int first_older(input int slot);
+    first_older = slot == 0 ? 1 : 2;
+  endfunction
+
+  function automatic int last_newer(input int slot);
+    last_newer = slot == 2 ? 7 : 6;
+  endfunction
 
   // ==========================================================================
   // Arithmetic helpers
@@ -58,11 +76,8 @@ module hrd_hfilter (
 
   // Rounding term, less the bias of the slot's products (six, five, six)
   localparam logic [SUM_BITS-1:0] PRODUCT_BIAS = SUM_BITS'(85 << 13);
-  localparam logic [2:0][SUM_BITS-1:0] SLOT_BASE = {
-    SUM_BITS'(32) - SUM_BITS'(6) * PRODUCT_BIAS,
-    SUM_BITS'(32) - SUM_BITS'(5) * PRODUCT_BIAS,
-    SUM_BITS'(32) - SUM_BITS'(6) * PRODUCT_BIAS
-  };
+  localparam logic [SUM_BITS-1:0] SIX_BASE     = SUM_BITS'(32) - SUM_BITS'(6) * PRODUCT_BIAS;
+  localparam logic [SUM_BITS-1:0] FIVE_BASE    = SUM_BITS'(32) - SUM_BITS'(5) * PRODUCT_BIAS;
 
   function automatic logic [7:0] tap_at(
     input logic [63:0] taps,
@@ -73,9 +88,9 @@ module hrd_hfilter (
     int k;
     tap_at = '0;
     for (int m = 0; m < 4; m++) begin
-      k = position - START[m][slot];
+      k = position - start_position(m, int'(slot));
       if (pattern == 2'(m) && k >= 0 && k <= 3) begin
-        tap_at = taps[8*(4*PHASE[m][slot] + k) +: 8];
+        tap_at = taps[8*(4*tap_phase(m, int'(slot)) + k) +: 8];
       end
     end
   endfunction
@@ -100,27 +115,29 @@ module hrd_hfilter (
 
   // Four Booth rows of one product, sign extension folded into the slot
   // constant and the negate bit of digit i - 1 in the free low bits of row i
-  function automatic logic [3:0][SUM_BITS-1:0] product_rows(
+  function automatic logic [4*SUM_BITS-1:0] product_rows(
     input logic [12:0] value,
     input logic [11:0] digits
   );
     logic [13:0] magnitude;
     logic [13:0] signed_row;
+    product_rows = '0;
     for (int i = 0; i < 4; i++) begin
       magnitude  = ({14{digits[3*i]}} & {value[12], value})
                  | ({14{digits[3*i + 1]}} & {value, 1'b0});
       signed_row = magnitude ^ {14{digits[3*i + 2]}};
-      product_rows[i] = SUM_BITS'({~signed_row[13], signed_row[12:0]}) << (2*i);
+      product_rows[SUM_BITS*i +: SUM_BITS] = SUM_BITS'({~signed_row[13], signed_row[12:0]}) << (2*i);
       if (i > 0) begin
-        product_rows[i][2*i - 2] = digits[3*i - 1];
+        product_rows[SUM_BITS*i + 2*i - 2] = digits[3*i - 1];
       end
     end
   endfunction
 
-  // Three-to-two compression in queue order, which builds a balanced tree
-  function automatic logic [1:0][SUM_BITS-1:0] compress(
-    input logic [MAX_ROWS-1:0][SUM_BITS-1:0] rows,
-    input int                                count
+  // Three-to-two compression in queue order, which builds a balanced tree.
+  // The result is the carry row above the sum row.
+  function automatic logic [2*SUM_BITS-1:0] compress(
+    input logic [MAX_ROWS*SUM_BITS-1:0] rows,
+    input int                           count
   );
     logic [SUM_BITS-1:0] queue [3*MAX_ROWS];
     logic [SUM_BITS-1:0] a;
@@ -130,7 +147,7 @@ module hrd_hfilter (
       queue[i] = '0;
     end
     for (int i = 0; i < MAX_ROWS; i++) begin
-      queue[i] = rows[i];
+      queue[i] = rows[SUM_BITS*i +: SUM_BITS];
     end
     for (int step = 0; step < MAX_ROWS - 2; step++) begin
       if (step < count - 2) begin
@@ -162,9 +179,8 @@ module hrd_hfilter (
 
   always_ff @(posedge core_clk) begin
     if (!stall_east_q) begin
-      for (int phase = 0; phase < 2; phase++) begin
-        negative_count_q[phase] <= negative_taps(config_taps, phase);
-      end
+      negative_count_q[0] <= negative_taps(config_taps, 0);
+      negative_count_q[1] <= negative_taps(config_taps, 1);
     end
   end
 
@@ -179,21 +195,31 @@ module hrd_hfilter (
   always_ff @(posedge core_clk) begin
     if (!stall_east_q && advance_p) begin
       pattern_q <= next_pattern;
-      for (int slot = 0; slot < 3; slot++) begin
-        for (int position = 1; position <= 5; position++) begin
-          if (position >= FIRST_OLDER[slot]) begin
-            older_digits_q[slot][position] <= booth_digits(tap_at(config_taps, next_pattern,
-                                                                  2'(slot), position));
-          end else begin
-            older_digits_q[slot][position] <= '0;
+    end
+  end
+
+  for (genvar slot = 0; slot < 3; slot++) begin : g_digits
+    for (genvar position = 1; position <= 7; position++) begin : g_position
+      if (position <= 5) begin : g_older
+        always_ff @(posedge core_clk) begin
+          if (!stall_east_q && advance_p) begin
+            if (position >= first_older(slot)) begin
+              older_digits_q[slot][position] <= booth_digits(tap_at(config_taps, next_pattern,
+                                                                    2'(slot), position));
+            end else begin
+              older_digits_q[slot][position] <= '0;
+            end
           end
         end
-        for (int position = 6; position <= 7; position++) begin
-          if (position <= LAST_NEWER[slot]) begin
-            newer_digits_q[slot][position] <= booth_digits(tap_at(config_taps, next_pattern,
-                                                                  2'(slot), position));
-          end else begin
-            newer_digits_q[slot][position] <= '0;
+      end else begin : g_newer
+        always_ff @(posedge core_clk) begin
+          if (!stall_east_q && advance_p) begin
+            if (position <= last_newer(slot)) begin
+              newer_digits_q[slot][position] <= booth_digits(tap_at(config_taps, next_pattern,
+                                                                    2'(slot), position));
+            end else begin
+              newer_digits_q[slot][position] <= '0;
+            end
           end
         end
       end
@@ -209,38 +235,41 @@ module hrd_hfilter (
   logic [1:0][2:0][SUM_BITS-1:0] older_carry;
   logic [2:0][9:0]               block_base;
 
-  always_comb begin
-    logic [MAX_ROWS-1:0][SUM_BITS-1:0] rows;
-    logic [1:0][SUM_BITS-1:0]          reduced;
+  assign older_column[0] = {newest_even[1], newest_even[0], middle_even[1], middle_even[0],
+                            oldest_even_high};
+  assign older_column[1] = {newest_odd[1], newest_odd[0], middle_odd[1], middle_odd[0],
+                            oldest_odd_high};
 
-    older_column[0] = {newest_even[1], newest_even[0], middle_even[1], middle_even[0],
-                       oldest_even_high};
-    older_column[1] = {newest_odd[1], newest_odd[0], middle_odd[1], middle_odd[0],
-                       oldest_odd_high};
+  for (genvar row = 0; row < 2; row++) begin : g_older_row
+    for (genvar slot = 0; slot < 3; slot++) begin : g_older_slot
+      localparam int PRODUCTS = 6 - first_older(slot);
 
-    for (int row = 0; row < 2; row++) begin
-      for (int slot = 0; slot < 3; slot++) begin
-        rows = '0;
-        for (int position = 1; position <= 5; position++) begin
-          if (position >= FIRST_OLDER[slot]) begin
-            rows[4*(position - FIRST_OLDER[slot]) +: 4] =
-              product_rows(older_column[row][position], older_digits_q[slot][position]);
-          end
-        end
-        rows[OLDER_ROWS[slot]]     = SLOT_BASE[slot];
-        rows[OLDER_ROWS[slot] + 1] = SUM_BITS'({negative_count_q[(slot + pattern_q[0] + 1) & 1],
-                                                6'b0});
-        reduced = compress(rows, OLDER_ROWS[slot] + 2);
-        older_sum[row][slot]   = reduced[0];
-        older_carry[row][slot] = reduced[1];
+      logic [MAX_ROWS*SUM_BITS-1:0] rows;
+      logic [2:0]                   negative_count;
+
+      for (genvar position = first_older(slot); position <= 5; position++) begin : g_product
+        assign rows[4*SUM_BITS*(position - first_older(slot)) +: 4*SUM_BITS] =
+          product_rows(older_column[row][position], older_digits_q[slot][position]);
       end
-    end
 
-    for (int slot = 0; slot < 3; slot++) begin
+      assign negative_count = pattern_q[0] ^ (slot % 2 == 1) ? negative_count_q[0]
+                                                              : negative_count_q[1];
+
+      assign rows[MAX_ROWS*SUM_BITS-1 : 4*SUM_BITS*PRODUCTS] =
+        {{((MAX_ROWS - 4*PRODUCTS - 2)*SUM_BITS){1'b0}},
+         SUM_BITS'({negative_count, 6'b0}),
+         (slot == 1 ? FIVE_BASE : SIX_BASE)};
+
+      assign {older_carry[row][slot], older_sum[row][slot]} = compress(rows, 4*PRODUCTS + 2);
+    end
+  end
+
+  for (genvar slot = 0; slot < 3; slot++) begin : g_block
+    always_comb begin
       block_base[slot] = '0;
       for (int m = 0; m < 4; m++) begin
         if (pattern_q == 2'(m)) begin
-          case (BLOCK[m][slot])
+          case (block_position(m, slot))
             3:       block_base[slot] = middle_base_high;
             4:       block_base[slot] = newest_base[0];
             default: block_base[slot] = newest_base[1];
@@ -267,33 +296,34 @@ module hrd_hfilter (
   // E2: newest columns, round and saturate
   // ==========================================================================
 
+  logic [1:0][1:0][12:0] newer_column;
   logic [1:0][2:0][12:0] upsampled;
 
-  always_comb begin
-    logic [MAX_ROWS-1:0][SUM_BITS-1:0] rows;
-    logic [1:0][SUM_BITS-1:0]          reduced;
-    logic [SUM_BITS-7:0]               rounded;
-    logic [5:0]                        unused_fraction;
-    logic [1:0][1:0][12:0]             newer_column;
+  assign newer_column[0] = newest_even;
+  assign newer_column[1] = newest_odd;
 
-    newer_column[0] = newest_even;
-    newer_column[1] = newest_odd;
+  for (genvar row = 0; row < 2; row++) begin : g_newer_row
+    for (genvar slot = 0; slot < 3; slot++) begin : g_newer_slot
+      localparam int PRODUCTS = last_newer(slot) - 5;
 
-    for (int row = 0; row < 2; row++) begin
-      for (int slot = 0; slot < 3; slot++) begin
-        rows = '0;
-        for (int position = 6; position <= 7; position++) begin
-          if (position <= LAST_NEWER[slot]) begin
-            rows[4*(position - 6) +: 4] =
-              product_rows(newer_column[row][position - 6], newer_digits_e1_q[slot][position]);
-          end
-        end
-        rows[NEWER_ROWS[slot]]     = older_sum_q[row][slot];
-        rows[NEWER_ROWS[slot] + 1] = older_carry_q[row][slot];
-        reduced = compress(rows, NEWER_ROWS[slot] + 2);
-        {rounded, unused_fraction} = reduced[0] + reduced[1];
-        upsampled[row][slot] = round_saturate(rounded);
+      logic [MAX_ROWS*SUM_BITS-1:0] rows;
+      logic [2*SUM_BITS-1:0]        reduced;
+      logic [SUM_BITS-7:0]          rounded;
+      logic [5:0]                   unused_fraction;
+
+      for (genvar position = 6; position <= last_newer(slot); position++) begin : g_product
+        assign rows[4*SUM_BITS*(position - 6) +: 4*SUM_BITS] =
+          product_rows(newer_column[row][position - 6], newer_digits_e1_q[slot][position]);
       end
+
+      assign rows[MAX_ROWS*SUM_BITS-1 : 4*SUM_BITS*PRODUCTS] =
+        {{((MAX_ROWS - 4*PRODUCTS - 2)*SUM_BITS){1'b0}},
+         older_carry_q[row][slot],
+         older_sum_q[row][slot]};
+
+      assign reduced = compress(rows, 4*PRODUCTS + 2);
+      assign {rounded, unused_fraction} = reduced[SUM_BITS +: SUM_BITS] + reduced[0 +: SUM_BITS];
+      assign upsampled[row][slot] = round_saturate(rounded);
     end
   end
 

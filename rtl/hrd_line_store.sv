@@ -78,19 +78,15 @@ module hrd_line_store (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (run && window_pending_q) begin
-      for (int i = 0; i < 4; i++) begin
+  for (genvar i = 0; i < 4; i++) begin : g_window
+    logic [7:0] unused_read_data;
+
+    assign unused_read_data = line_ram_read_data[i][127:120];
+
+    always_ff @(posedge core_clk) begin
+      if (run && window_pending_q) begin
         window_words_q[i] <= line_ram_read_data[i][119:0];
       end
-    end
-  end
-
-  logic [3:0][7:0] unused_read_data;
-
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      unused_read_data[i] = line_ram_read_data[i][127:120];
     end
   end
 

@@ -47,10 +47,8 @@ module hrd_vfilter (
 
   // Rounding term, less the bias of four products in phase 0 and five in
   // phase 1 (the newest row's product is added at E1)
-  localparam logic [1:0][SUM_BITS-1:0] PHASE_BASE = {
-    SUM_BITS'(32) - SUM_BITS'(5) * PRODUCT_BIAS,
-    SUM_BITS'(32) - SUM_BITS'(4) * PRODUCT_BIAS
-  };
+  localparam logic [SUM_BITS-1:0] EVEN_BASE = SUM_BITS'(32) - SUM_BITS'(4) * PRODUCT_BIAS;
+  localparam logic [SUM_BITS-1:0] ODD_BASE  = SUM_BITS'(32) - SUM_BITS'(5) * PRODUCT_BIAS;
 
   function automatic logic [2:0] negative_taps(input logic [63:0] taps, input int phase);
     negative_taps = '0;
@@ -70,27 +68,29 @@ module hrd_vfilter (
     end
   endfunction
 
-  function automatic logic [3:0][SUM_BITS-1:0] product_rows(
+  function automatic logic [4*SUM_BITS-1:0] product_rows(
     input logic [9:0]  sample,
     input logic [11:0] digits
   );
     logic [10:0] magnitude;
     logic        negate;
+    product_rows = '0;
     for (int i = 0; i < 4; i++) begin
       negate    = digits[3*i + 2];
       magnitude = ({11{digits[3*i]}} & {1'b0, sample})
                 | ({11{digits[3*i + 1]}} & {sample, 1'b0});
-      product_rows[i] = SUM_BITS'({~negate, magnitude ^ {11{negate}}}) << (2*i);
+      product_rows[SUM_BITS*i +: SUM_BITS] = SUM_BITS'({~negate, magnitude ^ {11{negate}}}) << (2*i);
       if (i > 0) begin
-        product_rows[i][2*i - 2] = digits[3*i - 1];
+        product_rows[SUM_BITS*i + 2*i - 2] = digits[3*i - 1];
       end
     end
   endfunction
 
-  // Three-to-two compression in queue order, which builds a balanced tree
-  function automatic logic [1:0][SUM_BITS-1:0] compress(
-    input logic [MAX_ROWS-1:0][SUM_BITS-1:0] rows,
-    input int                                count
+  // Three-to-two compression in queue order, which builds a balanced tree.
+  // The result is the carry row above the sum row.
+  function automatic logic [2*SUM_BITS-1:0] compress(
+    input logic [MAX_ROWS*SUM_BITS-1:0] rows,
+    input int                           count
   );
     logic [SUM_BITS-1:0] queue [3*MAX_ROWS];
     logic [SUM_BITS-1:0] a;
@@ -100,7 +100,7 @@ module hrd_vfilter (
       queue[i] = '0;
     end
     for (int i = 0; i < MAX_ROWS; i++) begin
-      queue[i] = rows[i];
+      queue[i] = rows[SUM_BITS*i +: SUM_BITS];
     end
     for (int step = 0; step < MAX_ROWS - 2; step++) begin
       if (step < count - 2) begin
@@ -134,15 +134,18 @@ module hrd_vfilter (
   logic [1:0][3:0][11:0]     tap_digits_q;
   logic [1:0][SUM_BITS-1:0]  phase_constant_q;
 
-  always_ff @(posedge core_clk) begin
-    if (!stall_east_q) begin
-      for (int phase = 0; phase < 2; phase++) begin
-        for (int k = 0; k < 4; k++) begin
+  for (genvar phase = 0; phase < 2; phase++) begin : g_kernel
+    for (genvar k = 0; k < 4; k++) begin : g_tap
+      always_ff @(posedge core_clk) begin
+        if (!stall_east_q) begin
           tap_digits_q[phase][k] <= booth_digits(config_taps[8*(4*phase + k) +: 8]);
         end
       end
-      for (int phase = 0; phase < 2; phase++) begin
-        phase_constant_q[phase] <= PHASE_BASE[phase]
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (!stall_east_q) begin
+        phase_constant_q[phase] <= (phase == 0 ? EVEN_BASE : ODD_BASE)
                                  + SUM_BITS'({negative_taps(config_taps, phase), 6'b0});
       end
     end
@@ -156,50 +159,61 @@ module hrd_vfilter (
   // rows r - 2 to r + 1, phase 1 rows r - 1 to r + 1 here and r + 2 at E1.
   logic [3:0][1:0][9:0]      window_pair;
   logic [1:0][3:0][11:0]     buffer_digits;
+  logic [3:0][1:0][9:0]      buffer_base;
   logic [1:0][9:0]           base_pair;
+  logic [47:0]               even_digits;
+  logic [47:0]               odd_digits;
 
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
+  assign even_digits = tap_digits_q[0];
+  assign odd_digits  = tap_digits_q[1];
+
+  for (genvar i = 0; i < 4; i++) begin : g_buffer
+    logic [119:0] word;
+
+    assign word = window_words[i];
+
+    always_comb begin
       window_pair[i] = '0;
       for (int p = 0; p < 6; p++) begin
-        window_pair[i] |= {20{next_pair[p]}} & window_words[i][20*p +: 20];
+        window_pair[i] = window_pair[i] | ({20{next_pair[p]}} & word[20*p +: 20]);
       end
     end
 
-    buffer_digits = '0;
-    base_pair     = '0;
-    for (int i = 0; i < 4; i++) begin
+    always_comb begin
+      buffer_digits[0][i] = '0;
+      buffer_digits[1][i] = '0;
+      buffer_base[i]      = '0;
       for (int rotation = 0; rotation < 4; rotation++) begin
         if (next_rotation[rotation]) begin
-          buffer_digits[0][i] = tap_digits_q[0][(i - rotation) & 3];
+          buffer_digits[0][i] = even_digits[12*((i - rotation) & 3) +: 12];
           if (((i - rotation) & 3) != 0) begin
-            buffer_digits[1][i] = tap_digits_q[1][((i - rotation) & 3) - 1];
+            buffer_digits[1][i] = odd_digits[12*(((i - rotation) & 3) - 1) +: 12];
           end
           if (((i - rotation) & 3) == 2) begin
-            base_pair = window_pair[i];
+            buffer_base[i] = window_pair[i];
           end
         end
       end
     end
   end
 
+  assign base_pair = buffer_base[0] | buffer_base[1] | buffer_base[2] | buffer_base[3];
+
   logic [1:0][1:0][SUM_BITS-1:0] older_sum;
   logic [1:0][1:0][SUM_BITS-1:0] older_carry;
 
-  always_comb begin
-    logic [MAX_ROWS-1:0][SUM_BITS-1:0] rows;
-    logic [1:0][SUM_BITS-1:0]          reduced;
-    for (int column = 0; column < 2; column++) begin
-      for (int phase = 0; phase < 2; phase++) begin
-        rows = '0;
-        for (int i = 0; i < 4; i++) begin
-          rows[4*i +: 4] = product_rows(window_pair[i][column], buffer_digits[phase][i]);
-        end
-        rows[16] = phase_constant_q[phase];
-        reduced  = compress(rows, 17);
-        older_sum[column][phase]   = reduced[0];
-        older_carry[column][phase] = reduced[1];
+  for (genvar column = 0; column < 2; column++) begin : g_older_column
+    for (genvar phase = 0; phase < 2; phase++) begin : g_older_phase
+      logic [MAX_ROWS*SUM_BITS-1:0] rows;
+
+      for (genvar i = 0; i < 4; i++) begin : g_product
+        assign rows[4*SUM_BITS*i +: 4*SUM_BITS] = product_rows(window_pair[i][column],
+                                                               buffer_digits[phase][i]);
       end
+
+      assign rows[16*SUM_BITS +: 2*SUM_BITS] = {{SUM_BITS{1'b0}}, phase_constant_q[phase]};
+
+      assign {older_carry[column][phase], older_sum[column][phase]} = compress(rows, 17);
     end
   end
 
@@ -224,28 +238,35 @@ module hrd_vfilter (
   logic [1:0][12:0] next_odd;
 
   always_comb begin
-    logic [MAX_ROWS-1:0][SUM_BITS-1:0] rows;
-    logic [1:0][SUM_BITS-1:0]          reduced;
-    logic [SUM_BITS-7:0]               rounded;
-    logic [5:0]                        unused_fraction;
-
     newest_pair = '0;
     for (int p = 0; p < 6; p++) begin
-      newest_pair |= {20{p_pair[p]}} & sample_beat_q[20*p +: 20];
+      newest_pair = newest_pair | ({20{p_pair[p]}} & sample_beat_q[20*p +: 20]);
+    end
+  end
+
+  for (genvar column = 0; column < 2; column++) begin : g_newest_column
+    logic [MAX_ROWS*SUM_BITS-1:0] rows;
+    logic [2*SUM_BITS-1:0]        reduced;
+    logic [SUM_BITS-7:0]          even_rounded;
+    logic [5:0]                   unused_even_fraction;
+    logic [SUM_BITS-7:0]          odd_rounded;
+    logic [5:0]                   unused_odd_fraction;
+
+    assign {even_rounded, unused_even_fraction} = older_sum_q[column][0]
+                                                + older_carry_q[column][0];
+    assign next_even[column] = round_saturate(even_rounded);
+
+    always_comb begin
+      rows = '0;
+      rows[0 +: 4*SUM_BITS]         = product_rows(newest_pair[column], tap_digits_q[1][3]);
+      rows[4*SUM_BITS +: SUM_BITS]  = older_sum_q[column][1];
+      rows[5*SUM_BITS +: SUM_BITS]  = older_carry_q[column][1];
     end
 
-    for (int column = 0; column < 2; column++) begin
-      {rounded, unused_fraction} = older_sum_q[column][0] + older_carry_q[column][0];
-      next_even[column]          = round_saturate(rounded);
-
-      rows        = '0;
-      rows[3:0]   = product_rows(newest_pair[column], tap_digits_q[1][3]);
-      rows[4]     = older_sum_q[column][1];
-      rows[5]     = older_carry_q[column][1];
-      reduced     = compress(rows, 6);
-      {rounded, unused_fraction} = reduced[0] + reduced[1];
-      next_odd[column]           = round_saturate(rounded);
-    end
+    assign reduced = compress(rows, 6);
+    assign {odd_rounded, unused_odd_fraction} = reduced[SUM_BITS +: SUM_BITS]
+                                              + reduced[0 +: SUM_BITS];
+    assign next_odd[column] = round_saturate(odd_rounded);
   end
 
   // ==========================================================================
