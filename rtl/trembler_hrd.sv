@@ -302,6 +302,153 @@ module trembler_hrd #(
   // Residual path: tile router, lanes, residual store
   // ==========================================================================
 
+  // Router to lanes
+  logic [LANES-1:0]         tile_valid;
+  logic [LANES-1:0]         tile_ready;
+  logic [15:0]              tile_word;
+  logic [6:0]               tile_offset;
+  logic [11:0]              tile_length;
+  logic [4:0]               tile_words;
+  logic [4:0]               tile_slot;
+  logic [LANES-1:0]         lane_holding;
+  logic [LANES-1:0][15:0]   lane_first_word;
+  logic [LANES-1:0]         lane_malformed;
+
+  // Lane reads of the bitstream buffer
+  logic [LANES-1:0]         fetch_request;
+  logic [LANES-1:0][8:0]    fetch_address;
+  logic [LANES-1:0]         fetch_grant;
+  logic [1:0][127:0]        bits_read_words;
+
+  // Lanes to residual store
+  logic [LANES-1:0]         group_request;
+  logic [LANES-1:0][8:0]    group_address;
+  logic [LANES-1:0][95:0]   group_data;
+  logic [LANES-1:0]         group_grant;
+  logic [LANES-1:0]         done_request;
+  logic [LANES-1:0][4:0]    done_slot;
+  logic [LANES-1:0][15:0]   done_map;
+  logic [LANES-1:0]         done_grant;
+
+  // Router to residual store
+  logic                     null_request;
+  logic [4:0]               null_slot;
+  logic                     null_grant;
+  logic                     slot_release;
+
+  assign bits_read_words = {bits_ram_read_data[1], bits_ram_read_data[0]};
+
+  hrd_tile_router #(
+    .LANES (LANES)
+  ) u_tile_router (
+    .clk                  (core_clk),
+    .core_reset           (core_reset_west_q),
+    .stall                (stall_north_q),
+    .stall_west           (stall_west_q),
+    .commit_taken         (commit_taken),
+    .width_beats          (config_width_beats),
+    .height               (config_height),
+    .s_bits_tdata         (s_bits_tdata),
+    .s_bits_tvalid        (s_bits_tvalid),
+    .s_bits_tlast         (s_bits_tlast),
+    .s_bits_tuser         (s_bits_tuser),
+    .s_bits_tready        (s_bits_tready),
+    .index_ram_enable     (index_ram_enable),
+    .index_ram_write      (index_ram_write),
+    .index_ram_address    (index_ram_address),
+    .index_ram_write_data (index_ram_write_data),
+    .index_ram_read_data  (index_ram_read_data),
+    .bits_ram_enable      (bits_ram_enable),
+    .bits_ram_write       (bits_ram_write),
+    .bits_ram_address     (bits_ram_address),
+    .bits_ram_write_data  (bits_ram_write_data),
+    .tile_valid           (tile_valid),
+    .tile_ready           (tile_ready),
+    .tile_word            (tile_word),
+    .tile_offset          (tile_offset),
+    .tile_length          (tile_length),
+    .tile_words           (tile_words),
+    .tile_slot            (tile_slot),
+    .lane_holding         (lane_holding),
+    .lane_first_word      (lane_first_word),
+    .fetch_request        (fetch_request),
+    .fetch_address        (fetch_address),
+    .fetch_grant          (fetch_grant),
+    .lane_malformed       (lane_malformed),
+    .null_request         (null_request),
+    .null_slot            (null_slot),
+    .null_grant           (null_grant),
+    .slot_release         (slot_release),
+    .bits_errors          (bits_errors)
+  );
+
+  for (genvar i = 0; i < LANES; i++) begin : g_lane
+    hrd_lane u_lane (
+      .clk            (core_clk),
+      .core_reset     (core_reset_north_q),
+      .stall          (stall_north_q),
+      .code_count     (config_code_count),
+      .code_first     (config_code_first),
+      .code_index     (config_code_index),
+      .escape_code    (config_escape_code),
+      .escape_length  (config_escape_length),
+      .symbols        (config_symbols),
+      .tile_valid     (tile_valid[i]),
+      .tile_ready     (tile_ready[i]),
+      .tile_word      (tile_word),
+      .tile_offset    (tile_offset),
+      .tile_length    (tile_length),
+      .tile_words     (tile_words),
+      .tile_slot      (tile_slot),
+      .holding        (lane_holding[i]),
+      .first_word     (lane_first_word[i]),
+      .fetch_request  (fetch_request[i]),
+      .fetch_address  (fetch_address[i]),
+      .fetch_grant    (fetch_grant[i]),
+      .bits_read_data (bits_read_words),
+      .group_request  (group_request[i]),
+      .group_address  (group_address[i]),
+      .group_data     (group_data[i]),
+      .group_grant    (group_grant[i]),
+      .done_request   (done_request[i]),
+      .done_slot      (done_slot[i]),
+      .done_map       (done_map[i]),
+      .done_grant     (done_grant[i]),
+      .malformed      (lane_malformed[i])
+    );
+  end
+
+  hrd_resid_store #(
+    .LANES (LANES)
+  ) u_resid_store (
+    .clk            (core_clk),
+    .core_reset     (core_reset_north_q),
+    .stall          (stall_north_q),
+    .commit_taken   (commit_taken),
+    .width_beats    (config_width_beats),
+    .height         (config_height),
+    .group_request  (group_request),
+    .group_address  (group_address),
+    .group_data     (group_data),
+    .group_grant    (group_grant),
+    .done_request   (done_request),
+    .done_slot      (done_slot),
+    .done_map       (done_map),
+    .done_grant     (done_grant),
+    .null_request   (null_request),
+    .null_slot      (null_slot),
+    .null_grant     (null_grant),
+    .slot_release   (slot_release),
+    .ram_enable     (resid_ram_enable),
+    .ram_write      (resid_ram_write),
+    .ram_address    (resid_ram_address),
+    .ram_write_data (resid_ram_write_data),
+    .ram_read_data  (resid_ram_read_data),
+    .resid_valid    (resid_valid),
+    .resid_data     (resid_data),
+    .resid_take     (resid_take)
+  );
+
   // ==========================================================================
   // Sample path: unpacker, line store, filters, correction, packer, control
   // ==========================================================================

@@ -1,0 +1,390 @@
+// ============================================================================
+// hrd_resid_store.sv : residual tile slots and raster-order reads
+// ============================================================================
+
+module hrd_resid_store #(
+  parameter int LANES = 6
+) (
+  input  logic                     clk,
+  input  logic                     core_reset,
+  input  logic                     stall,
+
+  // ---------------------------------------------------------------- pass geometry
+  input  logic                     commit_taken,
+  input  logic [7:0]               width_beats,
+  input  logic [10:0]              height,
+
+  // ---------------------------------------------------------------- group writes from the lanes
+  input  logic [LANES-1:0]         group_request,
+  input  logic [LANES-1:0][8:0]    group_address,
+  input  logic [LANES-1:0][95:0]   group_data,
+  output logic [LANES-1:0]         group_grant,
+
+  // ---------------------------------------------------------------- tile completion
+  input  logic [LANES-1:0]         done_request,
+  input  logic [LANES-1:0][4:0]    done_slot,
+  input  logic [LANES-1:0][15:0]   done_map,
+  output logic [LANES-1:0]         done_grant,
+  input  logic                     null_request,
+  input  logic [4:0]               null_slot,
+  output logic                     null_grant,
+  output logic                     slot_release,
+
+  // ---------------------------------------------------------------- residual buffers
+  output logic                     ram_enable     [2],
+  output logic                     ram_write      [2],
+  output logic [7:0]               ram_address    [2],
+  output logic [127:0]             ram_write_data [2],
+  input  logic [127:0]             ram_read_data  [2],
+
+  // ---------------------------------------------------------------- residuals to the sample path
+  output logic                     resid_valid,
+  output logic [71:0]              resid_data,
+  input  logic                     resid_take
+);
+
+  localparam int DEPTH = 3;
+
+  // ==========================================================================
+  // Local reset
+  // ==========================================================================
+
+  logic reset_q;
+
+  always_ff @(posedge clk) begin
+    reset_q <= core_reset;
+  end
+
+  // ==========================================================================
+  // Pass geometry
+  // ==========================================================================
+
+  logic [9:0]   groups_per_row;
+  logic [10:0]  halves_per_row;
+
+  assign groups_per_row = 10'(width_beats) * 10'd6;
+  assign halves_per_row = {width_beats, 3'b000};
+
+  // ==========================================================================
+  // Slot state
+  // ==========================================================================
+
+  logic [31:0]  slot_ready_q;
+  logic [15:0]  slot_map_q [32];
+
+  // One completion per cycle, lanes first
+  logic         done_any;
+  logic [4:0]   done_slot_selected;
+  logic [15:0]  done_map_selected;
+
+  always_comb begin
+    done_grant         = '0;
+    null_grant         = 1'b0;
+    done_any           = 1'b0;
+    done_slot_selected = null_slot;
+    done_map_selected  = '0;
+    if (!stall) begin
+      for (int i = LANES - 1; i >= 0; i--) begin
+        if (done_request[i]) begin
+          done_grant         = '0;
+          done_grant[i]      = 1'b1;
+          done_any           = 1'b1;
+          done_slot_selected = done_slot[i];
+          done_map_selected  = done_map[i];
+        end
+      end
+      if (!done_any && null_request) begin
+        null_grant = 1'b1;
+        done_any   = 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Raster-order group reads
+  // ==========================================================================
+
+  logic         fetch_active_q;
+  logic [10:0]  fetch_row_q;
+  logic [9:0]   fetch_group_q;
+  logic [4:0]   fetch_slot_q;
+  logic         inflight_q;
+  logic         inflight_read_q;
+  logic         inflight_bank_q;
+  logic         inflight_last_q;
+
+  logic [95:0]  entry_data_q [DEPTH];
+  logic         entry_last_q [DEPTH];
+  logic [1:0]   entry_count_q;
+
+  logic         fetch_issue;
+  logic         fetch_coded;
+  logic         fetch_row_end;
+  logic         fetch_tile_end;
+  logic [3:0]   fetch_tile_group;
+  logic [2:0]   fetch_room;
+
+  assign fetch_tile_group = fetch_group_q[3:0];
+  assign fetch_row_end    = (fetch_group_q == groups_per_row - 10'd1);
+  assign fetch_tile_end   = (fetch_tile_group == 4'd15) || fetch_row_end;
+  assign fetch_coded      = slot_map_q[fetch_slot_q][fetch_tile_group];
+  assign fetch_room       = 3'(entry_count_q) + 3'(inflight_q);
+
+  // The entry taken this cycle is left out of the room, so the count can
+  // only be high
+  assign fetch_issue = !stall && fetch_active_q && slot_ready_q[fetch_slot_q]
+                    && (fetch_room < 3'(DEPTH));
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      fetch_active_q <= 1'b0;
+      inflight_q     <= 1'b0;
+    end else if (!stall) begin
+      inflight_q <= fetch_issue;
+      if (commit_taken) begin
+        fetch_active_q <= 1'b1;
+      end else if (fetch_issue && fetch_row_end && fetch_row_q == height - 11'd1) begin
+        fetch_active_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      if (commit_taken) begin
+        fetch_row_q   <= '0;
+        fetch_group_q <= '0;
+        fetch_slot_q  <= '0;
+      end else if (fetch_issue) begin
+        if (fetch_tile_end) begin
+          fetch_slot_q <= fetch_slot_q + 5'd1;
+        end
+        if (fetch_row_end) begin
+          fetch_group_q <= '0;
+          fetch_row_q   <= fetch_row_q + 11'd1;
+        end else begin
+          fetch_group_q <= fetch_group_q + 10'd1;
+        end
+      end
+      if (fetch_issue) begin
+        inflight_read_q <= fetch_coded;
+        inflight_bank_q <= fetch_tile_group[0];
+        inflight_last_q <= fetch_tile_end;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Buffer access
+  // ==========================================================================
+
+  // Reads come first. One lane write per cycle takes the bank that the read
+  // leaves free, and a lane holds its group until it is granted.
+  logic         read_bank_busy [2];
+  logic         write_any;
+  logic         write_bank;
+  logic [7:0]   write_address;
+  logic [95:0]  write_data;
+
+  assign read_bank_busy[0] = fetch_issue && fetch_coded && !fetch_tile_group[0];
+  assign read_bank_busy[1] = fetch_issue && fetch_coded && fetch_tile_group[0];
+
+  always_comb begin
+    group_grant   = '0;
+    write_any     = 1'b0;
+    write_bank    = 1'b0;
+    write_address = '0;
+    write_data    = '0;
+    if (!stall) begin
+      for (int i = LANES - 1; i >= 0; i--) begin
+        if (group_request[i] && !read_bank_busy[group_address[i][0]]) begin
+          group_grant    = '0;
+          group_grant[i] = 1'b1;
+          write_any      = 1'b1;
+          write_bank     = group_address[i][0];
+          write_address  = group_address[i][8:1];
+          write_data     = group_data[i];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      ram_enable[b]     = read_bank_busy[b] || (write_any && write_bank == 1'(b));
+      ram_write[b]      = !read_bank_busy[b];
+      ram_address[b]    = read_bank_busy[b] ? {fetch_slot_q, fetch_tile_group[3:1]} : write_address;
+      ram_write_data[b] = {32'b0, write_data};
+    end
+  end
+
+  // ==========================================================================
+  // Staging entries
+  // ==========================================================================
+
+  logic [95:0]  capture_data;
+  logic         entry_pop;
+  logic [1:0]   entry_kept;
+
+  assign capture_data = inflight_read_q ? ram_read_data[inflight_bank_q][95:0] : '0;
+  assign entry_kept   = entry_count_q - 2'(entry_pop);
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      entry_count_q <= '0;
+    end else if (!stall) begin
+      entry_count_q <= entry_kept + 2'(inflight_q);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      for (int e = 0; e < DEPTH; e++) begin
+        if (inflight_q && 2'(e) == entry_kept) begin
+          entry_data_q[e] <= capture_data;
+          entry_last_q[e] <= inflight_last_q;
+        end else if (entry_pop && e + 1 < DEPTH) begin
+          entry_data_q[e] <= entry_data_q[e + 1];
+          entry_last_q[e] <= entry_last_q[e + 1];
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Half-beat output
+  // ==========================================================================
+
+  // Half-beat phase h mod 4 picks its three columns from the oldest group A
+  // and the next group B: A0 A1 A2, A3 B0 B1, A2 A3 B0, A1 A2 A3.
+  logic         out_active_q;
+  logic [10:0]  out_half_q;
+  logic [10:0]  out_row_q;
+  logic         out_valid_q;
+  logic [71:0]  out_data_q;
+  logic [4:0]   release_slot_q;
+
+  logic         out_load;
+  logic         out_needs_two;
+  logic         out_row_end;
+  logic [11:0]  column_even [3];
+  logic [11:0]  column_odd  [3];
+
+  assign out_needs_two = (out_half_q[1:0] == 2'd1) || (out_half_q[1:0] == 2'd2);
+  assign out_row_end   = (out_half_q == halves_per_row - 11'd1);
+  assign out_load      = !stall && out_active_q && (!out_valid_q || resid_take)
+                      && (entry_count_q >= (out_needs_two ? 2'd2 : 2'd1));
+  assign entry_pop     = out_load && (out_half_q[1:0] != 2'd0);
+  assign slot_release  = entry_pop && entry_last_q[0];
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      column_even[c] = '0;
+      column_odd[c]  = '0;
+    end
+    case (out_half_q[1:0])
+      2'd0: begin
+        for (int c = 0; c < 3; c++) begin
+          column_even[c] = entry_data_q[0][12 * c +: 12];
+          column_odd[c]  = entry_data_q[0][48 + 12 * c +: 12];
+        end
+      end
+      2'd1: begin
+        column_even[0] = entry_data_q[0][36 +: 12];
+        column_odd[0]  = entry_data_q[0][84 +: 12];
+        for (int c = 1; c < 3; c++) begin
+          column_even[c] = entry_data_q[1][12 * (c - 1) +: 12];
+          column_odd[c]  = entry_data_q[1][48 + 12 * (c - 1) +: 12];
+        end
+      end
+      2'd2: begin
+        for (int c = 0; c < 2; c++) begin
+          column_even[c] = entry_data_q[0][24 + 12 * c +: 12];
+          column_odd[c]  = entry_data_q[0][72 + 12 * c +: 12];
+        end
+        column_even[2] = entry_data_q[1][0 +: 12];
+        column_odd[2]  = entry_data_q[1][48 +: 12];
+      end
+      default: begin
+        for (int c = 0; c < 3; c++) begin
+          column_even[c] = entry_data_q[0][12 + 12 * c +: 12];
+          column_odd[c]  = entry_data_q[0][60 + 12 * c +: 12];
+        end
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      out_active_q <= 1'b0;
+      out_valid_q  <= 1'b0;
+    end else if (!stall) begin
+      if (commit_taken) begin
+        out_active_q <= 1'b1;
+      end else if (out_load && out_row_end && out_row_q == height - 11'd1) begin
+        out_active_q <= 1'b0;
+      end
+      if (out_load) begin
+        out_valid_q <= 1'b1;
+      end else if (resid_take) begin
+        out_valid_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      if (commit_taken) begin
+        out_half_q     <= '0;
+        out_row_q      <= '0;
+        release_slot_q <= '0;
+      end else begin
+        if (out_load) begin
+          out_half_q <= out_row_end ? 11'd0 : out_half_q + 11'd1;
+          if (out_row_end) begin
+            out_row_q <= out_row_q + 11'd1;
+          end
+        end
+        if (slot_release) begin
+          release_slot_q <= release_slot_q + 5'd1;
+        end
+      end
+      if (out_load) begin
+        out_data_q <= {column_odd[2], column_odd[1], column_odd[0],
+                       column_even[2], column_even[1], column_even[0]};
+      end
+    end
+  end
+
+  assign resid_valid = out_valid_q;
+  assign resid_data  = out_data_q;
+
+  // ==========================================================================
+  // Slot ready and presence maps
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      slot_ready_q <= '0;
+    end else if (!stall) begin
+      for (int s = 0; s < 32; s++) begin
+        if (done_any && done_slot_selected == 5'(s)) begin
+          slot_ready_q[s] <= 1'b1;
+        end else if (slot_release && release_slot_q == 5'(s)) begin
+          slot_ready_q[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      for (int s = 0; s < 32; s++) begin
+        if (done_any && done_slot_selected == 5'(s)) begin
+          slot_map_q[s] <= done_map_selected;
+        end
+      end
+    end
+  end
+
+endmodule
