@@ -114,6 +114,7 @@ module hrd_tile_router #(
   logic         await_length_q;
   logic         stream_ended_q;
   logic [3:0]   errors_q;
+  logic         null_malformed;
 
   // Port register, parsed beat and the beat held for its memory
   logic         input_valid_q;
@@ -122,16 +123,19 @@ module hrd_tile_router #(
   logic         input_row_end_q;
   logic         input_tlast_q;
   logic [3:0]   input_number_q;
+  logic [3:0]   input_mask_q;
   logic         beat_valid_q;
   logic [127:0] beat_data_q;
   logic         beat_index_q;
   logic         beat_row_end_q;
   logic         beat_tlast_q;
   logic [3:0]   beat_number_q;
+  logic [3:0]   beat_mask_q;
   logic         hold_valid_q;
   logic         hold_index_q;
   logic         hold_row_end_q;
   logic [127:0] hold_data_q;
+  logic [15:0]  hold_base_q;
   logic [2:0]   hold_count_q;
   logic [5:0]   hold_entry_q;
 
@@ -155,39 +159,43 @@ module hrd_tile_router #(
   assign beat_pass_end   = beat_last_data && (port_row_q == height - 11'd1);
   assign beat_number     = first_beat ? 4'd0 : index_beats_q - port_index_left_q;
 
-  // Index of a row, parsed in the cycle after the beat is taken. The sums
-  // are exact, so the row's data beat count is too.
+  // Index of a row. The parsed beat's lengths are summed among themselves,
+  // the row's running sum is added as its entries are written, and the
+  // row's total is registered before the port reads its data beat count.
   logic [21:0]  parse_sum_q;
-  logic [21:0]  parse_base;
-  logic [21:0]  parse_sums [4];
+  logic [15:0]  parse_base;
+  logic [15:0]  parse_lengths [4];
+  logic [17:0]  parse_partial [4];
   logic [2:0]   parse_count;
-  logic [21:0]  row_bits;
+  logic         sum_valid_q;
+  logic         sum_restart_q;
+  logic         sum_row_end_q;
+  logic [17:0]  sum_beat_q;
+  logic         total_valid_q;
+  logic         total_tlast_q;
   logic [14:0]  row_beats;
 
-  assign parse_base = (beat_number_q == 4'd0) ? 22'd0 : parse_sum_q;
+  assign parse_base = (beat_number_q == 4'd0) ? 16'd0 : parse_sum_q[15:0];
 
   always_comb begin
-    logic [21:0] sum;
-
-    sum         = parse_base;
     parse_count = '0;
     for (int j = 0; j < 4; j++) begin
-      if ({beat_number_q, 2'(j)} < tiles_q) begin
-        sum         = sum + 22'(beat_data_q[32 * j +: 16]);
-        parse_count = parse_count + 3'd1;
-      end
-      parse_sums[j] = sum;
+      parse_lengths[j] = beat_mask_q[j] ? beat_data_q[32 * j +: 16] : 16'd0;
+      parse_count      = parse_count + 3'(beat_mask_q[j]);
     end
+    parse_partial[0] = 18'(parse_lengths[0]);
+    parse_partial[1] = 18'(parse_lengths[0]) + 18'(parse_lengths[1]);
+    parse_partial[2] = parse_partial[1] + 18'(parse_lengths[2]);
+    parse_partial[3] = parse_partial[1] + (18'(parse_lengths[2]) + 18'(parse_lengths[3]));
   end
 
-  assign row_bits  = parse_sums[3];
-  assign row_beats = 15'((row_bits + 22'd127) >> 7);
+  assign row_beats = 15'((parse_sum_q + 22'd127) >> 7);
 
   // Length of a row known, after its last index beat
   logic         length_known;
   logic         length_pass_end;
 
-  assign length_known    = await_length_q && beat_valid_q && beat_index_q && beat_row_end_q;
+  assign length_known    = await_length_q && total_valid_q;
   assign length_pass_end = (row_beats == '0) && (port_row_q == height - 11'd1);
 
   // Beats still to come of a row, after this cycle
@@ -202,8 +210,8 @@ module hrd_tile_router #(
     if (length_known) begin
       if (length_pass_end) begin
         stream_end = 1'b1;
-        framing    = !beat_tlast_q;
-      end else if (beat_tlast_q) begin
+        framing    = !total_tlast_q;
+      end else if (total_tlast_q) begin
         stream_end = 1'b1;
         truncate   = 1'b1;
       end
@@ -354,6 +362,9 @@ module hrd_tile_router #(
       input_row_end_q <= beat_last_index;
       input_tlast_q   <= s_bits_tlast;
       input_number_q  <= beat_number;
+      for (int j = 0; j < 4; j++) begin
+        input_mask_q[j] <= {beat_number, 2'(j)} < tiles_q;
+      end
     end
   end
 
@@ -366,6 +377,7 @@ module hrd_tile_router #(
       beat_row_end_q <= input_row_end_q;
       beat_tlast_q   <= input_tlast_q;
       beat_number_q  <= input_number_q;
+      beat_mask_q    <= input_mask_q;
     end
   end
 
@@ -373,9 +385,33 @@ module hrd_tile_router #(
   // 4m+4 of the row, S[0] being zero and never written.
   assign beat_leave = beat_valid_q && (!hold_valid_q || hold_leave) && !stall;
 
+  // The running sum takes a beat's total one cycle after the beat leaves.
+  // The next index beat of the row leaves at least four cycles later, since
+  // a beat that is not the row's last writes four entries.
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      sum_valid_q   <= 1'b0;
+      total_valid_q <= 1'b0;
+    end else if (!stall) begin
+      sum_valid_q   <= beat_leave && beat_index_q;
+      total_valid_q <= sum_valid_q && sum_row_end_q;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (beat_leave && beat_index_q) begin
-      parse_sum_q <= row_bits;
+      sum_beat_q    <= parse_partial[3];
+      sum_restart_q <= (beat_number_q == 4'd0);
+      sum_row_end_q <= beat_row_end_q;
+    end
+    if (!stall && sum_valid_q) begin
+      parse_sum_q <= (sum_restart_q ? 22'd0 : parse_sum_q) + 22'(sum_beat_q);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_leave) begin
+      total_tlast_q <= beat_tlast_q;
     end
   end
 
@@ -402,13 +438,13 @@ module hrd_tile_router #(
   logic         index_write;
   logic         index_room;
   logic         bits_read_busy [2];
-  logic         bits_room;
+  logic         bits_room_q;
   logic         bits_write;
   logic [2:0]   hold_count_left;
 
   assign index_room      = (rows_indexed_q - disp_row_q) < 11'd4;
   assign index_write     = !stall && hold_valid_q && hold_index_q && !index_read && index_room;
-  assign bits_write      = !stall && hold_valid_q && !hold_index_q && bits_room
+  assign bits_write      = !stall && hold_valid_q && !hold_index_q && bits_room_q
                         && !bits_read_busy[write_count_q[0]];
   assign hold_count_left = hold_count_q - 3'd1;
   assign hold_leave      = index_write ? (hold_count_left == '0) : bits_write;
@@ -420,16 +456,16 @@ module hrd_tile_router #(
         hold_row_end_q <= beat_row_end_q;
         hold_count_q   <= parse_count;
         hold_entry_q   <= {beat_number_q, 2'b01};
+        hold_base_q    <= parse_base;
         if (beat_index_q) begin
-          hold_data_q <= {64'b0, parse_sums[3][15:0], parse_sums[2][15:0],
-                          parse_sums[1][15:0], parse_sums[0][15:0]};
+          hold_data_q <= {56'b0, parse_partial[3], parse_partial[2], parse_partial[1], parse_partial[0]};
         end else begin
           hold_data_q <= beat_data_q;
         end
       end else if (index_write) begin
         hold_count_q <= hold_count_left;
         hold_entry_q <= hold_entry_q + 6'd1;
-        hold_data_q  <= {16'b0, hold_data_q[127:16]};
+        hold_data_q  <= {18'b0, hold_data_q[127:18]};
       end
     end
   end
@@ -491,12 +527,13 @@ module hrd_tile_router #(
   // and then waits for its words, its slot and a lane. A tile with a length
   // over the limit, or with words that will never come, is completed here
   // with an empty map.
-  localparam logic [1:0] DISPATCH_READ  = 2'd0;
-  localparam logic [1:0] DISPATCH_WAIT  = 2'd1;
-  localparam logic [1:0] DISPATCH_READY = 2'd2;
-  localparam logic [1:0] DISPATCH_DONE  = 2'd3;
+  localparam logic [2:0] DISPATCH_READ  = 3'd0;
+  localparam logic [2:0] DISPATCH_WAIT  = 3'd1;
+  localparam logic [2:0] DISPATCH_SIZE  = 3'd2;
+  localparam logic [2:0] DISPATCH_READY = 3'd3;
+  localparam logic [2:0] DISPATCH_DONE  = 3'd4;
 
-  logic [1:0]   disp_phase_q;
+  logic [2:0]   disp_phase_q;
   logic [5:0]   disp_tile_q;
   logic [22:0]  disp_position_q;
   logic [15:0]  disp_start_q;
@@ -505,15 +542,17 @@ module hrd_tile_router #(
   logic [5:0]   slots_used_q;
   logic         null_request_q;
   logic [4:0]   null_slot_q;
-  logic         null_malformed;
 
   logic         stream_done;
   logic         row_indexed;
+  logic [11:0]  tile_length_q;
+  logic [22:0]  tile_end_q;
+  logic [15:0]  tile_end_word_q;
+  logic         tile_overlong_q;
+  logic [4:0]   tile_words_q;
   logic [15:0]  tile_bits;
   logic [22:0]  tile_end;
-  logic [15:0]  tile_end_word;
   logic         tile_received;
-  logic         tile_overlong;
   logic         tile_null;
   logic         tile_normal;
   logic         slot_free;
@@ -527,16 +566,24 @@ module hrd_tile_router #(
   assign row_indexed  = (rows_indexed_q != disp_row_q);
   assign index_read   = !stall && (disp_phase_q == DISPATCH_READ) && row_indexed;
 
-  assign tile_bits       = disp_end_q - disp_start_q;
-  assign tile_end        = disp_position_q + 23'(tile_bits);
-  assign tile_end_word   = tile_end[22:7] + 16'(tile_end[6:0] != '0);
-  assign tile_received   = ($signed(write_count_q - tile_end_word) >= 16'sd0);
-  assign tile_overlong   = (tile_bits == '0) || (tile_bits > MAX_TILE_BITS);
+  assign tile_bits     = disp_end_q - disp_start_q;
+  assign tile_end      = disp_position_q + 23'(tile_bits);
+  assign tile_received = ($signed(write_count_q - tile_end_word_q) >= 16'sd0);
+
+  always_ff @(posedge clk) begin
+    if (!stall && disp_phase_q == DISPATCH_SIZE) begin
+      tile_length_q   <= tile_bits[11:0];
+      tile_end_q      <= tile_end;
+      tile_end_word_q <= tile_end[22:7] + 16'(tile_end[6:0] != '0);
+      tile_overlong_q <= (tile_bits == '0) || (tile_bits > MAX_TILE_BITS);
+      tile_words_q    <= 5'((12'(disp_position_q[6:0]) + tile_bits[11:0] - 12'd1) >> 7) + 5'd1;
+    end
+  end
 
   // A row whose index never came gives null tiles without a read
-  assign tile_null   = (disp_phase_q == DISPATCH_READY && ((tile_received && tile_overlong) || (!tile_received && stream_done)))
+  assign tile_null   = (disp_phase_q == DISPATCH_READY && ((tile_received && tile_overlong_q) || (!tile_received && stream_done)))
                     || (disp_phase_q == DISPATCH_READ && !row_indexed && stream_done);
-  assign tile_normal = (disp_phase_q == DISPATCH_READY) && tile_received && !tile_overlong;
+  assign tile_normal = (disp_phase_q == DISPATCH_READY) && tile_received && !tile_overlong_q;
 
   assign slot_free     = slots_used_q < 6'd32;
   assign null_free     = !null_request_q || null_grant;
@@ -570,8 +617,8 @@ module hrd_tile_router #(
 
   assign tile_word   = disp_position_q[22:7];
   assign tile_offset = disp_position_q[6:0];
-  assign tile_length = tile_bits[11:0];
-  assign tile_words  = 5'((12'(disp_position_q[6:0]) + tile_bits[11:0] - 12'd1) >> 7) + 5'd1;
+  assign tile_length = tile_length_q;
+  assign tile_words  = tile_words_q;
   assign tile_slot   = disp_slot_q;
 
   assign last_tile_of_row  = (disp_tile_q == tiles_q - 6'd1);
@@ -593,6 +640,9 @@ module hrd_tile_router #(
             end
           end
           DISPATCH_WAIT: begin
+            disp_phase_q <= DISPATCH_SIZE;
+          end
+          DISPATCH_SIZE: begin
             disp_phase_q <= DISPATCH_READY;
           end
           DISPATCH_READY: begin
@@ -626,11 +676,11 @@ module hrd_tile_router #(
             disp_row_q      <= disp_row_q + 11'd1;
             disp_tile_q     <= '0;
             disp_start_q    <= '0;
-            disp_position_q <= {tile_end_word, 7'b0};
+            disp_position_q <= {tile_end_word_q, 7'b0};
           end else begin
             disp_tile_q     <= disp_tile_q + 6'd1;
             disp_start_q    <= disp_end_q;
-            disp_position_q <= tile_end;
+            disp_position_q <= tile_end_q;
           end
         end
       end
@@ -671,7 +721,7 @@ module hrd_tile_router #(
   assign index_ram_write      = !index_read;
   assign index_ram_address    = index_read ? {disp_row_q[1:0], disp_tile_q + 6'd1}
                                            : {rows_indexed_q[1:0], hold_entry_q};
-  assign index_ram_write_data = {16'b0, hold_data_q[15:0]};
+  assign index_ram_write_data = {16'b0, hold_base_q + hold_data_q[15:0]};
 
   // Entries hold 16-bit offsets
   logic [15:0]  unused_index_bits;
@@ -684,11 +734,12 @@ module hrd_tile_router #(
 
   // A word may be written when it overwrites nothing that a lane or the next
   // tile to leave still needs. Word counts wrap, and a start word ahead of
-  // the writer allows the write.
+  // the writer allows the write. The check is registered, so it leaves one
+  // word of margin for the write of this cycle.
   logic [15:0]  next_start_word;
   logic [LANES:0] room_ok;
 
-  assign next_start_word = (disp_phase_q == DISPATCH_READY && tile_overlong) ? tile_end[22:7]
+  assign next_start_word = (disp_phase_q == DISPATCH_READY && tile_overlong_q) ? tile_end_q[22:7]
                                                                             : disp_position_q[22:7];
 
   always_comb begin
@@ -696,12 +747,18 @@ module hrd_tile_router #(
 
     for (int i = 0; i < LANES; i++) begin
       distance   = write_count_q - lane_first_word[i];
-      room_ok[i] = !lane_holding[i] || distance[15] || (distance < 16'd512);
+      room_ok[i] = !lane_holding[i] || distance[15] || (distance < 16'd511);
     end
     distance       = write_count_q - next_start_word;
-    room_ok[LANES] = (disp_phase_q == DISPATCH_DONE) || distance[15] || (distance < 16'd512);
+    room_ok[LANES] = (disp_phase_q == DISPATCH_DONE) || distance[15] || (distance < 16'd511);
   end
 
-  assign bits_room = &room_ok;
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      bits_room_q <= 1'b0;
+    end else if (!stall) begin
+      bits_room_q <= &room_ok;
+    end
+  end
 
 endmodule
