@@ -44,8 +44,9 @@ module hrd_line_store (
   // ==========================================================================
 
   // A window read takes all four buffers, and a pending write waits for the
-  // next cycle without a read. The write data stays in sample_beat_q, which
-  // the port reloads at the earliest seven cycles after the write request.
+  // next cycle without a read. The write data is not copied: fill rows meet
+  // no reads, and later beats are taken at least seven cycles apart, so
+  // sample_beat_q still holds the word when the write is granted.
   logic read_go;
 
   assign read_go     = run & window_read;
