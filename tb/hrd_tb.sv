@@ -60,6 +60,8 @@ module hrd_tb;
 
   real core_period;
   real ring_period;
+  real core_skew;
+  real ring_skew;
 
   logic core_clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -71,6 +73,11 @@ module hrd_tb;
     if (!$value$plusargs("ring_period_ns=%f", ring_period)) begin
       ring_period = 10.0;
     end
+
+    // Inputs change a quarter period after the edge, clear of the
+    // design's gated clocks, which rise a few evaluation steps later.
+    core_skew = core_period / 4.0;
+    ring_skew = ring_period / 4.0;
     forever begin
       #(core_period / 2.0);
       core_clk = ~core_clk;
@@ -257,12 +264,12 @@ module hrd_tb;
       end
       if (may_offer(base_mode, base_probability, base_pointer, base_count,
                     base_limit)) begin
-        s_base_tvalid <= 1'b1;
-        s_base_tdata  <= base_memory[base_pointer][127:0];
-        s_base_tlast  <= base_memory[base_pointer][128];
-        s_base_tuser  <= base_memory[base_pointer][129];
+        s_base_tvalid <= #(core_skew) 1'b1;
+        s_base_tdata  <= #(core_skew) base_memory[base_pointer][127:0];
+        s_base_tlast  <= #(core_skew) base_memory[base_pointer][128];
+        s_base_tuser  <= #(core_skew) base_memory[base_pointer][129];
       end else begin
-        s_base_tvalid <= 1'b0;
+        s_base_tvalid <= #(core_skew) 1'b0;
       end
     end
   end
@@ -279,12 +286,12 @@ module hrd_tb;
       end
       if (may_offer(bits_mode, bits_probability, bits_pointer, bits_count,
                     bits_limit)) begin
-        s_bits_tvalid <= 1'b1;
-        s_bits_tdata  <= bits_memory[bits_pointer][127:0];
-        s_bits_tlast  <= bits_memory[bits_pointer][128];
-        s_bits_tuser  <= bits_memory[bits_pointer][129];
+        s_bits_tvalid <= #(core_skew) 1'b1;
+        s_bits_tdata  <= #(core_skew) bits_memory[bits_pointer][127:0];
+        s_bits_tlast  <= #(core_skew) bits_memory[bits_pointer][128];
+        s_bits_tuser  <= #(core_skew) bits_memory[bits_pointer][129];
       end else begin
-        s_bits_tvalid <= 1'b0;
+        s_bits_tvalid <= #(core_skew) 1'b0;
       end
     end
   end
@@ -301,23 +308,23 @@ module hrd_tb;
   always @(posedge core_clk) begin
     case (sink_mode)
       READY: begin
-        m_out_tready <= 1'b1;
+        m_out_tready <= #(core_skew) 1'b1;
       end
       RANDOM_READY: begin
-        m_out_tready <= ($urandom % 256) < sink_setting;
+        m_out_tready <= #(core_skew) ($urandom % 256) < sink_setting;
       end
       WAIT_FOR_VALID: begin
-        m_out_tready <= m_out_tvalid && !m_out_tready;
+        m_out_tready <= #(core_skew) m_out_tvalid && !m_out_tready;
       end
       REFUSALS: begin
         if (refusal_left > 0) begin
-          m_out_tready <= 1'b0;
+          m_out_tready <= #(core_skew) 1'b0;
           refusal_left = refusal_left - 1;
         end else if (acceptance_left > 0) begin
-          m_out_tready <= 1'b1;
+          m_out_tready <= #(core_skew) 1'b1;
           acceptance_left = acceptance_left - 1;
         end else begin
-          m_out_tready <= 1'b0;
+          m_out_tready <= #(core_skew) 1'b0;
           if (sink_setting == 0) begin
             refusal_left    = ($urandom % 4 == 0) ? 1 + $urandom % 2 : 0;
             acceptance_left = 1 + $urandom % 6;
@@ -334,7 +341,7 @@ module hrd_tb;
         end
       end
       default: begin
-        m_out_tready <= 1'b0;
+        m_out_tready <= #(core_skew) 1'b0;
       end
     endcase
   end
@@ -432,8 +439,10 @@ module hrd_tb;
 
   // History of core_rst_n: bit i is high when the pin was low at the edge
   // i + 1 cycles before the current one. The pin register and two levels of
-  // copies put a unit's reset three edges after the pin.
-  logic [7:0]   core_reset_history = '1;
+  // copies put a unit's reset three edges after the pin, so readies and
+  // m_out_tvalid are low at an edge three edges after one that sampled the
+  // pin low.
+  logic [3:0]   core_reset_history = '1;
   logic [3:0]   ring_reset_history = '1;
   logic         out_held = 1'b0;
   logic [129:0] out_held_beat;
@@ -444,7 +453,7 @@ module hrd_tb;
         else report("s_base accepted a beat while its logic was in reset");
       assert (!(core_reset_history[2] && s_bits_tvalid && s_bits_tready))
         else report("s_bits accepted a beat while its logic was in reset");
-      assert (!(core_reset_history[3] && m_out_tvalid))
+      assert (!(core_reset_history[2] && m_out_tvalid))
         else report("m_out_tvalid high while the packer was in reset");
       if (out_held && core_reset_history[3:0] == 4'b0000) begin
         assert (m_out_tvalid && {m_out_tlast, m_out_tuser, m_out_tdata} == out_held_beat)
@@ -453,12 +462,12 @@ module hrd_tb;
     end
     out_held      <= m_out_tvalid && !m_out_tready;
     out_held_beat <= {m_out_tlast, m_out_tuser, m_out_tdata};
-    core_reset_history <= {core_reset_history[6:0], ~core_rst_n};
+    core_reset_history <= {core_reset_history[2:0], ~core_rst_n};
   end
 
   always @(posedge ring_clk) begin
     if (checking) begin
-      assert (!(ring_reset_history[1] && ring_reset_history[2] && ring_out_valid))
+      assert (!(ring_reset_history[1] && ring_out_valid))
         else report("ring_out_valid high while the ring node was in reset");
     end
     ring_reset_history <= {ring_reset_history[2:0], ~ring_rst_n};
@@ -611,12 +620,15 @@ module hrd_tb;
     return 1'b0;
   endfunction
 
+  // Words change a quarter period after the edge, where ring_cycle already
+  // holds the number of the edge that will sample them.
   task automatic ring_word(input logic valid, input logic sop,
                            input logic [15:0] data);
     @(posedge ring_clk);
-    ring_in_valid <= valid;
-    ring_in_sop   <= sop;
-    ring_in_data  <= valid ? data : 16'h0;
+    #(ring_skew);
+    ring_in_valid = valid;
+    ring_in_sop   = sop;
+    ring_in_data  = valid ? data : 16'h0;
   endtask
 
   // Sends a frame. Its data word is sampled at ring cycle data_cycle, so the
@@ -638,7 +650,7 @@ module hrd_tb;
       ring_word(1'b0, 1'b0, 16'h0);
     end
     ring_word(1'b1, 1'b0, frame_data);
-    data_cycle = ring_cycle + 1;
+    data_cycle = ring_cycle;
 
     if (frame_header[15:12] == 4'd0 && frame_header[11:10] == 2'b00
         && frame_header[7:0] == 8'h00 && frame_data[0]) begin
@@ -718,9 +730,9 @@ module hrd_tb;
     int base_before;
     int bits_before;
     @(posedge core_clk);
-    core_rst_n <= 1'b0;
+    core_rst_n <= #(core_skew) 1'b0;
     repeat (cycles) @(posedge core_clk);
-    core_rst_n <= 1'b1;
+    core_rst_n <= #(core_skew) 1'b1;
     out_pointer    = jump_to;
     valid_seen     = 1'b0;
     last_end_cycle = -1;
@@ -741,18 +753,19 @@ module hrd_tb;
         first_bits_after_reset = i;
       end
     end
-    $display("[%0d] core reset of %0d cycles: first s_base transfer at release edge + %0d, s_bits at + %0d",
+    $display("[%0d] core reset of %0d cycles: first transfers after the release edge, s_base + %0d, s_bits + %0d (-1 for none)",
              core_cycle, cycles, first_base_after_reset - 1,
              first_bits_after_reset - 1);
   endtask
 
+  // The pin register and the node's own copy hold the node in reset for two
+  // edges after ring_rst_n rises, so the next word is sampled at the third.
   task automatic ring_reset(input int cycles);
-    @(posedge ring_clk);
-    ring_in_valid <= 1'b0;
-    ring_in_sop   <= 1'b0;
-    ring_rst_n    <= 1'b0;
-    repeat (cycles) @(posedge ring_clk);
-    ring_rst_n <= 1'b1;
+    ring_word(1'b0, 1'b0, 16'h0);
+    ring_rst_n = 1'b0;
+    repeat (cycles) ring_word(1'b0, 1'b0, 16'h0);
+    ring_rst_n = 1'b1;
+    ring_word(1'b0, 1'b0, 16'h0);
   endtask
 
   task automatic run_program();
@@ -896,9 +909,9 @@ module hrd_tb;
 
     // both resets from the start
     repeat (4) @(posedge ring_clk);
-    ring_rst_n <= 1'b1;
+    ring_rst_n <= #(ring_skew) 1'b1;
     @(posedge core_clk);
-    core_rst_n <= 1'b1;
+    core_rst_n <= #(core_skew) 1'b1;
     repeat (8) @(posedge core_clk);
     checking = 1'b1;
 
