@@ -45,6 +45,8 @@ OP_SINK_CONTROL = 0x0C
 OP_EXPECT_QUIET = 0x0D
 OP_EXPECT_HELD  = 0x0E
 OP_END          = 0x0F
+OP_SPLIT_CHECK  = 0x10
+OP_VALUE        = 0x11
 
 # source modes
 STOP   = 0
@@ -881,6 +883,24 @@ def run_ring():
     case.wait_out(infos[1]["out_end"])
     case.pass_count = 2
     case.check_status()
+
+    # Writes on every ring cycle straight after a commit that the idle core
+    # takes at once. How many fall while the request or the synchronized
+    # acknowledge is high depends on the synchronizers, so the bench checks
+    # that the dropped ones are the first and that DROPPED counts them.
+    case.commit()
+    case.commit_open = False
+    first = 0x50
+    values = []
+    for number in range(8):
+        old = case.shadow.read(first + number)
+        new = (old + 0x123 + number) & 0x0FFF
+        case.frame(header(0, first + number), new)
+        values.append((old, new))
+    case.wait_commit()
+    case.op(OP_SPLIT_CHECK, len(values), first, case.dropped)
+    for old, new in values:
+        case.op(OP_VALUE, 0, 0, 0, old, new)
     case.end()
     return case
 

@@ -33,6 +33,8 @@ module hrd_tb;
   localparam int OP_EXPECT_QUIET = 8'h0D;
   localparam int OP_EXPECT_HELD  = 8'h0E;
   localparam int OP_END          = 8'h0F;
+  localparam int OP_SPLIT_CHECK  = 8'h10;
+  localparam int OP_VALUE        = 8'h11;
 
   // source modes
   localparam int STOP   = 0;
@@ -706,6 +708,47 @@ module hrd_tb;
     end
   endtask
 
+  // Reads a register of the design and returns its value.
+  task automatic ring_read_value(input logic [7:0] address,
+                                 output logic [15:0] value);
+    ring_frame({8'h08, address}, 16'h0, 0, 16'h0, 16'h0);
+    repeat (4) ring_word(1'b0, 1'b0, 16'h0);
+    value = design_response;
+  endtask
+
+  // Writes sent back to back after a commit are dropped while the request or
+  // its synchronized acknowledge is high. The dropped ones must be the first
+  // of the burst, and their count must match DROPPED. With two-stage
+  // synchronizers on both sides the synchronized acknowledge is still high
+  // when the second write's data word arrives four ring cycles after the
+  // commit's, so at least two writes are dropped.
+  task automatic split_check(input int count, input logic [7:0] first_address,
+                             input int dropped_before, input int first_entry);
+    logic [15:0] dropped;
+    logic [15:0] value;
+    logic [95:0] entry;
+    int          dropped_here;
+
+    ring_read_value(8'h82, dropped);
+    dropped_here = int'(dropped) - dropped_before;
+    $display("[%0d] %0d of %0d writes after a commit were dropped",
+             core_cycle, dropped_here, count);
+    if (dropped_here < 2 || dropped_here > count) begin
+      report($sformatf("DROPPED reads %0d after %0d writes on top of %0d",
+                       dropped, count, dropped_before));
+      dropped_here = 0;
+    end
+    for (int i = 0; i < count; i++) begin
+      entry = program_memory[first_entry + i];
+      ring_read_value(first_address + 8'(i), value);
+      if (value !== (i < dropped_here ? entry[31:16] : entry[15:0])) begin
+        report($sformatf("register %02h reads %04h, but with %0d writes dropped it should hold %04h",
+                         first_address + 8'(i), value, dropped_here,
+                         i < dropped_here ? entry[31:16] : entry[15:0]));
+      end
+    end
+  endtask
+
   // ==========================================================================
   // Program
   // ==========================================================================
@@ -858,6 +901,10 @@ module hrd_tb;
           if (!s_base_tvalid || !s_bits_tvalid) begin
             report("the held check had no beat offered on both ports");
           end
+        end
+        OP_SPLIT_CHECK: begin
+          split_check(a, 8'(b), c, number + 1);
+          number = number + a;
         end
         OP_END: begin
           return;
