@@ -797,8 +797,8 @@ module hrd_tb;
       end
     end
     $display("[%0d] core reset of %0d cycles: first transfers after the release edge, s_base + %0d, s_bits + %0d (-1 for none)",
-             core_cycle, cycles, first_base_after_reset - 1,
-             first_bits_after_reset - 1);
+             core_cycle, cycles, first_base_after_reset < 0 ? -1 : first_base_after_reset - 1,
+             first_bits_after_reset < 0 ? -1 : first_bits_after_reset - 1);
   endtask
 
   // The pin register and the node's own copy hold the node in reset for two
