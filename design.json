@@ -68,7 +68,8 @@
       "+test=truncated",
       "+test=sparse",
       "+test=framing"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/hrd_model.py",

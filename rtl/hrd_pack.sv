@@ -91,8 +91,10 @@ module hrd_pack (
     end
   end
 
+  // Valid falls with the local reset copy, so no beat leaves while the
+  // packer is in reset.
   assign shown_beat   = skid_valid_q ? skid_beat_q : out_beat_q;
-  assign m_out_tvalid = out_valid_q | skid_valid_q;
+  assign m_out_tvalid = (out_valid_q | skid_valid_q) & ~reset_q;
   assign m_out_tdata  = {8'h00, shown_beat[119:0]};
   assign m_out_tuser  = shown_beat[120];
   assign m_out_tlast  = shown_beat[121];
