@@ -78,7 +78,9 @@ the port discards beats until a commit is taken (specification, section 6.3).
 the first beat of the next pass is computed.
 
 ``ring_out_valid`` is low from the second edge of ``ring_clk`` after
-``ring_rst_n`` falls until a frame is forwarded after it rises.
+``ring_rst_n`` falls until a frame is forwarded after it rises. The node takes
+ring words again from the third edge of ``ring_clk`` after ``ring_rst_n``
+rises, and drops a word offered before it.
 
 2 Registers
 ===========

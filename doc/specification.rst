@@ -524,12 +524,15 @@ no stall and with the beat's residuals already decoded. The bound is 12.
 The ``k``-th half-beat unlocked by a beat accepted at edge 0 is issued by the
 horizontal pass at edge ``k + 1`` and loads the output register at edge
 ``k + 2``. The sink samples the beat at edge ``k + 3``, where ``k`` is the
-index of the beat's second half-beat.
+index of the beat's second half-beat. At the start of a row the horizontal
+pass first spends one cycle loading its column history, because the first
+half-beat needs three lower columns and the vertical pass delivers two per
+cycle. The first beat of a row therefore gains one edge.
 
 ==========================  ==========  =========
 Output beat                 ``k``       Latency
 ==========================  ==========  =========
-last complete at row start  6           9
+last complete at row start  6           10
 last complete in mid-row    7           10
 last of a row pair          9           12
 ==========================  ==========  =========
@@ -543,7 +546,8 @@ pipeline has no spare edge, and no unit may add a stage to the path.
 
 Within a pass the block produces one half-beat per cycle, or six samples, as
 long as the source offers sample beats, the residuals are decoded and the
-sink is ready. A lane spends one cycle on a tile's presence tree, one cycle
+sink is ready. The one exception is the history cycle at the start of each
+row (section 7.3), which costs 1 cycle in 1,281 at ``WB`` 160. A lane spends one cycle on a tile's presence tree, one cycle
 on each coded residual (an escape included) and one cycle on each group that
 is not coded. A dense tile takes 129 cycles for 128 residuals.
 
