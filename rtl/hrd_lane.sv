@@ -170,14 +170,18 @@ module hrd_lane (
 
     tree_length = '0;
     for (int k1 = 0; k1 <= 2; k1++) begin
-      for (int k2 = 0; k2 <= 2 * k1; k2++) begin
+      for (int k2 = 0; k2 <= 4; k2++) begin
         level3_ones = '0;
-        for (int k = 0; k < 2 * k2; k++) begin
-          level3_ones = level3_ones + 4'(tree_bits[3 + 2 * k1 + k]);
+        for (int k = 0; k < 8; k++) begin
+          if (k < 2 * k2) begin
+            level3_ones = level3_ones + 4'(tree_bits[3 + 2 * k1 + k]);
+          end
         end
-        tree_length = tree_length
-                    | ({5{tree_bits[0] && level1_ones == 2'(k1) && level2_ones[k1] == 3'(k2)}}
-                       & (5'(3 + 2 * (k1 + k2)) + {level3_ones, 1'b0}));
+        if (k2 <= 2 * k1) begin
+          tree_length = tree_length
+                      | ({5{tree_bits[0] && level1_ones == 2'(k1) && level2_ones[k1] == 3'(k2)}}
+                         & (5'(3 + 2 * (k1 + k2)) + {level3_ones, 1'b0}));
+        end
       end
     end
     tree_length = tree_length | {4'b0, !tree_bits[0]};
@@ -198,17 +202,23 @@ module hrd_lane (
 
     tree_coded = 1'b0;
     for (int k1 = 0; k1 <= 2; k1++) begin
-      for (int k2 = 0; k2 <= 2 * k1; k2++) begin
+      for (int k2 = 0; k2 <= 4; k2++) begin
         level3_ones = '0;
-        for (int k = 0; k < 2 * k2; k++) begin
-          level3_ones = level3_ones + 4'(tree_bits[3 + 2 * k1 + k]);
+        for (int k = 0; k < 8; k++) begin
+          if (k < 2 * k2) begin
+            level3_ones = level3_ones + 4'(tree_bits[3 + 2 * k1 + k]);
+          end
         end
         leaf_one = 1'b0;
-        for (int k = 0; k < 4 * k2; k++) begin
-          leaf_one = leaf_one || ((5'(k) < {level3_ones, 1'b0}) && tree_bits[3 + 2 * k1 + 2 * k2 + k]);
+        for (int k = 0; k < 16; k++) begin
+          if (k < 4 * k2) begin
+            leaf_one = leaf_one || ((5'(k) < {level3_ones, 1'b0}) && tree_bits[3 + 2 * k1 + 2 * k2 + k]);
+          end
         end
-        tree_coded = tree_coded
-                  || (tree_bits[0] && level1_ones == 2'(k1) && level2_ones[k1] == 3'(k2) && leaf_one);
+        if (k2 <= 2 * k1) begin
+          tree_coded = tree_coded
+                    || (tree_bits[0] && level1_ones == 2'(k1) && level2_ones[k1] == 3'(k2) && leaf_one);
+        end
       end
     end
   end
@@ -336,6 +346,9 @@ module hrd_lane (
   logic [1:0]   word_last;
   logic [1:0]   word_count;
   logic [255:0] word_pair;
+  logic         head_in_tile;
+  logic         second_in_tile;
+  logic [31:0]  fresh_window;
   logic [31:0]  fresh_bits;
   logic [63:0]  window;
   logic [31:0]  head_shifted;
@@ -350,8 +363,13 @@ module hrd_lane (
   assign word_after  = pop_pending_q ? word_third  : word_second;
   assign word_last   = pop_pending_q ? word_head_q : word_third;
   assign word_count  = word_count_q - 2'(pop_pending_q);
-  assign word_pair   = {word_q[word_oldest], word_q[word_after]};
-  assign fresh_bits = word_pair[8'd255 - {1'b0, read_offset_q} -: 32];
+  // Bits past the tile's last word read as zeros, so that no ring entry
+  // left unloaded since reset reaches the decode.
+  assign head_in_tile   = read_index_q < read_words_q;
+  assign second_in_tile = {1'b0, read_index_q} + 6'd1 < {1'b0, read_words_q};
+  assign word_pair      = {word_q[word_oldest], second_in_tile ? word_q[word_after] : 128'd0};
+  assign fresh_window   = word_pair[8'd255 - {1'b0, read_offset_q} -: 32];
+  assign fresh_bits     = head_in_tile ? fresh_window : 32'd0;
   assign window     = {head_q, fresh_bits};
 
   assign shift        = (state_q == STATE_TREE) ? tree_length : code_shift;
@@ -403,8 +421,8 @@ module hrd_lane (
                     && (switch_predict || tile_end || state_q == STATE_IDLE);
 
   // Words the fresh bits need
-  assign need_head_word   = read_index_q < read_words_q;
-  assign need_second_word = (read_offset_q > 7'd96) && ({1'b0, read_index_q} + 6'd1 < {1'b0, read_words_q});
+  assign need_head_word   = head_in_tile;
+  assign need_second_word = (read_offset_q > 7'd96) && second_in_tile;
   assign have_head_word   = (word_count != 2'd0) && (word_tag_q[word_oldest] == read_tag_q);
   assign have_second_word = (word_count >= 2'd2) && (word_tag_q[word_after] == read_tag_q);
   assign fresh_ready      = (!need_head_word || have_head_word) && (!need_second_word || have_second_word);

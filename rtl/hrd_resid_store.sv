@@ -190,6 +190,8 @@ module hrd_resid_store #(
   assign read_bank_busy[1] = fetch_issue && fetch_coded && fetch_tile_group[0];
 
   always_comb begin
+    logic [8:0] address;
+
     group_grant   = '0;
     write_any     = 1'b0;
     write_bank    = 1'b0;
@@ -197,12 +199,13 @@ module hrd_resid_store #(
     write_data    = '0;
     if (!stall) begin
       for (int i = LANES - 1; i >= 0; i--) begin
-        if (group_request[i] && !read_bank_busy[group_address[i][0]]) begin
+        address = group_address[i];
+        if (group_request[i] && !read_bank_busy[address[0]]) begin
           group_grant    = '0;
           group_grant[i] = 1'b1;
           write_any      = 1'b1;
-          write_bank     = group_address[i][0];
-          write_address  = group_address[i][8:1];
+          write_bank     = address[0];
+          write_address  = address[8:1];
           write_data     = group_data[i];
         end
       end

@@ -492,28 +492,34 @@ module hrd_tile_router #(
 
   // Reads come before the writer, lowest lane first on each bank.
   always_comb begin
+    logic [8:0] address;
+
     fetch_grant       = '0;
     bits_read_busy[0] = 1'b0;
     bits_read_busy[1] = 1'b0;
     if (!stall) begin
       for (int i = 0; i < LANES; i++) begin
-        if (fetch_request[i] && !bits_read_busy[fetch_address[i][0]]) begin
-          fetch_grant[i]                      = 1'b1;
-          bits_read_busy[fetch_address[i][0]] = 1'b1;
+        address = fetch_address[i];
+        if (fetch_request[i] && !bits_read_busy[address[0]]) begin
+          fetch_grant[i]             = 1'b1;
+          bits_read_busy[address[0]] = 1'b1;
         end
       end
     end
   end
 
   always_comb begin
+    logic [8:0] address;
+
     for (int b = 0; b < 2; b++) begin
       bits_ram_enable[b]     = bits_read_busy[b] || (bits_write && write_count_q[0] == 1'(b));
       bits_ram_write[b]      = !bits_read_busy[b];
       bits_ram_address[b]    = write_count_q[8:1];
       bits_ram_write_data[b] = hold_data_q;
       for (int i = LANES - 1; i >= 0; i--) begin
-        if (fetch_grant[i] && fetch_address[i][0] == 1'(b)) begin
-          bits_ram_address[b] = fetch_address[i][8:1];
+        address = fetch_address[i];
+        if (fetch_grant[i] && address[0] == 1'(b)) begin
+          bits_ram_address[b] = address[8:1];
         end
       end
     end
