@@ -192,6 +192,7 @@ module hrd_resid_store #(
   always_comb begin
     logic [8:0] address;
 
+    address       = '0;
     group_grant   = '0;
     write_any     = 1'b0;
     write_bank    = 1'b0;

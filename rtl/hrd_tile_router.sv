@@ -198,7 +198,7 @@ module hrd_tile_router #(
   assign length_known    = await_length_q && total_valid_q;
   assign length_pass_end = (row_beats == '0) && (port_row_q == height - 11'd1);
 
-  // Beats still to come of a row, after this cycle
+  // End of the pass's stream
   logic         stream_end;
   logic         truncate;
   logic         framing;
@@ -381,8 +381,7 @@ module hrd_tile_router #(
     end
   end
 
-  // An index beat becomes its row-relative start offsets, entries 4m+1 to
-  // 4m+4 of the row, S[0] being zero and never written.
+  // Parsed beat to the held beat
   assign beat_leave = beat_valid_q && (!hold_valid_q || hold_leave) && !stall;
 
   // The running sum takes a beat's total one cycle after the beat leaves.
@@ -449,6 +448,9 @@ module hrd_tile_router #(
   assign hold_count_left = hold_count_q - 3'd1;
   assign hold_leave      = index_write ? (hold_count_left == '0) : bits_write;
 
+  // An index beat is held as the sums of its own lengths. Entry 4m + j + 1
+  // of the row, its start offset S[4m + j + 1], is the row's running sum
+  // plus sum j. S[0] is zero and never written.
   always_ff @(posedge clk) begin
     if (!stall) begin
       if (beat_leave) begin
@@ -491,18 +493,21 @@ module hrd_tile_router #(
   // ==========================================================================
 
   // Reads come before the writer, lowest lane first on each bank.
-  always_comb begin
-    logic [8:0] address;
+  logic [LANES-1:0] fetch_bank;
 
+  for (genvar i = 0; i < LANES; i++) begin : g_fetch_bank
+    assign fetch_bank[i] = fetch_address[i][0];
+  end
+
+  always_comb begin
     fetch_grant       = '0;
     bits_read_busy[0] = 1'b0;
     bits_read_busy[1] = 1'b0;
     if (!stall) begin
       for (int i = 0; i < LANES; i++) begin
-        address = fetch_address[i];
-        if (fetch_request[i] && !bits_read_busy[address[0]]) begin
-          fetch_grant[i]             = 1'b1;
-          bits_read_busy[address[0]] = 1'b1;
+        if (fetch_request[i] && !bits_read_busy[fetch_bank[i]]) begin
+          fetch_grant[i]                 = 1'b1;
+          bits_read_busy[fetch_bank[i]] = 1'b1;
         end
       end
     end
@@ -511,6 +516,7 @@ module hrd_tile_router #(
   always_comb begin
     logic [8:0] address;
 
+    address = '0;
     for (int b = 0; b < 2; b++) begin
       bits_ram_enable[b]     = bits_read_busy[b] || (bits_write && write_count_q[0] == 1'(b));
       bits_ram_write[b]      = !bits_read_busy[b];
@@ -693,8 +699,7 @@ module hrd_tile_router #(
     end
   end
 
-  // A row without an index moves nothing, so only its tile count matters
-  // there and the position stays as it is.
+  // Slots in use and completions of null tiles
   always_ff @(posedge clk) begin
     if (reset_q) begin
       slots_used_q   <= '0;
