@@ -23,8 +23,11 @@ register ring that loads the kernel, the code table and the pass geometry.
 Two instances on the gateway chip carry four 2160p60 4:2:2 programs each.
 
 The block has ``LANES`` entropy decoder lanes, a top-level parameter between
-4 and 8. Its value is set after the first placement so that the placed cell
-count comes nearest 51,000 (section 10).
+4 and 8, set to 4. Each lane synthesizes to about 7,300 cells, and with four
+lanes the block already exceeds the planned 51,000 cells, so four comes
+nearest (run record 001). A pass whose groups are all coded then runs at four
+samples per cycle, and content with up to two thirds of its groups coded
+keeps six.
 
 2 Numbers and arithmetic
 ========================
@@ -547,9 +550,10 @@ pipeline has no spare edge, and no unit may add a stage to the path.
 Within a pass the block produces one half-beat per cycle, or six samples, as
 long as the source offers sample beats, the residuals are decoded and the
 sink is ready. The one exception is the history cycle at the start of each
-row (section 7.3), which costs 1 cycle in 1,281 at ``WB`` 160. A lane spends one cycle on a tile's presence tree, one cycle
-on each coded residual (an escape included) and one cycle on each group that
-is not coded. A dense tile takes 129 cycles for 128 residuals.
+row (section 7.3), which costs 1 cycle in 1,281 at ``WB`` 160. A lane spends one cycle on a tile's presence tree and one cycle
+on each coded residual (an escape included), and skips groups that are not
+coded without a cycle of their own. A dense tile takes 129 cycles for 128
+residuals.
 
 The bench measures the four figures below.
 
@@ -560,8 +564,10 @@ Figure                            Definition                                 Tar
                                   first to the last beat of a pass at         or more
                                   ``WB`` 160, source and sink always ready
 ``coded_per_lane_kcycle``         coded residuals per lane per 1,000 cycles   990
-                                  over the same window, every in-plane group  or more
-                                  coded, the bitstream port not the bound
+                                  from the first beat of row pair 2 to the    or more
+                                  last beat of a pass at ``WB`` 160 with
+                                  every in-plane group coded, the bitstream
+                                  port not the bound
 ``latency_max_cycles``            section 7.3, over every beat of whole       12
                                   passes at ``WB`` 4 and 160                 or less
 ``pass_gap_cycles``               cycles from the last beat of a pass to the  2,000
@@ -569,8 +575,10 @@ Figure                            Definition                                 Tar
                                   already open
 ================================  =========================================  ========
 
-With more than six lanes the output, not the lanes, bounds
-``coded_per_lane_kcycle``.
+The lane figure's window starts at row pair 2 because the residual store can
+hold up to 32 decoded tiles when the output starts, and that lead is used up
+within the first two row pairs. With more than six lanes the output, not the
+lanes, bounds ``coded_per_lane_kcycle``.
 
 8 Units
 =======

@@ -5,7 +5,7 @@
 package hrd_pkg;
 
   // ---------------------------------------------------------------- sizes
-  localparam int LANES         = 6;
+  localparam int LANES         = 4;
   localparam int SAMPLE_BITS   = 10;
   localparam int RESIDUAL_BITS = 12;
   localparam int FILTER_BITS   = 13;
