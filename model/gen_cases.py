@@ -61,6 +61,11 @@ REFUSALS       = 3
 HOLD           = 4
 
 KEEP_POINTER = 0xFFFFFF
+NO_WINDOW    = 0xFFFFFFFF
+
+# Lanes take tiles in turn, so a shape repeated on this many tiles in a row
+# reaches every lane.
+LANES = 4
 
 # expected output beat flags
 FLAG_TLAST      = 0x1
@@ -108,6 +113,47 @@ def wrapping_table():
     symbols = [0] + [to_unsigned(value, 12) for value in values[:63]]
     symbols[3] = to_unsigned(777, 12)
     return CodeTable(counts, symbols, 3)
+
+
+def escape_length_table(length):
+    """The counts of every_length_table with the escape moved to the word of
+    the given length, so that only ESCAPE and two symbols change between
+    tables."""
+    values = [0, 1, -1, 2, -2, 3, -3, 5, -7, 100, -100, 511, -511]
+    lengths = list(range(1, 12)) + [12, 12]
+    escape_slot = length - 1 if length < 12 else 12
+    entries = [(ESCAPE if slot == escape_slot else values[slot], lengths[slot])
+               for slot in range(len(lengths))]
+    return make_table(entries, FILLER)
+
+
+def kraft_table():
+    """Counts that break the Kraft inequality from length 5 on. Words 32 and
+    33 of length 5 and every longer word lie at or past 2^l, so they never
+    match and only symbols 0 to 15 are decoded. first[12] is past 2^12."""
+    counts = [0, 1, 2, 3, 12, 4, 50, 0, 0, 100, 127, 7]
+    rng = random.Random(13)
+    symbols = [to_unsigned(value, 12)
+               for value in rng.sample(range(-2048, 2048), 64)]
+    table = CodeTable(counts, symbols, 4)
+    assert table.kraft() > 1.0 and table.first[12] >= 1 << 12
+    assert table.escape_code() is not None and not table.unmatched_peeks()
+    return table
+
+
+def no_escape_table():
+    """The typical table without its escape, so the index X = 63 lies past N."""
+    table = typical_table()
+    entries = [(table.value_of(index), table.code_word(index)[1])
+               for index in range(table.total) if index != table.escape_index]
+    table = make_table(entries, FILLER)
+    assert table.escape_index >= table.total and table.escape_code() is None
+    return table
+
+
+def decodable_values(table):
+    return [table.value_of(index) for index in range(table.total)
+            if index != table.escape_index and table.fits(index)]
 
 
 KERNEL_STANDARD = [[-2, 14, 58, -6], [-6, 58, 14, -2]]
@@ -234,6 +280,59 @@ def dense_tile(rng, table, kind):
     return coded_tile(rng, table, groups, (), escapes)
 
 
+def escape_tile(rng, table, density=0.7, escape_rate=0.35):
+    """Groups of decodable symbols with escapes at random places."""
+    palette = decodable_values(table)
+    if table.escape_code() is None:
+        escape_rate = 0
+    groups = {}
+    escapes = set()
+    for g in range(TILE_GROUPS):
+        if rng.random() >= density:
+            continue
+        values = []
+        for position in range(GROUP_SAMPLES):
+            if rng.random() < escape_rate:
+                values.append(rng.randint(-2048, 2047))
+                escapes.add((g, position))
+            else:
+                values.append(rng.choice(palette))
+        groups[g] = values
+    return coded_tile(rng, table, groups, (), escapes, rng.randint(0, 6))
+
+
+def tree_shapes():
+    """Node counts of every presence tree with at most one coded group.
+
+    Each shape is (level-1 nodes, level-2 nodes, level-3 nodes, leaf) where
+    leaf is the position of the coded group among the leaf bits sent, or
+    None. The root is 1 in every shape."""
+    shapes = []
+    for level1 in range(3):
+        for level2 in range(2 * level1 + 1):
+            for level3 in range(2 * level2 + 1):
+                for leaf in [None] + list(range(2 * level3)):
+                    shapes.append((level1, level2, level3, leaf))
+    return shapes
+
+
+def shaped_tile(rng, table, shape):
+    """A tile of the given shape. Its internal nodes lie at random places and
+    are sent as 1 whether or not a coded group lies below them."""
+    level1, level2, level3, leaf = shape
+    nodes = [sorted(rng.sample([0, 1], level1))]
+    for count in (level2, level3):
+        children = [2 * node + k for node in nodes[-1] for k in (0, 1)]
+        nodes.append(sorted(rng.sample(children, count)))
+    extra = [(0, 0)] + [(level + 1, node) for level in range(3)
+                        for node in nodes[level]]
+    groups = {}
+    if leaf is not None:
+        group = 2 * nodes[2][leaf >> 1] + (leaf & 1)
+        groups[group] = [small_value(rng, 2.0) for _ in range(GROUP_SAMPLES)]
+    return coded_tile(rng, table, groups, extra, None, rng.randint(0, 24))
+
+
 def overlong_tile(rng, length):
     return Tile([rng.getrandbits(1) for _ in range(length)], length, None)
 
@@ -293,6 +392,7 @@ class Case:
         self.errors = 0
         self.pass_count = 0
         self.coded = 0
+        self.window = (NO_WINDOW, NO_WINDOW)
         self.frames = 0
         self.core_cycles = 0
 
@@ -364,20 +464,22 @@ class Case:
                                                    row_pair, beat)
             self.out.append((data, flags, needed))
 
-        # coded residuals in the plane
-        coded = 0
+        # coded residuals in the plane, by tile row
+        coded_rows = []
         for tiles in tile_rows:
+            coded = 0
             for tile_number, tile in enumerate(tiles):
                 if tile.residuals is None:
                     continue
                 for group in in_plane_groups(config.width_beats, tile_number):
                     coded += 8 if group in tile.coded_groups else 0
+            coded_rows.append(coded)
 
         self.core_cycles += 8 * config.width_beats * config.height \
             + 2 * config.width_beats
         info = {"base": base_start, "bits": bits_start, "out": out_start,
                 "base_end": len(self.base), "bits_end": len(self.bits),
-                "out_end": len(self.out), "coded": coded,
+                "out_end": len(self.out), "coded_rows": coded_rows,
                 "errors": decoded.errors | base_errors,
                 "malformed": decoded.malformed_tiles}
         self.passes.append(info)
@@ -505,7 +607,8 @@ class Case:
         watchdog = 40000 + 4 * self.core_cycles + 400 * self.frames
         dump("counts.hex", ["%08x" % value for value in
                             (len(self.base), len(self.bits), len(self.out),
-                             len(self.program), self.coded, watchdog)])
+                             len(self.program), self.coded, watchdog)
+                            + self.window])
 
 
 def tile_rows_for(rng, config, maker):
@@ -536,7 +639,8 @@ def run_workload():
     rng = case.rng
     config = PassConfig(160, 8, KERNEL_STANDARD, typical_table())
     rows = image_rows(rng, config.width, config.height)
-    case.add_pass(config, rows, typical_rows(rng, config))
+    info = case.add_pass(config, rows, typical_rows(rng, config))
+    case.window = (info["out"], info["out_end"] - 1)
     case.sink(READY)
     start_pass(case, config)
     case.sources(ALWAYS, 0, 0)
@@ -551,25 +655,52 @@ def run_workload():
 def run_dense():
     case = Case("dense", 202)
     rng = case.rng
-    config = PassConfig(160, 4, KERNEL_SOFT, every_length_table())
+    config = PassConfig(160, 8, KERNEL_SOFT, every_length_table())
     rows = image_rows(rng, config.width, config.height)
     # Escape runs and 12-bit tiles take one tile in eight each, so the
-    # stream averages about ten bits per residual and the port keeps ahead.
+    # stream averages about eleven bits per residual and the port keeps ahead.
     kinds = ["mixed"] * 6 + ["twelve", "escape"]
     tile_rows = tile_rows_for(rng, config, lambda r, t: dense_tile(
         rng, config.table, rng.choice(kinds)))
     info = case.add_pass(config, rows, tile_rows)
-    case.coded = info["coded"]
-    assert case.coded == 128 * len(tile_rows) * len(tile_rows[0])
+    assert sum(info["coded_rows"]) == 128 * len(tile_rows) * len(tile_rows[0])
     assert any(len(tile.bits) == MAX_TILE_BITS
                for tiles in tile_rows for tile in tiles)
+
+    # The residual store can hold 32 decoded tiles when the output starts,
+    # so the figure counts from the first beat of row pair 2.
+    case.window = (info["out"] + 2 * 4 * config.width_beats,
+                   info["out_end"] - 1)
+    case.coded = sum(info["coded_rows"][2:])
+
+    # Small passes after it put the escape at every length 1 to 12, then
+    # use a table that breaks the Kraft inequality and one without an
+    # escape. Each has twelve tiles, so every lane decodes three of them.
+    tables = [escape_length_table(length) for length in range(1, 13)]
+    tables += [kraft_table(), no_escape_table()]
+    configs = [config]
+    infos = [info]
+    for number, table in enumerate(tables):
+        small = PassConfig(16, 2, (KERNEL_STANDARD, KERNEL_SHARP)[number & 1],
+                           table)
+        small_rows = image_rows(rng, small.width, small.height)
+        small_tiles = tile_rows_for(rng, small, lambda r, t: escape_tile(
+            rng, table))
+        configs.append(small)
+        infos.append(case.add_pass(small, small_rows, small_tiles))
+
     case.sink(READY)
     start_pass(case, config)
     case.op(OP_BITS_CONTROL, 0, ALWAYS, 256)
     case.wait_core(300)
     case.op(OP_BASE_CONTROL, 0, ALWAYS, 256)
-    case.wait_out(info["out_end"])
-    case.pass_count = 1
+    for number in range(1, len(configs)):
+        case.configure(configs[number])
+        case.commit()
+        case.wait_out(infos[number - 1]["out_end"])
+        case.wait_commit()
+    case.wait_out(infos[-1]["out_end"])
+    case.pass_count = len(configs)
     case.check_status()
     case.end()
     return case
@@ -830,6 +961,15 @@ def run_ring():
     case.write(0x03, 0x1234)
     case.read(0x03, 0)
 
+    # every shadow bit read back at 0 and at 1, each register with its own
+    # value so that a write landing in another register shows
+    patterns = {address: rng.getrandbits(16) for address in REGISTER_MASKS}
+    for invert in (0x0000, 0xFFFF):
+        for address in sorted(REGISTER_MASKS):
+            case.write(address, patterns[address] ^ invert)
+        for address in sorted(REGISTER_MASKS):
+            case.read(address)
+
     # shadow registers keep only their own bits
     for address, data in ((WIDTH, 0xAB10), (HEIGHT, 0xFFFF), (0x08, 0xFFC5),
                           (0x14, 0xFFFF), (0x49, 0xF123), (0x06, 0x8001)):
@@ -1028,6 +1168,23 @@ def run_sparse():
     assert ahead > 512 * 128
     rows = image_rows(rng, config.width, config.height)
     info = case.add_pass(config, rows, tile_rows)
+
+    # A second pass of every tree with at most one coded group, and a root
+    # at 0. Each shape takes as many tiles in a row as there are lanes.
+    trees = PassConfig(32, 68, KERNEL_SHARP, table)
+    shaped = [coded_tile(rng, table, {}, (), None, rng.randint(0, 24))
+              for _ in range(LANES)]
+    for shape in tree_shapes():
+        shaped += [shaped_tile(rng, table, shape) for _ in range(LANES)]
+    tiles = tiles_per_row(trees.width_beats)
+    while len(shaped) < tiles * trees.height:
+        shaped.append(typical_tile(rng, table, trees.width_beats,
+                                   len(shaped) % tiles, density=0.2))
+    assert len(shaped) == tiles * trees.height
+    tree_rows = [shaped[r * tiles:(r + 1) * tiles] for r in range(trees.height)]
+    second = case.add_pass(trees, image_rows(rng, trees.width, trees.height),
+                           tree_rows)
+
     case.sink(READY)
     start_pass(case, config)
     # s_bits takes data beats at about three in four cycles and index beats
@@ -1035,8 +1192,14 @@ def run_sparse():
     case.op(OP_BITS_CONTROL, 0, ALWAYS, 256)
     case.wait_core(1200)
     case.op(OP_BASE_CONTROL, 0, ALWAYS, 256)
+    case.configure(trees)
+    case.commit()
     case.wait_out(info["out_end"])
     case.pass_count = 1
+    case.check_status()
+    case.wait_commit()
+    case.wait_out(second["out_end"])
+    case.pass_count = 2
     case.check_status()
     case.end()
     return case

@@ -146,11 +146,18 @@ class CodeTable:
     def value_of(self, index):
         return self.symbols[index & (SYMBOLS - 1)]
 
+    def fits(self, index):
+        """A code word fits when it is below 2^l. In a table that breaks the
+        Kraft inequality the words past that never match."""
+        word, length = self.code_word(index)
+        return word < (1 << length)
+
     def best_code(self, value, rng=None):
         """Shortest non-escape code word for a residual value, or None. With
         rng, any code word of the value is chosen at random."""
         words = [self.code_word(index) for index in range(self.total)
-                 if index != self.escape_index and self.value_of(index) == value]
+                 if index != self.escape_index and self.value_of(index) == value
+                 and self.fits(index)]
         if not words:
             return None
         if rng is not None:
@@ -158,7 +165,7 @@ class CodeTable:
         return min(words, key=lambda word: word[1])
 
     def escape_code(self):
-        if self.escape_index >= self.total:
+        if self.escape_index >= self.total or not self.fits(self.escape_index):
             return None
         return self.code_word(self.escape_index)
 

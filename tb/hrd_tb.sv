@@ -10,12 +10,18 @@ module hrd_tb;
   // Sizes and encodings
   // ==========================================================================
 
-  localparam int BASE_DEPTH    = 4096;
-  localparam int BITS_DEPTH    = 8192;
-  localparam int OUT_DEPTH     = 8192;
-  localparam int PROGRAM_DEPTH = 1024;
+  localparam int BASE_DEPTH    = 8192;
+  localparam int BITS_DEPTH    = 16384;
+  localparam int OUT_DEPTH     = 16384;
+  localparam int PROGRAM_DEPTH = 2048;
   localparam int ERROR_LIMIT   = 12;
   localparam int WAIT_LIMIT    = 200000;
+
+  // targets of the specification, section 7.4
+  localparam int SAMPLES_PER_KCYCLE_MIN    = 5940;
+  localparam int CODED_PER_LANE_KCYCLE_MIN = 990;
+  localparam int LATENCY_MAX_CYCLES        = 12;
+  localparam int PASS_GAP_MAX_CYCLES       = 2000;
 
   // program operations
   localparam int OP_FRAME        = 8'h01;
@@ -171,7 +177,7 @@ module hrd_tb;
   logic [131:0] bits_memory    [BITS_DEPTH];
   logic [151:0] out_memory     [OUT_DEPTH];
   logic [95:0]  program_memory [PROGRAM_DEPTH];
-  logic [31:0]  counts         [6];
+  logic [31:0]  counts         [8];
 
   int base_count;
   int bits_count;
@@ -179,6 +185,8 @@ module hrd_tb;
   int program_count;
   int coded_count;
   int watchdog_limit;
+  int window_first;
+  int window_last;
 
   // ==========================================================================
   // Error reporting
@@ -357,10 +365,8 @@ module hrd_tb;
   int  valid_seen_cycle  = 0;
   int  latency_max       = -1;
   int  latency_beats     = 0;
-  int  pass_first_cycle  = -1;
-  int  pass_beats        = 0;
+  int  window_start      = -1;
   int  window_cycles     = -1;
-  int  window_beats      = 0;
   int  last_end_cycle    = -1;
   int  commits_at_end    = 0;
   int  passes_seen       = 0;
@@ -405,10 +411,16 @@ module hrd_tb;
           end
         end
 
-        // pass window and the gap before it
+        // measured window
+        if (out_pointer == window_first) begin
+          window_start = core_cycle;
+        end
+        if (out_pointer == window_last && window_start >= 0) begin
+          window_cycles = core_cycle - window_start + 1;
+        end
+
+        // gap before a pass
         if (expected[148 + FLAG_TUSER]) begin
-          pass_first_cycle = core_cycle;
-          pass_beats       = 0;
           if (last_end_cycle >= 0) begin
             if (core_cycle - last_end_cycle > gap_max) begin
               gap_max = core_cycle - last_end_cycle;
@@ -419,12 +431,7 @@ module hrd_tb;
             end
           end
         end
-        pass_beats++;
         if (expected[148 + FLAG_PASS_END]) begin
-          if (window_cycles < 0 && pass_first_cycle >= 0) begin
-            window_cycles = core_cycle - pass_first_cycle + 1;
-            window_beats  = pass_beats;
-          end
           last_end_cycle = core_cycle;
           commits_at_end = commit_count;
           passes_seen++;
@@ -942,6 +949,8 @@ module hrd_tb;
     program_count  = int'(counts[3]);
     coded_count    = int'(counts[4]);
     watchdog_limit = int'(counts[5]);
+    window_first   = int'(counts[6]);
+    window_last    = int'(counts[7]);
     if (program_count == 0 || base_count > BASE_DEPTH || bits_count > BITS_DEPTH
         || out_count > OUT_DEPTH || program_count > PROGRAM_DEPTH) begin
       report($sformatf("case %s is missing or too large", case_folder));
@@ -969,24 +978,34 @@ module hrd_tb;
       report($sformatf("%0d of %0d expected m_out beats arrived", out_pointer, out_count));
     end
 
-    // figures
+    // figures and their targets
     if (test_name == "workload") begin
       if (window_cycles <= 0) begin
         report("no complete pass to measure");
       end else begin
-        samples_per_kcycle = (12 * window_beats * 1000) / window_cycles;
+        samples_per_kcycle = (12 * (window_last - window_first + 1) * 1000) / window_cycles;
         $display("FIGURE samples_per_kcycle %0d", samples_per_kcycle);
-        $display("note: %0d beats in %0d cycles", window_beats, window_cycles);
+        $display("note: %0d beats in %0d cycles", window_last - window_first + 1,
+                 window_cycles);
+        if (samples_per_kcycle < SAMPLES_PER_KCYCLE_MIN) begin
+          report($sformatf("samples_per_kcycle %0d is below its target of %0d",
+                           samples_per_kcycle, SAMPLES_PER_KCYCLE_MIN));
+        end
       end
     end
     if (test_name == "dense") begin
       if (window_cycles <= 0) begin
-        report("no complete pass to measure");
+        report("no complete window to measure");
       end else begin
         coded_per_lane_kcycle = int'((longint'(coded_count) * 1000)
                                      / (longint'(hrd_pkg::LANES) * window_cycles));
         $display("FIGURE coded_per_lane_kcycle %0d", coded_per_lane_kcycle);
-        $display("note: %0d coded residuals in %0d cycles", coded_count, window_cycles);
+        $display("note: %0d coded residuals in %0d cycles from beat %0d to %0d",
+                 coded_count, window_cycles, window_first, window_last);
+        if (coded_per_lane_kcycle < CODED_PER_LANE_KCYCLE_MIN) begin
+          report($sformatf("coded_per_lane_kcycle %0d is below its target of %0d",
+                           coded_per_lane_kcycle, CODED_PER_LANE_KCYCLE_MIN));
+        end
       end
     end
     if (test_name == "latency") begin
@@ -995,6 +1014,10 @@ module hrd_tb;
       end else begin
         $display("FIGURE latency_max_cycles %0d", latency_max);
         $display("note: %0d beats measured", latency_beats);
+        if (latency_max > LATENCY_MAX_CYCLES) begin
+          report($sformatf("latency_max_cycles %0d is above its target of %0d",
+                           latency_max, LATENCY_MAX_CYCLES));
+        end
       end
     end
     if (test_name == "passes") begin
@@ -1002,6 +1025,10 @@ module hrd_tb;
         report("no gap between passes was measured");
       end else begin
         $display("FIGURE pass_gap_cycles %0d", gap_max);
+        if (gap_max > PASS_GAP_MAX_CYCLES) begin
+          report($sformatf("pass_gap_cycles %0d is above its target of %0d",
+                           gap_max, PASS_GAP_MAX_CYCLES));
+        end
       end
     end
 
