@@ -1,0 +1,106 @@
+# ============================================================================
+# Makefile : build targets for trembler_hrd
+# ============================================================================
+
+SHELL      := /bin/bash
+HRD_ROOT   := $(abspath .)
+FLOW_HOME  ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+
+# ============================================================================
+# Physical flow
+# ============================================================================
+
+BUILD_DIR  ?= $(HRD_ROOT)/build/trembler_hrd
+WORK_DIR   := $(BUILD_DIR)/orfs
+RESULTS    := $(WORK_DIR)/results/asap7/trembler_hrd/base
+LOGS       := $(WORK_DIR)/logs/asap7/trembler_hrd/base
+
+# RTL file list, from design.json when it names one
+RTL_FILES  ?= $(shell if [ -f design.json ]; then \
+                $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; \
+              else \
+                echo rtl/hrd_pkg.sv $$(ls rtl/*.sv | grep -v hrd_pkg.sv); \
+              fi)
+RTL_PATHS  := $(foreach file,$(RTL_FILES),$(abspath $(file)))
+
+# The platform sets DONT_USE_CELLS itself, so it is given here. DFFHQx4 has
+# no scan twin, and the scan script swaps only DFFHQN.
+DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS       := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+              DESIGN_CONFIG=$(HRD_ROOT)/flow/config.mk \
+              WORK_HOME=$(WORK_DIR) \
+              HRD_ROOT=$(HRD_ROOT) \
+              HRD_RTL_FILES="$(RTL_PATHS)" \
+              DONT_USE_CELLS="$(DONT_USE)"
+
+# Synthesis reads no SDC (its clock period is a setting), so the SDC and
+# the wire parasitics count from the floorplan on.
+SETTINGS         := flow/config.mk
+TIMING           := constraints/trembler_hrd.sdc flow/scripts/set_rc.tcl
+
+SYNTH_INPUTS     := $(RTL_FILES) $(SETTINGS) flow/synth.mk \
+                    flow/scripts/synth.tcl flow/scripts/hrd_clock_gate_map.v
+FLOORPLAN_INPUTS := $(SETTINGS) $(TIMING) flow/floorplan.mk \
+                    flow/scripts/core_size.tcl flow/scripts/scan_replace.tcl \
+                    flow/scripts/floorplan.tcl flow/scripts/tapcell.tcl flow/scripts/pdn.tcl
+PLACE_INPUTS     := $(SETTINGS) $(TIMING) flow/place.mk flow/scripts/hold_registers.tcl \
+                    flow/scripts/scan_stitch.tcl flow/scripts/release_registers.tcl \
+                    flow/scripts/connect_supplies.tcl
+
+# A stage reruns when the sha256 of its inputs differs from the stamp beside
+# its result, never because of file dates. Arguments: stage, stamp of the
+# stage before, inputs, result, commands.
+define run_stage
+	@mkdir -p $(BUILD_DIR)
+	@hash=$$( { echo "$(RTL_FILES) $(DONT_USE)"; cat $(2) $(3); } | sha256sum | cut -c1-64 ); \
+	if [ -f $(4) ] && [ "$$hash" = "$$(cat $(BUILD_DIR)/$(1).sha256 2>/dev/null)" ]; then \
+	  echo "$(1): inputs unchanged, $(4) kept"; \
+	else \
+	  rm -f $(BUILD_DIR)/$(1).sha256 && \
+	  $(5) && \
+	  echo $$hash > $(BUILD_DIR)/$(1).sha256; \
+	fi
+endef
+
+.PHONY: synth floorplan place ci-place check-floorplan clean-flow
+
+synth:
+	$(call run_stage,synth,/dev/null,$(SYNTH_INPUTS),$(BUILD_DIR)/1_synth.odb, \
+	  $(ORFS) do-yosys-canonicalize do-yosys do-1_synth && \
+	  cp $(RESULTS)/1_2_yosys.v $(BUILD_DIR)/1_synth.v && \
+	  cp $(RESULTS)/1_synth.odb $(BUILD_DIR)/1_synth.odb)
+
+floorplan: synth
+	$(call run_stage,floorplan,$(BUILD_DIR)/synth.sha256,$(FLOORPLAN_INPUTS),$(BUILD_DIR)/2_floorplan.odb, \
+	  cp constraints/trembler_hrd.sdc $(RESULTS)/1_2_yosys.sdc && \
+	  $(ORFS) do-1_synth do-floorplan && \
+	  cp $(RESULTS)/2_floorplan.odb $(BUILD_DIR)/2_floorplan.odb)
+
+place: floorplan
+	$(call run_stage,place,$(BUILD_DIR)/floorplan.sha256,$(PLACE_INPUTS),$(BUILD_DIR)/3_place.odb, \
+	  $(ORFS) do-place && \
+	  cp $(RESULTS)/3_place.odb $(BUILD_DIR)/3_place.odb && \
+	  cp $(RESULTS)/3_place.sdc $(BUILD_DIR)/3_place.sdc)
+
+# CI stops after global placement and fails on an unconstrained endpoint, an
+# unmatched constraint, an illegal macro or an unconnected supply.
+ci-place: floorplan
+	$(call run_stage,global_place,$(BUILD_DIR)/floorplan.sha256,$(PLACE_INPUTS),$(BUILD_DIR)/3_3_place_gp.odb, \
+	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
+	  cp $(RESULTS)/3_3_place_gp.odb $(BUILD_DIR)/3_3_place_gp.odb)
+	for mode in func shift flow; do \
+	  HRD_ODB=$(BUILD_DIR)/3_3_place_gp.odb HRD_MODE=$$mode \
+	  HRD_SDC_FILE=$(HRD_ROOT)/constraints/trembler_hrd.sdc FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_splash -no_init -threads 6 -exit flow/scripts/ci_checks.tcl || exit 1; \
+	done
+	$(MAKE) --no-print-directory check-floorplan ODB=$(BUILD_DIR)/3_3_place_gp.odb
+
+ODB ?= $(BUILD_DIR)/3_place.odb
+check-floorplan:
+	HRD_ODB=$(ODB) HRD_CONFIG="$(HRD_ROOT)/flow/config.mk $(HRD_ROOT)/flow/floorplan.mk" \
+	  openroad -no_splash -no_init -threads 6 -exit scripts/check_floorplan.tcl
+
+clean-flow:
+	rm -rf $(BUILD_DIR)
