@@ -63,9 +63,6 @@ HOLD           = 4
 KEEP_POINTER = 0xFFFFFF
 NO_WINDOW    = 0xFFFFFFFF
 
-# Lanes take tiles in turn, so a shape repeated on this many tiles in a row
-# reaches every lane.
-LANES = 4
 
 # expected output beat flags
 FLAG_TLAST      = 0x1
@@ -138,6 +135,15 @@ def kraft_table():
     table = CodeTable(counts, symbols, 4)
     assert table.kraft() > 1.0 and table.first[12] >= 1 << 12
     assert table.escape_code() is not None and not table.unmatched_peeks()
+    return table
+
+
+def lost_escape_table():
+    """Lengths 1 and 2 take the whole code space, so every word of length 12
+    lies past 2^12, the escape among them."""
+    counts = [1, 2] + [0] * 9 + [20]
+    table = CodeTable(counts, FILLER, 10)
+    assert table.code_word(10)[0] >= 1 << 12 and table.escape_code() is None
     return table
 
 
@@ -674,10 +680,10 @@ def run_dense():
     case.coded = sum(info["coded_rows"][2:])
 
     # Small passes after it put the escape at every length 1 to 12, then
-    # use a table that breaks the Kraft inequality and one without an
-    # escape. Each has twelve tiles, so every lane decodes three of them.
+    # use two tables that break the Kraft inequality, the second with its
+    # escape word past 2^12, and one without an escape.
     tables = [escape_length_table(length) for length in range(1, 13)]
-    tables += [kraft_table(), no_escape_table()]
+    tables += [kraft_table(), lost_escape_table(), no_escape_table()]
     configs = [config]
     infos = [info]
     for number, table in enumerate(tables):
@@ -1170,17 +1176,28 @@ def run_sparse():
     info = case.add_pass(config, rows, tile_rows)
 
     # A second pass of every tree with at most one coded group, and a root
-    # at 0. Each shape takes as many tiles in a row as there are lanes.
-    trees = PassConfig(32, 68, KERNEL_SHARP, table)
-    shaped = [coded_tile(rng, table, {}, (), None, rng.randint(0, 24))
-              for _ in range(LANES)]
-    for shape in tree_shapes():
-        shaped += [shaped_tile(rng, table, shape) for _ in range(LANES)]
-    tiles = tiles_per_row(trees.width_beats)
+    # at 0, in every lane. Once the residual slots are full the output takes
+    # a tile about every 21 cycles, and a short tile goes to a lane that is
+    # free. A dense tile ahead of each short one holds a lane for 129 cycles,
+    # so three lanes stay busy and the free lane moves on by one for each
+    # short tile. Each shape takes four short tiles in a row, one per lane.
+    # The lanes settle into that order only after the first hundred or so
+    # short tiles, so the first shapes are sent again at the end.
+    shapes = [None] + tree_shapes()
+    shaped = []
+    for shape in shapes + shapes[:30]:
+        for _ in range(4):
+            shaped.append(dense_tile(rng, table, "mixed"))
+            if shape is None:
+                shaped.append(coded_tile(rng, table, {}, (), None,
+                                         rng.randint(0, 24)))
+            else:
+                shaped.append(shaped_tile(rng, table, shape))
+    tiles = tiles_per_row(32)
+    trees = PassConfig(32, math.ceil(len(shaped) / tiles), KERNEL_SHARP, table)
     while len(shaped) < tiles * trees.height:
         shaped.append(typical_tile(rng, table, trees.width_beats,
                                    len(shaped) % tiles, density=0.2))
-    assert len(shaped) == tiles * trees.height
     tree_rows = [shaped[r * tiles:(r + 1) * tiles] for r in range(trees.height)]
     second = case.add_pass(trees, image_rows(rng, trees.width, trees.height),
                            tree_rows)

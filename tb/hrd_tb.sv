@@ -12,7 +12,7 @@ module hrd_tb;
 
   localparam int BASE_DEPTH    = 8192;
   localparam int BITS_DEPTH    = 16384;
-  localparam int OUT_DEPTH     = 16384;
+  localparam int OUT_DEPTH     = 32768;
   localparam int PROGRAM_DEPTH = 2048;
   localparam int ERROR_LIMIT   = 12;
   localparam int WAIT_LIMIT    = 200000;
