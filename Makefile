@@ -104,3 +104,29 @@ check-floorplan:
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
+
+# ============================================================================
+# Verification and sign-off
+# ============================================================================
+
+SIGNOFF      := signoff run signoff/trembler_hrd.toml
+SIGNOFF_JOBS ?= 4
+
+.PHONY: test cases four-state early ci
+
+# The project's test command: lock, design, bench, mutants and coverage
+test:
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out build/signoff/test -j $(SIGNOFF_JOBS)
+
+cases:
+	$(PYTHON_EXE) model/gen_cases.py
+
+four-state:
+	tclsh scripts/four_state_sim
+
+# Constraints and taps on the globally placed database
+early: ci-place
+	$(SIGNOFF) --early $(BUILD_DIR)/3_3_place_gp.odb --out build/signoff/early -j $(SIGNOFF_JOBS)
+
+# Everything that continuous integration runs
+ci: test four-state early
