@@ -868,6 +868,20 @@ def run_core_reset():
     case.wait_idle()
     case.check_status()
 
+    # reset soon after a commit is taken, while its request may still be
+    # open; the core must not take the same request again
+    for delay in (35, 50):
+        case.commit()
+        case.sources(ALWAYS, third["base"], third["bits"])
+        case.wait_core(delay)
+        case.core_reset(1, third["out"])
+        case.op(OP_EXPECT_QUIET, 300)
+        case.sources(STOP)
+        case.errors = DISCARDED
+        case.wait_idle()
+        case.wait_commit()
+        case.check_status()
+
     # recovery
     case.commit()
     case.wait_commit()
