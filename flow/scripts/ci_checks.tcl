@@ -52,6 +52,19 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   rename strict_$command $command
 }
 
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in
+# shift mode every gated register would look unclocked here, though sign-off
+# times them. The check holds the scan flops' SE pins at 1 instead and
+# leaves the gates' SE free.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  foreach cell [get_cells *] {
+    if {[string match SDFH* [get_property $cell ref_name]]} {
+      set_case_analysis 1 [get_pins [get_full_name $cell]/SE]
+    }
+  }
+}
+
 foreach crossing {ring_to_core core_to_ring} {
   if {![llength [set $crossing]]} {
     fail "SDC: the $crossing crossing has no endpoint"
@@ -124,10 +137,12 @@ if {$open_supplies} {
 }
 
 # The platform gives M8 and M9 no resistance, which stops the grid check.
+# Cells are not on their rows before legalization, so the grid is checked
+# for islands only, and the cells' supply pins by their nets above.
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
 foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} message]} {
+  if {[catch {check_power_grid -net $net -floorplanning} message]} {
     fail "power grid of $net: $message"
   }
 }
