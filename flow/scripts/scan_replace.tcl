@@ -49,3 +49,16 @@ if {[llength $plain]} {
 }
 
 puts "scan_replace: $swapped flip-flops now SDFH"
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# The crossing exceptions name the D pins of registers that were just
+# replaced. Without those pins they would stand as exceptions from a whole
+# clock, which every later stage reads back, so they are removed and the
+# SDC is read again on the scan netlist.
+foreach clock {core_clk ring_clk} {
+  unset_path_exceptions -from [get_clocks $clock]
+}
+read_sdc $::env(HRD_SDC_FILE)
