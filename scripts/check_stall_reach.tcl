@@ -21,61 +21,17 @@ proc finish {verdict reason} {
   exit [expr {$verdict eq "PASS" ? 0 : 1}]
 }
 
-foreach variable {HRD_ODB HRD_SDC FLOW_HOME} {
-  if {![info exists ::env($variable)] || $::env($variable) eq ""} {
-    finish FAIL "$variable is not set"
-  }
-}
-foreach path [list $::env(HRD_ODB) $::env(HRD_SDC)] {
-  if {![file readable $path]} {
-    finish FAIL "cannot read $path"
-  }
-}
-
 # ============================================================================
 # Design
 # ============================================================================
 
-source [file join [file dirname [info script]] corner_libs.tcl]
-foreach path [corner_libs SS] {
-  read_liberty $path
+source [file join [file dirname [info script]] timing_session.tcl]
+if {[catch {open_timing_session SS func} session]} {
+  finish FAIL $session
 }
-read_db $::env(HRD_ODB)
-set block [ord::get_db_block]
-if {$block eq "NULL"} {
-  finish FAIL "$::env(HRD_ODB) holds no block"
-}
-
-# The tree is built when the clock port drives only buffers and inverters.
-set clock_tree_built 1
-foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
-  if {![regexp {^(BUF|INV|CLKBUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
-    set clock_tree_built 0
-  }
-}
-
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
-
-set hrd_mode func
-source $::env(HRD_SDC)
-
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
-if {$routed} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  set parasitics extracted
-} else {
-  source $platform_dir/setRC.tcl
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
-  set parasitics "estimated from placement"
-}
+set routed           [dict get $session routed]
+set clock_tree_built [dict get $session tree]
+set parasitics       [dict get $session parasitics]
 
 # ============================================================================
 # Stall fan-out
