@@ -130,3 +130,47 @@ early: ci-place
 
 # Everything that continuous integration runs
 ci: test four-state early
+
+# ============================================================================
+# Sign-off scripts
+# ============================================================================
+
+# The project's own checks of what the sign-off command does not measure,
+# on the final build. Each check is a target of its own, so make -k runs
+# them all and reports every failure.
+CHECK_DIR      ?= $(BUILD_DIR)/checks
+FINAL_ODB      ?= $(BUILD_DIR)/6_final.odb
+FLOORPLAN_ODB  ?= $(BUILD_DIR)/2_floorplan.odb
+CHECK_SDC      := $(HRD_ROOT)/constraints/trembler_hrd.sdc
+CHECK_THREADS  ?= 2
+CHECK_OPENROAD := openroad -no_splash -no_init -threads $(CHECK_THREADS) -exit
+
+CHECKS := check-four-state check-scan-shift check-vt-share check-utilization \
+          check-clock-tree check-stall-reach
+
+.PHONY: check-scripts $(CHECKS)
+
+check-scripts: $(CHECKS)
+
+check-four-state:
+	tclsh scripts/four_state_sim -out $(CHECK_DIR)/four_state
+
+check-scan-shift:
+	FLOW_HOME=$(FLOW_HOME) tclsh scripts/scan_shift_sim -odb $(FINAL_ODB) -out $(CHECK_DIR)/scan_shift
+
+check-vt-share:
+	HRD_ODB=$(FINAL_ODB) $(CHECK_OPENROAD) scripts/check_vt_share.tcl
+
+# Starting utilization is one of the floorplan targets
+check-utilization:
+	$(MAKE) --no-print-directory check-floorplan ODB=$(FLOORPLAN_ODB)
+
+check-clock-tree:
+	for corner in SS FF; do \
+	  HRD_ODB=$(FINAL_ODB) HRD_SDC=$(CHECK_SDC) HRD_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
+	    $(CHECK_OPENROAD) scripts/check_clock_tree.tcl || exit 1; \
+	done
+
+check-stall-reach:
+	HRD_ODB=$(FINAL_ODB) HRD_SDC=$(CHECK_SDC) FLOW_HOME=$(FLOW_HOME) \
+	  $(CHECK_OPENROAD) scripts/check_stall_reach.tcl
