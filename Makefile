@@ -163,7 +163,8 @@ check-vt-share:
 
 # Starting utilization is one of the floorplan targets
 check-utilization:
-	$(MAKE) --no-print-directory check-floorplan ODB=$(FLOORPLAN_ODB)
+	HRD_ODB=$(FLOORPLAN_ODB) HRD_CONFIG="$(HRD_ROOT)/flow/config.mk $(HRD_ROOT)/flow/floorplan.mk" \
+	  $(CHECK_OPENROAD) scripts/check_floorplan.tcl
 
 check-clock-tree:
 	for corner in SS FF; do \

@@ -1,0 +1,157 @@
+.. ============================================================================
+.. signoff_scripts.rst : the project's own sign-off scripts
+.. ============================================================================
+
+=====================================
+Trembler-HRD sign-off scripts
+=====================================
+
+1 Scripts
+=========
+
+The sign-off command judges function, logic, timing and layout. The scripts
+below cover the targets of the specification that it does not measure.
+``make check-scripts`` runs all of them on the final build, one make target
+each, so ``make -k check-scripts`` reports every failure in one pass. The
+database defaults to ``6_final.odb`` and can be set with ``FINAL_ODB``.
+
+Each script prints one line that starts with its name and ends in PASS or
+FAIL, and exits with 1 on FAIL. A missing tool, file or database, a netlist
+statement that cannot be read, a crash or a time-out gives FAIL.
+
+The table below lists the scripts with their bounds and the source of each.
+
+==========================  ===================  ========================================  ====================================
+Script                      Make target          Check and bound                           Source of the bound
+==========================  ===================  ========================================  ====================================
+``four_state_sim``          check-four-state     no unknown control output after either    Block implementation specification,
+                                                 reset, in Icarus on the RTL               Verification and sign-off
+``scan_shift_sim``          check-scan-shift     every scan chain traced from its input    Specification, section 9, and
+                                                 to its output and shifted without a       interface, section 1.1
+                                                 mismatch, on the netlist of the database
+``check_vt_share.tcl``      check-vt-share       SLVT at most 32% of the placed standard   Specification, section 10
+                                                 cells
+``check_floorplan.tcl``     check-utilization    starting utilization 52% within 1.5       Specification, section 9
+                                                 points, on ``2_floorplan.odb``, with the
+                                                 other floorplan targets
+``check_clock_tree.tcl``    check-clock-tree     insertion delay and skew of ``core_clk``  none given, so reported only
+                                                 and ``ring_clk`` at SS and FF, fails
+                                                 without a built tree
+``check_stall_reach.tcl``   check-stall-reach    the stall copies reach every pipeline     Specification, section 6.4
+                                                 clock gate, SRAM clock gate and chip
+                                                 enable and both readies, with no timing
+                                                 exception, and no negative setup slack
+                                                 once routed
+==========================  ===================  ========================================  ====================================
+
+2 What each script counts
+=========================
+
+2.1 Scan shift
+--------------
+
+The netlist is written from the database by OpenROAD and read whole. A
+statement that the reader does not recognize fails the run. Each chain is
+traced from ``scan_in[i]`` through buffers, inverters and lockup latches to
+the next scan input. Every repeater path from a flip-flop output is followed,
+because placement repair splits some outputs into a functional and a scan
+branch, and exactly one scan load must be found. Chains 0 to 6 must be clocked
+from ``core_clk`` and chain 7 from ``ring_clk``, every scan flip-flop must lie
+on a chain, and no chain may end on a synchronizer's first stage. The bench
+then holds ``scan_en`` high with both clocks at 10 ns and shifts a
+pseudo-random sequence through each chain for its length plus 64 cycles.
+Taps, fill and decaps get empty models.
+
+2.2 SLVT share
+--------------
+
+Every standard cell instance is counted except taps, fill and decaps. Tie
+cells are counted and macros are not. A cell whose name gives no threshold
+flavour fails the check, and so does an unplaced cell.
+
+2.3 Clock tree
+--------------
+
+A clock has a tree when its port drives only buffers and inverters. The
+script reads the SDC in mode ``func`` with propagated clocks and takes the
+late arrival of the rising edge at every register and SRAM clock pin. Clock
+gates are nodes of the tree and are not counted as sinks. Insertion delay is
+the range of those arrivals and skew is its width. A sink with no propagated
+arrival fails the check. The specification bounds neither figure, so the
+script reports them. Skew at the registers on port paths is judged by the
+sign-off command.
+
+2.4 Stall reach
+---------------
+
+The script reads the SDC in mode ``func`` at SS and traces the combinational
+fan-out of ``stall_west_q``, ``stall_north_q``, ``stall_south_q`` and
+``stall_east_q``. The registers that the specification lets run through a
+stall are left out, as listed below.
+
+* ``u_pack``, the output beat and skid registers
+* the stall copies and the core reset copies
+* ``u_config``, which holds both handshakes and the active configuration
+  that a commit loads while the core is idle
+
+Every other register on ``core_clk`` must sit behind a clock gate whose
+enable the stall reaches, or have the stall in its data input. Every SRAM
+clock gate enable and ``ce_in`` and both input readies must be reached too.
+For each reached target the worst setup and hold paths from the stall copies
+are found. A target with no timed path, a path ended by a maximum or minimum
+delay, or a capture edge moved by a multicycle path counts as an exception.
+The worst setup slack is reported, and it fails the check once the database
+is routed. A routed database is extracted with the kit's rules and a placed
+one gets placement estimates.
+
+3 Failure on bad inputs
+=======================
+
+Each script was run once on a bad input made for the purpose. The bad inputs
+were written under the build folder and are not kept in the repository.
+The table below gives the input and the line that each script printed.
+
+==========================  ===================================================  ===================================================
+Script                      Bad input                                            Result
+==========================  ===================================================  ===================================================
+``four_state_sim``          copy of the RTL with the reset of the output         FAIL, 7,952 unknown control output samples
+                            marker bits (``m_out_tuser``, ``m_out_tlast``)
+                            removed from ``hrd_pack``
+``scan_shift_sim``          placed netlist with the ``SE`` pin of one scan       FAIL, 37 mismatches on chain 3
+                            flip-flop of chain 3 tied low
+``check_vt_share.tcl``      placed database with every second LVT logic cell     FAIL, SLVT 49.8% of 82,043 cells
+                            swapped to its SLVT twin
+``check_clock_tree.tcl``    placed database, which has no clock tree             FAIL, ``core_clk`` has no built tree
+``check_stall_reach.tcl``   placed database with the enable of one clock gate    FAIL, 1 of 186 targets not reached
+                            in ``u_tile_router`` moved to ``core_rst_n``
+``check_stall_reach.tcl``   SDC with a multicycle path to one ``ce_in``, a       FAIL, 4 stall path checks carry a timing exception
+                            maximum delay to ``s_base_tready`` and a false
+                            path to one SRAM clock gate enable
+==========================  ===================================================  ===================================================
+
+``check_floorplan.tcl`` was written before these scripts and was not run on
+a bad input here.
+
+4 Results on the placed database
+================================
+
+The scripts were run with ``make -k check-scripts`` on ``3_place.odb``, with
+``2_floorplan.odb`` for the starting utilization. The table below gives their
+figures.
+
+==========================  ======  ====================================================================
+Script                      Result  Figures
+==========================  ======  ====================================================================
+``four_state_sim``          PASS    no unknown control output after both resets
+``scan_shift_sim``          PASS    8 chains, 9,869 scan flip-flops (7 of 1,258 and one of 1,063),
+                                    1,322 shift cycles, 2 min 10 s
+``check_vt_share.tcl``      PASS    82,043 cells, of which 81,686 LVT, 357 RVT and no SLVT
+``check_floorplan.tcl``     PASS    starting utilization 52.6%, core 293.44 x 146.88 um
+``check_clock_tree.tcl``    FAIL    no tree yet on ``core_clk``
+``check_stall_reach.tcl``   PASS    186 targets (175 clock gates, 9 SRAMs, 2 readies), 7,315 pipeline
+                                    registers, no exception, worst setup slack 92.2 ps at a clock
+                                    gate enable, with ideal clocks and placement parasitics
+==========================  ======  ====================================================================
+
+The clock tree script and the routed branch of the stall script, with
+extracted parasitics, have not yet run on a database of the flow.
