@@ -18,8 +18,10 @@ module hrd_base_unpack (
   input  logic [7:0]   config_width_beats,
   input  logic [10:0]  config_height,
   input  logic         beat_wanted,
+  input  logic         pair_shift,
 
   output logic [119:0] sample_beat_q,
+  output logic [19:0]  newest_pair_q,
   output logic         base_accept,
   output logic         base_fill_done,
 
@@ -114,6 +116,19 @@ module hrd_base_unpack (
     end
   end
 
+  // The row count moves only in the pass state, and the first beat of a
+  // pass always follows a commit that cleared both counts, so s_base_tuser
+  // reaches only the beat count's enable. The next row number is registered
+  // a cycle ahead (rows are at least four beats apart), so the port's valid
+  // selects between two registers and never enters an incrementer.
+  logic [10:0] row_after_q;
+
+  always_ff @(posedge core_clk) begin
+    if (run) begin
+      row_after_q <= row_index_q + 11'd1;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (reset_q) begin
       beat_index_q <= '0;
@@ -121,13 +136,15 @@ module hrd_base_unpack (
     end else if (run && commit_taken) begin
       beat_index_q <= '0;
       row_index_q  <= '0;
-    end else if (run && take) begin
+    end else if (run && accept && state_q == PASS) begin
       if (row_end) begin
         beat_index_q <= '0;
-        row_index_q  <= row_index_q + 11'd1;
+        row_index_q  <= row_after_q;
       end else begin
         beat_index_q <= beat_index_q + 8'd1;
       end
+    end else if (run && accept && state_q == WAIT && s_base_tuser) begin
+      beat_index_q <= 8'd1;
     end
   end
 
@@ -148,6 +165,21 @@ module hrd_base_unpack (
       sample_beat_q <= s_base_tdata[119:0];
     end
   end
+
+  // A second input register for the vertical pass, which shifts the next
+  // lower column pair into its low bits as each pair token moves to E1. The
+  // newest row then enters the multiply-add without a pair multiplexer.
+  logic [5:0][19:0] pair_queue_q;
+
+  always_ff @(posedge core_clk) begin
+    if (run && take) begin
+      pair_queue_q <= s_base_tdata[119:0];
+    end else if (run && pair_shift) begin
+      pair_queue_q[4:0] <= pair_queue_q[5:1];
+    end
+  end
+
+  assign newest_pair_q = pair_queue_q[0];
 
   // Row i goes to buffer i mod 4. Row 0 also fills buffers 2 and 3, which
   // then stand for rows -2 and -1, so the top edge needs no row clamp.

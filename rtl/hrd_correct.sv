@@ -16,6 +16,8 @@ module hrd_correct (
   input  logic               e2_odd_q,
   input  logic [2:0][12:0]   upsampled_even_q,
   input  logic [2:0][12:0]   upsampled_odd_q,
+  input  logic [2:0][12:0]   complement_even_q,
+  input  logic [2:0][12:0]   complement_odd_q,
 
   output logic               beat_push,
   output logic [119:0]       beat_data
@@ -50,28 +52,70 @@ module hrd_correct (
   // ==========================================================================
 
   // O = clamp(U + B + E - ((S + 2) >> 2)), with S the sum of the block's
-  // four filter results. Index 0 is the left column, and even before odd.
-  function automatic logic [12:0] block_mean(
-    input logic [1:0][12:0] upsampled_even,
-    input logic [1:0][12:0] upsampled_odd
+  // four filter results. Four times the unclamped value is
+  // 4U + 4(B + E) - S - 2 + r, where r = (S + 2) mod 4 comes from the low
+  // two bits alone. Each sample is then one carry-save tree of six rows and
+  // a single adder, with no adder for the mean. Index 0 is the left column,
+  // and even before odd.
+  localparam int WIDE = 17;
+
+  function automatic logic [WIDE-1:0] extend(input logic [12:0] value);
+    extend = {{(WIDE-13){value[12]}}, value};
+  endfunction
+
+  function automatic logic [1:0] mean_remainder(input logic [3:0][12:0] block);
+    mean_remainder = 2'd2;
+    for (int i = 0; i < 4; i++) begin
+      mean_remainder = mean_remainder + block[i][1:0];
+    end
+  endfunction
+
+  function automatic logic [2*WIDE-1:0] full_add(
+    input logic [WIDE-1:0] a,
+    input logic [WIDE-1:0] b,
+    input logic [WIDE-1:0] c
   );
-    logic signed [14:0] block_sum;
-    logic        [1:0]  unused_quarter;
-    block_sum = 15'(signed'(upsampled_even[0])) + 15'(signed'(upsampled_even[1]))
-              + 15'(signed'(upsampled_odd[0]))  + 15'(signed'(upsampled_odd[1])) + 15'sd2;
-    {block_mean, unused_quarter} = block_sum;
+    full_add = {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
   endfunction
 
   function automatic logic [9:0] corrected_sample(
-    input logic [12:0] upsampled,
-    input logic [12:0] base_resid,
-    input logic [12:0] mean
+    input logic [12:0]      upsampled,
+    input logic [12:0]      base_resid,
+    input logic [3:0][12:0] complement,
+    input logic [1:0]       remainder
   );
-    logic signed [14:0] value;
-    value = 15'(signed'(upsampled)) + 15'(signed'(base_resid)) - 15'(signed'(mean));
-    if (value < 0) begin
+    logic [5:0][WIDE-1:0] rows;
+    logic [WIDE-1:0]      first_sum;
+    logic [WIDE-1:0]      first_carry;
+    logic [WIDE-1:0]      second_sum;
+    logic [WIDE-1:0]      second_carry;
+    logic [WIDE-1:0]      third_sum;
+    logic [WIDE-1:0]      third_carry;
+    logic [WIDE-1:0]      last_sum;
+    logic [WIDE-1:0]      last_carry;
+    logic [WIDE-1:0]      scaled;
+    logic [WIDE-3:0]      value;
+    logic [1:0]           unused_zero;
+
+    // Each block term enters as its complement, one less than its negative,
+    // so the base row carries 2 in place of -2 + 4.
+    rows[0] = (extend(upsampled)  << 2) | WIDE'(remainder);
+    rows[1] = (extend(base_resid) << 2) | WIDE'(2);
+    for (int i = 0; i < 4; i++) begin
+      rows[2 + i] = extend(complement[i]);
+    end
+
+    {first_carry, first_sum}   = full_add(rows[1], rows[2], rows[3]);
+    {second_carry, second_sum} = full_add(rows[4], rows[5], rows[0]);
+    {third_carry, third_sum}   = full_add(first_sum, first_carry, second_sum);
+    {last_carry, last_sum}     = full_add(third_sum, third_carry, second_carry);
+
+    scaled               = last_sum + last_carry;
+    {value, unused_zero} = scaled;
+
+    if (value[WIDE-3]) begin
       corrected_sample = '0;
-    end else if (value > 15'sd1023) begin
+    end else if (value[WIDE-4:10] != '0) begin
       corrected_sample = 10'd1023;
     end else begin
       corrected_sample = value[9:0];
@@ -81,15 +125,19 @@ module hrd_correct (
   function automatic logic [1:0][1:0][9:0] correct_block(
     input logic [1:0][12:0] upsampled_even,
     input logic [1:0][12:0] upsampled_odd,
+    input logic [1:0][12:0] complement_even,
+    input logic [1:0][12:0] complement_odd,
     input logic [1:0][12:0] base_resid_even,
     input logic [1:0][12:0] base_resid_odd
   );
-    logic [12:0] mean;
-    mean = block_mean(upsampled_even, upsampled_odd);
-    correct_block = {corrected_sample(upsampled_odd[1],  base_resid_odd[1],  mean),
-                     corrected_sample(upsampled_odd[0],  base_resid_odd[0],  mean),
-                     corrected_sample(upsampled_even[1], base_resid_even[1], mean),
-                     corrected_sample(upsampled_even[0], base_resid_even[0], mean)};
+    logic [3:0][12:0] complement;
+    logic [1:0]       remainder;
+    complement    = {complement_odd, complement_even};
+    remainder     = mean_remainder({upsampled_odd, upsampled_even});
+    correct_block = {corrected_sample(upsampled_odd[1],  base_resid_odd[1],  complement, remainder),
+                     corrected_sample(upsampled_odd[0],  base_resid_odd[0],  complement, remainder),
+                     corrected_sample(upsampled_even[1], base_resid_even[1], complement, remainder),
+                     corrected_sample(upsampled_even[0], base_resid_even[0], complement, remainder)};
   endfunction
 
   // An even half-beat holds one whole block and the left column of a block
@@ -104,15 +152,19 @@ module hrd_correct (
 
   always_comb begin
     if (e2_odd_q) begin
-      left_block = correct_block({upsampled_even_q[0], kept_upsampled_q[0]},
-                                 {upsampled_odd_q[0],  kept_upsampled_q[1]},
+      left_block = correct_block({upsampled_even_q[0],  kept_upsampled_q[0]},
+                                 {upsampled_odd_q[0],   kept_upsampled_q[1]},
+                                 {complement_even_q[0], ~kept_upsampled_q[0]},
+                                 {complement_odd_q[0],  ~kept_upsampled_q[1]},
                                  {base_resid_even_q[0], kept_base_resid_q[0]},
                                  {base_resid_odd_q[0],  kept_base_resid_q[1]});
     end else begin
       left_block = correct_block(upsampled_even_q[1:0], upsampled_odd_q[1:0],
+                                 complement_even_q[1:0], complement_odd_q[1:0],
                                  base_resid_even_q[1:0], base_resid_odd_q[1:0]);
     end
     right_block = correct_block(upsampled_even_q[2:1], upsampled_odd_q[2:1],
+                                complement_even_q[2:1], complement_odd_q[2:1],
                                 base_resid_even_q[2:1], base_resid_odd_q[2:1]);
   end
 

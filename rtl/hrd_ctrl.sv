@@ -32,7 +32,7 @@ module hrd_ctrl (
 
   // token in P, entering E1
   output logic         advance_e1,
-  output logic [5:0]   p_pair_q,
+  output logic         pair_shift,
   output logic         p_shift_q,
   output logic         p_edge_left_q,
   output logic         p_edge_right_q,
@@ -168,6 +168,7 @@ module hrd_ctrl (
   // ==========================================================================
 
   logic       p_valid_q;
+  logic [5:0] p_pair_q;
   logic       p_last_pair_q;
   logic       p_odd_q;
   logic       p_first_q;
@@ -204,6 +205,7 @@ module hrd_ctrl (
 
   assign advance_p  = gen_enter;
   assign advance_e1 = p_leave;
+  assign pair_shift = p_leave & p_pair_q != '0;
   assign advance_e2 = e1_leave & ~e1_phantom_q;
   assign resid_take = run & e1_valid_q & ~e1_phantom_q & resid_valid;
 

@@ -23,10 +23,14 @@ module hrd_hfilter (
   input  logic [9:0]           middle_base_high,
   input  logic [12:0]          oldest_even_high,
   input  logic [12:0]          oldest_odd_high,
+  input  logic [3:0][12:0]     newest_copy_even,
+  input  logic [3:0][12:0]     newest_copy_odd,
 
   output logic [2:0][9:0]      block_base_q,
   output logic [2:0][12:0]     upsampled_even_q,
-  output logic [2:0][12:0]     upsampled_odd_q
+  output logic [2:0][12:0]     upsampled_odd_q,
+  output logic [2:0][12:0]     complement_even_q,
+  output logic [2:0][12:0]     complement_odd_q
 );
 
   // ==========================================================================
@@ -281,26 +285,34 @@ module hrd_hfilter (
 
   logic [1:0][2:0][SUM_BITS-1:0] older_sum_q;
   logic [1:0][2:0][SUM_BITS-1:0] older_carry_q;
-  logic [2:0][7:6][11:0]         newer_digits_e1_q;
+  logic [2:0][7:6][11:0]         newer_digits_even_q;
+  logic [2:0][7:6][11:0]         newer_digits_odd_q;
+  logic [1:0][2:0][7:6][11:0]    newer_digits_e1;
 
+  // Each row of E2 products has its own copy of the digits. The odd row's
+  // copy holds the complement, since synthesis merges equal registers.
   always_ff @(posedge core_clk) begin
     if (!stall_east_q && advance_e1) begin
-      older_sum_q       <= older_sum;
-      older_carry_q     <= older_carry;
-      newer_digits_e1_q <= newer_digits_q;
-      block_base_q      <= block_base;
+      older_sum_q         <= older_sum;
+      older_carry_q       <= older_carry;
+      newer_digits_even_q <= newer_digits_q;
+      newer_digits_odd_q  <= ~newer_digits_q;
+      block_base_q        <= block_base;
     end
   end
+
+  assign newer_digits_e1[0] = newer_digits_even_q;
+  assign newer_digits_e1[1] = ~newer_digits_odd_q;
 
   // ==========================================================================
   // E2: newest columns, round and saturate
   // ==========================================================================
 
-  logic [1:0][1:0][12:0] newer_column;
+  logic [1:0][3:0][12:0] newer_column;
   logic [1:0][2:0][12:0] upsampled;
 
-  assign newer_column[0] = newest_even;
-  assign newer_column[1] = newest_odd;
+  assign newer_column[0] = newest_copy_even;
+  assign newer_column[1] = newest_copy_odd;
 
   for (genvar row = 0; row < 2; row++) begin : g_newer_row
     for (genvar slot = 0; slot < 3; slot++) begin : g_newer_slot
@@ -313,7 +325,8 @@ module hrd_hfilter (
 
       for (genvar position = 6; position <= last_newer(slot); position++) begin : g_product
         assign rows[4*SUM_BITS*(position - 6) +: 4*SUM_BITS] =
-          product_rows(newer_column[row][position - 6], newer_digits_e1_q[slot][position]);
+          product_rows(newer_column[row][position == 7 ? 3 : slot],
+                       newer_digits_e1[row][slot][position]);
       end
 
       assign rows[MAX_ROWS*SUM_BITS-1 : 4*SUM_BITS*PRODUCTS] =
@@ -327,10 +340,15 @@ module hrd_hfilter (
     end
   end
 
+  // The correction stage subtracts every result of a block, so each result
+  // is also registered as its complement, which halves the load on the E2
+  // registers.
   always_ff @(posedge core_clk) begin
     if (!stall_east_q && advance_e2) begin
-      upsampled_even_q <= upsampled[0];
-      upsampled_odd_q  <= upsampled[1];
+      upsampled_even_q  <= upsampled[0];
+      upsampled_odd_q   <= upsampled[1];
+      complement_even_q <= ~upsampled[0];
+      complement_odd_q  <= ~upsampled[1];
     end
   end
 

@@ -8,7 +8,7 @@ module hrd_vfilter (
 
   input  logic [63:0]          config_taps,
   input  logic [3:0][119:0]    window_words,
-  input  logic [119:0]         sample_beat_q,
+  input  logic [19:0]          newest_pair_q,
 
   // token entering P
   input  logic                 advance_p,
@@ -17,7 +17,6 @@ module hrd_vfilter (
 
   // token in P, entering E1
   input  logic                 advance_e1,
-  input  logic [5:0]           p_pair,
   input  logic                 p_shift,
   input  logic                 p_edge_left,
   input  logic                 p_edge_right,
@@ -30,7 +29,11 @@ module hrd_vfilter (
   output logic [1:0][12:0]     middle_odd,
   output logic [9:0]           middle_base_high,
   output logic [12:0]          oldest_even_high,
-  output logic [12:0]          oldest_odd_high
+  output logic [12:0]          oldest_odd_high,
+
+  // copies of the newest pair for the horizontal pass's E2 products
+  output logic [3:0][12:0]     newest_copy_even,
+  output logic [3:0][12:0]     newest_copy_odd
 );
 
   // ==========================================================================
@@ -132,6 +135,7 @@ module hrd_vfilter (
   // constants are registered here and reach the multipliers straight from
   // flip-flops.
   logic [1:0][3:0][11:0]     tap_digits_q;
+  logic [11:0]               newest_digits_q;
   logic [1:0][SUM_BITS-1:0]  phase_constant_q;
 
   for (genvar phase = 0; phase < 2; phase++) begin : g_kernel
@@ -148,6 +152,15 @@ module hrd_vfilter (
         phase_constant_q[phase] <= (phase == 0 ? EVEN_BASE : ODD_BASE)
                                  + SUM_BITS'({negative_taps(config_taps, phase), 6'b0});
       end
+    end
+  end
+
+  // The newest row's tap K[1][3] gets a second copy, so that each column's
+  // E1 product has its own. It holds the complement, since synthesis merges
+  // equal registers.
+  always_ff @(posedge core_clk) begin
+    if (!stall_east_q) begin
+      newest_digits_q <= ~booth_digits(config_taps[8*7 +: 8]);
     end
   end
 
@@ -237,12 +250,7 @@ module hrd_vfilter (
   logic [1:0][12:0] next_even;
   logic [1:0][12:0] next_odd;
 
-  always_comb begin
-    newest_pair = '0;
-    for (int p = 0; p < 6; p++) begin
-      newest_pair = newest_pair | ({20{p_pair[p]}} & sample_beat_q[20*p +: 20]);
-    end
-  end
+  assign newest_pair = newest_pair_q;
 
   for (genvar column = 0; column < 2; column++) begin : g_newest_column
     logic [MAX_ROWS*SUM_BITS-1:0] rows;
@@ -258,7 +266,9 @@ module hrd_vfilter (
 
     always_comb begin
       rows = '0;
-      rows[0 +: 4*SUM_BITS]         = product_rows(newest_pair[column], tap_digits_q[1][3]);
+      rows[0 +: 4*SUM_BITS]         = product_rows(newest_pair[column],
+                                                   column == 0 ? ~newest_digits_q
+                                                               : tap_digits_q[1][3]);
       rows[4*SUM_BITS +: SUM_BITS]  = older_sum_q[column][1];
       rows[5*SUM_BITS +: SUM_BITS]  = older_carry_q[column][1];
     end
@@ -301,6 +311,37 @@ module hrd_vfilter (
         newest_base <= base_pair_q;
       end
     end
+  end
+
+  // The horizontal pass multiplies the newest pair by up to four taps at E2
+  // (column 0 in every slot, column 1 in slot 2), and each product gets its
+  // own copy of the pair so that no buffer tree delays the E2 path.
+  // Synthesis merges registers of equal function, so the copies differ from
+  // the history and from each other: copies 0, 2 and 3 also load on tokens
+  // that shift no pair (E2 then reads no newest column), and copies 1 and 2
+  // hold the complement.
+  for (genvar copy = 0; copy < 4; copy++) begin : g_copy
+    localparam int COLUMN     = copy == 3 ? 1 : 0;
+    localparam bit EVERY      = copy != 1;
+    localparam bit COMPLEMENT = copy == 1 || copy == 2;
+
+    logic [12:0] copy_even_q;
+    logic [12:0] copy_odd_q;
+    logic [12:0] load_even;
+    logic [12:0] load_odd;
+
+    assign load_even = p_edge_right ? newest_even[1] : next_even[COLUMN];
+    assign load_odd  = p_edge_right ? newest_odd[1]  : next_odd[COLUMN];
+
+    always_ff @(posedge core_clk) begin
+      if (!stall_east_q && advance_e1 && (EVERY || p_shift)) begin
+        copy_even_q <= COMPLEMENT ? ~load_even : load_even;
+        copy_odd_q  <= COMPLEMENT ? ~load_odd  : load_odd;
+      end
+    end
+
+    assign newest_copy_even[copy] = COMPLEMENT ? ~copy_even_q : copy_even_q;
+    assign newest_copy_odd[copy]  = COMPLEMENT ? ~copy_odd_q  : copy_odd_q;
   end
 
 endmodule

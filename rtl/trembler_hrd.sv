@@ -475,7 +475,8 @@ module trembler_hrd #(
   logic [3:0]         next_rotation;
   logic [1:0]         next_pattern;
   logic               advance_e1;
-  logic [5:0]         p_pair;
+  logic               pair_shift;
+  logic [19:0]        newest_pair;
   logic               p_shift;
   logic               p_edge_left;
   logic               p_edge_right;
@@ -495,11 +496,15 @@ module trembler_hrd #(
   logic [9:0]         middle_base_high;
   logic [12:0]        oldest_even_high;
   logic [12:0]        oldest_odd_high;
+  logic [3:0][12:0]   newest_copy_even;
+  logic [3:0][12:0]   newest_copy_odd;
 
   // Horizontal pass to correction and packer
   logic [2:0][9:0]    block_base;
   logic [2:0][12:0]   upsampled_even;
   logic [2:0][12:0]   upsampled_odd;
+  logic [2:0][12:0]   complement_even;
+  logic [2:0][12:0]   complement_odd;
   logic               beat_push;
   logic [119:0]       beat_data;
   logic               pass_done;
@@ -518,7 +523,9 @@ module trembler_hrd #(
     .config_width_beats (config_width_beats),
     .config_height      (config_height),
     .beat_wanted        (beat_wanted),
+    .pair_shift         (pair_shift),
     .sample_beat_q      (sample_beat_q),
+    .newest_pair_q      (newest_pair),
     .base_accept        (base_accept),
     .base_fill_done     (base_fill_done),
     .write_request_q    (line_write_request),
@@ -554,12 +561,11 @@ module trembler_hrd #(
     .stall_east_q     (stall_east_q),
     .config_taps      (config_taps),
     .window_words     (window_words),
-    .sample_beat_q    (sample_beat_q),
+    .newest_pair_q    (newest_pair),
     .advance_p        (advance_p),
     .next_pair        (next_pair),
     .next_rotation    (next_rotation),
     .advance_e1       (advance_e1),
-    .p_pair           (p_pair),
     .p_shift          (p_shift),
     .p_edge_left      (p_edge_left),
     .p_edge_right     (p_edge_right),
@@ -570,42 +576,50 @@ module trembler_hrd #(
     .middle_odd       (middle_odd),
     .middle_base_high (middle_base_high),
     .oldest_even_high (oldest_even_high),
-    .oldest_odd_high  (oldest_odd_high)
+    .oldest_odd_high  (oldest_odd_high),
+    .newest_copy_even (newest_copy_even),
+    .newest_copy_odd  (newest_copy_odd)
   );
 
   hrd_hfilter u_hfilter (
-    .core_clk         (core_clk),
-    .stall_east_q     (stall_east_q),
-    .config_taps      (config_taps),
-    .advance_p        (advance_p),
-    .next_pattern     (next_pattern),
-    .advance_e1       (advance_e1),
-    .advance_e2       (advance_e2),
-    .newest_even      (newest_even),
-    .newest_odd       (newest_odd),
-    .newest_base      (newest_base),
-    .middle_even      (middle_even),
-    .middle_odd       (middle_odd),
-    .middle_base_high (middle_base_high),
-    .oldest_even_high (oldest_even_high),
-    .oldest_odd_high  (oldest_odd_high),
-    .block_base_q     (block_base),
-    .upsampled_even_q (upsampled_even),
-    .upsampled_odd_q  (upsampled_odd)
+    .core_clk          (core_clk),
+    .stall_east_q      (stall_east_q),
+    .config_taps       (config_taps),
+    .advance_p         (advance_p),
+    .next_pattern      (next_pattern),
+    .advance_e1        (advance_e1),
+    .advance_e2        (advance_e2),
+    .newest_even       (newest_even),
+    .newest_odd        (newest_odd),
+    .newest_base       (newest_base),
+    .middle_even       (middle_even),
+    .middle_odd        (middle_odd),
+    .middle_base_high  (middle_base_high),
+    .oldest_even_high  (oldest_even_high),
+    .oldest_odd_high   (oldest_odd_high),
+    .newest_copy_even  (newest_copy_even),
+    .newest_copy_odd   (newest_copy_odd),
+    .block_base_q      (block_base),
+    .upsampled_even_q  (upsampled_even),
+    .upsampled_odd_q   (upsampled_odd),
+    .complement_even_q (complement_even),
+    .complement_odd_q  (complement_odd)
   );
 
   hrd_correct u_correct (
-    .core_clk         (core_clk),
-    .stall_east_q     (stall_east_q),
-    .advance_e2       (advance_e2),
-    .block_base_q     (block_base),
-    .resid_data       (resid_data),
-    .e2_valid_q       (e2_valid),
-    .e2_odd_q         (e2_odd),
-    .upsampled_even_q (upsampled_even),
-    .upsampled_odd_q  (upsampled_odd),
-    .beat_push        (beat_push),
-    .beat_data        (beat_data)
+    .core_clk          (core_clk),
+    .stall_east_q      (stall_east_q),
+    .advance_e2        (advance_e2),
+    .block_base_q      (block_base),
+    .resid_data        (resid_data),
+    .e2_valid_q        (e2_valid),
+    .e2_odd_q          (e2_odd),
+    .upsampled_even_q  (upsampled_even),
+    .upsampled_odd_q   (upsampled_odd),
+    .complement_even_q (complement_even),
+    .complement_odd_q  (complement_odd),
+    .beat_push         (beat_push),
+    .beat_data         (beat_data)
   );
 
   hrd_pack u_pack (
@@ -648,7 +662,7 @@ module trembler_hrd #(
     .next_rotation      (next_rotation),
     .next_pattern       (next_pattern),
     .advance_e1         (advance_e1),
-    .p_pair_q           (p_pair),
+    .pair_shift         (pair_shift),
     .p_shift_q          (p_shift),
     .p_edge_left_q      (p_edge_left),
     .p_edge_right_q     (p_edge_right),
