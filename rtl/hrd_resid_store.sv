@@ -59,10 +59,17 @@ module hrd_resid_store #(
   // Pass geometry
   // ==========================================================================
 
-  logic [9:0]   groups_per_row;
+  logic [9:0]   group_last_q;
   logic [10:0]  halves_per_row;
 
-  assign groups_per_row = 10'(width_beats) * 10'd6;
+  // The last group of a row is registered, so the fetch controls start from
+  // registers
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      group_last_q <= 10'(width_beats) * 10'd6 - 10'd1;
+    end
+  end
+
   assign halves_per_row = {width_beats, 3'b000};
 
   // ==========================================================================
@@ -72,31 +79,28 @@ module hrd_resid_store #(
   logic [31:0]  slot_ready_q;
   logic [15:0]  slot_map_q [32];
 
-  // One completion per cycle, lanes first
+  // One completion per cycle, lanes first and the lowest lane first. A lane
+  // completes only when both held group writes are empty or leave in this
+  // cycle, so that no slot is marked ready ahead of its last group.
+  logic         hold_free;
+  logic [LANES-1:0] done_choice;
+  logic         done_lane;
   logic         done_any;
   logic [4:0]   done_slot_selected;
   logic [15:0]  done_map_selected;
 
+  assign done_choice = done_request & (~done_request + LANES'(1));
+  assign done_lane   = hold_free && (|done_request);
+  assign done_grant  = done_lane ? done_choice : '0;
+  assign null_grant  = !stall && null_request && !(|done_request);
+  assign done_any    = done_lane || null_grant;
+
   always_comb begin
-    done_grant         = '0;
-    null_grant         = 1'b0;
-    done_any           = 1'b0;
-    done_slot_selected = null_slot;
+    done_slot_selected = (|done_request) ? 5'd0 : null_slot;
     done_map_selected  = '0;
-    if (!stall) begin
-      for (int i = LANES - 1; i >= 0; i--) begin
-        if (done_request[i]) begin
-          done_grant         = '0;
-          done_grant[i]      = 1'b1;
-          done_any           = 1'b1;
-          done_slot_selected = done_slot[i];
-          done_map_selected  = done_map[i];
-        end
-      end
-      if (!done_any && null_request) begin
-        null_grant = 1'b1;
-        done_any   = 1'b1;
-      end
+    for (int i = 0; i < LANES; i++) begin
+      done_slot_selected = done_slot_selected | ({5{done_choice[i]}} & done_slot[i]);
+      done_map_selected  = done_map_selected  | ({16{done_choice[i]}} & done_map[i]);
     end
   end
 
@@ -117,23 +121,25 @@ module hrd_resid_store #(
   logic         entry_last_q [DEPTH];
   logic [1:0]   entry_count_q;
 
+  logic         fetch_ready_q;
+  logic         fetch_coded_q;
+
+  logic         fetch_go;
   logic         fetch_issue;
-  logic         fetch_coded;
   logic         fetch_row_end;
   logic         fetch_tile_end;
   logic [3:0]   fetch_tile_group;
   logic [2:0]   fetch_room;
 
   assign fetch_tile_group = fetch_group_q[3:0];
-  assign fetch_row_end    = (fetch_group_q == groups_per_row - 10'd1);
+  assign fetch_row_end    = (fetch_group_q == group_last_q);
   assign fetch_tile_end   = (fetch_tile_group == 4'd15) || fetch_row_end;
-  assign fetch_coded      = slot_map_q[fetch_slot_q][fetch_tile_group];
   assign fetch_room       = 3'(entry_count_q) + 3'(inflight_q);
 
   // The entry taken this cycle is left out of the room, so the count can
   // only be high
-  assign fetch_issue = !stall && fetch_active_q && slot_ready_q[fetch_slot_q]
-                    && (fetch_room < 3'(DEPTH));
+  assign fetch_go    = fetch_active_q && fetch_ready_q && (fetch_room < 3'(DEPTH));
+  assign fetch_issue = !stall && fetch_go;
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
@@ -167,9 +173,94 @@ module hrd_resid_store #(
         end
       end
       if (fetch_issue) begin
-        inflight_read_q <= fetch_coded;
+        inflight_read_q <= fetch_coded_q;
         inflight_bank_q <= fetch_tile_group[0];
         inflight_last_q <= fetch_tile_end;
+      end
+    end
+  end
+
+  // Ready and coded bits of the group that the fetch points to, looked up
+  // one cycle ahead for the pointer it stays at and the one it moves to, so
+  // that the buffer controls start from registers. A completion in the same
+  // cycle is taken over directly.
+  logic [4:0]   stay_slot;
+  logic [3:0]   stay_group;
+  logic [4:0]   next_slot;
+  logic [3:0]   next_group;
+  logic         stay_ready;
+  logic         stay_coded;
+  logic         group_coded;
+  logic         slot_ready;
+  logic         slot_coded;
+  logic         move_ready;
+  logic         move_coded;
+  logic         first_ready;
+  logic         first_coded;
+
+  assign stay_slot  = fetch_slot_q;
+  assign stay_group = fetch_tile_group;
+  assign next_slot  = fetch_slot_q + 5'd1;
+  assign next_group = fetch_tile_group + 4'd1;
+
+  // Within the slot, to the next slot, and to slot 0 at a commit
+  always_comb begin
+    stay_ready  = slot_ready_q[stay_slot];
+    stay_coded  = slot_map_q[stay_slot][stay_group];
+    group_coded = slot_map_q[stay_slot][next_group];
+    slot_ready  = slot_ready_q[next_slot];
+    slot_coded  = slot_map_q[next_slot][0];
+    first_ready = slot_ready_q[0];
+    first_coded = slot_map_q[0][0];
+    if (slot_release && release_slot_q == stay_slot) begin
+      stay_ready = 1'b0;
+    end
+    if (slot_release && release_slot_q == next_slot) begin
+      slot_ready = 1'b0;
+    end
+    if (slot_release && release_slot_q == 5'd0) begin
+      first_ready = 1'b0;
+    end
+    if (done_any && done_slot_selected == stay_slot) begin
+      stay_ready  = 1'b1;
+      stay_coded  = done_map_selected[stay_group];
+      group_coded = done_map_selected[next_group];
+    end
+    if (done_any && done_slot_selected == next_slot) begin
+      slot_ready = 1'b1;
+      slot_coded = done_map_selected[0];
+    end
+    if (done_any && done_slot_selected == 5'd0) begin
+      first_ready = 1'b1;
+      first_coded = done_map_selected[0];
+    end
+  end
+
+  assign move_ready = fetch_tile_end ? slot_ready : stay_ready;
+  assign move_coded = fetch_tile_end ? slot_coded : group_coded;
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      fetch_ready_q <= 1'b0;
+    end else if (!stall) begin
+      if (commit_taken) begin
+        fetch_ready_q <= first_ready;
+      end else if (fetch_go) begin
+        fetch_ready_q <= move_ready;
+      end else begin
+        fetch_ready_q <= stay_ready;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      if (commit_taken) begin
+        fetch_coded_q <= first_coded;
+      end else if (fetch_go) begin
+        fetch_coded_q <= move_coded;
+      end else begin
+        fetch_coded_q <= stay_coded;
       end
     end
   end
@@ -178,47 +269,74 @@ module hrd_resid_store #(
   // Buffer access
   // ==========================================================================
 
-  // Reads come first. One lane write per cycle takes the bank that the read
-  // leaves free, and a lane holds its group until it is granted.
-  logic         read_bank_busy [2];
-  logic         write_any;
-  logic         write_bank;
-  logic [7:0]   write_address;
-  logic [95:0]  write_data;
+  // Reads come first. A lane's group moves into the write register of its
+  // bank, lowest lane first, and is written when the read leaves that bank
+  // free. The bank controls start from registers, and the stall gates only
+  // the enables.
+  logic         hold_valid_q   [2];
+  logic [7:0]   hold_address_q [2];
+  logic [95:0]  hold_data_q    [2];
 
-  assign read_bank_busy[0] = fetch_issue && fetch_coded && !fetch_tile_group[0];
-  assign read_bank_busy[1] = fetch_issue && fetch_coded && fetch_tile_group[0];
+  logic         read_bank      [2];
+  logic         hold_open      [2];
+  logic         hold_leave     [2];
+  logic [LANES-1:0] bank_request [2];
+  logic [LANES-1:0] bank_choice  [2];
+  logic [7:0]   group_address_selected [2];
+  logic [95:0]  group_data_selected    [2];
+
+  assign read_bank[0] = fetch_go && fetch_coded_q && !fetch_tile_group[0];
+  assign read_bank[1] = fetch_go && fetch_coded_q && fetch_tile_group[0];
 
   always_comb begin
-    logic [8:0] address;
+    for (int b = 0; b < 2; b++) begin
+      hold_leave[b] = !stall && hold_valid_q[b] && !read_bank[b];
+      hold_open[b]  = !stall && (!hold_valid_q[b] || !read_bank[b]);
+      for (int i = 0; i < LANES; i++) begin
+        bank_request[b][i] = group_request[i] && (group_address[i][0] == 1'(b));
+      end
+      bank_choice[b]            = bank_request[b] & (~bank_request[b] + LANES'(1));
+      group_address_selected[b] = '0;
+      group_data_selected[b]    = '0;
+      for (int i = 0; i < LANES; i++) begin
+        group_address_selected[b] = group_address_selected[b] | ({8{bank_choice[b][i]}} & group_address[i][8:1]);
+        group_data_selected[b]    = group_data_selected[b]    | ({96{bank_choice[b][i]}} & group_data[i]);
+      end
+    end
+  end
 
-    address       = '0;
-    group_grant   = '0;
-    write_any     = 1'b0;
-    write_bank    = 1'b0;
-    write_address = '0;
-    write_data    = '0;
-    if (!stall) begin
-      for (int i = LANES - 1; i >= 0; i--) begin
-        address = group_address[i];
-        if (group_request[i] && !read_bank_busy[address[0]]) begin
-          group_grant    = '0;
-          group_grant[i] = 1'b1;
-          write_any      = 1'b1;
-          write_bank     = address[0];
-          write_address  = address[8:1];
-          write_data     = group_data[i];
+  assign hold_free   = hold_open[0] && hold_open[1];
+  assign group_grant = (hold_open[0] ? bank_choice[0] : '0) | (hold_open[1] ? bank_choice[1] : '0);
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (reset_q) begin
+        hold_valid_q[b] <= 1'b0;
+      end else if (!stall) begin
+        if (hold_open[b] && |bank_request[b]) begin
+          hold_valid_q[b] <= 1'b1;
+        end else if (hold_leave[b]) begin
+          hold_valid_q[b] <= 1'b0;
         end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (hold_open[b] && |bank_request[b]) begin
+        hold_address_q[b] <= group_address_selected[b];
+        hold_data_q[b]    <= group_data_selected[b];
       end
     end
   end
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      ram_enable[b]     = read_bank_busy[b] || (write_any && write_bank == 1'(b));
-      ram_write[b]      = !read_bank_busy[b];
-      ram_address[b]    = read_bank_busy[b] ? {fetch_slot_q, fetch_tile_group[3:1]} : write_address;
-      ram_write_data[b] = {32'b0, write_data};
+      ram_enable[b]     = !stall && (read_bank[b] || hold_valid_q[b]);
+      ram_write[b]      = !read_bank[b];
+      ram_address[b]    = read_bank[b] ? {fetch_slot_q, fetch_tile_group[3:1]} : hold_address_q[b];
+      ram_write_data[b] = {32'b0, hold_data_q[b]};
     end
   end
 
@@ -227,11 +345,12 @@ module hrd_resid_store #(
   // ==========================================================================
 
   logic [95:0]  capture_data;
+  logic         entry_pop_want;
   logic         entry_pop;
   logic [1:0]   entry_kept;
 
   assign capture_data = inflight_read_q ? ram_read_data[inflight_bank_q][95:0] : '0;
-  assign entry_kept   = entry_count_q - 2'(entry_pop);
+  assign entry_kept   = entry_count_q - 2'(entry_pop_want);
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
@@ -247,7 +366,7 @@ module hrd_resid_store #(
         if (inflight_q && 2'(e) == entry_kept) begin
           entry_data_q[e] <= capture_data;
           entry_last_q[e] <= inflight_last_q;
-        end else if (entry_pop && e + 1 < DEPTH) begin
+        end else if (entry_pop_want && e + 1 < DEPTH) begin
           entry_data_q[e] <= entry_data_q[e + 1];
           entry_last_q[e] <= entry_last_q[e + 1];
         end
@@ -268,6 +387,7 @@ module hrd_resid_store #(
   logic [71:0]  out_data_q;
   logic [4:0]   release_slot_q;
 
+  logic         out_load_want;
   logic         out_load;
   logic         out_needs_two;
   logic         out_row_end;
@@ -276,10 +396,12 @@ module hrd_resid_store #(
 
   assign out_needs_two = (out_half_q[1:0] == 2'd1) || (out_half_q[1:0] == 2'd2);
   assign out_row_end   = (out_half_q == halves_per_row - 11'd1);
-  assign out_load      = !stall && out_active_q && (!out_valid_q || resid_take)
-                      && (entry_count_q >= (out_needs_two ? 2'd2 : 2'd1));
-  assign entry_pop     = out_load && (out_half_q[1:0] != 2'd0);
-  assign slot_release  = entry_pop && entry_last_q[0];
+  assign out_load_want  = out_active_q && (!out_valid_q || resid_take)
+                       && (entry_count_q >= (out_needs_two ? 2'd2 : 2'd1));
+  assign out_load       = !stall && out_load_want;
+  assign entry_pop_want = out_load_want && (out_half_q[1:0] != 2'd0);
+  assign entry_pop      = !stall && entry_pop_want;
+  assign slot_release   = entry_pop && entry_last_q[0];
 
   always_comb begin
     for (int c = 0; c < 3; c++) begin

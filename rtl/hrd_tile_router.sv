@@ -166,6 +166,8 @@ module hrd_tile_router #(
   logic [15:0]  parse_base;
   logic [15:0]  parse_lengths [4];
   logic [17:0]  parse_partial [4];
+  logic [15:0]  input_lengths [4];
+  logic [16:0]  beat_pair_q   [2];
   logic [2:0]   parse_count;
   logic         sum_valid_q;
   logic         sum_restart_q;
@@ -184,9 +186,16 @@ module hrd_tile_router #(
       parse_count      = parse_count + 3'(beat_mask_q[j]);
     end
     parse_partial[0] = 18'(parse_lengths[0]);
-    parse_partial[1] = 18'(parse_lengths[0]) + 18'(parse_lengths[1]);
-    parse_partial[2] = parse_partial[1] + 18'(parse_lengths[2]);
-    parse_partial[3] = parse_partial[1] + (18'(parse_lengths[2]) + 18'(parse_lengths[3]));
+    parse_partial[1] = 18'(beat_pair_q[0]);
+    parse_partial[2] = 18'(beat_pair_q[0]) + 18'(parse_lengths[2]);
+    parse_partial[3] = 18'(beat_pair_q[0]) + 18'(beat_pair_q[1]);
+  end
+
+  // Pairs of lengths are summed a stage earlier, as the beat moves up
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      input_lengths[j] = input_mask_q[j] ? input_data_q[32 * j +: 16] : 16'd0;
+    end
   end
 
   assign row_beats = 15'((parse_sum_q + 22'd127) >> 7);
@@ -378,6 +387,8 @@ module hrd_tile_router #(
       beat_tlast_q   <= input_tlast_q;
       beat_number_q  <= input_number_q;
       beat_mask_q    <= input_mask_q;
+      beat_pair_q[0] <= 17'(input_lengths[0]) + 17'(input_lengths[1]);
+      beat_pair_q[1] <= 17'(input_lengths[2]) + 17'(input_lengths[3]);
     end
   end
 
@@ -404,9 +415,20 @@ module hrd_tile_router #(
       sum_row_end_q <= beat_row_end_q;
     end
     if (!stall && sum_valid_q) begin
-      parse_sum_q <= (sum_restart_q ? 22'd0 : parse_sum_q) + 22'(sum_beat_q);
+      parse_sum_q <= {sum_low[11] ? sum_high_carry : sum_high, sum_low[10:0]};
     end
   end
+
+  // Running sum in two halves, the upper half formed for both carries
+  logic [21:0]  sum_base;
+  logic [11:0]  sum_low;
+  logic [10:0]  sum_high;
+  logic [10:0]  sum_high_carry;
+
+  assign sum_base       = sum_restart_q ? 22'd0 : parse_sum_q;
+  assign sum_low        = {1'b0, sum_base[10:0]} + {1'b0, sum_beat_q[10:0]};
+  assign sum_high       = sum_base[21:11] + 11'(sum_beat_q[17:11]);
+  assign sum_high_carry = sum_base[21:11] + 11'(sum_beat_q[17:11]) + 11'd1;
 
   always_ff @(posedge clk) begin
     if (beat_leave) begin
@@ -433,18 +455,24 @@ module hrd_tile_router #(
   logic [15:0]  write_count_q;
   logic [10:0]  rows_indexed_q;
   logic [10:0]  disp_row_q;
+  logic         index_read_want;
   logic         index_read;
+  logic         index_write_want;
   logic         index_write;
   logic         index_room;
   logic         bits_read_busy [2];
   logic         bits_room_q;
+  logic         bits_write_want;
   logic         bits_write;
   logic [2:0]   hold_count_left;
 
-  assign index_room      = (rows_indexed_q - disp_row_q) < 11'd4;
-  assign index_write     = !stall && hold_valid_q && hold_index_q && !index_read && index_room;
-  assign bits_write      = !stall && hold_valid_q && !hold_index_q && bits_room_q
-                        && !bits_read_busy[write_count_q[0]];
+  // The stall gates only the enables, never the memory controls
+  assign index_room       = (rows_indexed_q - disp_row_q) < 11'd4;
+  assign index_write_want = hold_valid_q && hold_index_q && !index_read_want && index_room;
+  assign index_write      = !stall && index_write_want;
+  assign bits_write_want  = hold_valid_q && !hold_index_q && bits_room_q
+                         && !bits_read_busy[write_count_q[0]];
+  assign bits_write       = !stall && bits_write_want;
   assign hold_count_left = hold_count_q - 3'd1;
   assign hold_leave      = index_write ? (hold_count_left == '0) : bits_write;
 
@@ -492,41 +520,33 @@ module hrd_tile_router #(
   // Lane reads
   // ==========================================================================
 
-  // Reads come before the writer, lowest lane first on each bank.
-  logic [LANES-1:0] fetch_bank;
-
-  for (genvar i = 0; i < LANES; i++) begin : g_fetch_bank
-    assign fetch_bank[i] = fetch_address[i][0];
-  end
+  // Reads come before the writer, lowest lane first on each bank. Each
+  // bank takes its lowest requesting lane as a one-hot choice.
+  logic [LANES-1:0] bank_request [2];
+  logic [LANES-1:0] bank_choice  [2];
+  logic [LANES-1:0] read_choice;
 
   always_comb begin
-    fetch_grant       = '0;
-    bits_read_busy[0] = 1'b0;
-    bits_read_busy[1] = 1'b0;
-    if (!stall) begin
+    for (int b = 0; b < 2; b++) begin
       for (int i = 0; i < LANES; i++) begin
-        if (fetch_request[i] && !bits_read_busy[fetch_bank[i]]) begin
-          fetch_grant[i]                 = 1'b1;
-          bits_read_busy[fetch_bank[i]] = 1'b1;
-        end
+        bank_request[b][i] = fetch_request[i] && (fetch_address[i][0] == 1'(b));
       end
+      bank_choice[b]    = bank_request[b] & (~bank_request[b] + LANES'(1));
+      bits_read_busy[b] = |bank_request[b];
     end
   end
 
-  always_comb begin
-    logic [8:0] address;
+  assign read_choice = bank_choice[0] | bank_choice[1];
+  assign fetch_grant = stall ? '0 : read_choice;
 
-    address = '0;
+  always_comb begin
     for (int b = 0; b < 2; b++) begin
-      bits_ram_enable[b]     = bits_read_busy[b] || (bits_write && write_count_q[0] == 1'(b));
+      bits_ram_enable[b]     = !stall && (bits_read_busy[b] || (bits_write_want && write_count_q[0] == 1'(b)));
       bits_ram_write[b]      = !bits_read_busy[b];
-      bits_ram_address[b]    = write_count_q[8:1];
+      bits_ram_address[b]    = bits_read_busy[b] ? 8'd0 : write_count_q[8:1];
       bits_ram_write_data[b] = hold_data_q;
-      for (int i = LANES - 1; i >= 0; i--) begin
-        address = fetch_address[i];
-        if (fetch_grant[i] && address[0] == 1'(b)) begin
-          bits_ram_address[b] = address[8:1];
-        end
+      for (int i = 0; i < LANES; i++) begin
+        bits_ram_address[b] = bits_ram_address[b] | ({8{bank_choice[b][i]}} & fetch_address[i][8:1]);
       end
     end
   end
@@ -544,6 +564,7 @@ module hrd_tile_router #(
   localparam logic [2:0] DISPATCH_SIZE  = 3'd2;
   localparam logic [2:0] DISPATCH_READY = 3'd3;
   localparam logic [2:0] DISPATCH_DONE  = 3'd4;
+  localparam logic [2:0] DISPATCH_END   = 3'd5;
 
   logic [2:0]   disp_phase_q;
   logic [5:0]   disp_tile_q;
@@ -562,9 +583,12 @@ module hrd_tile_router #(
   logic [15:0]  tile_end_word_q;
   logic         tile_overlong_q;
   logic [4:0]   tile_words_q;
-  logic [15:0]  tile_bits;
-  logic [22:0]  tile_end;
-  logic         tile_received;
+  logic [15:0]  tile_bits_q;
+  logic         tile_end_partial;
+  logic [15:0]  tile_word_distance;
+  logic         tile_checked_q;
+  logic         tile_received_q;
+  logic         stream_done_q;
   logic         tile_null;
   logic         tile_normal;
   logic         slot_free;
@@ -576,26 +600,52 @@ module hrd_tile_router #(
 
   assign stream_done  = stream_ended_q && !input_valid_q && !beat_valid_q && !hold_valid_q;
   assign row_indexed  = (rows_indexed_q != disp_row_q);
-  assign index_read   = !stall && (disp_phase_q == DISPATCH_READ) && row_indexed;
+  assign index_read_want = (disp_phase_q == DISPATCH_READ) && row_indexed;
+  assign index_read      = !stall && index_read_want;
 
-  assign tile_bits     = disp_end_q - disp_start_q;
-  assign tile_end      = disp_position_q + 23'(tile_bits);
-  assign tile_received = ($signed(write_count_q - tile_end_word_q) >= 16'sd0);
-
+  // A tile is sized over two cycles, its length first and then its end
   always_ff @(posedge clk) begin
     if (!stall && disp_phase_q == DISPATCH_SIZE) begin
-      tile_length_q   <= tile_bits[11:0];
-      tile_end_q      <= tile_end;
-      tile_end_word_q <= tile_end[22:7] + 16'(tile_end[6:0] != '0);
-      tile_overlong_q <= (tile_bits == '0) || (tile_bits > MAX_TILE_BITS);
-      tile_words_q    <= 5'((12'(disp_position_q[6:0]) + tile_bits[11:0] - 12'd1) >> 7) + 5'd1;
+      tile_bits_q <= disp_end_q - disp_start_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall && disp_phase_q == DISPATCH_END) begin
+      tile_length_q   <= tile_bits_q[11:0];
+      tile_end_q      <= disp_position_q + 23'(tile_bits_q);
+      tile_overlong_q <= (tile_bits_q == '0) || (tile_bits_q > MAX_TILE_BITS);
+      tile_words_q    <= 5'((12'(disp_position_q[6:0]) + tile_bits_q[11:0] - 12'd1) >> 7) + 5'd1;
+    end
+  end
+
+  // Whether a ready tile's words are all written is registered, together
+  // with the end of the stream that it is weighed against, so the word
+  // compare stays out of the dispatch decision. The pair and the end word
+  // are first valid in the second cycle of the ready phase.
+  assign tile_end_partial   = (tile_end_q[6:0] != '0);
+  assign tile_word_distance = write_count_q - tile_end_q[22:7];
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      tile_checked_q <= 1'b0;
+    end else if (!stall) begin
+      tile_checked_q <= (disp_phase_q == DISPATCH_READY) && !dispatch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall && disp_phase_q == DISPATCH_READY) begin
+      tile_end_word_q <= tile_end_q[22:7] + 16'(tile_end_partial);
+      tile_received_q <= !tile_word_distance[15] && (!tile_end_partial || tile_word_distance != '0);
+      stream_done_q   <= stream_done;
     end
   end
 
   // A row whose index never came gives null tiles without a read
-  assign tile_null   = (disp_phase_q == DISPATCH_READY && ((tile_received && tile_overlong_q) || (!tile_received && stream_done)))
+  assign tile_null   = (tile_checked_q && ((tile_received_q && tile_overlong_q) || (!tile_received_q && stream_done_q)))
                     || (disp_phase_q == DISPATCH_READ && !row_indexed && stream_done);
-  assign tile_normal = (disp_phase_q == DISPATCH_READY) && tile_received && !tile_overlong_q;
+  assign tile_normal = tile_checked_q && tile_received_q && !tile_overlong_q;
 
   assign slot_free     = slots_used_q < 6'd32;
   assign null_free     = !null_request_q || null_grant;
@@ -655,6 +705,9 @@ module hrd_tile_router #(
             disp_phase_q <= DISPATCH_SIZE;
           end
           DISPATCH_SIZE: begin
+            disp_phase_q <= DISPATCH_END;
+          end
+          DISPATCH_END: begin
             disp_phase_q <= DISPATCH_READY;
           end
           DISPATCH_READY: begin
@@ -720,7 +773,7 @@ module hrd_tile_router #(
     end
   end
 
-  assign null_malformed = dispatch_null && (disp_phase_q == DISPATCH_READY) && tile_received;
+  assign null_malformed = dispatch_null && tile_checked_q && tile_received_q;
   assign null_request   = null_request_q;
   assign null_slot      = null_slot_q;
 
@@ -728,10 +781,10 @@ module hrd_tile_router #(
   // Index memory
   // ==========================================================================
 
-  assign index_ram_enable     = index_read || index_write;
-  assign index_ram_write      = !index_read;
-  assign index_ram_address    = index_read ? {disp_row_q[1:0], disp_tile_q + 6'd1}
-                                           : {rows_indexed_q[1:0], hold_entry_q};
+  assign index_ram_enable     = !stall && (index_read_want || index_write_want);
+  assign index_ram_write      = !index_read_want;
+  assign index_ram_address    = index_read_want ? {disp_row_q[1:0], disp_tile_q + 6'd1}
+                                                : {rows_indexed_q[1:0], hold_entry_q};
   assign index_ram_write_data = {16'b0, hold_base_q + hold_data_q[15:0]};
 
   // Entries hold 16-bit offsets
