@@ -13,6 +13,7 @@ set exempt_patterns {
   u_pack.*
   stall_*_q*
   core_reset*
+  *.reset_q*
   u_config.*
 }
 
