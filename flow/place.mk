@@ -8,4 +8,4 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL   = $(HRD_FLOW_DIR)/scripts/hold_registers.tcl
 export POST_GLOBAL_PLACE_TCL  = $(HRD_FLOW_DIR)/scripts/scan_stitch.tcl
 export PRE_RESIZE_TCL         = $(HRD_FLOW_DIR)/scripts/release_registers.tcl
-export POST_DETAIL_PLACE_TCL  = $(HRD_FLOW_DIR)/scripts/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL  = $(HRD_FLOW_DIR)/scripts/place_repair.tcl
