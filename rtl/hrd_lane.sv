@@ -78,6 +78,7 @@ module hrd_lane (
   logic [1:0]   read_tag_q;
   logic [15:0]  read_first_word_q;
   logic [6:0]   read_offset_q;
+  logic         read_high_q;
   logic [4:0]   read_index_q;
   logic [4:0]   read_words_q;
   logic [11:0]  read_length_q;
@@ -90,8 +91,11 @@ module hrd_lane (
   logic [4:0]   slot_q;
   logic [15:0]  map_q;
   logic [15:0]  pending_q;
+  logic [15:0]  pending_rest_q;
+  logic         rest_empty_q;
   logic [30:0]  tree_held_q;
   logic         map_load_q;
+  logic         rest_load_q;
   logic [2:0]   residual_q;
 
   // Prefetch words, a ring of three from the oldest at word_head_q
@@ -119,7 +123,7 @@ module hrd_lane (
   logic [4:0]   lookup_shift_q;
   logic [11:0]  lookup_length_q;
   logic [23:0]  lookup_peek_q;
-  logic [11:0]  lookup_select_q;
+  logic [5:0]   lookup_index_q;
   logic         lookup_escape_q;
   logic [2:0]   lookup_position_q;
   logic [3:0]   lookup_group_q;
@@ -273,63 +277,108 @@ module hrd_lane (
   // Code match
   // ==========================================================================
 
-  // Every length is compared at once against the 12-bit peek, and the
-  // escape's own code word is compared in the same cycle.
+  // Every length is compared at once against the 12-bit peek. The end of
+  // each length's range (first plus count) is registered left-aligned to 12
+  // bits. These ends never fall as the length grows, so the code length is
+  // the first length whose end lies above the peek. The shorter lengths that
+  // missed leave the peek at or above first[l], so first[l] needs no compare
+  // and the match needs no priority chain.
   logic [11:0]  peek_code;
-  logic [11:0]  code_match;
-  logic [11:0]  escape_equal;
+  logic [5:0]   symbol_by_length [12];
+  logic [5:0]   symbol_matched;
+  logic [11:0]  code_below;
   logic [11:0]  code_select;
+  logic [11:0]  escape_mask_q;
+  logic [11:0]  escape_word_q;
+  logic [11:0]  escape_place_q;
+  logic [4:0]   escape_shift_q;
+  logic         escape_hit;
   logic         code_escape;
   logic         code_miss;
   logic [4:0]   code_shift;
 
   assign peek_code = head_q[31:20];
 
-  // Each compare is only as wide as its code length. The end of each
-  // length's range, first plus count, is registered here so that no adder
-  // of the table lies in the loop.
+  // The compare is written out bit by bit, so that it maps to a shallow
+  // tree and not to a carry chain
+  function automatic logic peek_below(input logic [11:0] peek, input logic [11:0] bound);
+    logic [11:0] same;
+    logic        below;
+
+    same  = ~(peek ^ bound);
+    below = 1'b0;
+    for (int i = 0; i < 12; i++) begin
+      below = below | (!peek[i] && bound[i] && &(same | ~(12'hfff << (i + 1))));
+    end
+    return below;
+  endfunction
+
   for (genvar l = 1; l <= 12; l++) begin : g_length
-    logic [l - 1:0] value;
     logic [12:0]    first;
     logic [6:0]     count;
     logic [13:0]    limit;
-    logic [l - 1:0] limit_low_q;
-    logic           limit_high_q;
-    logic           first_fits;
+    logic [11:0]    limit_aligned_q;
+    logic           limit_above_q;
+    logic [5:0]     symbol_offset_q;
 
-    assign value = peek_code[11 -: l];
     assign first = code_first[13 * (l - 1) +: 13];
     assign count = code_count[7 * (l - 1) +: 7];
     assign limit = {1'b0, first} + {7'b0, count};
 
     always_ff @(posedge clk) begin
       if (!stall) begin
-        limit_low_q  <= limit[l - 1:0];
-        limit_high_q <= |limit[13:l];
+        limit_aligned_q <= 12'(limit[l - 1:0]) << (12 - l);
+        limit_above_q   <= |limit[13:l];
+        symbol_offset_q <= code_index[7 * (l - 1) +: 6] - first[5:0];
       end
     end
 
-    assign first_fits = ~|first[12:l];
-
-    assign code_match[l - 1]   = first_fits && (value >= first[l - 1:0])
-                              && (limit_high_q || value < limit_low_q);
-    assign escape_equal[l - 1] = (escape_length == 4'(l)) && (value == escape_code[l - 1:0]);
+    assign code_below[l - 1]       = limit_above_q || peek_below(peek_code, limit_aligned_q);
+    assign symbol_by_length[l - 1] = 6'(peek_code[11 -: l]) + symbol_offset_q;
   end
 
-  always_comb begin
-    for (int l = 0; l < 12; l++) begin
-      code_select[l] = code_match[l] && !(|(code_match & ((12'd1 << l) - 12'd1)));
+  // Only the low six bits of each base index matter
+  logic [11:0]  unused_index_bits;
+
+  for (genvar l = 1; l <= 12; l++) begin : g_unused
+    assign unused_index_bits[l - 1] = code_index[7 * l - 1];
+  end
+
+  assign code_select = code_below & ~{code_below[10:0], 1'b0};
+  assign code_miss   = !code_below[11];
+
+  // Escape code word, left-aligned with its mask and length
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      escape_mask_q  <= ~(12'hfff >> escape_length);
+      escape_word_q  <= escape_code << (4'd12 - escape_length);
+      escape_shift_q <= 5'(escape_length) + 5'd12;
+      for (int l = 1; l <= 12; l++) begin
+        escape_place_q[l - 1] <= (escape_length == 4'(l));
+      end
     end
   end
 
-  assign code_escape = |(code_select & escape_equal);
-  assign code_miss   = ~|code_match;
+  assign escape_hit  = ((peek_code ^ escape_word_q) & escape_mask_q) == '0;
+  assign code_escape = escape_hit && |(code_select & escape_place_q);
 
-  // Both shift amounts of a length are formed before its match is known
+  // Symbol index of the match, kept to six bits since indices past 63 wrap.
+  // Only the value is looked up one stage later.
+  always_comb begin
+    symbol_matched = '0;
+    for (int l = 0; l < 12; l++) begin
+      symbol_matched = symbol_matched | ({6{code_select[l]}} & symbol_by_length[l]);
+    end
+  end
+
+  // Binary shift, for the lookup stage only
   always_comb begin
     code_shift = '0;
     for (int l = 0; l < 12; l++) begin
-      code_shift = code_shift | ({5{code_select[l]}} & (escape_equal[l] ? 5'(l + 13) : 5'(l + 1)));
+      code_shift = code_shift | ({5{code_select[l]}} & 5'(l + 1));
+    end
+    if (code_escape) begin
+      code_shift = escape_shift_q;
     end
   end
 
@@ -338,42 +387,84 @@ module hrd_lane (
   // ==========================================================================
 
   // The 64-bit window is the held head and the next 32 bits taken from the
-  // two oldest prefetch words at the read offset.
-  logic [1:0]   word_second;
-  logic [1:0]   word_third;
-  logic [1:0]   word_oldest;
-  logic [1:0]   word_after;
-  logic [1:0]   word_last;
-  logic [1:0]   word_count;
-  logic [255:0] word_pair;
+  // two oldest prefetch words at the read offset. Each possible code length
+  // has its own shifted head, and the one-hot match picks one of them, so the
+  // match drives no shifter.
   logic         head_in_tile;
   logic         second_in_tile;
   logic [31:0]  fresh_window;
+  logic [31:0]  fresh_mask;
   logic [31:0]  fresh_bits;
   logic [63:0]  window;
+  logic [31:0]  tree_shifted;
+  logic [31:0]  escape_shifted;
+  logic [31:0]  code_shifted;
   logic [31:0]  head_shifted;
   logic [4:0]   shift;
 
-  // A word passed by the loop leaves the ring one cycle later, so that the
-  // loop drives only pop_pending_q. Until then the ring is read from the
-  // word after it.
-  assign word_second = (word_head_q == 2'd2) ? 2'd0 : word_head_q + 2'd1;
-  assign word_third  = (word_head_q == 2'd0) ? 2'd2 : word_head_q - 2'd1;
-  assign word_oldest = pop_pending_q ? word_second : word_head_q;
-  assign word_after  = pop_pending_q ? word_third  : word_second;
-  assign word_last   = pop_pending_q ? word_head_q : word_third;
-  assign word_count  = word_count_q - 2'(pop_pending_q);
-  // Bits past the tile's last word read as zeros, so that no ring entry
+  // Ring place of the word a given number of places after the head
+  function automatic logic [1:0] word_place(input logic [1:0] head, input logic [1:0] step);
+    logic [2:0] place;
+
+    place = 3'(head) + 3'(step);
+    return (place >= 3'd3) ? 2'(place - 3'd3) : place[1:0];
+  endfunction
+
+  // Bits past the tile's last word read as zeros, so that no prefetch word
   // left unloaded since reset reaches the decode.
   assign head_in_tile   = read_index_q < read_words_q;
   assign second_in_tile = {1'b0, read_index_q} + 6'd1 < {1'b0, read_words_q};
-  assign word_pair      = {word_q[word_oldest], second_in_tile ? word_q[word_after] : 128'd0};
-  assign fresh_window   = word_pair[8'd255 - {1'b0, read_offset_q} -: 32];
-  assign fresh_bits     = head_in_tile ? fresh_window : 32'd0;
-  assign window     = {head_q, fresh_bits};
 
-  assign shift        = (state_q == STATE_TREE) ? tree_length : code_shift;
-  assign head_shifted = window[6'd63 - {1'b0, shift} -: 32];
+  // A word passed by the loop leaves the prefetch words one cycle later, so
+  // the loop drives only pop_pending_q. Until then the read starts one word
+  // further on. The 32-bit chunk that holds the offset and the one after it
+  // are selected first, then the bit shift within them, which keeps the
+  // offset's fan-out low. Bits past the tile's words are masked last.
+  always_comb begin
+    logic [383:0] word_triple;
+    logic [63:0]  chunk_pair;
+    logic [2:0]   chunk;
+
+    case (word_head_q)
+      2'd1:    word_triple = {word_q[1], word_q[2], word_q[0]};
+      2'd2:    word_triple = {word_q[2], word_q[0], word_q[1]};
+      default: word_triple = {word_q[0], word_q[1], word_q[2]};
+    endcase
+    chunk       = {pop_pending_q, read_offset_q[6:5]};
+    chunk_pair  = '0;
+    for (int k = 0; k < 8; k++) begin
+      if (chunk == 3'(k)) begin
+        chunk_pair = word_triple[383 - 32 * k -: 64];
+      end
+    end
+    fresh_window = chunk_pair[6'd63 - {1'b0, read_offset_q[4:0]} -: 32];
+  end
+
+  always_comb begin
+    for (int j = 0; j < 32; j++) begin
+      fresh_mask[31 - j] = head_in_tile && (second_in_tile || ({1'b0, read_offset_q} + 8'(j) < 8'd128));
+    end
+  end
+
+  assign fresh_bits     = fresh_window & fresh_mask;
+  assign window         = {head_q, fresh_bits};
+
+  assign tree_shifted   = window[6'd63 - {1'b0, tree_length} -: 32];
+  assign escape_shifted = window[6'd63 - {1'b0, escape_shift_q} -: 32];
+
+  // A peek that matches no length keeps the head
+  always_comb begin
+    code_shifted = code_miss ? head_q : 32'd0;
+    for (int l = 0; l < 12; l++) begin
+      code_shifted = code_shifted | ({32{code_select[l]}} & window[62 - l -: 32]);
+    end
+  end
+
+  assign head_shifted = (state_q == STATE_TREE) ? tree_shifted
+                      : code_escape             ? escape_shifted
+                                                : code_shifted;
+
+  assign shift = (state_q == STATE_TREE) ? tree_length : code_shift;
 
   // ==========================================================================
   // Control
@@ -396,7 +487,6 @@ module hrd_lane (
   logic         advance;
   logic [7:0]   offset_sum;
   logic         offset_carry;
-  logic [15:0]  pending_rest;
   logic [3:0]   group_current;
   logic         lookup_group_done;
 
@@ -405,7 +495,7 @@ module hrd_lane (
   assign decoding  = (state_q == STATE_DECODE);
 
   assign group_last = (residual_q == 3'd7);
-  assign tile_last  = group_last && (pending_rest == '0);
+  assign tile_last  = group_last && rest_empty_q;
 
   // Last residuals that were not foreseen one cycle ahead. A tile with no
   // coded group ends through the idle state, which keeps the tree decode
@@ -414,7 +504,7 @@ module hrd_lane (
 
   // The read side moves to the waiting tile one cycle before the last
   // residual, so that the next tile's head loads in the last residual's cycle.
-  assign switch_predict = decoding && !switch_q && (residual_q == 3'd6) && (pending_rest == '0)
+  assign switch_predict = decoding && !switch_q && (residual_q == 3'd6) && rest_empty_q
                        && next_valid_q;
 
   assign switch_read = next_valid_q
@@ -422,9 +512,11 @@ module hrd_lane (
 
   // Words the fresh bits need
   assign need_head_word   = head_in_tile;
-  assign need_second_word = (read_offset_q > 7'd96) && second_in_tile;
-  assign have_head_word   = (word_count != 2'd0) && (word_tag_q[word_oldest] == read_tag_q);
-  assign have_second_word = (word_count >= 2'd2) && (word_tag_q[word_after] == read_tag_q);
+  assign need_second_word = read_high_q && second_in_tile;
+  assign have_head_word   = (word_count_q > 2'(pop_pending_q))
+                         && (word_tag_q[word_place(word_head_q, 2'(pop_pending_q))] == read_tag_q);
+  assign have_second_word = (word_count_q >= 2'd2 + 2'(pop_pending_q))
+                         && (word_tag_q[word_place(word_head_q, 2'(pop_pending_q) + 2'd1)] == read_tag_q);
   assign fresh_ready      = (!need_head_word || have_head_word) && (!need_second_word || have_second_word);
 
   // A full group or a finished tile waits for its register
@@ -435,26 +527,57 @@ module hrd_lane (
   assign advance = !stall && !write_wait && !done_wait
                 && ((state_q == STATE_IDLE) || fresh_ready);
 
-  // Read offset
+  // Read offset, and whether it lies past bit 96 so that the fresh bits need
+  // the second word. Both are formed for every code length ahead of the
+  // match.
+  logic [7:0]   offset_code [12];
+  logic [7:0]   offset_escape;
+  logic [7:0]   offset_tree;
+  logic [7:0]   offset_matched;
+  logic         high_matched;
+  logic         offset_high;
+
   always_comb begin
+    for (int l = 0; l < 12; l++) begin
+      offset_code[l] = {1'b0, read_offset_q} + 8'(l + 1);
+    end
+    offset_escape = {1'b0, read_offset_q} + {3'b0, escape_shift_q};
+    offset_tree   = {1'b0, read_offset_q} + {3'b0, tree_length};
+
+    offset_matched = code_miss ? {1'b0, read_offset_q} : 8'd0;
+    high_matched   = code_miss && (read_offset_q > 7'd96);
+    for (int l = 0; l < 12; l++) begin
+      offset_matched = offset_matched | ({8{code_select[l]}} & offset_code[l]);
+      high_matched   = high_matched || (code_select[l] && (offset_code[l][6:0] > 7'd96));
+    end
+    if (code_escape) begin
+      offset_matched = offset_escape;
+      high_matched   = (offset_escape[6:0] > 7'd96);
+    end
+
     if (head_load) begin
-      offset_sum = {1'b0, read_offset_q} + 8'd32;
-    end else if (state_q == STATE_TREE || decoding) begin
-      offset_sum = {1'b0, read_offset_q} + {3'b0, shift};
+      offset_sum  = {1'b0, read_offset_q} + 8'd32;
+      offset_high = (read_offset_q[6:5] == 2'd2) && (read_offset_q[4:0] != 5'd0);
+    end else if (state_q == STATE_TREE) begin
+      offset_sum  = offset_tree;
+      offset_high = (offset_tree[6:0] > 7'd96);
+    end else if (decoding) begin
+      offset_sum  = offset_matched;
+      offset_high = high_matched;
     end else begin
-      offset_sum = {1'b0, read_offset_q};
+      offset_sum  = {1'b0, read_offset_q};
+      offset_high = (read_offset_q > 7'd96);
     end
   end
 
   assign offset_carry = offset_sum[7];
 
-  // Coded groups still to decode, the lowest being the current one
-  assign pending_rest = pending_q & (pending_q - 16'd1);
-
+  // Coded groups still to decode, the lowest being the current one. The
+  // rest after the current group is kept in its own register.
   always_comb begin
     group_current = '0;
     for (int g = 0; g < 16; g++) begin
-      if (pending_q[g] && !pending_rest[g]) begin
+      if (pending_q[g] && !pending_rest_q[g]) begin
         group_current = group_current | 4'(g);
       end
     end
@@ -513,12 +636,14 @@ module hrd_lane (
       if (switch_read) begin
         read_first_word_q <= next_word_q;
         read_offset_q     <= next_offset_q;
+        read_high_q       <= (next_offset_q > 7'd96);
         read_index_q      <= '0;
         read_words_q      <= next_words_q;
         read_length_q     <= next_length_q;
         read_slot_q       <= next_slot_q;
       end else begin
         read_offset_q <= offset_sum[6:0];
+        read_high_q   <= offset_high;
         if (offset_carry && need_head_word) begin
           read_index_q <= read_index_q + 5'd1;
         end
@@ -570,6 +695,22 @@ module hrd_lane (
     end
   end
 
+  // Lowest set bit cleared, from an OR over the bits below each bit
+  function automatic logic [15:0] lowest_cleared(input logic [15:0] groups);
+    logic [15:0] rest;
+
+    for (int g = 0; g < 16; g++) begin
+      rest[g] = groups[g] && |(groups & ~(16'hffff << g));
+    end
+    return rest;
+  endfunction
+
+  logic [15:0]  pending_first;
+  logic [15:0]  pending_after;
+
+  assign pending_first = lowest_cleared(pending_q);
+  assign pending_after = lowest_cleared(pending_rest_q);
+
   always_ff @(posedge clk) begin
     if (advance) begin
       if (state_q == STATE_TREE) begin
@@ -580,18 +721,27 @@ module hrd_lane (
         if (map_load_q) begin
           map_q     <= tree_map;
           pending_q <= tree_map;
+        end else if (rest_load_q) begin
+          pending_rest_q <= pending_first;
+          rest_empty_q   <= (pending_first == '0);
         end else if (group_last) begin
-          pending_q <= pending_rest;
+          pending_q      <= pending_rest_q;
+          pending_rest_q <= pending_after;
+          rest_empty_q   <= (pending_after == '0);
         end
       end
     end
   end
 
+  // The rest of the map is first needed at the end of the first group, so
+  // it is taken from the loaded map one cycle later
   always_ff @(posedge clk) begin
     if (reset_q) begin
-      map_load_q <= 1'b0;
+      map_load_q  <= 1'b0;
+      rest_load_q <= 1'b0;
     end else if (advance) begin
-      map_load_q <= (state_q == STATE_TREE);
+      map_load_q  <= (state_q == STATE_TREE);
+      rest_load_q <= map_load_q;
     end
   end
 
@@ -600,39 +750,39 @@ module hrd_lane (
   // ==========================================================================
 
   // A tile switch drops every word of the old tile, and a capture of an old
-  // word that was already in flight is dropped on arrival. Pops only move
-  // the head, so the decode loop drives no wide register enable.
+  // word that was already in flight is dropped from the count on arrival.
+  // Pops only move the head, and every capture is written at the tail,
+  // which pops do not move, so the words themselves load from registers.
   logic [1:0]   read_tag_next;
   logic [1:0]   old_words;
+  logic [1:0]   switch_pops;
   logic [1:0]   pop_count;
-  logic [1:0]   word_tail;
   logic         capture_keep;
   logic [127:0] capture_data;
 
   assign read_tag_next = (advance && switch_read) ? read_tag_q + 2'd1 : read_tag_q;
 
+  // Words of the old tile, from the first one the loop has not passed
   always_comb begin
+    logic [1:0] first;
+    logic [1:0] count;
+
+    first     = 2'(pop_pending_q);
+    count     = word_count_q - 2'(pop_pending_q);
     old_words = '0;
-    if (word_count != 2'd0 && word_tag_q[word_oldest] == read_tag_q) begin
+    if (count != 2'd0 && word_tag_q[word_place(word_head_q, first)] == read_tag_q) begin
       old_words = 2'd1;
-      if (word_count >= 2'd2 && word_tag_q[word_after] == read_tag_q) begin
+      if (count >= 2'd2 && word_tag_q[word_place(word_head_q, first + 2'd1)] == read_tag_q) begin
         old_words = 2'd2;
-        if (word_count == 2'd3 && word_tag_q[word_last] == read_tag_q) begin
+        if (count == 2'd3 && word_tag_q[word_place(word_head_q, 2'd2)] == read_tag_q) begin
           old_words = 2'd3;
         end
       end
     end
   end
 
-  assign pop_count = 2'(pop_pending_q) + ((advance && switch_read) ? old_words : 2'd0);
-
-  always_comb begin
-    case (word_count_q)
-      2'd0:    word_tail = word_head_q;
-      2'd1:    word_tail = word_second;
-      default: word_tail = word_third;
-    endcase
-  end
+  assign switch_pops = (advance && switch_read) ? old_words : 2'd0;
+  assign pop_count   = 2'(pop_pending_q) + switch_pops;
 
   assign capture_keep = capture_q && !stall
                      && (capture_tag_q == read_tag_next || capture_tag_q == read_tag_next + 2'd1);
@@ -644,21 +794,18 @@ module hrd_lane (
       word_count_q  <= '0;
       pop_pending_q <= 1'b0;
     end else if (!stall) begin
-      pop_pending_q <= advance && !switch_read && offset_carry && need_head_word;
+      word_head_q   <= word_place(word_head_q, pop_count);
       word_count_q  <= word_count_q - pop_count + 2'(capture_keep);
-      case (pop_count)
-        2'd0:    word_head_q <= word_head_q;
-        2'd1:    word_head_q <= word_second;
-        2'd2:    word_head_q <= word_third;
-        default: word_head_q <= word_head_q;
-      endcase
+      pop_pending_q <= advance && !switch_read && offset_carry && need_head_word;
     end
   end
 
+  // The ring is never full when a word arrives, since the fetch counts
+  // every word in flight
   always_ff @(posedge clk) begin
-    if (capture_keep) begin
-      word_q[word_tail]     <= capture_data;
-      word_tag_q[word_tail] <= capture_tag_q;
+    if (capture_q && !stall) begin
+      word_q[word_place(word_head_q, word_count_q)]     <= capture_data;
+      word_tag_q[word_place(word_head_q, word_count_q)] <= capture_tag_q;
     end
   end
 
@@ -742,7 +889,7 @@ module hrd_lane (
       lookup_shift_q     <= shift;
       lookup_length_q    <= read_length_q;
       lookup_peek_q      <= head_q[31:8];
-      lookup_select_q    <= code_select;
+      lookup_index_q     <= symbol_matched;
       lookup_escape_q    <= code_escape;
       lookup_position_q  <= residual_q;
       lookup_group_q     <= group_current;
@@ -750,41 +897,20 @@ module hrd_lane (
     end
   end
 
-  // Symbol index, kept to six bits since indices past 63 wrap
-  logic [5:0]   value_low;
-  logic [5:0]   first_low;
-  logic [5:0]   base_low;
-  logic [5:0]   symbol_index;
   logic [11:0]  symbol_value;
   logic [11:0]  raw_value;
   logic [11:0]  residual_value;
   logic         entry_bad;
   logic         tile_bad;
 
-  always_comb begin
-    value_low = '0;
-    first_low = '0;
-    base_low  = '0;
-    for (int l = 1; l <= 12; l++) begin
-      if (lookup_select_q[l - 1]) begin
-        value_low = value_low | 6'(lookup_peek_q[23:12] >> (12 - l));
-        first_low = first_low | code_first[13 * (l - 1) +: 6];
-        base_low  = base_low  | code_index[7 * (l - 1) +: 6];
-      end
-    end
-  end
-
-  assign symbol_index   = value_low - first_low + base_low;
-  assign symbol_value   = symbols[12 * symbol_index +: 12];
+  assign symbol_value   = symbols[12 * lookup_index_q +: 12];
   assign residual_value = lookup_escape_q ? raw_value : symbol_value;
 
   // Raw bits follow the escape code word
   always_comb begin
     raw_value = '0;
     for (int l = 1; l <= 12; l++) begin
-      if (escape_length == 4'(l)) begin
-        raw_value = lookup_peek_q[23 - l -: 12];
-      end
+      raw_value = raw_value | ({12{escape_place_q[l - 1]}} & lookup_peek_q[23 - l -: 12]);
     end
   end
 
