@@ -482,7 +482,7 @@ The newest lower-echelon column passes one register per edge.
 =====  =========================================================================
 Edge   Stage
 =====  =========================================================================
-E0     sample beat accepted into the input register beside the vertical pass
+E0     sample beat accepted into the input registers beside the vertical pass
 E1     vertical pass of two lower columns, both phases, with round and saturate
 E2     horizontal pass of one half-beat (three output columns of both rows),
        with round and saturate, and residuals taken into a staging register
@@ -593,8 +593,9 @@ each file, with the prefix ``hrd_``.
 Unit                     Function
 =======================  =======================================================
 ``hrd_base_unpack``      ``s_base`` port state, just-in-time acceptance, input
-                         register ``sample_beat_q`` beside the vertical pass,
-                         newest-row writes to the line store
+                         registers ``sample_beat_q`` and ``pair_queue_q``
+                         beside the vertical pass, newest-row writes to the
+                         line store
 ``hrd_line_store``       four line buffers in rotation, window registers
 ``hrd_vfilter``          vertical pass, two lower columns and both phases per
                          cycle
@@ -650,11 +651,14 @@ The tile router writes each tile row's index into the tile index memory as
 start offsets, and its data words into the bitstream buffer. It hands tiles
 in order to lanes, each lane holding one tile in decode and one waiting. Tile
 number ``n`` of a pass (counted over all tile rows) uses residual slot
-``n mod 32``. A lane holds a 64-bit window fed from two 128-bit prefetch
-registers, one being drained while the other is filled, so that a run of
-escapes decodes at one residual per cycle. The decoder loop peeks 24 bits,
-compares the 12 lengths and the escape in parallel, and shifts by the code
-length or that plus 12. The symbol value is looked up one stage later.
+``n mod 32``. A lane holds a 64-bit window fed from three 128-bit prefetch
+registers, one being drained while the others are filled, so that a run of
+escapes decodes at one residual per cycle and the next tile's first words
+wait ready at a tile change. The decoder loop peeks 24 bits and compares them
+with the ends of the 12 length ranges, registered when the pass starts, and
+with the escape, all in parallel. The match then picks one of the window
+contents shifted ahead by every possible code length, with or without the
+12 raw bits. The symbol value is looked up one stage later.
 
 The residual store reads groups in raster order one half-beat ahead into
 staging registers and presents the residuals of the next half-beat to the
@@ -713,8 +717,9 @@ path has about 800 ps of logic after clock-to-output and setup.
 ================================  ==============================================================
 Path                              Plan
 ================================  ==============================================================
-decoder loop                      64-bit window, 24-bit peek, 12 length compares and the escape
-                                  in parallel, five-level shift; symbol lookup one stage later
+decoder loop                      64-bit window, 24-bit peek, 12 range compares and the escape
+                                  in parallel, one-hot pick of a pre-shifted window; symbol
+                                  lookup one stage later
 vertical and horizontal passes    older products summed a cycle ahead in carry-save form, so E1
                                   and E2 add one product, round and saturate
 ``s_base`` to E0                  the port path crosses the block within its 440 ps
