@@ -124,12 +124,12 @@ set_output_delay {*}$core_outside -min 0   $core_scan_outputs
 set_output_delay {*}$core_outside -max 400 $core_scan_outputs
 
 if {$mode eq "flow"} {
-  # The flow leaves scan_en free at the 1 ns period. It changes only
-  # between shift and capture, with the chains clocked at 10 ns, so its
-  # setup paths get ten core periods as in shift mode, and its hold check
-  # stays on the launch edge.
-  set_multicycle_path -setup 10 -from [get_ports scan_en]
-  set_multicycle_path -hold  9  -from [get_ports scan_en]
+  # Both sign-off modes hold scan_en constant, so its own paths are timed in
+  # neither. The flow leaves it free only so that hold repair covers the
+  # shift paths, and its paths to the scan and test enables are false here,
+  # so repair spends nothing on a net that changes only between shift and
+  # capture.
+  set_false_path -from [get_ports scan_en]
 }
 
 set_input_delay  {*}$ring_outside -min 0   [get_ports {scan_in[7]}]
