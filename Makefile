@@ -47,7 +47,15 @@ FLOORPLAN_INPUTS := $(SETTINGS) $(TIMING) flow/floorplan.mk \
                     flow/scripts/floorplan.tcl flow/scripts/tapcell.tcl flow/scripts/pdn.tcl
 PLACE_INPUTS     := $(SETTINGS) $(TIMING) flow/place.mk flow/scripts/hold_registers.tcl \
                     flow/scripts/scan_stitch.tcl flow/scripts/release_registers.tcl \
-                    flow/scripts/connect_supplies.tcl
+                    flow/scripts/connect_supplies.tcl flow/scripts/place_repair.tcl
+CTS_INPUTS       := $(SETTINGS) $(TIMING) flow/cts.mk flow/scripts/pre_cts.tcl \
+                    flow/scripts/corner_slack.tcl \
+                    flow/scripts/post_cts.tcl
+GROUTE_INPUTS    := $(SETTINGS) $(TIMING) flow/route.mk flow/scripts/post_global_route.tcl \
+                    flow/scripts/corner_slack.tcl
+ROUTE_INPUTS     := $(SETTINGS) flow/route.mk
+FINAL_INPUTS     := $(SETTINGS) $(TIMING) flow/final.mk flow/scripts/pre_final_report.tcl \
+                    flow/scripts/final_corners.tcl flow/scripts/corner_slack.tcl
 
 # A stage reruns when the sha256 of its inputs differs from the stamp beside
 # its result, never because of file dates. Arguments: stage, stamp of the
@@ -64,7 +72,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan place ci-place check-floorplan clean-flow
+.PHONY: synth floorplan place cts global-route route final ci-place check-floorplan clean-flow
 
 synth:
 	$(call run_stage,synth,/dev/null,$(SYNTH_INPUTS),$(BUILD_DIR)/1_synth.odb, \
@@ -83,6 +91,67 @@ place: floorplan
 	  $(ORFS) do-place && \
 	  cp $(RESULTS)/3_place.odb $(BUILD_DIR)/3_place.odb && \
 	  cp $(RESULTS)/3_place.sdc $(BUILD_DIR)/3_place.sdc)
+
+cts: place
+	$(call run_stage,cts,$(BUILD_DIR)/place.sha256,$(CTS_INPUTS),$(BUILD_DIR)/4_cts.odb, \
+	  $(ORFS) do-cts && \
+	  cp $(RESULTS)/4_cts.odb $(BUILD_DIR)/4_cts.odb && \
+	  cp $(RESULTS)/4_cts.sdc $(BUILD_DIR)/4_cts.sdc)
+
+# Congestion and timing are judged here, before detailed routing.
+global-route: cts
+	$(call run_stage,global_route,$(BUILD_DIR)/cts.sha256,$(GROUTE_INPUTS),$(BUILD_DIR)/5_1_grt.odb, \
+	  $(ORFS) do-5_1_grt && \
+	  cp $(RESULTS)/5_1_grt.odb $(BUILD_DIR)/5_1_grt.odb)
+
+route: global-route
+	$(call run_stage,route,$(BUILD_DIR)/global_route.sha256,$(ROUTE_INPUTS),$(BUILD_DIR)/5_route.odb, \
+	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+	  cp $(RESULTS)/5_route.odb $(BUILD_DIR)/5_route.odb)
+
+final: route
+	$(call run_stage,final,$(BUILD_DIR)/route.sha256,$(FINAL_INPUTS),$(BUILD_DIR)/6_final.gds, \
+	  $(ORFS) do-finish && \
+	  $(ORFS) do-gds && \
+	  for view in odb gds v sdc spef def; do \
+	    cp $(RESULTS)/6_final.$$view $(BUILD_DIR)/6_final.$$view || exit 1; \
+	  done)
+
+# Layout pictures for the documents: the placed cells and SRAMs from a DEF
+# of the placement, and the signal layers M2 to M7 of the final GDS.
+KIT_LEF    := $(FLOW_HOME)/platforms/asap7/lef
+IMAGE_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+              $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+              $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram7_256x32.lef
+IMAGE      := klayout -zz -r flow/scripts/layout_image.py
+
+.PHONY: images
+images: final
+	mkdir -p doc/images
+	echo "read_db $(BUILD_DIR)/3_place.odb; write_def $(BUILD_DIR)/3_place.def" > $(BUILD_DIR)/write_def.tcl
+	openroad -no_splash -no_init -exit $(BUILD_DIR)/write_def.tcl
+	$(IMAGE) -rd layout=$(BUILD_DIR)/3_place.def -rd image=doc/images/placed.png \
+	  -rd lefs="$(IMAGE_LEFS)" -rd layers="CELLS:#8fa8d0"
+	$(IMAGE) -rd layout=$(BUILD_DIR)/6_final.gds -rd image=doc/images/routed.png \
+	  -rd layers="20/0:#6f9fd8 30/0:#d88f6f 40/0:#7fbf7f 50/0:#c8a0d8 60/0:#d8c86f 70/0:#8fd0d0"
+
+# The whole sign-off: the flow to GDS, the sign-off command on its own
+# folder, and the project's own check scripts (four-state alone where no
+# other script target exists). Every step runs, and the target fails if
+# any of them failed.
+SIGNOFF_OUT ?= build/signoff/trembler_hrd
+
+.PHONY: signoff
+signoff: final
+	status=0; \
+	signoff run signoff/trembler_hrd.toml -D build=$(patsubst $(HRD_ROOT)/%,%,$(BUILD_DIR)) \
+	  --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || status=1; \
+	if $(MAKE) -n check-scripts >/dev/null 2>&1; then \
+	  $(MAKE) --no-print-directory -k check-scripts || status=1; \
+	else \
+	  $(MAKE) --no-print-directory four-state || status=1; \
+	fi; \
+	exit $$status
 
 # CI stops after global placement and fails on an unconstrained endpoint, an
 # unmatched constraint, an illegal macro or an unconnected supply.

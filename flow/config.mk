@@ -50,3 +50,5 @@ include $(HRD_FLOW_DIR)/synth.mk
 include $(HRD_FLOW_DIR)/floorplan.mk
 include $(HRD_FLOW_DIR)/place.mk
 include $(HRD_FLOW_DIR)/cts.mk
+include $(HRD_FLOW_DIR)/route.mk
+include $(HRD_FLOW_DIR)/final.mk

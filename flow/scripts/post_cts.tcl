@@ -2,10 +2,46 @@
 # post_cts.tcl : SRAM clocks back, budgets on the built tree, repair
 # ============================================================================
 
+# ----------------------------------------------------------------------------
+# SRAM clocks
+# ----------------------------------------------------------------------------
+
+# Each SRAM gate joins the leaf buffer nearest to it among those that feed
+# the other clock gates of its clock (clkbuf_leaf_N_ROOT), so it sits level
+# with them, and its SRAM hangs behind it as before.
+set block [ord::get_db_block]
+foreach entry $::sram_gate_roots {
+  lassign $entry gate_clock root
+  set gate [$gate_clock getInst]
+  lassign [$gate getLocation] gate_x gate_y
+  set nearest  NULL
+  set distance 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_*_$root [$inst getName]] ||
+        [string match *_regs [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set span [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$nearest eq "NULL" || $span < $distance} {
+      set nearest  $inst
+      set distance $span
+    }
+  }
+  if {$nearest eq "NULL"} {
+    utl::error FLW 851 "no leaf buffer of $root for [$gate getName]"
+  }
+  $gate_clock connect [[$nearest findITerm Y] getNet]
+}
+
 foreach entry $::sram_clock_nets {
   lassign $entry clock_pin net
   $clock_pin connect $net
 }
+
+# ----------------------------------------------------------------------------
+# Constraints on the built tree
+# ----------------------------------------------------------------------------
 
 # Port budgets count from the mean arrival of the built tree, so the SDC is
 # read again now that the clocks are propagated.
@@ -13,6 +49,25 @@ set ::clock_tree_built 1
 read_sdc $::env(HRD_SDC_FILE)
 estimate_parasitics -placement
 
+# Tree as built
+set report $::env(REPORTS_DIR)/4_clock_skew.rpt
+file delete $report
+foreach corner {slow fast} {
+  report_clock_skew -setup -scenes $corner >> $report
+  report_clock_skew -hold -scenes $corner >> $report
+  report_clock_latency -scenes $corner >> $report
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Setup and hold at both corners
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# Slack after repair
+estimate_parasitics -placement
+source $::env(HRD_FLOW_DIR)/scripts/corner_slack.tcl
+write_corner_slack $::env(REPORTS_DIR)/4_slack.rpt
