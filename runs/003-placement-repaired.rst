@@ -56,9 +56,10 @@ WNS, ``shift`` (ps)    -                0.0
 SLVT share             0%               1.3%
 =====================  ===============  ===============
 
-Before the repair, the same RTL placed at about -90 to -180 ps in a few
-scratch runs of its own, so the repair took the last 90 to 180 ps with
-sizing and buffering rather than Vt. Placement moves single paths by 20 to
+Two scratch placements without the repair, each with one of the two
+restructured paths and the other one's earlier RTL, had WNS of -182 ps and
+-149 ps. The repair closed that gap mostly by sizing and buffering, with few
+Vt swaps. Placement moves single paths by 20 to
 150 ps between runs with no change to their RTL, so one run's worst path is
 not a firm figure.
 
