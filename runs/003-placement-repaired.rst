@@ -48,7 +48,7 @@ taps                   7,919            7,975
 cell area (um2)        11,227           11,934
 core (um)              293.44 x 146.88  299.81 x 149.04
 die (um)               -                303.91 x 153.36
-utilization            53.5%            53%
+utilization            53.5%            52.5% at the floorplan, 53% placed
 WNS, ``func`` (ps)     -256.5           -1.8
 TNS, ``func`` (ps)     -61,100          -4.4
 worst hold, ``func``   +16.8            +12.5
