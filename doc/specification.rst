@@ -639,7 +639,9 @@ Instance                Master             Use
 The bitstream buffer's free pointer is the first word of the oldest tile that
 is not yet decoded, counting tiles not yet handed to a lane. A tile is handed
 to a lane only when all its words are in the buffer and its residual slot is
-free, so a lane never waits for data. The longest tile spans 26 words. A group
+free, so a lane never waits for a word that has not been written. A lane can
+still hold a decode step for a cycle while its prefetch reads a word, which
+the bench saw 33 times over four runs and which the dense figure includes. The longest tile spans 26 words. A group
 that is not coded is recorded only in its slot's presence map and reads back
 as zeros. A lane writes a tile's presence map when the tile ends, and writes
 an empty map for a malformed tile.
