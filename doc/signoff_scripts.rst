@@ -153,5 +153,35 @@ Script                      Result  Figures
                                     gate enable, with ideal clocks and placement parasitics
 ==========================  ======  ====================================================================
 
-The clock tree script and the routed branch of the stall script, with
-extracted parasitics, have not yet run on a database of the flow.
+5 Results on the clock tree database
+====================================
+
+The scripts that read the final database were also run on ``4_cts.odb``
+from a trial run of the flow's clock tree stage, with propagated clocks and
+placement parasitics. The table below gives their figures. Insertion delay
+is the range of late arrivals over the sinks, and skew is its width.
+
+==========================  ======  ====================================================================
+Script                      Result  Figures
+==========================  ======  ====================================================================
+``scan_shift_sim``          PASS    8 chains, 10,210 scan flip-flops, 1,371 shift cycles
+``check_vt_share.tcl``      PASS    95,321 cells, of which 83,946 LVT, 8,351 RVT and 3,024 SLVT (3.2%)
+``check_clock_tree.tcl``    PASS    at SS and FF, figures below
+``check_stall_reach.tcl``   PASS    289 targets (278 clock gates, 9 SRAMs, 2 readies), 7,656 pipeline
+                                    registers, no exception, worst setup slack 2.3 ps at a clock gate
+                                    enable
+==========================  ======  ====================================================================
+
+The clock tree script gave the figures below.
+
+============  ======  =====  ================  =========
+Clock         Corner  Sinks  Insertion (ps)    Skew (ps)
+============  ======  =====  ================  =========
+``core_clk``  SS      9,156  363.8 to 477.0    113.2
+``core_clk``  FF      9,156  220.7 to 299.3    78.7
+``ring_clk``  SS      1,063  311.0 to 330.9    19.9
+``ring_clk``  FF      1,063  174.5 to 189.6    15.2
+============  ======  =====  ================  =========
+
+The routed branch of the stall script, with extracted parasitics, has not
+yet run on a database of the flow.
