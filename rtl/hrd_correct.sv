@@ -66,7 +66,7 @@ module hrd_correct (
   function automatic logic [1:0] mean_remainder(input logic [3:0][12:0] block);
     mean_remainder = 2'd2;
     for (int i = 0; i < 4; i++) begin
-      mean_remainder = mean_remainder + block[i][1:0];
+      mean_remainder = mean_remainder + 2'(block[i]);
     end
   endfunction
 

@@ -198,6 +198,9 @@ module hrd_resid_store #(
   logic         first_ready;
   logic         first_coded;
 
+  // Slot that the raster read frees next
+  logic [4:0]   release_slot_q;
+
   assign stay_slot  = fetch_slot_q;
   assign stay_group = fetch_tile_group;
   assign next_slot  = fetch_slot_q + 5'd1;
@@ -288,19 +291,27 @@ module hrd_resid_store #(
   assign read_bank[0] = fetch_go && fetch_coded_q && !fetch_tile_group[0];
   assign read_bank[1] = fetch_go && fetch_coded_q && fetch_tile_group[0];
 
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      hold_leave[b] = !stall && hold_valid_q[b] && !read_bank[b];
-      hold_open[b]  = !stall && (!hold_valid_q[b] || !read_bank[b]);
-      for (int i = 0; i < LANES; i++) begin
-        bank_request[b][i] = group_request[i] && (group_address[i][0] == 1'(b));
-      end
-      bank_choice[b]            = bank_request[b] & (~bank_request[b] + LANES'(1));
+  for (genvar b = 0; b < 2; b++) begin : g_write_bank
+    logic [95:0] lane_data;
+
+    for (genvar i = 0; i < LANES; i++) begin : g_request
+      assign bank_request[b][i] = group_request[i] && (group_address[i][0] == 1'(b));
+    end
+
+    assign hold_leave[b]  = !stall && hold_valid_q[b] && !read_bank[b];
+    assign hold_open[b]   = !stall && (!hold_valid_q[b] || !read_bank[b]);
+    assign bank_choice[b] = bank_request[b] & (~bank_request[b] + LANES'(1));
+
+    always_comb begin
       group_address_selected[b] = '0;
       group_data_selected[b]    = '0;
+      lane_data                 = '0;
       for (int i = 0; i < LANES; i++) begin
-        group_address_selected[b] = group_address_selected[b] | ({8{bank_choice[b][i]}} & group_address[i][8:1]);
-        group_data_selected[b]    = group_data_selected[b]    | ({96{bank_choice[b][i]}} & group_data[i]);
+        lane_data = group_data[i];
+        if (bank_choice[b][i]) begin
+          group_address_selected[b] = group_address_selected[b] | 8'(group_address[i] >> 1);
+          group_data_selected[b]    = group_data_selected[b]    | lane_data;
+        end
       end
     end
   end
@@ -385,7 +396,6 @@ module hrd_resid_store #(
   logic [10:0]  out_row_q;
   logic         out_valid_q;
   logic [71:0]  out_data_q;
-  logic [4:0]   release_slot_q;
 
   logic         out_load_want;
   logic         out_load;

@@ -408,6 +408,12 @@ module hrd_tile_router #(
     end
   end
 
+  // Running sum in two halves, the upper half formed for both carries
+  logic [21:0]  sum_base;
+  logic [11:0]  sum_low;
+  logic [10:0]  sum_high;
+  logic [10:0]  sum_high_carry;
+
   always_ff @(posedge clk) begin
     if (beat_leave && beat_index_q) begin
       sum_beat_q    <= parse_partial[3];
@@ -418,12 +424,6 @@ module hrd_tile_router #(
       parse_sum_q <= {sum_low[11] ? sum_high_carry : sum_high, sum_low[10:0]};
     end
   end
-
-  // Running sum in two halves, the upper half formed for both carries
-  logic [21:0]  sum_base;
-  logic [11:0]  sum_low;
-  logic [10:0]  sum_high;
-  logic [10:0]  sum_high_carry;
 
   assign sum_base       = sum_restart_q ? 22'd0 : parse_sum_q;
   assign sum_low        = {1'b0, sum_base[10:0]} + {1'b0, sum_beat_q[10:0]};
@@ -526,30 +526,33 @@ module hrd_tile_router #(
   logic [LANES-1:0] bank_choice  [2];
   logic [LANES-1:0] read_choice;
 
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      for (int i = 0; i < LANES; i++) begin
-        bank_request[b][i] = fetch_request[i] && (fetch_address[i][0] == 1'(b));
-      end
-      bank_choice[b]    = bank_request[b] & (~bank_request[b] + LANES'(1));
-      bits_read_busy[b] = |bank_request[b];
+  for (genvar b = 0; b < 2; b++) begin : g_read_bank
+    logic [7:0] read_address;
+
+    for (genvar i = 0; i < LANES; i++) begin : g_request
+      assign bank_request[b][i] = fetch_request[i] && (fetch_address[i][0] == 1'(b));
     end
+
+    assign bank_choice[b]    = bank_request[b] & (~bank_request[b] + LANES'(1));
+    assign bits_read_busy[b] = |bank_request[b];
+
+    always_comb begin
+      read_address = '0;
+      for (int i = 0; i < LANES; i++) begin
+        if (bank_choice[b][i]) begin
+          read_address = read_address | 8'(fetch_address[i] >> 1);
+        end
+      end
+    end
+
+    assign bits_ram_enable[b]     = !stall && (bits_read_busy[b] || (bits_write_want && write_count_q[0] == 1'(b)));
+    assign bits_ram_write[b]      = !bits_read_busy[b];
+    assign bits_ram_address[b]    = bits_read_busy[b] ? read_address : write_count_q[8:1];
+    assign bits_ram_write_data[b] = hold_data_q;
   end
 
   assign read_choice = bank_choice[0] | bank_choice[1];
   assign fetch_grant = stall ? '0 : read_choice;
-
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      bits_ram_enable[b]     = !stall && (bits_read_busy[b] || (bits_write_want && write_count_q[0] == 1'(b)));
-      bits_ram_write[b]      = !bits_read_busy[b];
-      bits_ram_address[b]    = bits_read_busy[b] ? 8'd0 : write_count_q[8:1];
-      bits_ram_write_data[b] = hold_data_q;
-      for (int i = 0; i < LANES; i++) begin
-        bits_ram_address[b] = bits_ram_address[b] | ({8{bank_choice[b][i]}} & fetch_address[i][8:1]);
-      end
-    end
-  end
 
   // ==========================================================================
   // Dispatch
