@@ -139,8 +139,11 @@ if {$open_supplies} {
 # The platform gives M8 and M9 no resistance, which stops the grid check.
 # Cells are not on their rows before legalization, so the grid is checked
 # for islands only, and the cells' supply pins by their nets above.
+# The registers held FIRM off their rows through global placement are
+# released first, as the flow releases them before legalization.
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
+source [file join [file dirname [info script]] release_registers.tcl]
 foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net -floorplanning} message]} {
     fail "power grid of $net: $message"
