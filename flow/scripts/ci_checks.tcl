@@ -71,9 +71,15 @@ foreach crossing {ring_to_core core_to_ring} {
   }
 }
 
-# check_setup returns 1 when it finds nothing.
-if {![check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay \
-        -no_output_delay -multiple_clock -loops -generated_clocks]} {
+# check_setup returns 1 when it finds nothing. The flow mode makes every
+# path from scan_en false on purpose, which leaves the scan flops' SE pins
+# unconstrained there, so unconstrained endpoints are judged in the two
+# sign-off modes alone.
+set setup_options {-verbose -no_clock -no_input_delay -no_output_delay -multiple_clock -loops -generated_clocks}
+if {$mode ne "flow"} {
+  lappend setup_options -unconstrained_endpoints
+}
+if {![check_setup {*}$setup_options]} {
   fail "check_setup in mode $mode"
 }
 
