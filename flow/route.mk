@@ -7,9 +7,10 @@ export MIN_CLK_ROUTING_LAYER        = M4
 
 export POST_GLOBAL_ROUTE_TCL        = $(HRD_FLOW_DIR)/scripts/post_global_route.tcl
 
-# Timing is repaired after the tree at both corners and judged again on the
-# global routes (post_global_route.tcl), where no second repair runs.
-export SKIP_INCREMENTAL_REPAIR      = 1
+# The flow's repair on the global routes stays on. Without it the enables
+# of cloned clock gates kept long wires with 550 ps slew, and setup at SS
+# read -369 ps there against -86 ps after the tree.
+export SKIP_INCREMENTAL_REPAIR      = 0
 
 # Antenna repair
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
