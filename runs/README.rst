@@ -10,14 +10,14 @@ Each run that decided something has a record in this folder. The table
 gives the stage reached and the main figures, at SS in mode ``func`` unless
 a record says otherwise. A dash marks a figure that the stage does not give.
 
-=====  ===========  ===========  ==========  ========  =========  =========  ========  ==========  ============================
-Run    RTL commit   Stage        WNS (ps)    TNS (ns)  Hold (ps)  Overflow   DRC       Area (um2)  Decision
-=====  ===========  ===========  ==========  ========  =========  =========  ========  ==========  ============================
-001    ``f0feb00``  synthesis    -           -         -          -          -         21,458      ``LANES`` 4 (79,066 cells)
-002    ``e43a9c6``  placement    -256.5      -61.1     +16.8      -          -         11,227      RTL restructured for timing
-003    ``f90c64b``  placement    -1.8        -0.004    +12.5      -          -         11,934      placed timing met
-004    ``bf3a836``  global route -368.9      -143.0    -39.7      0          -         13,051      repair on global routes
-=====  ===========  ===========  ==========  ========  =========  =========  ========  ==========  ============================
+=====  ===========  ============  ==========  ========  =========  =========  ========  ==========  ============================
+Run    RTL commit   Stage         WNS (ps)    TNS (ns)  Hold (ps)  Overflow   DRC       Area (um2)  Decision
+=====  ===========  ============  ==========  ========  =========  =========  ========  ==========  ============================
+001    ``f0feb00``  synthesis     -           -         -          -          -         21,458      ``LANES`` 4 (79,066 cells)
+002    ``e43a9c6``  placement     -256.5      -61.1     +16.8      -          -         11,227      RTL restructured for timing
+003    ``f90c64b``  placement     -1.8        -0.004    +12.5      -          -         11,934      placed timing met
+004    ``bf3a836``  global rout e -368.9      -143.0    -39.7      0          -         13,051      repair on global routes
+=====  ===========  ============  ==========  ========  =========  =========  ========  ==========  ============================
 
 Area is the Yosys area of cells and macros at synthesis, and the standard
 cell area without taps once placed.
