@@ -117,22 +117,13 @@ final: route
 	    cp $(RESULTS)/6_final.$$view $(BUILD_DIR)/6_final.$$view || exit 1; \
 	  done)
 
-# Layout pictures for the documents: the placed cells and SRAMs from a DEF
-# of the placement, and the signal layers M2 to M7 of the final GDS.
-KIT_LEF    := $(FLOW_HOME)/platforms/asap7/lef
-IMAGE_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
-              $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
-              $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram7_256x32.lef
-IMAGE      := klayout -zz -r flow/scripts/layout_image.py
-
+# Picture of the routed layout for the documents: the signal layers M2 to
+# M7 of the final GDS.
 .PHONY: images
 images: final
 	mkdir -p doc/images
-	echo "read_db $(BUILD_DIR)/3_place.odb; write_def $(BUILD_DIR)/3_place.def" > $(BUILD_DIR)/write_def.tcl
-	openroad -no_splash -no_init -exit $(BUILD_DIR)/write_def.tcl
-	$(IMAGE) -rd layout=$(BUILD_DIR)/3_place.def -rd image=doc/images/placed.png \
-	  -rd lefs="$(IMAGE_LEFS)" -rd layers="CELLS:#8fa8d0"
-	$(IMAGE) -rd layout=$(BUILD_DIR)/6_final.gds -rd image=doc/images/routed.png \
+	klayout -zz -r flow/scripts/layout_image.py -rd layout=$(BUILD_DIR)/6_final.gds \
+	  -rd image=doc/images/routed.png \
 	  -rd layers="20/0:#6f9fd8 30/0:#d88f6f 40/0:#7fbf7f 50/0:#c8a0d8 60/0:#d8c86f 70/0:#8fd0d0"
 
 # The whole sign-off: the flow to GDS, the sign-off command on its own

@@ -3,9 +3,9 @@
 # ============================================================================
 
 # Run as: klayout -zz -r layout_image.py -rd layout=FILE -rd image=PNG
-#         -rd lefs="LEF ..." -rd layers="NAME:#RRGGBB ..."
+#         -rd layers="LAYER:#RRGGBB ..." [-rd lefs="LEF ..."]
 # A DEF needs the LEFs, and a GDS carries its own cells. Only the layers
-# named are shown, each filled solid in its colour, in the order given.
+# named are shown, each filled solid in its colour.
 
 import pya
 
@@ -18,28 +18,10 @@ options = pya.LoadLayoutOptions()
 config  = options.lefdef_config
 config.lef_files       = lef_files
 config.produce_routing = True
-config.produce_cell_outlines = True
 options.lefdef_config  = config
 
 view = pya.LayoutView()
 view.load_layout(layout_file, options, True)
-
-# A placed DEF is drawn as instance boxes: standard cells on layer CELLS
-# and the SRAMs, by far the largest instances, on layer MACROS.
-if layout_file.endswith(".def"):
-    target = view.active_cellview().layout()
-    top    = view.active_cellview().cell
-    cells  = pya.Region()
-    blocks = pya.Region()
-    for instance in top.each_inst():
-        box = instance.bbox()
-        if instance.dbbox().area() > 100.0:
-            blocks.insert(box)
-        elif not instance.cell.name.startswith(("TAPCELL", "FILLER", "DECAP")):
-            cells.insert(box)
-    top.shapes(target.layer(pya.LayerInfo("CELLS"))).insert(cells.merged())
-    top.shapes(target.layer(pya.LayerInfo("MACROS"))).insert(blocks.merged())
-    view.add_missing_layers()
 view.max_hier()
 view.zoom_fit()
 view.set_config("background-color", "#ffffff")
@@ -55,8 +37,8 @@ while not layer.at_end():
     node.visible = name in colours
     if node.visible:
         colour = int(colours[name].lstrip("#"), 16)
-        node.fill_color    = colour
-        node.frame_color   = colour
+        node.fill_color     = colour
+        node.frame_color    = colour
         node.dither_pattern = 0
     view.set_layer_properties(layer, node)
     layer.next()
