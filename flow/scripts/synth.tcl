@@ -23,14 +23,17 @@ hierarchy -top $top
 # Register copies
 # ----------------------------------------------------------------------------
 
-# The stall register copies are loaded from the same logic, and synthesis
-# would merge them into one register that serves the whole die. They are
-# split into single-bit flops early and kept, since width reduction folds
-# equal bits of one register even when it is marked keep.
+# The stall and reset register copies are loaded from the same logic, and
+# synthesis would merge them into one register that serves the whole die.
+# They are split into single-bit flops early and kept, since width
+# reduction folds equal bits of one register even when it is marked keep.
 yosys proc
-simplemap w:stall_*_q* %ci1 t:\$*dff* %i
-setattr -set keep 1 w:stall_*_q* %ci1 t:\$_*DFF* %i
+set copies {w:stall_*_q* w:core_reset_*_q w:reset_q %u %u}
+simplemap {*}$copies %ci1 t:\$*dff* %i
+setattr -set keep 1 {*}$copies %ci1 t:\$_*DFF* %i
 select -assert-min 2 w:stall_*_q* %ci1 t:\$_*DFF* %i
+select -assert-min 4 w:core_reset_*_q %ci1 t:\$_*DFF* %i
+select -assert-min 4 w:reset_q %ci1 t:\$_*DFF* %i
 
 # ----------------------------------------------------------------------------
 # Generic synthesis
