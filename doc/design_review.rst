@@ -62,6 +62,12 @@ R18    minor     Clock and reset pins under the line buffers added    A 10 um ga
                  insertion delay.                                     the pins.
 =====  ========  ===================================================  ===================================================  ====================================
 
+Two fixes are not yet complete in the implementation. The ring node and
+shadow registers of R17 are not steered to the south west, which stays nearly
+empty after placement (run 003), and the lane band's density has not been
+measured. R14 and R4 are covered on netlists only once the sign-off run's
+gate-level simulation has run, which it has not yet.
+
 2 Second review
 ===============
 

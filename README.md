@@ -17,14 +17,17 @@ green, clock gates magenta, SLVT cells orange, pins red.*
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measurement, with the run and commit that made it. The block is **not signed
-off**: the clock trees, routing and the full sign-off run are still open.
+measurement, with the run and the RTL commit that made it. The block is
+**not signed off**: routing, GDS and the full sign-off run are still open,
+and timing after the clock tree is not met.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Setup at SS, `func`, 1.0 ns | slack >= 0 after routing | -1.8 ps placed (ideal clocks) | run 003, `f90c64b` |
 | Setup at SS, `shift`, 10 ns | slack >= 0 after routing | met placed | run 003, `f90c64b` |
-| Hold at FF, 8 ps uncertainty | slack >= 0 after routing | not yet measured | |
+| Setup at SS, `func`, after the tree and global route | slack >= 0 | -368.9 ps at global route (flow's own report) | run 004, `bf3a836` |
+| Hold at FF, 8 ps uncertainty | slack >= 0 after routing | -39.7 ps at global route (flow's own report) | run 004, `bf3a836` |
+| Global route overflow | none | 0 | run 004, `bf3a836` |
 | Samples per kcycle (`workload`) | 5,940 or more | 5,996 | bench, `f90c64b` |
 | Coded residuals per lane per kcycle (`dense`) | 990 or more | 995 | bench, `f90c64b` |
 | Latency, every beat of whole passes (`latency`) | 12 cycles or less | 12 | bench, `f90c64b` |
@@ -36,7 +39,7 @@ off**: the clock trees, routing and the full sign-off run are still open.
 | Outline | about 2:1, east-west | die 303.91 x 153.36 um | run 003 |
 | SLVT share | 32% of cells or less | 1.3% placed | run 003 |
 | Static IR drop per rail | 3% or less | not yet measured | |
-| Signal layers M1 to M7, power M8 and M9 | | not yet routed | |
+| Signal layers M2 to M7, power M8 and M9 | | detailed routing not finished | run 004 |
 | DRC and LVS | no class beyond a stock block's | not yet run | |
 
 `LANES` is 4, the nearest value to the planned cell count, since one lane
@@ -51,9 +54,14 @@ self-checking bench with its four figures; mutants and coverage in CI;
 constraints for both modes; the flow through detailed placement with placed
 timing at SS within 2 ps of the period.
 
-Open: the clock trees, routing, GDS and the complete sign-off run in both
-modes at SS, TT and FF; hold at FF; IR drop; DRC and LVS; the netlist-level
-runs of the project's own scripts; RTL freeze.
+Open: setup after the clock tree (-86 ps) and at global route (-369 ps,
+worst path `s_base_tvalid` into the enable of a cloned clock gate) and hold
+at FF (-40 ps on scan shift paths), from run 004; detailed routing (24,831
+violations halfway through its second pass), GDS and the complete sign-off
+run in both modes at SS, TT and FF, so nothing is yet in `signoff/pending`;
+IR drop, power, DRC and LVS; the project's own scripts on a final build; the
+ring node's place in the south west; RTL freeze. The clock tree was built for
+the first time in run 004 (core_clk skew 161 ps at SS, 109 ps at FF).
 
 ## Tools
 
@@ -73,8 +81,11 @@ It runs `signoff` on the lock, the design description, the twelve bench
 runs, the mutants and the coverage. `make four-state` runs the four-state
 reset simulation, `make place` runs the flow to detailed placement in
 `build/trembler_hrd`, `make ci-place` stops after global placement with the
-flow's own checks, and `make early` adds the early sign-off run. `make cases`
-regenerates the bench cases from the model.
+flow's own checks, and `make early` adds the early sign-off run. `make cts`,
+`make route` and `make final` continue to GDS, `make check-scripts` runs the
+project's own sign-off scripts, and `make signoff` does all of it and the
+complete sign-off run. `make cases` regenerates the bench cases from the
+model.
 
 ## Contents
 
