@@ -670,8 +670,10 @@ correction stage.
 ===========
 
 The block is about 2:1, long side east-west, at 52% starting utilization of
-cells and macros over the core. The first estimate is 7,500 um2 of cells and
-11,600 um2 of macros, a core of about 275 x 138 um. Macros are 16.72 um wide
+cells and macros over the core. The plan's first estimate was 7,500 um2 of
+cells and 11,600 um2 of macros, a core of about 275 x 138 um. The flow sizes
+the core from the synthesized area instead, and with four lanes run 003 gave
+a core of 299.81 x 149.04 um in a die of 303.91 x 153.36 um. Macros are 16.72 um wide
 and 84 um tall (42 um for the tile index). They lie flush with the north or
 south core edge, in R0 or MY only, in pin-facing pairs that share a 14 um
 channel for their pins and drivers. North and south macros never share an x
