@@ -111,3 +111,17 @@ this run skipped the repair on the global routes. That repair is on again
 The final report, the GDS and the sign-off run had not started when this
 record was written. Run 005 (RTL ``68e0006``, the flow of commit
 ``7941708`` with the placement repair) had reached its clock tree.
+
+Both runs were then stopped before they ended. Detailed routing of this run
+stood at 24,831 violations halfway through its second pass, after 25
+minutes of that pass at 32 GB. The setup repair after the tree in run 005
+had reached the lines below when it stopped, with the worst endpoint the
+enable of a cloned clock gate.
+
+::
+
+    Iter | Removed | Resized | Inserted | Cloned | Pin | Area  |   WNS   |   StTNS  |   EnTNS  | Viol
+    1477*|      13 |     768 |      193 |     14 |  46 | +0.1% | -38.860 | -13386.3 | -12701.5 |  983
+
+So the placement repair and the newer RTL took setup after the tree from
+-86.3 ps to about -39 ps, before the repair on global routes.
