@@ -72,7 +72,7 @@ module hrd_hfilter (
   endfunction
 
   // ==========================================================================
-  // Arithmetic helpers
+  // Arithmetic functions
   // ==========================================================================
 
   localparam int SUM_BITS = 23;
