@@ -10,7 +10,7 @@ export HRD_FLOW_DIR    = $(HRD_ROOT)/flow
 export HRD_SDC_FILE    = $(HRD_ROOT)/constraints/trembler_hrd.sdc
 export HRD_MODE        = flow
 
-export NUM_CORES           = 6
+export NUM_CORES           = 8
 export SKIP_REPORT_METRICS = 1
 
 # ----------------------------------------------------------------------------

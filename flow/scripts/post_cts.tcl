@@ -62,6 +62,11 @@ foreach corner {slow fast} {
 # Repair
 # ----------------------------------------------------------------------------
 
+# Slew, capacitance and fan-out first. The enable of a cloned clock gate
+# reaches every copy, and in run 004 it kept 98 fF and 549 ps of slew into
+# the timing repair, which does not buffer for slew.
+repair_design_helper
+
 # Setup and hold at both corners
 repair_timing_helper
 detailed_placement
