@@ -49,7 +49,7 @@ PLACE_INPUTS     := $(SETTINGS) $(TIMING) flow/place.mk flow/scripts/hold_regist
                     flow/scripts/scan_stitch.tcl flow/scripts/release_registers.tcl \
                     flow/scripts/connect_supplies.tcl flow/scripts/place_repair.tcl
 CTS_INPUTS       := $(SETTINGS) $(TIMING) flow/cts.mk flow/scripts/pre_cts.tcl \
-                    flow/scripts/corner_slack.tcl \
+                    flow/scripts/corner_slack.tcl flow/scripts/balance_register_tree.tcl \
                     flow/scripts/post_cts.tcl
 GROUTE_INPUTS    := $(SETTINGS) $(TIMING) flow/route.mk flow/scripts/post_global_route.tcl \
                     flow/scripts/corner_slack.tcl

@@ -49,6 +49,16 @@ set ::clock_tree_built 1
 read_sdc $::env(HRD_SDC_FILE)
 estimate_parasitics -placement
 
+# ----------------------------------------------------------------------------
+# Register trees
+# ----------------------------------------------------------------------------
+
+source $::env(HRD_FLOW_DIR)/scripts/balance_register_tree.tcl
+foreach clock {core_clk ring_clk} {
+  hrd_balance_register_tree $clock
+}
+estimate_parasitics -placement
+
 # Tree as built
 set report $::env(REPORTS_DIR)/4_clock_skew.rpt
 file delete $report
