@@ -17,6 +17,7 @@ Run    RTL commit   Stage         WNS (ps)    TNS (ns)  Hold (ps)  Overflow   DR
 002    ``e43a9c6``  placement     -256.5      -61.1     +16.8      -          -         11,227      RTL restructured for timing
 003    ``f90c64b``  placement     -1.8        -0.004    +12.5      -          -         11,934      placed timing met
 004    ``bf3a836``  global route  -368.9      -143.0    -39.7      0          -         13,051      repair on global routes
+005    ``754e30d``  global route  -91.2       -28.3     +17.1      0          -         -           level the register tree
 =====  ===========  ============  ==========  ========  =========  =========  ========  ==========  ============================
 
 Area is the Yosys area of cells and macros at synthesis, and the standard
