@@ -127,10 +127,14 @@ Script                      Bad input                                           
 ``check_stall_reach.tcl``   SDC with a multicycle path to one ``ce_in``, a       FAIL, 4 stall path checks carry a timing exception
                             maximum delay to ``s_base_tready`` and a false
                             path to one SRAM clock gate enable
+``check_floorplan.tcl``     floorplan database made by the flow's floorplan      FAIL, starting utilization 45.5% is not 52% within
+                            stage from the same netlist with                     1.5 (core 323.46 x 159.84 um)
+                            ``CORE_UTILIZATION`` 45
 ==========================  ===================================================  ===================================================
 
-``check_floorplan.tcl`` was written before these scripts and was not run on
-a bad input here.
+On the floorplan database of run 006, made with ``CORE_UTILIZATION`` 52,
+``check_floorplan.tcl`` passed with a core of 300.19 x 149.04 um and a
+starting utilization of 52.5%, tap cells included.
 
 4 Results on the placed database
 ================================
