@@ -129,14 +129,16 @@ images: final
 # The whole sign-off: the flow to GDS, the sign-off command on its own
 # folder, and the project's own check scripts (four-state alone where no
 # other script target exists). Every step runs, and the target fails if
-# any of them failed.
-SIGNOFF_OUT ?= build/signoff/trembler_hrd
+# any of them failed. SIGNOFF_FLAGS=--record writes the run's figures to
+# runs/signoff.csv, against which every later run is compared.
+SIGNOFF_OUT   ?= build/signoff/trembler_hrd
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff: final
 	status=0; \
 	signoff run signoff/trembler_hrd.toml -D build=$(patsubst $(HRD_ROOT)/%,%,$(BUILD_DIR)) \
-	  --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) || status=1; \
+	  --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	if $(MAKE) -n check-scripts >/dev/null 2>&1; then \
 	  $(MAKE) --no-print-directory -k check-scripts || status=1; \
 	else \
