@@ -61,6 +61,22 @@ proc database_routed {block} {
 # Session
 # ----------------------------------------------------------------------------
 
+# Fails when routed nets have no parasitics in the timer. A driver without
+# them reads as unannotated; 924 of 100,733 drivers did on run 006's final
+# database, and all of them do when nothing was read.
+proc check_annotation {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set text [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
+    error "cannot read the parasitic annotation report: $text"
+  }
+  set drivers [llength [get_pins -hierarchical -filter "direction == output"]]
+  if {$unannotated > 0.1 * $drivers} {
+    error "$unannotated of $drivers drivers carry no parasitics"
+  }
+}
+
 # Reads HRD_ODB and HRD_SDC at one corner in one mode. Clocks propagate once
 # core_clk has a tree. A routed database is extracted, a placed one gets
 # wire estimates. Returns a dict of routed, tree and parasitics.
@@ -96,6 +112,14 @@ proc open_timing_session {corner mode} {
   if {$routed} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    # The extraction stays in the database until it is written out and read
+    # back: without this the timer sees pin loads only.
+    set spef [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] \
+      "hrd_timing_[pid].spef"]
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
+    check_annotation
     set parasitics extracted
   } else {
     source $platform_dir/setRC.tcl
