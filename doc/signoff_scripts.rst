@@ -127,6 +127,8 @@ Script                      Bad input                                           
 ``check_stall_reach.tcl``   SDC with a multicycle path to one ``ce_in``, a       FAIL, 4 stall path checks carry a timing exception
                             maximum delay to ``s_base_tready`` and a false
                             path to one SRAM clock gate enable
+``check_clock_tree.tcl``    final database of run 006 with the wires of all      FAIL, 98,879 of 100,733 drivers carry no parasitics
+                            signal nets but one removed
 ``check_floorplan.tcl``     floorplan database made by the flow's floorplan      FAIL, starting utilization 45.5% is not 52% within
                             stage from the same netlist with                     1.5 (core 323.46 x 159.84 um)
                             ``CORE_UTILIZATION`` 45
@@ -187,5 +189,45 @@ Clock         Corner  Sinks  Insertion (ps)    Skew (ps)
 ``ring_clk``  FF      1,063  174.5 to 189.6    15.2
 ============  ======  =====  ================  =========
 
-The routed branch of the stall script, with extracted parasitics, has not
-yet run on a database of the flow.
+6 Results on the final database
+===============================
+
+``make signoff`` of run 006 ran the scripts on ``6_final.odb``, with
+``2_floorplan.odb`` for the starting utilization. The clock tree and stall
+scripts then read the extraction into the timer only as the database's own
+copy, which the timer does not use, so they timed pin loads alone: they
+gave a core_clk insertion of 208.9 to 306.5 ps at SS and a stall slack of
+376.7 ps, where the sign-off command's own paths showed clock arrivals up
+to 479 ps. The timing session now writes the extraction out and reads it
+back, and fails when more than a tenth of the drivers carry no
+parasitics; both scripts ran again on the same database. The table gives
+the figures of that second run for those two and of ``make signoff`` for
+the others.
+
+==========================  ======  ====================================================================
+Script                      Result  Figures
+==========================  ======  ====================================================================
+``four_state_sim``          PASS    no unknown control output after both resets
+``scan_shift_sim``          PASS    8 chains, 10,649 scan flip-flops (six of 1,370, one of 1,366 and
+                                    one of 1,063 on ``ring_clk``), 1,434 shift cycles, no mismatch
+``check_vt_share.tcl``      PASS    99,677 cells, of which 82,578 LVT, 10,900 RVT and 6,199 SLVT (6.2%)
+``check_floorplan.tcl``     PASS    starting utilization 52.5%, core 300.19 x 149.04 um
+``check_clock_tree.tcl``    PASS    at SS and FF, figures below
+``check_stall_reach.tcl``   PASS    295 targets (284 clock gates, 9 SRAMs, 2 readies), 8,083 pipeline
+                                    registers, no exception, worst setup slack 53.6 ps at the enable
+                                    of clock gate ``_153964_``, extracted parasitics
+==========================  ======  ====================================================================
+
+============  ======  =====  ================  =========
+Clock         Corner  Sinks  Insertion (ps)    Skew (ps)
+============  ======  =====  ================  =========
+``core_clk``  SS      9,595  313.3 to 480.1    166.8
+``core_clk``  FF      9,595  183.8 to 308.0    124.2
+``ring_clk``  SS      1,063  307.3 to 334.6    27.3
+``ring_clk``  FF      1,063  175.8 to 197.5    21.7
+============  ======  =====  ================  =========
+
+The core_clk sinks include the nine SRAM clock pins, which arrive first
+(``u_line_ram_2``). The latest sink is a register of ``u_vfilter`` behind a
+cloned clock gate, the branch that also launches the worst setup path of
+the sign-off run.
