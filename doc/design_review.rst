@@ -65,8 +65,9 @@ R18    minor     Clock and reset pins under the line buffers added    A 10 um ga
 Two fixes are not yet complete in the implementation. The ring node and
 shadow registers of R17 are not steered to the south west, which stays nearly
 empty after placement (run 003), and the lane band's density has not been
-measured. R14 and R4 are covered on netlists only once the sign-off run's
-gate-level simulation has run, which it has not yet.
+measured. The sign-off run of run 006 ran all twelve bench runs, ``stalls``
+among them, on the synthesised and the final netlist with the project's
+SRAM models, and all 24 passed, which covers R14 and R4 on netlists.
 
 2 Second review
 ===============

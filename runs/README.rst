@@ -18,7 +18,11 @@ Run    RTL commit   Stage         WNS (ps)    TNS (ns)  Hold (ps)  Overflow   DR
 003    ``f90c64b``  placement     -1.8        -0.004    +12.5      -          -         11,934      placed timing met
 004    ``bf3a836``  global route  -368.9      -143.0    -39.7      0          -         13,051      repair on global routes
 005    ``754e30d``  global route  -91.2       -28.3     +17.1      0          -         -           level the register tree
+006    ``754e30d``  sign-off      -67.6       -11.9     -41.2      0          0         13,619      RTL freeze, ECO next
 =====  ===========  ============  ==========  ========  =========  =========  ========  ==========  ============================
 
 Area is the Yosys area of cells and macros at synthesis, and the standard
-cell area without taps once placed.
+cell area without taps once placed (for run 006, the sign-off command's
+cell area). Run 006's figures are the sign-off command's, with hold at SS
+in mode ``func``; the others are the flow's. The RTL is frozen at commit
+``754e30d`` from run 006 on.

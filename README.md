@@ -9,38 +9,45 @@ canonical prefix-coded bitstream. It runs at 1.0 GHz on `core_clk` and
 produces six samples per cycle, and its kernel, code table and pass geometry
 load over a 16-bit register ring on the asynchronous 100 MHz `ring_clk`.
 
-![Placed layout, run 003](doc/images/placed.png)
+![Routed layout, run 006](doc/images/routed.png)
 
-*Placed layout of run 003 (RTL commit `f90c64b`): SRAMs blue, flip-flops
-green, clock gates magenta, SLVT cells orange, pins red.*
+*Routed layout of run 006 (flow commit `dada577`, RTL commit `754e30d`),
+layers M2 to M7 of `6_final.gds`: SRAM obstructions blue on M2, signal
+wires in the layer colours, the M6 and M7 supply straps yellow and cyan.
+Made by `make images`.*
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measurement, with the run and the RTL commit that made it. The block is
-**not signed off**: routing, GDS and the full sign-off run are still open,
-and timing after the clock tree is not met.
+measurement. Every figure below comes from run 006: the flow of commit
+`dada577` on the RTL of commit `754e30d`, from a clean checkout, and its
+complete sign-off run (`runs/006-release-signoff.rst`). The block is **not
+signed off**: the sign-off command ends in `SIGNOFF OPEN`, with the misses
+listed in `signoff/pending`.
 
-| Target | Limit | Measured | Source |
+| Target | Limit | Measured | Status |
 |---|---|---|---|
-| Setup at SS, `func`, 1.0 ns | slack >= 0 after routing | -1.8 ps placed (ideal clocks) | run 003, `f90c64b` |
-| Setup at SS, `shift`, 10 ns | slack >= 0 after routing | met placed | run 003, `f90c64b` |
-| Setup at SS, `func`, after the tree and global route | slack >= 0 | -368.9 ps at global route (flow's own report) | run 004, `bf3a836` |
-| Hold at FF, 8 ps uncertainty | slack >= 0 after routing | -39.7 ps at global route (flow's own report) | run 004, `bf3a836` |
-| Global route overflow | none | 0 | run 004, `bf3a836` |
-| Samples per kcycle (`workload`) | 5,940 or more | 5,996 | bench, `f90c64b` |
-| Coded residuals per lane per kcycle (`dense`) | 990 or more | 995 | bench, `f90c64b` |
-| Latency, every beat of whole passes (`latency`) | 12 cycles or less | 12 | bench, `f90c64b` |
-| Gap between passes (`passes`) | 2,000 cycles or less | 344 | bench, `f90c64b` |
-| Mutants caught, all / control | 85% / 70% | 100% / 90% | `make test`, `f90c64b` |
-| RTL lines / branches covered | 90% / 90% | 99.0% / 99.1% | `make test`, `f90c64b` |
-| Placed cells | about 51,000 (estimate) | 86,521 with `LANES` 4 | run 003 |
-| Starting utilization | 52% | 52.5% at the floorplan, with taps | run 003 |
-| Outline | about 2:1, east-west | die 303.91 x 153.36 um | run 003 |
-| SLVT share | 32% of cells or less | 1.3% placed | run 003 |
-| Static IR drop per rail | 3% or less | not yet measured | |
-| Signal layers M2 to M7, power M8 and M9 | | detailed routing not finished | run 004 |
-| DRC and LVS | no class beyond a stock block's | not yet run | |
+| Setup at SS, `func`, 1.0 ns | slack >= 0 | -67.6 ps, 440 endpoints, TNS -11.94 ns | open |
+| Setup at TT and FF, `func` | slack >= 0 | +50.9 ps, +102.4 ps | met |
+| Setup in `shift`, 10 ns | slack >= 0 | +798.8 ps (SS) | met |
+| Hold at SS, TT, FF, both modes | slack >= 0 | -41.2, -28.4, -24.2 ps, one path from `scan_in[7]`; one more at FF, -9.6 ps | open |
+| Routing on M2 to M7, power on M8 and M9 | no violation | 0 router violations, 651.6 mm of wire | met |
+| DRC, LVS | no class beyond a stock block's | both pass | met |
+| Antenna | no violation | 0 in the flow's check; the sign-off command has no ASAP7 antenna rules (N/A) | met in the flow |
+| Static IR drop per rail | 3% or less | 1.63% (11.4 mV) | met |
+| Power on the `workload` run | reported | 62.3 mW, of which SRAMs 37.7 mW, clock 7.9 mW | reported |
+| Signal and clock slew, port skew | Liberty and the specification | signal slew over 0.32 ns on 50 pins at SS; clock slew 99.3 ps at TT on 33 pins; port skew 62.5 ps at SS | open |
+| SLVT share | 32% of cells or less | 6.2% of 99,677 cells | met |
+| Starting utilization | 52% | 52.5% at the floorplan, with taps | met |
+| Outline | about 2:1, east-west | die 304.290 x 153.360 um (46,666 um2), core 300.186 x 149.040 um | met |
+| Placed cells | about 51,000 (estimate) | 99,677 with `LANES` 4; 85,012 after synthesis | above the estimate |
+| Samples per kcycle (`workload`) | 5,940 or more | 5,996 | met |
+| Coded residuals per lane per kcycle (`dense`) | 990 or more | 995 | met |
+| Latency, every beat of whole passes (`latency`) | 12 cycles or less | 12 | met |
+| Gap between passes (`passes`) | 2,000 cycles or less | 344 | met |
+| Mutants caught, all / control | 85% / 70% | 100% / 90% | met |
+| RTL lines / branches covered | 90% / 90% | 99.0% / 99.1% | met |
+| Gate-level bench, synthesised and final netlists | passes | 24 of 24 runs | met |
 
 `LANES` is 4, the nearest value to the planned cell count, since one lane
 costs about 7,300 cells and four already exceed it (run 001). A pass whose
@@ -51,17 +58,26 @@ groups are all coded therefore runs at four samples per cycle.
 Closed: the specification, interface and review documents; the bit-exact
 reference model and its twelve bench cases; the full RTL at `LANES` 4; the
 self-checking bench with its four figures; mutants and coverage in CI;
-constraints for both modes; the flow through detailed placement with placed
-timing at SS within 2 ps of the period.
+constraints for both modes; the flow from a clean checkout to GDS, with scan
+on eight chains, both clock trees, routing with no violation, fill and the
+GDS; the complete sign-off run in `func` and `shift` at SS, TT and FF, with
+25 checks passing, among them equivalence, gate-level simulation, DRC, LVS,
+routing, IR drop and power; the project's own scripts on the final database.
 
-Open: setup after the clock tree (-86 ps) and at global route (-369 ps,
-worst path `s_base_tvalid` into the enable of a cloned clock gate) and hold
-at FF (-40 ps on scan shift paths), from run 004; detailed routing (24,831
-violations halfway through its second pass), GDS and the complete sign-off
-run in both modes at SS, TT and FF, so nothing is yet in `signoff/pending`;
-IR drop, power, DRC and LVS; the project's own scripts on a final build; the
-ring node's place in the south west; RTL freeze. The clock tree was built for
-the first time in run 004 (core_clk skew 161 ps at SS, 109 ps at FF).
+Open, each a row of `signoff/pending`: setup at SS in `func` (-67.6 ps,
+skew between gated clock branches); hold on the path from `scan_in[7]`,
+which has no port buffer, in every mode and corner, and one functional path
+at FF (-9.6 ps); the five `scan_out` ports and `scan_in[7]` without a port
+buffer; signal slew on 27 to 50 pins; clock slew at TT and port skew at SS
+and TT. Also open: no ECO stage yet repairs the routed database; the ring
+node's place in the south west and the lane band's density (review R17);
+two control mutants that survive; the cell count, above the plan's estimate.
+
+The block is flat, so there is no flat-timing script across levels.
+
+**RTL freeze.** The RTL is frozen at commit `754e30d`, on which run 006
+routed and signed off. A later RTL change needs a reason from a report, a
+review finding or a failing test, named in its commit.
 
 ## Tools
 
@@ -84,8 +100,15 @@ reset simulation, `make place` runs the flow to detailed placement in
 flow's own checks, and `make early` adds the early sign-off run. `make cts`,
 `make route` and `make final` continue to GDS, `make check-scripts` runs the
 project's own sign-off scripts, and `make signoff` does all of it and the
-complete sign-off run. `make cases` regenerates the bench cases from the
-model.
+complete sign-off run. From a clean checkout on eight threads, `make signoff`
+took 3 hours 20 minutes in run 006: 2 hours 50 minutes to GDS, 1 hour
+45 minutes of it in detailed routing (35 GB), 21 minutes for the sign-off
+command and 8 for the scripts. It ends with status 1 when the sign-off
+command fails or a script does.
+`make signoff SIGNOFF_FLAGS=--record` writes the run's figures to
+`runs/signoff.csv`, against which later runs are compared. `make images`
+draws the routed layout and `make cases` regenerates the bench cases from
+the model.
 
 ## Contents
 
@@ -98,6 +121,6 @@ model.
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | flow settings by stage and the project's Tcl hooks |
 | `scripts/` | the project's own sign-off scripts |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, design review, sign-off scripts |
-| `runs/` | table of flow runs and their records |
+| `runs/` | table of flow runs, their records, report excerpts and the recorded sign-off figures |
