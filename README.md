@@ -21,7 +21,8 @@ Made by `make images`.*
 The table gives each target of the specification against the latest
 measurement. Every figure below comes from run 006: the flow of commit
 `dada577` on the RTL of commit `754e30d`, from a clean checkout, and its
-complete sign-off run (`runs/006-release-signoff.rst`). The block is **not
+complete sign-off run at commit `418acfb`, which added only the pending
+list (`runs/006-release-signoff.rst`). The block is **not
 signed off**: the sign-off command ends in `SIGNOFF OPEN`, with the misses
 listed in `signoff/pending`.
 
@@ -32,7 +33,7 @@ listed in `signoff/pending`.
 | Setup in `shift`, 10 ns | slack >= 0 | +798.8 ps (SS) | met |
 | Hold at SS, TT, FF, both modes | slack >= 0 | -41.2, -28.4, -24.2 ps, one path from `scan_in[7]`; one more at FF, -9.6 ps | open |
 | Routing on M2 to M7, power on M8 and M9 | no violation | 0 router violations, 651.6 mm of wire | met |
-| DRC, LVS | no class beyond a stock block's | both pass | met |
+| DRC, LVS | no class beyond a stock block's | both pass; DRC on the 100 of 496 windows the command drew, LVS by tracing metal to pins (the kit has no LVS deck) | met |
 | Antenna | no violation | 0 in the flow's check; the sign-off command has no ASAP7 antenna rules (N/A) | met in the flow |
 | Static IR drop per rail | 3% or less | 1.63% (11.4 mV) | met |
 | Power on the `workload` run | reported | 62.3 mW, of which SRAMs 37.7 mW, clock 7.9 mW | reported |
