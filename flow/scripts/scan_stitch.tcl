@@ -79,9 +79,33 @@ proc output_driver {net} {
   return NULL
 }
 
+# Every scan port gets a buffer of its own, placed inside the core next to
+# the pin, as the flow's port buffering gives the functional ports. Without
+# it the sign-off's port buffer check failed on six scan ports and the
+# scan_in[7] path to its first flop missed hold at every corner (run 006).
+proc port_buffer {port} {
+  global block
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  if {$master eq "NULL"} {
+    utl::error FLW 823 "no BUFx2_ASAP7_75t_L for the scan port buffers"
+  }
+  set name [string map {[ _ ] {}} $port]_buffer
+  set inst [odb::dbInst_create $block $master $name]
+  set pin  [[$block findBTerm $port] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
 proc stitch {chain scan_in scan_out} {
   global block
-  set previous [port_net $scan_in]
+  set buffer   [port_buffer $scan_in]
+  set previous [odb::dbNet_create $block "[$buffer getName]_out"]
+  [$buffer findITerm A] connect [port_net $scan_in]
+  [$buffer findITerm Y] connect $previous
   foreach flop $chain {
     set serial_in [$flop findITerm SI]
     if {[$serial_in getNet] ne "NULL"} {
@@ -108,9 +132,13 @@ proc stitch {chain scan_in scan_out} {
     $buffer_in disconnect
     $buffer_in connect $previous
   } else {
-    set tie $driver
+    set tie    $driver
+    set buffer [port_buffer $scan_out]
+    set output [odb::dbNet_create $block "[$buffer getName]_out"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $output
     [$block findBTerm $scan_out] disconnect
-    [$block findBTerm $scan_out] connect $previous
+    [$block findBTerm $scan_out] connect $output
   }
   if {$tie ne "NULL" && [string match TIE* [[[$tie getInst] getMaster] getName]]} {
     set tie_net [$tie getNet]
