@@ -74,6 +74,12 @@ and TT. Also open: no ECO stage yet repairs the routed database; the ring
 node's place in the south west and the lane band's density (review R17);
 two control mutants that survive; the cell count, above the plan's estimate.
 
+Commit `b67151b`, after run 006, gives each scan port a buffer of its own
+in the stitch script; run 007 (`runs/007-scan-port-buffers.rst`) carried it
+through the clock tree, but not yet to sign-off, so the
+figures above are run 006's and the next `make signoff` reruns from
+placement.
+
 The block is flat, so there is no flat-timing script across levels.
 
 **RTL freeze.** The RTL is frozen at commit `754e30d`, on which run 006
