@@ -17,7 +17,8 @@ which runs before global placement, had given them no buffer. Commit
 ``b67151b`` makes the stitch script place a ``BUFx2_ASAP7_75t_L`` of its
 own inside the core next to each of the sixteen scan pins.
 
-Run 007 ran ``make place`` and then ``make global-route`` with the flow of
+Run 007 ran ``make place`` and then ``make global-route``, stopped during
+global routing, with the flow of
 commit ``b67151b`` in a build folder whose synthesis and floorplan were run
 006's, kept since the sha256 of their inputs matched. The RTL is that of
 commit ``754e30d`` and the flow runs on eight threads.
@@ -50,3 +51,13 @@ setup at FF                 +133.1 ps              +117.8 ps
 hold at FF                  +6.6 ps                +4.6 ps
 hold buffers                6,518                  6,898
 ==========================  =====================  =====================
+
+4 Global route, stopped
+=======================
+
+Global routing ran, and its timing repair on the global routes found 607
+endpoints missing setup at SS, worst -85.4 ps. It had brought the worst
+slack to -22.9 ps when the run was stopped, 27 minutes into the stage, so
+that this record could land; hold repair, the antenna check and the stage's
+slack report had not run. Detailed routing and sign-off have not run on
+this flow. The pending list and the sign-off figures stay those of run 006.

@@ -76,7 +76,8 @@ two control mutants that survive; the cell count, above the plan's estimate.
 
 Commit `b67151b`, after run 006, gives each scan port a buffer of its own
 in the stitch script; run 007 (`runs/007-scan-port-buffers.rst`) carried it
-through the clock tree, but not yet to sign-off, so the
+through the clock tree and into global routing, where it was stopped, but
+not to sign-off, so the
 figures above are run 006's and the next `make signoff` reruns from
 placement.
 
