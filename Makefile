@@ -43,7 +43,7 @@ TIMING           := constraints/trembler_hrd.sdc flow/scripts/set_rc.tcl
 SYNTH_INPUTS     := $(RTL_FILES) $(SETTINGS) flow/synth.mk \
                     flow/scripts/synth.tcl flow/scripts/hrd_clock_gate_map.v
 FLOORPLAN_INPUTS := $(SETTINGS) $(TIMING) flow/floorplan.mk \
-                    flow/scripts/core_size.tcl flow/scripts/scan_replace.tcl \
+                    flow/scripts/scan_replace.tcl \
                     flow/scripts/floorplan.tcl flow/scripts/tapcell.tcl flow/scripts/pdn.tcl
 PLACE_INPUTS     := $(SETTINGS) $(TIMING) flow/place.mk flow/scripts/hold_registers.tcl \
                     flow/scripts/scan_stitch.tcl flow/scripts/release_registers.tcl \

@@ -31,9 +31,9 @@ Script                      Make target          Check and bound                
                                                  mismatch, on the netlist of the database
 ``check_vt_share.tcl``      check-vt-share       SLVT at most 32% of the placed standard   Specification, section 10
                                                  cells
-``check_floorplan.tcl``     check-utilization    starting utilization 52% within 1.5       Specification, section 9
-                                                 points, on ``2_floorplan.odb``, with the
-                                                 other floorplan targets
+``check_floorplan.tcl``     check-utilization    frozen outline, starting utilization 52%  Specification, section 9
+                                                 within 1.5 points, on ``2_floorplan.odb``,
+                                                 with the other floorplan targets
 ``check_clock_tree.tcl``    check-clock-tree     insertion delay and skew of ``core_clk``  none given, so reported only
                                                  and ``ring_clk`` at SS and FF, fails
                                                  without a built tree
@@ -132,11 +132,19 @@ Script                      Bad input                                           
 ``check_floorplan.tcl``     floorplan database made by the flow's floorplan      FAIL, starting utilization 45.5% is not 52% within
                             stage from the same netlist with                     1.5 (core 323.46 x 159.84 um)
                             ``CORE_UTILIZATION`` 45
+``check_floorplan.tcl``     settings with ``DIE_AREA`` 310 um wide               FAIL, DIE_AREA is not the frozen outline
+``check_floorplan.tcl``     floorplan database of run 006 with its die           FAIL, die area 0 0 310 153.36 is not the frozen
+                            widened to 310 um                                    outline (and every east pin off the edge)
 ==========================  ===================================================  ===================================================
 
 On the floorplan database of run 006, made with ``CORE_UTILIZATION`` 52,
 ``check_floorplan.tcl`` passed with a core of 300.19 x 149.04 um and a
-starting utilization of 52.5%, tap cells included.
+starting utilization of 52.5%, tap cells included. Since the RTL freeze the
+floorplan takes that outline as fixed figures (``DIE_AREA`` and
+``CORE_AREA``), and the script holds both the settings and the database to
+die 304.290 x 153.360 um and core 300.186 x 149.040 um. The floorplan made
+from the fixed figures matched run 006's (52.0% in the flow's own count,
+52.5% with taps).
 
 4 Results on the placed database
 ================================

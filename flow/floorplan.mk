@@ -2,13 +2,13 @@
 # floorplan.mk : floorplan, taps and power grid settings
 # ============================================================================
 
-# Starting utilization of cells and macros over the core, 2:1 east-west.
-# core_size.tcl turns these into the die and core areas.
-export CORE_UTILIZATION  = 52
-export CORE_ASPECT_RATIO = 0.5
-export CORE_MARGIN       = 2
+# Outline frozen with the RTL: 52% starting utilization at 2:1 east-west,
+# on the row grid, with the row count a multiple of eight for the north
+# macros' pin tracks. The starting utilization is checked, not derived.
+export DIE_AREA          = 0 0 304.290 153.360
+export CORE_AREA         = 2.052 2.160 302.238 151.200
 
-export PRE_FLOORPLAN_TCL = $(HRD_FLOW_DIR)/scripts/core_size.tcl
+export PRE_FLOORPLAN_TCL = $(HRD_FLOW_DIR)/scripts/scan_replace.tcl
 export FOOTPRINT_TCL     = $(HRD_FLOW_DIR)/scripts/floorplan.tcl
 export TAPCELL_TCL       = $(HRD_FLOW_DIR)/scripts/tapcell.tcl
 export PDN_TCL           = $(HRD_FLOW_DIR)/scripts/pdn.tcl

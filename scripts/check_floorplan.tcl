@@ -41,6 +41,8 @@ set utilization_margin   1.5
 set placed_utilization   75.0
 set target_aspect        2.0
 set aspect_margin        0.2
+set frozen_die           {0 0 304.290 153.360}
+set frozen_core          {2.052 2.160 302.238 151.200}
 set pair_channel         14.0
 set clock_gap            10.0
 set scan_chains          8
@@ -76,11 +78,15 @@ proc setting {key pattern} {
 }
 
 set number {[0-9]+(?:\.[0-9]+)?}
-if {[setting CORE_UTILIZATION $number] != $target_utilization} {
-  fail "CORE_UTILIZATION is [setting CORE_UTILIZATION $number], not $target_utilization"
-}
-if {abs(1.0 / [setting CORE_ASPECT_RATIO $number] - $target_aspect) > $aspect_margin} {
-  fail "CORE_ASPECT_RATIO [setting CORE_ASPECT_RATIO $number] is not about 1:$target_aspect"
+set box_pattern [join [lrepeat 4 $number] {\s+}]
+foreach {key frozen} [list DIE_AREA $frozen_die CORE_AREA $frozen_core] {
+  set value [setting $key $box_pattern]
+  foreach given $value expected $frozen {
+    if {abs($given - $expected) > 0.0005} {
+      fail "$key is '$value', not the frozen outline '$frozen'"
+      break
+    }
+  }
 }
 if {[setting MIN_ROUTING_LAYER {M[0-9]}] ne "M2"} {
   fail "MIN_ROUTING_LAYER is not M2"
@@ -119,6 +125,21 @@ set core_x1 [microns [$core xMax]]
 set core_y1 [microns [$core yMax]]
 set width   [expr {$core_x1 - $core_x0}]
 set height  [expr {$core_y1 - $core_y0}]
+
+# ----------------------------------------------------------------------------
+# Frozen outline
+# ----------------------------------------------------------------------------
+
+set die_box  [list [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]]
+set core_box [list $core_x0 $core_y0 $core_x1 $core_y1]
+foreach {name measured frozen} [list die $die_box $frozen_die core $core_box $frozen_core] {
+  foreach given $measured expected $frozen {
+    if {abs($given - $expected) > 0.0005} {
+      fail [format "%s area %s is not the frozen outline %s" $name $measured $frozen]
+      break
+    }
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Outline and utilization

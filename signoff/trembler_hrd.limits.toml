@@ -70,3 +70,8 @@ max = 12
 [[goal]]
 figure = "bench_pass_gap_cycles"        # passes run: idle cycles between the last beat of a pass and the first of the next
 max = 2000
+
+# ---------------------------------------------------------------- outline, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"                 # 304.290 x 153.360 um die from 52% starting utilization at about 2:1
+max = 46666

@@ -2,8 +2,7 @@
 # scan_replace.tcl : swaps every DFFHQN for its SDFH scan twin
 # ============================================================================
 
-# This runs before the core is sized, so the core allows for the larger
-# scan flops. SDFH has only QN, like DFFHQN, so D, CLK and QN keep their
+# SDFH has only QN, like DFFHQN, so D, CLK and QN keep their
 # nets, and a chain inverts at every flop.
 
 set db          [ord::get_db]
