@@ -46,10 +46,12 @@ FLOORPLAN_INPUTS := $(SETTINGS) $(TIMING) flow/floorplan.mk \
                     flow/scripts/scan_replace.tcl \
                     flow/scripts/floorplan.tcl flow/scripts/tapcell.tcl flow/scripts/pdn.tcl
 PLACE_INPUTS     := $(SETTINGS) $(TIMING) flow/place.mk flow/scripts/hold_registers.tcl \
+                    flow/scripts/post_global_place.tcl flow/scripts/port_buffers.tcl \
                     flow/scripts/scan_stitch.tcl flow/scripts/release_registers.tcl \
                     flow/scripts/connect_supplies.tcl flow/scripts/place_repair.tcl
 CTS_INPUTS       := $(SETTINGS) $(TIMING) flow/cts.mk flow/scripts/pre_cts.tcl \
                     flow/scripts/corner_slack.tcl flow/scripts/balance_register_tree.tcl \
+                    flow/scripts/balance_clock_leaves.tcl \
                     flow/scripts/post_cts.tcl
 GROUTE_INPUTS    := $(SETTINGS) $(TIMING) flow/route.mk flow/scripts/post_global_route.tcl \
                     flow/scripts/corner_slack.tcl

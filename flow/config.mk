@@ -35,6 +35,12 @@ export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
+# Every design repair keeps a margin under the Liberty slew and capacitance
+# limits, since run 006 saw 27 to 50 pins over 320 ps of slew after
+# extraction where the estimates had passed.
+export SLEW_MARGIN     = 20
+export CAP_MARGIN      = 10
+
 # Clock wires are estimated on M5, where the tree is routed.
 export LAYER_PARASITICS_FILE = $(HRD_FLOW_DIR)/scripts/set_rc.tcl
 

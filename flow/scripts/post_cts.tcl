@@ -59,6 +59,12 @@ foreach clock {core_clk ring_clk} {
 }
 estimate_parasitics -placement
 
+# Leaves of each clock within 8 ps of the 90th percentile at SS
+source $::env(HRD_FLOW_DIR)/scripts/balance_clock_leaves.tcl
+hrd_balance_clock_leaves BUFx2_ASAP7_75t_L 90 8 10 {estimate_parasitics -placement}
+detailed_placement
+estimate_parasitics -placement
+
 # Tree as built
 set report $::env(REPORTS_DIR)/4_clock_skew.rpt
 file delete $report

@@ -1,0 +1,252 @@
+# ============================================================================
+# balance_clock_leaves.tcl : leaf arrivals of each clock brought together
+# ============================================================================
+
+# The tree builder balances the clock gates' CLK pins as one macro tree and
+# builds a separate tree behind each gate, but nothing balances those trees
+# against each other. In run 006 the registers of core_clk arrived between
+# 313 and 480 ps at SS, and the worst setup path ran between two gated
+# branches 172 ps apart. These procedures time every leaf driver (the cell
+# whose output drives register or SRAM clock pins), and put delay buffers
+# ahead of each early one until its sinks arrive at the clock's target, a
+# high percentile of the leaf arrivals. Late leaves are left as they are.
+
+# ----------------------------------------------------------------------------
+# Netlist walks
+# ----------------------------------------------------------------------------
+
+proc hrd_leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Clock port behind a clock pin, through buffers, inverters and gates
+proc hrd_leaf_clock {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [hrd_leaf_driver $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst  [$driver getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Leaf drivers of every clock sink: {driver_inst {sink_pin_names}}
+proc hrd_clock_leaves {} {
+  set block  [ord::get_db_block]
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set sink [$inst findITerm clk]
+    } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      set sink [$inst findITerm CLK]
+    } else {
+      continue
+    }
+    if {$sink eq "NULL" || [$sink getNet] eq "NULL"} {
+      continue
+    }
+    set driver [hrd_leaf_driver [$sink getNet]]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    dict lappend leaves [[$driver getInst] getName] "[$inst getName]/[[$sink getMTerm] getName]"
+  }
+  return $leaves
+}
+
+proc hrd_mean_arrival {pins} {
+  set sum   0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    if {$arrival ne "" && $arrival < 1e10} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return ""
+  }
+  return [expr {$sum / $count}]
+}
+
+# Clock gate that a leaf lies behind, or the leaf itself when it is one
+proc hrd_leaf_gate {inst} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return NULL
+    }
+    set driver [hrd_leaf_driver [$input getNet]]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+  }
+  return NULL
+}
+
+proc hrd_leaf_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# ----------------------------------------------------------------------------
+# Balance
+# ----------------------------------------------------------------------------
+
+# Arguments: delay cell, target percentile, tolerance in ps, rounds, and a
+# script that refreshes the parasitics after each round.
+proc hrd_balance_clock_leaves {cell percentile tolerance rounds refresh} {
+  set block  [ord::get_db_block]
+  set leaves [hrd_clock_leaves]
+
+  # Leaves by clock, and the target of each clock
+  set clocks  [dict create]
+  set targets [dict create]
+  set before  [dict create]
+  dict for {name pins} $leaves {
+    set inst  [$block findInst $name]
+    set input [hrd_leaf_input $inst]
+    if {$input eq "NULL"} {
+      continue
+    }
+    set clock [hrd_leaf_clock $input]
+    if {$clock eq ""} {
+      continue
+    }
+    set mean [hrd_mean_arrival $pins]
+    if {$mean eq ""} {
+      continue
+    }
+    dict lappend clocks $clock $name
+    dict set before $name $mean
+  }
+  dict for {clock names} $clocks {
+    set weighted {}
+    foreach name $names {
+      foreach pin [dict get $leaves $name] {
+        lappend weighted [dict get $before $name]
+      }
+    }
+    set weighted [lsort -real $weighted]
+    set index    [expr {min([llength $weighted] - 1, int($percentile / 100.0 * [llength $weighted]))}]
+    dict set targets $clock [lindex $weighted $index]
+    puts [format "balance_clock_leaves: %s %d leaves, %d sinks, %.1f to %.1f ps, target %.1f ps" \
+      $clock [llength $names] [llength $weighted] [lindex $weighted 0] [lindex $weighted end] \
+      [dict get $targets $clock]]
+  }
+
+  # Leaves behind each clock gate. A gate whose leaves are all early takes
+  # the delay ahead of its CLK pin, which also gives its enable the time;
+  # other early leaves take it ahead of their own input.
+  set gates [dict create]
+  dict for {clock names} $clocks {
+    foreach name $names {
+      set gate [hrd_leaf_gate [$block findInst $name]]
+      if {$gate ne "NULL"} {
+        dict lappend gates [$gate getName] $name
+      }
+    }
+  }
+  set leaf_clock [dict create]
+  dict for {clock names} $clocks {
+    foreach name $names {
+      dict set leaf_clock $name $clock
+    }
+  }
+
+  set dbu      [$block getDbUnitsPerMicron]
+  set inserted 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set early [dict create]
+    dict for {name clock} $leaf_clock {
+      set mean [hrd_mean_arrival [dict get $leaves $name]]
+      if {$mean ne "" && [dict get $targets $clock] - $mean > $tolerance} {
+        dict set early $name 1
+      }
+    }
+
+    set loads {}
+    dict for {gate names} $gates {
+      set all_early 1
+      foreach name $names {
+        if {![dict exists $early $name]} {
+          set all_early 0
+          break
+        }
+      }
+      if {$all_early} {
+        lappend loads $gate
+        foreach name $names {
+          dict unset early $name
+        }
+      }
+    }
+    lappend loads {*}[dict keys $early]
+
+    foreach name $loads {
+      set inst  [$block findInst $name]
+      set input [hrd_leaf_input $inst]
+      lassign [$inst getLocation] x y
+      incr inserted
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $name/[[$input getMTerm] getName]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clkdelay_$inserted -net_name clkdelay_net_$inserted
+
+      # insert_buffer may append a number to the names that it is given
+      set new_net [$input getNet]
+      $new_net setSigType CLOCK
+      [[hrd_leaf_driver $new_net] getInst] setPlacementStatus PLACED
+    }
+    puts "balance_clock_leaves: round $round, [llength $loads] delay buffers"
+    if {[llength $loads] == 0} {
+      break
+    }
+    uplevel #0 $refresh
+  }
+
+  # Spread after balancing
+  dict for {clock names} $clocks {
+    set means {}
+    foreach name $names {
+      set mean [hrd_mean_arrival [dict get $leaves $name]]
+      if {$mean ne ""} {
+        lappend means $mean
+      }
+    }
+    set means [lsort -real $means]
+    puts [format "balance_clock_leaves: %s leaves now %.1f to %.1f ps, %d delay buffers in all" \
+      $clock [lindex $means 0] [lindex $means end] $inserted]
+  }
+}
