@@ -74,7 +74,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts global-route route final ci-place check-floorplan clean-flow
+.PHONY: synth floorplan place cts global-route route final ci-place check-floorplan region-density clean-flow
 
 synth:
 	$(call run_stage,synth,/dev/null,$(SYNTH_INPUTS),$(BUILD_DIR)/1_synth.odb, \
@@ -165,6 +165,11 @@ ODB ?= $(BUILD_DIR)/3_place.odb
 check-floorplan:
 	HRD_ODB=$(ODB) HRD_CONFIG="$(HRD_ROOT)/flow/config.mk $(HRD_ROOT)/flow/floorplan.mk" \
 	  openroad -no_splash -no_init -threads 6 -exit scripts/check_floorplan.tcl
+
+# Cell density per floorplan region, after global placement
+GP_ODB ?= $(BUILD_DIR)/3_3_place_gp.odb
+region-density:
+	HRD_ODB=$(GP_ODB) openroad -no_splash -no_init -threads 2 -exit scripts/region_density.tcl
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
