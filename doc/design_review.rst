@@ -46,8 +46,8 @@ R9     serious   With every residual slot full, a word shared by a    The free p
                  freed and overwritten.                               handed to a lane (specification 8.2).
 R10    serious   Targets of 95% and 10% pass overhead fell short of   5,940 samples per kcycle, 990 coded residuals per    ``workload``, ``dense``,
                  the four programs' rate.                             lane per kcycle and a pass gap of 2,000 cycles.      ``passes``
-R11    serious   An ``s_base`` register at the west edge and a plain  The input register sits beside the vertical pass,   placed timing at SS, floorplan
-                 four-tap multiply-add did not fit one cycle.         and older products are summed a cycle ahead.         check of ``sample_beat_q``
+R11    serious   An ``s_base`` register at the west edge and a        The input register sits beside the vertical pass,    placed timing at SS, floorplan
+                 plain four-tap multiply-add did not fit one cycle.   and older products are summed a cycle ahead.         check of ``sample_beat_q``
 R12    serious   The readies could not be driven from the east in     A west stall copy drives only the readies.           timing at SS on both readies,
                  their 400 ps output budget.                                                                               ``stalls``
 R13    moderate  An escape found by symbol index cost two cycles.     The escape's code word is compared in the loop.      ``dense``
@@ -56,18 +56,57 @@ R15    moderate  A 64-bit window refilled one word at a time          Each lane 
                  stalled on escape runs.                              window (specification 8.3).
 R16    moderate  The unit estimates gave five lanes before hold       ``LANES`` is set from the first placement's cell     cell counts in ``runs/``
                  buffers and repair were counted.                     count.
-R17    moderate  The lane band would have held most of the cells     The ring node and shadow registers moved to the      density after global placement
-                 while the south west held almost none.               south west.
+R17    moderate  The lane band would have held most of the cells      None needed. Placed without guidance, the lane band  ``make region-density`` on the
+                 while the south west held almost none.               is at 49.9% and the south west at 33.9%, so the      globally placed database of run
+                                                                      ring node and shadow registers stay by the active    007, and its global route
+                                                                      registers in the lane band.
 R18    minor     Clock and reset pins under the line buffers added    A 10 um gap between the line-buffer pairs carries    pin check, clock latency report
                  insertion delay.                                     the pins.
 =====  ========  ===================================================  ===================================================  ====================================
 
-Two fixes are not yet complete in the implementation. The ring node and
-shadow registers of R17 are not steered to the south west, which stays nearly
-empty after placement (run 003), and the lane band's density has not been
-measured. The sign-off run of run 006 ran all twelve bench runs, ``stalls``
-among them, on the synthesised and the final netlist with the project's
-SRAM models, and all 24 passed, which covers R14 and R4 on netlists.
+The sign-off run of run 006 ran all twelve bench runs, ``stalls`` among
+them, on the synthesised and the final netlist with the project's SRAM
+models, and all 24 passed, which covers R14 and R4 on netlists.
+
+R17 was measured on the globally placed database of run 007
+(``3_3_place_gp.odb``) with ``make region-density``. Each region is bounded
+by the macros around it, in um from the core's lower left corner. Density is
+the cell area, taps included, over the area that macros leave free, and the
+peak is taken over bins of about 10 um. The table below gives the figures.
+
+==============  ===========  ===========  ========  =========  =========
+Region          x            y            Cells     Density    Peak bin
+==============  ===========  ===========  ========  =========  =========
+south west      45.8-100.4   0.0-65.0     10,856    33.9%      56.4%
+lane band       93.3-205.3   84.0-149.0   26,188    49.9%      68.8%
+east            205.3-300.2  0.0-149.0    27,889    32.6%      66.4%
+whole core      0.0-300.2    0.0-149.0    94,329    36.6%      65.7%
+==============  ===========  ===========  ========  =========  =========
+
+The lane band stays below the 66 to 75% of the failing case and below the
+placement target of 62%. Its peak bin is within three points of those of the
+east region and the whole core, which is the global placer's spread around
+its target. The south west is no longer nearly empty, because the placer
+fills it with logic of lanes 0 and 1. The first global route of run 007
+found no overflow on any layer, with 19.7% of the routing resources used.
+
+The ring node and shadow registers are not in the south west. The placer put
+them beside the active registers that they load, as the table below shows.
+Distances are taken from each group's centroid.
+
+================  =====  ===========  ===========  ==============  ===========  ==============
+Group             Cells  Box x        Box y        Centroid        Core corner  South west
+================  =====  ===========  ===========  ==============  ===========  ==============
+ring node         77     64.3-165.4   81.1-143.9   133.3, 120.9    180.0 um     64.8 um
+shadow registers  941    140.3-199.1  86.7-140.9   174.4, 110.6    206.5 um     86.9 um
+================  =====  ===========  ===========  ==============  ===========  ==============
+
+Steering them to the south west would take 371 um2 of flip-flops, about
+five points of density, out of the lane band. The figures above do not call
+for that, and it would lengthen the 941 shadow-to-active crossings. Only
+registers keep their module's name after synthesis flattens the design, so
+the ring node's gates are not counted in either group. R17 is closed on
+these figures.
 
 2 Second review
 ===============
@@ -88,6 +127,6 @@ S3     serious   A one-cycle core reset during an output stall        A unit's r
                  reached no gated register.                           (specification 6.2).
 S4     serious   Counted to the edge that samples valid, the row end  Latency is defined to the sampling edge, and the     ``latency``
                  took 13 edges.                                       taps are aligned for nine half-beats (7.2, 7.3).
-S5     moderate  One 128-bit next-word register could not sustain    Two prefetch registers per lane                      ``dense``, with runs of 24-bit
+S5     moderate  One 128-bit next-word register could not sustain     Two prefetch registers per lane                      ``dense``, with runs of 24-bit
                  one escape per cycle.                                (specification 8.3).                                 escapes
 =====  ========  ===================================================  ===================================================  ====================================
