@@ -45,6 +45,7 @@ foreach clock $clocks {
   set earliest {}
   set latest   {}
   set sinks    0
+  set total    0.0
   foreach pin [all_registers -clock $clock -clock_pins] {
     set cell [get_cells -of_objects $pin]
     if {[string match ICG* [get_property $cell ref_name]]} {
@@ -60,6 +61,7 @@ foreach clock $clocks {
     if {$latest eq "" || $arrival > [lindex $latest 0]} {
       set latest [list $arrival [get_full_name $pin]]
     }
+    set total [expr {$total + $arrival}]
     incr sinks
   }
   if {$sinks == 0} {
@@ -67,10 +69,27 @@ foreach clock $clocks {
   }
 
   set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
-  puts [format "check_clock_tree: %s %s, %d sinks, insertion %.1f to %.1f ps, skew %.1f ps" \
-    $clock $corner $sinks [lindex $earliest 0] [lindex $latest 0] $skew]
+  puts [format "check_clock_tree: %s %s, %d sinks, insertion %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" \
+    $clock $corner $sinks [lindex $earliest 0] [lindex $latest 0] [expr {$total / $sinks}] $skew]
   puts "check_clock_tree: $clock earliest [lindex $earliest 1], latest [lindex $latest 1]"
   lappend figures [format "%s skew %.1f ps, insertion up to %.1f ps" $clock $skew [lindex $latest 0]]
 }
+
+# ============================================================================
+# Buffers
+# ============================================================================
+
+# The resizer names its hold buffers hold<N>, and balance_clock_leaves.tcl
+# its delay buffers clkdelay_<N>.
+set hold_buffers  0
+set clock_delays  0
+foreach inst [$block getInsts] {
+  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    incr hold_buffers
+  } elseif {[regexp {^clkdelay_[0-9]+} [$inst getName]]} {
+    incr clock_delays
+  }
+}
+puts "check_clock_tree: $hold_buffers hold buffers, $clock_delays clock delay buffers"
 
 finish PASS "$corner, [join $figures {; }], parasitics [dict get $session parasitics], no bound"
