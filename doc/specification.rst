@@ -641,9 +641,13 @@ is not yet decoded, counting tiles not yet handed to a lane. A tile is handed
 to a lane only when all its words are in the buffer and its residual slot is
 free, so a lane never waits for a word that has not been written. A lane can
 still hold a decode step for a cycle while its prefetch reads a word, which
-the bench saw 33 times over four runs and which the dense figure includes. The longest tile spans 26 words. A group
-that is not coded is recorded only in its slot's presence map and reads back
-as zeros. A lane writes a tile's presence map when the tile ends, and writes
+the bench saw 33 times over four runs and which the dense figure includes. The
+longest tile spans 26 words. A group that is not coded is recorded only in its
+slot's presence map. The raster read takes zeros for it and does not read the
+residual buffer. No word of a line, bitstream or residual buffer is read
+before it has been written since power-up. The tile index memory is not held
+to this rule, because a truncated stream can leave entries unwritten that are
+still read. A lane writes a tile's presence map when the tile ends, and writes
 an empty map for a malformed tile.
 
 8.3 Residual path
@@ -743,6 +747,7 @@ cells and RVT for hold and leakage.
 
 The reference model (``model/hrd_model.py``) implements sections 2 to 5 bit
 for bit and writes the bench's stimulus and expected output into
-``tests/cases/``. The self-checking bench (``tb/hrd_tb.sv``) drives the
-ports only, compares every output beat and status read with the model, and
-prints the four figures of section 7.4.
+``tests/cases/``. The self-checking bench (``tb/hrd_tb.sv``) drives the ports
+only, compares every output beat and status read with the model, and prints
+the four figures of section 7.4. The bench's model of the 256 x 128 macro
+fails a run in which a word is read before it has been written (section 8.2).
