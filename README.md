@@ -70,8 +70,9 @@ skew between gated clock branches); hold on the path from `scan_in[7]`,
 which has no port buffer, in every mode and corner, and one functional path
 at FF (-9.6 ps); the five `scan_out` ports and `scan_in[7]` without a port
 buffer; signal slew on 27 to 50 pins; clock slew at TT and port skew at SS
-and TT. Also open: no ECO stage yet repairs the routed database; two
-control mutants that survive; the cell count, above the plan's estimate.
+and TT. Also open: no ECO stage yet repairs the routed database; one
+control mutant that survives and is argued to change no cycle (Testbench
+cases, section 4); the cell count, above the plan's estimate.
 
 Commit `b67151b`, after run 006, gives each scan port a buffer of its own
 in the stitch script; run 007 (`runs/007-scan-port-buffers.rst`) carried it
