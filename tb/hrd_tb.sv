@@ -372,6 +372,8 @@ module hrd_tb;
   int  passes_seen       = 0;
   int  gap_max           = -1;
   int  commit_count      = 0;
+  int  refused_cycles    = 0;
+  int  beat_latency      [OUT_DEPTH];
 
   always @(posedge core_clk) begin
     logic [151:0] expected;
@@ -380,6 +382,9 @@ module hrd_tb;
     if (checking && m_out_tvalid && !valid_seen) begin
       valid_seen       = 1'b1;
       valid_seen_cycle = core_cycle;
+    end
+    if (checking && m_out_tvalid && !m_out_tready) begin
+      refused_cycles++;
     end
 
     if (checking && m_out_tvalid && m_out_tready) begin
@@ -404,6 +409,7 @@ module hrd_tb;
                              out_pointer, expected[147:128]));
           end else begin
             latency = valid_seen_cycle - base_accept_cycle[expected[147:128]];
+            beat_latency[out_pointer] = latency;
             latency_beats++;
             if (latency > latency_max) begin
               latency_max = latency;
@@ -441,6 +447,76 @@ module hrd_tb;
       valid_seen = 1'b0;
     end
   end
+
+  // Latency by beat class for each pass, as a note. The last two row pairs
+  // of a pass are the ones paced by the repeated bottom rows.
+  task automatic print_latency_classes();
+    string names [6];
+    int    count [6];
+    int    lowest [6];
+    int    highest [6];
+    int    first;
+    int    row_beats;
+    int    row_pairs;
+    int    position;
+    int    group;
+
+    names[0] = "upper rows, row start  ";
+    names[1] = "upper rows, interior   ";
+    names[2] = "upper rows, row end    ";
+    names[3] = "bottom rows, row start ";
+    names[4] = "bottom rows, interior  ";
+    names[5] = "bottom rows, row end   ";
+    first = 0;
+    for (int i = 0; i < out_count; i++) begin
+      if (out_memory[i][148 + FLAG_PASS_END]) begin
+        row_beats = 0;
+        for (int j = first; j <= i && row_beats == 0; j++) begin
+          if (out_memory[j][148 + FLAG_TLAST]) begin
+            row_beats = j - first + 1;
+          end
+        end
+        if (row_beats == 0 || (i - first + 1) % row_beats != 0) begin
+          $display("note: beats %0d to %0d do not form whole row pairs, no latency classes",
+                   first, i);
+        end else begin
+          row_pairs = (i - first + 1) / row_beats;
+          for (int k = 0; k < 6; k++) begin
+            count[k]   = 0;
+            lowest[k]  = 1 << 30;
+            highest[k] = -1;
+          end
+          for (int j = first; j <= i; j++) begin
+            if (beat_latency[j] >= 0) begin
+              position = (j - first) % row_beats;
+              group = ((j - first) / row_beats >= row_pairs - 2) ? 3 : 0;
+              if (position == row_beats - 1) begin
+                group += 2;
+              end else if (position > 0) begin
+                group += 1;
+              end
+              count[group]++;
+              if (beat_latency[j] < lowest[group]) begin
+                lowest[group] = beat_latency[j];
+              end
+              if (beat_latency[j] > highest[group]) begin
+                highest[group] = beat_latency[j];
+              end
+            end
+          end
+          $display("note: latency of the pass at WB %0d, %0d row pairs of %0d beats",
+                   row_beats / 4, row_pairs, row_beats);
+          for (int k = 0; k < 6; k++) begin
+            if (count[k] > 0) begin
+              $display("note:   %s %5d beats, %2d to %2d cycles",
+                       names[k], count[k], lowest[k], highest[k]);
+            end
+          end
+        end
+        first = i + 1;
+      end
+    end
+  endtask
 
   // ==========================================================================
   // Port assertions
@@ -940,6 +1016,9 @@ module hrd_tb;
     for (int i = 0; i < BASE_DEPTH; i++) begin
       base_accept_cycle[i] = -1;
     end
+    for (int i = 0; i < OUT_DEPTH; i++) begin
+      beat_latency[i] = -1;
+    end
 
     // case files
     $readmemh({case_folder, "/counts.hex"}, counts);
@@ -1014,11 +1093,16 @@ module hrd_tb;
       end else begin
         $display("FIGURE latency_max_cycles %0d", latency_max);
         $display("note: %0d beats measured", latency_beats);
+        print_latency_classes();
         if (latency_max > LATENCY_MAX_CYCLES) begin
           report($sformatf("latency_max_cycles %0d is above its target of %0d",
                            latency_max, LATENCY_MAX_CYCLES));
         end
       end
+    end
+    if (test_name == "stalls") begin
+      $display("note: %0d of %0d output beats checked, %0d cycles with a beat refused",
+               out_pointer, out_count, refused_cycles);
     end
     if (test_name == "passes") begin
       if (gap_max < 0) begin
