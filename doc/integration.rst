@@ -19,8 +19,9 @@ instances need no strap.
 The RTL is frozen at commit ``754e30d``. Every measured figure in these
 notes comes from run 006 (flow commit ``dada577``, sign-off run at commit
 ``418acfb``), the latest complete run, and each appears in one table only,
-so a later run replaces those tables and nothing else. The block is not signed
-off (section 10).
+so a later run replaces those tables and nothing else. The block is not
+signed off (section 10). Latency, throughput and stall results are given in
+the Trembler-HRD measured results.
 
 1.1 Outline
 -----------

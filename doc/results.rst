@@ -1,0 +1,159 @@
+.. ============================================================================
+.. results.rst : measured latency, throughput and stall results
+.. ============================================================================
+
+=====================================
+Trembler-HRD measured results
+=====================================
+
+1 Measurements
+==============
+
+The latency, throughput and stall figures below come from the self-checking
+testbench, run on the RTL and on the gate-level netlists of run 006, and
+from the stall reach script on run 006's final database. The testbench
+drives the ports only, compares every output beat with the reference model
+and prints the figures of section 7.4 of the Trembler-HRD block
+specification. From commit ``b3a80db`` it also prints the latency of each
+beat class and the refused cycles of the ``stalls`` run.
+
+The table gives each measurement, its command from the project's root and
+what it ran on. ``BUILD`` is the build folder of run 006, which holds
+``1_synth.v`` and ``6_final.odb``.
+
+=====  ==============================================================  ==================================================
+Name   Command                                                         Design and bench
+=====  ==============================================================  ==================================================
+A      ``signoff run signoff/trembler_hrd.toml --only bench``          RTL of commit ``754e30d``, bench of commit
+       ``--out build/signoff/bench -j 3``                              ``b3a80db``, the twelve runs once each
+B      ``signoff run signoff/trembler_hrd.toml --only gatesim``        run 006's synthesized netlist and the netlist
+       ``-D build=BUILD --out build/signoff/gatesim -j 3``             written from its ``6_final.odb`` (the same as
+                                                                       its ``6_final.v``), bench of commit ``b3a80db``
+C      ``make check-stall-reach FINAL_ODB=BUILD/6_final.odb``          run 006's final database, script of commit
+                                                                       ``89ff493``
+=====  ==============================================================  ==================================================
+
+The gate-level check has no narrower selection than the whole check, so B
+ran all twelve runs on both netlists from three random starts and from all
+ones, and all 96 passed. Its cells have no delay and the SRAMs use the
+project's own models, so A and B compare cycle behaviour, and timing is
+left to the sign-off timing checks.
+
+2 Latency
+=========
+
+Latency is counted as in section 7.3 of the specification, from the edge
+that accepts the last sample beat that an output beat needs to the first
+edge at which the sink samples that beat's valid, with no stall. The
+``latency`` run has two whole passes, at the smallest width (``WB`` 4,
+12 row pairs) and at the largest (``WB`` 160, 3 row pairs), with the sink
+always ready and every one of its 2,112 output beats measured.
+
+The beats of each pass fall into the classes below. The upper row pairs are
+0 to ``H - 3``. The bottom row pairs, ``H - 2`` and ``H - 1``, are paced by
+the two repeated bottom rows. In each row pair the row start is the first
+beat, the row end the beat with ``m_out_tlast``, and the interior every
+other beat.
+
+The table gives the latency of each class. A and B gave the same range for
+every class, on the RTL, on both netlists and from every start.
+
+=======  ==============  ==========  =====  ======================
+Width    Row pairs       Class       Beats  Latency (cycles)
+=======  ==============  ==========  =====  ======================
+WB 4     upper (0-9)     row start   10     6
+WB 4     upper (0-9)     interior    140    4 to 10
+WB 4     upper (0-9)     row end     10     12
+WB 4     bottom (10-11)  row start   2      6
+WB 4     bottom (10-11)  interior    28     4 to 10
+WB 4     bottom (10-11)  row end     2      12
+WB 160   upper (0)       row start   1      6
+WB 160   upper (0)       interior    638    4 to 10
+WB 160   upper (0)       row end     1      12
+WB 160   bottom (1-2)    row start   2      6
+WB 160   bottom (1-2)    interior    1,276  4 to 10
+WB 160   bottom (1-2)    row end     2      12
+=======  ==============  ==========  =====  ======================
+
+The bound of 12 cycles is reached only at row ends, which wait for the
+nine half-beats unlocked by the last sample beat of a row, and interior
+beats take at most 10, as the specification's count gives. The row pairs
+paced by the repeated rows behave exactly like the others, so the bound
+holds over whole passes at both widths. The bound leaves no spare cycle.
+
+3 Throughput and pass gap
+=========================
+
+The table gives the figures that the testbench prints against their
+targets. A and all eight runs of each figure in B printed the same value.
+
+=========================  =============  ========  ====================================================
+Figure                     Target         Measured  Basis
+=========================  =============  ========  ====================================================
+``samples_per_kcycle``     5,940 or more  5,996     ``workload``, one pass at ``WB`` 160, 5,120 beats
+                                                    in 10,246 cycles
+``coded_per_lane_kcycle``  990 or more    995       ``dense``, 46,080 coded residuals over four lanes in
+                                                    11,570 cycles, output beats 1,280 to 5,119
+``pass_gap_cycles``        2,000 or less  344       ``passes``, five passes, each commit open before the
+                                                    pass ahead of it ends
+``latency_max_cycles``     12 or less     12        ``latency``, section 2
+=========================  =============  ========  ====================================================
+
+4 Stalls
+========
+
+4.1 Stall run
+-------------
+
+The ``stalls`` run has four passes (``WB`` 4, 13, 8 and 30), each with its
+own sink. The sink is ready at random half the time, then waits for valid
+before it accepts, then refuses one or two cycles at a time, and finally
+refuses 1, 4, 16 or 39 cycles at a time. The sources offer beats at random
+in the first and last passes and always in the other two. Every beat is compared with the model, and the
+testbench checks in every cycle that a refused beat stays on ``m_out``
+unchanged. The table gives the outcome. A runs with the first seed.
+The starts of B reseed the testbench's random draws, so the refusals differ
+between starts, while the start of all ones keeps the first seed.
+
+=========================  ======  ============  ===============  ======
+Design                     Start   Beats         Refused cycles   Result
+=========================  ======  ============  ===============  ======
+RTL (A)                    seed 1  1,028         1,617            pass
+both netlists (B)          seed 1  1,028         1,617            pass
+both netlists (B)          seed 2  1,028         1,708            pass
+both netlists (B)          seed 3  1,028         1,331            pass
+both netlists (B)          ones    1,028         1,617            pass
+=========================  ======  ============  ===============  ======
+
+4.2 Stall reach
+---------------
+
+The specification requires the registered output ready to reach every
+pipeline register, SRAM enable and both input readies in the next cycle,
+with no timing exception. The stall reach script (C) traced the four stall
+copies on run 006's final database at SS, with extracted parasitics and
+propagated clocks. The table gives its figures.
+
+=====================================  ===================================================
+Figure                                 Run 006 (C)
+=====================================  ===================================================
+targets reached                        295 of 295 (284 clock gates, 9 SRAMs, 2 readies)
+pipeline registers covered             8,083, each behind a reached clock gate or with the
+                                       stall at its input
+paths with a timing exception          none
+worst setup slack                      53.6 ps, at the enable of clock gate ``_153964_``
+=====================================  ===================================================
+
+The script does not report hold. The hold misses of run 006 lie on other
+paths, from ``scan_in[7]`` and, at FF, from the active kernel taps into the
+vertical pass. The slack at the nine SRAM targets rests on the SRAMs'
+typical-only view with a 10% derate and is an estimate.
+
+5 Not measured
+==============
+
+Latency was measured at ``WB`` 4 and 160 only, and only without stalls and
+with residuals decoded ahead, since the specification bounds no other case.
+No simulation with cell or wire delays was run. No netlist after run 006
+has been simulated, so a run with an ECO stage must repeat B, and C on its
+database.
