@@ -130,5 +130,5 @@ the model.
 | `flow/` | flow settings by stage and the project's Tcl hooks |
 | `scripts/` | the project's own sign-off scripts |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `doc/` | specification, interface, design review, sign-off scripts |
+| `doc/` | specification, interface, design review, sign-off scripts, [integration notes](doc/integration.rst), [measured results](doc/results.rst) |
 | `runs/` | table of flow runs, their records, report excerpts and the recorded sign-off figures |
