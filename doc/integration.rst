@@ -26,12 +26,12 @@ the Trembler-HRD measured results.
 1.1 Outline
 -----------
 
-The flow's floorplan stage sizes the core from the synthesized area at 52%
-starting utilization, an aspect ratio of 0.5 and a margin of 2 um, rounds
-the row count to a multiple of eight, and places the die around it with the
-same margin on every side. With the RTL frozen, the synthesized area and so
-the outline stay as below, which run 006's routed database confirms. Coordinates are in um from
-the die's lower left corner, which is the block's origin.
+The outline is frozen with the RTL. The flow's floorplan settings fix the
+die and core below, which give 52% starting utilization of cells and macros
+at about 2:1, with the row count a multiple of eight, and the locked limits
+hold the die area to 46,666 um2 at most. Run 006's routed database has the
+same outline. Coordinates are in um from the die's lower left corner, which
+is the block's origin.
 
 ==================  ===================  ===================================
 Item                Size (um)            Lower left to upper right (um)
@@ -363,7 +363,8 @@ SS in the functional mode, the hold miss on ``scan_in[7]`` at every corner,
 six scan ports (``scan_in[7]`` and five ``scan_out``) without a port buffer,
 and the port register of ``scan_out[3]`` outside the 50 ps spread at SS and
 TT. The causes are given in section 5 of the run 006 record (Run 006: clean
-checkout to sign-off). The flow gives every scan port a buffer from commit
-``b67151b`` on, but no complete run carries it yet. A later run with an ECO
+checkout to sign-off). Later flow commits give every scan port a buffer of
+its own, move port buffers beside their pins and keep a slew margin in
+repair, but no complete run carries them yet. A later run with an ECO
 stage on the routed database is to repair the misses, and its figures will
 replace the tables of sections 2.1, 7 and 9.
