@@ -330,16 +330,16 @@ specification's figures, in place of a characterized view.
 
 Run 006 ran the sign-off command on the final database in both modes at
 SS, TT and FF, and the project's own scripts. The table gives what each
-layout check covered and what it left out.
+check covered and what it left out.
 
 ===========  ==================================================  ==============================================
 Check        Covered in run 006                                  Not covered
 ===========  ==================================================  ==============================================
-DRC          the kit's KLayout deck, 258 rules, on 100 of the    the other 396 windows; 47,959 markers in 18
-             die's 496 windows of 10 um, no violation            rules that stock blocks also break, not judged;
-                                                                 the SRAMs as their abstracts only
-LVS          GDS metal and vias traced to every cell pin and     devices (the kit has no LVS deck); the SRAMs
-             all 455 ports, no open and no short                 as their abstracts only
+DRC          the flow's KLayout deck for the kit, 258 rules, on  the other 396 windows, and 47,959 markers in
+             100 of the die's 496 windows of 10 um, no           18 rules that stock blocks also break, not
+             violation                                           judged. The SRAMs as their abstracts only
+LVS          GDS metal and vias traced to every cell pin and     devices, since the kit has no LVS deck. The
+             all 455 ports, no open and no short                 SRAMs as their abstracts only
 Antenna      the flow's check at global routing, no violation    sign-off antenna check (the kit has no
                                                                  antenna rules, N/A)
 Equivalence  final against synthesized netlist with ``scan_en``  8 of 33,517 compare points rest on 20,000
