@@ -14,7 +14,7 @@ testbench, run on the RTL and on the gate-level netlists of run 006, and
 from the stall reach script on run 006's final database. The testbench
 drives the ports only, compares every output beat with the reference model
 and prints the figures of section 7.4 of the Trembler-HRD block
-specification. From commit ``1f6e410`` it also prints the latency of each
+specification. From commit ``6974704`` it also prints the latency of each
 beat class and the refused cycles of the ``stalls`` run.
 
 The table gives each measurement, its command from the project's root and
@@ -25,10 +25,10 @@ what it ran on. ``BUILD`` is the build folder of run 006, which holds
 Name   Command                                                         Design and bench
 =====  ==============================================================  ==================================================
 A      ``signoff run signoff/trembler_hrd.toml --only bench``          RTL of commit ``754e30d``, bench of commit
-       ``--out build/signoff/bench -j 3``                              ``1f6e410``, the twelve runs once each
+       ``--out build/signoff/bench -j 3``                              ``6974704``, the twelve runs once each
 B      ``signoff run signoff/trembler_hrd.toml --only gatesim``        run 006's synthesized netlist and the netlist
        ``-D build=BUILD --out build/signoff/gatesim -j 3``             written from its ``6_final.odb`` (the same as
-                                                                       its ``6_final.v``), bench of commit ``1f6e410``
+                                                                       its ``6_final.v``), bench of commit ``6974704``
 C      ``make check-stall-reach FINAL_ODB=BUILD/6_final.odb``          run 006's final database, script of commit
                                                                        ``89ff493``
 =====  ==============================================================  ==================================================
