@@ -80,7 +80,8 @@ proc hrd_mean_arrival {pins} {
   set sum   0.0
   set count 0
   foreach pin $pins {
-    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    # Bus brackets in register names would read as glob classes
+    set arrival [get_property [get_pins [string map {[ \\[ ] \\]} $pin]] arrival_max_rise]
     if {$arrival ne "" && $arrival < 1e10} {
       set sum [expr {$sum + $arrival}]
       incr count
