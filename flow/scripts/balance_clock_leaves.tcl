@@ -76,12 +76,17 @@ proc hrd_clock_leaves {} {
   return $leaves
 }
 
+# Database names carry some bus brackets escaped and some not, and the
+# timer reads either kind as a glob class, so every bracket is escaped once.
+proc hrd_sta_pin {name} {
+  return [get_pins [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]]
+}
+
 proc hrd_mean_arrival {pins} {
   set sum   0.0
   set count 0
   foreach pin $pins {
-    # Bus brackets in register names would read as glob classes
-    set arrival [get_property [get_pins [string map {[ \\[ ] \\]} $pin]] arrival_max_rise]
+    set arrival [get_property [hrd_sta_pin $pin] arrival_max_rise]
     if {$arrival ne "" && $arrival < 1e10} {
       set sum [expr {$sum + $arrival}]
       incr count
@@ -221,7 +226,7 @@ proc hrd_balance_clock_leaves {cell percentile tolerance rounds refresh} {
       set input [hrd_leaf_input $inst]
       lassign [$inst getLocation] x y
       incr inserted
-      insert_buffer -buffer_cell $cell -load_pins [get_pins $name/[[$input getMTerm] getName]] \
+      insert_buffer -buffer_cell $cell -load_pins [hrd_sta_pin $name/[[$input getMTerm] getName]] \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name clkdelay_$inserted -net_name clkdelay_net_$inserted
 
