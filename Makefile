@@ -128,6 +128,52 @@ images: final
 	  -rd image=doc/images/routed.png \
 	  -rd layers="20/0:#6f9fd8 30/0:#d88f6f 40/0:#7fbf7f 50/0:#c8a0d8 60/0:#d8c86f 70/0:#8fd0d0"
 
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# The views are written from the database after the ECO. VIEWS_FROM names
+# another stem (such as a routed run's 6_final), and eco is then not run.
+VIEWS_FROM    ?= $(BUILD_DIR)/7_eco
+VIEWS_DIR     ?= $(BUILD_DIR)/views
+VIEWS_THREADS := 4
+VIEWS_OPENROAD = FLOW_HOME=$(FLOW_HOME) openroad -no_splash -no_init -threads $(VIEWS_THREADS) -exit
+RELEASED      := views/trembler_hrd.lef views/trembler_hrd_func_ss.lib views/trembler_hrd_func_ff.lib
+
+.PHONY: views release-views
+
+views: $(if $(filter $(BUILD_DIR)/7_eco,$(VIEWS_FROM)),eco)
+	@for view in odb gds v spef; do \
+	  test -f $(VIEWS_FROM).$$view || { echo "views: no $(VIEWS_FROM).$$view"; exit 1; }; \
+	done
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/model
+	cp $(VIEWS_FROM).gds $(VIEWS_DIR)/trembler_hrd.gds
+	cp $(VIEWS_FROM).v $(VIEWS_DIR)/trembler_hrd.v
+	for mode in func shift; do \
+	  HRD_ODB=$(VIEWS_FROM).odb HRD_SPEF=$(VIEWS_FROM).spef HRD_SDC=$(HRD_ROOT)/constraints/trembler_hrd.sdc \
+	    HRD_MODE=$$mode HRD_OUT=$(VIEWS_DIR)/trembler_hrd_$$mode.sdc \
+	    $(VIEWS_OPENROAD) flow/scripts/write_mode_sdc.tcl > $(VIEWS_DIR)/model/sdc_$$mode.log 2>&1 || \
+	    { tail -5 $(VIEWS_DIR)/model/sdc_$$mode.log; exit 1; }; \
+	done
+	# The models are written from the functional SDC without its drivers.
+	sed '/^set_driving_cell /d' $(VIEWS_DIR)/trembler_hrd_func.sdc > $(VIEWS_DIR)/model/trembler_hrd_func_model.sdc
+	for corner in SS FF; do \
+	  suffix=$$(echo $$corner | tr A-Z a-z); \
+	  HRD_ODB=$(VIEWS_FROM).odb HRD_CORNER=$$corner HRD_SDC=$(VIEWS_DIR)/model/trembler_hrd_func_model.sdc \
+	    HRD_SPEF_OUT=$(VIEWS_DIR)/trembler_hrd_$$suffix.spef HRD_LIB_OUT=$(VIEWS_DIR)/trembler_hrd_func_$$suffix.lib \
+	    $(VIEWS_OPENROAD) flow/scripts/write_timing_views.tcl > $(VIEWS_DIR)/model/model_$$suffix.log 2>&1 || \
+	    { tail -5 $(VIEWS_DIR)/model/model_$$suffix.log; exit 1; }; \
+	done
+	HRD_ODB=$(VIEWS_FROM).odb HRD_LEF_OUT=$(VIEWS_DIR)/trembler_hrd.lef HRD_NETLIST_OUT=$(VIEWS_DIR)/trembler_hrd_power.v \
+	  $(VIEWS_OPENROAD) flow/scripts/write_abstract.tcl > $(VIEWS_DIR)/model/abstract.log 2>&1 || \
+	  { tail -5 $(VIEWS_DIR)/model/abstract.log; exit 1; }
+	ls -l $(VIEWS_DIR)
+
+# The abstract and the models are committed under views/, and the sign-off
+# run compares them with the ones just built.
+release-views:
+	cp $(addprefix $(VIEWS_DIR)/,$(notdir $(RELEASED))) views/
+
 # The whole sign-off: the flow to GDS, the sign-off command on its own
 # folder, and the project's own check scripts (four-state alone where no
 # other script target exists). Every step runs, and the target fails if
@@ -244,3 +290,4 @@ check-clock-tree:
 check-stall-reach:
 	HRD_ODB=$(FINAL_ODB) HRD_SDC=$(CHECK_SDC) FLOW_HOME=$(FLOW_HOME) \
 	  $(CHECK_OPENROAD) scripts/check_stall_reach.tcl
+
