@@ -16,6 +16,17 @@ synth = "$build/1_synth.v"
 odb   = "$build/6_final.odb"
 gds   = "$build/6_final.gds"
 
+# ---------------------------------------------------------------- released views
+# make views writes these under $build/views/, and make release-views
+# copies them here.
+[[rebuilt]]
+committed = "views/*.lef"
+built     = "$build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "$build/views/*.lib"
+
 # ---------------------------------------------------------------- modes
 # One SDC serves both modes; SIGNOFF_MODE selects the clocks and the case
 # analysis on scan_en.
