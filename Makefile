@@ -261,7 +261,7 @@ CHECK_THREADS  ?= 2
 CHECK_OPENROAD := openroad -no_splash -no_init -threads $(CHECK_THREADS) -exit
 
 CHECKS := check-four-state check-scan-shift check-vt-share check-utilization \
-          check-clock-tree check-stall-reach
+          check-clock-tree check-stall-reach check-models
 
 .PHONY: check-scripts $(CHECKS)
 
@@ -291,3 +291,16 @@ check-stall-reach:
 	HRD_ODB=$(FINAL_ODB) HRD_SDC=$(CHECK_SDC) FLOW_HOME=$(FLOW_HOME) \
 	  $(CHECK_OPENROAD) scripts/check_stall_reach.tcl
 
+# The models in the views folder, against the database they were written from
+MODEL_DIR ?= $(VIEWS_DIR)
+MODEL_ODB ?= $(VIEWS_FROM).odb
+
+check-models:
+	status=0; \
+	for corner in SS FF; do \
+	  suffix=$$(echo $$corner | tr A-Z a-z); \
+	  HRD_ODB=$(MODEL_ODB) HRD_MODEL=$(MODEL_DIR)/trembler_hrd_func_$$suffix.lib HRD_CORNER=$$corner \
+	    HRD_OUT=$(CHECK_DIR)/models FLOW_HOME=$(FLOW_HOME) \
+	    $(CHECK_OPENROAD) scripts/check_models.tcl || status=1; \
+	done; \
+	exit $$status
