@@ -163,6 +163,11 @@ views: $(if $(filter $(BUILD_DIR)/7_eco,$(VIEWS_FROM)),eco)
 	    HRD_SPEF_OUT=$(VIEWS_DIR)/trembler_hrd_$$suffix.spef HRD_LIB_OUT=$(VIEWS_DIR)/trembler_hrd_func_$$suffix.lib \
 	    $(VIEWS_OPENROAD) flow/scripts/write_timing_views.tcl > $(VIEWS_DIR)/model/model_$$suffix.log 2>&1 || \
 	    { tail -5 $(VIEWS_DIR)/model/model_$$suffix.log; exit 1; }; \
+	  HRD_ODB=$(VIEWS_FROM).odb HRD_CORNER=$$corner HRD_SPEF=$(VIEWS_DIR)/trembler_hrd_$$suffix.spef \
+	    HRD_LIB=$(VIEWS_DIR)/trembler_hrd_func_$$suffix.lib \
+	    $(VIEWS_OPENROAD) flow/scripts/fold_model_derates.tcl > $(VIEWS_DIR)/model/fold_$$suffix.log 2>&1 || \
+	    { tail -5 $(VIEWS_DIR)/model/fold_$$suffix.log; exit 1; }; \
+	  grep '^fold_model_derates:' $(VIEWS_DIR)/model/fold_$$suffix.log; \
 	done
 	HRD_ODB=$(VIEWS_FROM).odb HRD_LEF_OUT=$(VIEWS_DIR)/trembler_hrd.lef HRD_NETLIST_OUT=$(VIEWS_DIR)/trembler_hrd_power.v \
 	  $(VIEWS_OPENROAD) flow/scripts/write_abstract.tcl > $(VIEWS_DIR)/model/abstract.log 2>&1 || \

@@ -73,6 +73,6 @@ foreach pattern {{cell \("trembler_hrd"\)} {timing_type : setup_rising} {timing_
 
 set output [open $::env(HRD_LIB_OUT) w]
 puts $output "/* [file tail $::env(HRD_LIB_OUT)]: mode func, corner $corner, written by make views\
-  (flow/scripts/write_timing_views.tcl) */"
+  (flow/scripts/write_timing_views.tcl, then flow/scripts/fold_model_derates.tcl) */"
 puts -nonewline $output $model
 close $output
