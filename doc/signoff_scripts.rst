@@ -42,6 +42,9 @@ Script                      Make target          Check and bound                
                                                  enable and both readies, with no timing
                                                  exception, and no negative setup slack
                                                  once routed
+``check_models.tcl``        check-models         each Liberty model within 10 ps of the    margin derived in section 2.5
+                                                 flat extracted block on every port arc,
+                                                 at SS and FF
 ==========================  ===================  ========================================  ====================================
 
 2 What each script counts
@@ -104,6 +107,36 @@ The worst setup slack is reported, and it fails the check once the database
 is routed. A routed database is extracted with the kit's rules and a placed
 one gets placement estimates.
 
+2.5 Models against layout
+-------------------------
+
+The script reads the model of one corner and the database it was written
+from (``MODEL_DIR`` and ``MODEL_ODB``, by default the views folder and the
+database after the ECO). The flat side is extracted afresh with the kit's
+rules. Both clocks start at their ports at time 0, every other port is
+given a delay of 0 from its clock, the outputs carry the SDC's 4 fF, and
+``scan_en`` is held at 0. Both sides get the sign-off derates on cells and
+nets, and the SRAMs their 10%, which the model side does not contain.
+Paths between the two clocks are left out, because the block bounds its
+crossings inside. The script then runs itself in ``sta`` on the model
+alone, instanced in a wrapper with the block's ports, under the same
+constraints. For each port and edge it compares setup and hold slack at
+the inputs and the longest and shortest clock to output at the outputs.
+Insertion is compared without derates, as the earliest and latest clock
+arrival at the registers and SRAMs against the model's tree path arcs.
+An input that reaches no pin (``s_base_tdata[127:120]``) has no path and
+is skipped on both sides.
+
+The margin is 10 ps on every arc, or 1% of the core clock period. The
+model's output tables are interpolated in load, and where a table starts
+above the 4 fF port load it is extrapolated. That gave up to 7.5 ps on
+run 006 (``scan_out[5]``, whose table starts at 11.52 fF), so a tighter
+bound would fail on table error alone. On the same run the dropped
+derates moved input arcs by up to 40.6 ps and the missing short paths
+moved early clock to output by up to 292 ps.
+An arc found on one side only fails the check, as does a missing
+``sta``, database, model or arc section.
+
 3 Failure on bad inputs
 =======================
 
@@ -135,6 +168,14 @@ Script                      Bad input                                           
 ``check_floorplan.tcl``     settings with ``DIE_AREA`` 310 um wide               FAIL, DIE_AREA is not the frozen outline
 ``check_floorplan.tcl``     floorplan database of run 006 with its die           FAIL, die area 0 0 310 153.36 is not the frozen
                             widened to 310 um                                    outline (and every east pin off the edge)
+``check_models.tcl``        copy of the run 006 SS model with the setup of       FAIL, 1 arc beyond 10 ps, ``s_base_tdata[5]`` off
+                            ``s_base_tdata[5]`` (rise) 30 ps smaller             by 30.00 ps
+``check_models.tcl``        copy of the run 006 FF model with its                FAIL, the model has no hold_rising arcs
+                            ``hold_rising`` arcs renamed
+``check_models.tcl``        ``PATH`` without ``sta``                             FAIL, sta is not installed
+``check_models.tcl``        models as ``write_timing_model`` wrote them for      FAIL at SS, input setup up to 40.6 ps and hold up to
+                            run 006, before the derates and the shortest         33.9 ps off, shortest clock to output up to
+                            paths were folded in                                 292.0 ps off; FAIL at FF, 26.6, 21.5 and 194.5 ps
 ==========================  ===================================================  ===================================================
 
 On the floorplan database of run 006, made with ``CORE_UTILIZATION`` 52,
@@ -239,3 +280,27 @@ The core_clk sinks include the nine SRAM clock pins, which arrive first
 (``u_line_ram_2``). The latest sink is a register of ``u_vfilter`` behind a
 cloned clock gate, the branch that also launches the worst setup path of
 the sign-off run.
+
+7 Results of the model check
+============================
+
+``make check-models`` ran on the models that ``make views`` wrote from the
+final database of run 006, against that database. It passed at both
+corners. The table gives the number of arcs compared and the worst
+difference, model minus flat, with its port.
+
+======================  ======  =====  ================================  ================================
+Arcs                    Count   Unit   SS                                FF
+======================  ======  =====  ================================  ================================
+input setup             566     ps     0.00 (``ring_in_data[12]``)       0.00 (``ring_in_data[2]``)
+input hold              566     ps     0.00 (``s_bits_tdata[54]``)       0.00 (``s_bits_tdata[28]``)
+clock to output, late   302     ps     6.96 (``scan_out[5]``, fall)      7.52 (``scan_out[5]``, fall)
+clock to output, early  302     ps     -6.30 (``scan_out[5]``, fall)     -6.80 (``scan_out[5]``, fall)
+insertion               8       ps     0.00                              0.00
+======================  ======  =====  ================================  ================================
+
+The input arcs agree by construction once the derates are folded in,
+because the fold measures the same flat slacks. Before the fold, with the
+derates off on both sides, they agreed within 0.01 ps at SS, which shows
+that ``write_timing_model`` itself matches the flat block there; this was
+not run at FF.

@@ -1,0 +1,90 @@
+.. ============================================================================
+.. handoff_views.rst : views of the block for chip integration
+.. ============================================================================
+
+=====================================
+Trembler-HRD hand-off views
+=====================================
+
+1 Views
+=======
+
+The block is handed to chip integration as the views below. ``make views``
+writes them into ``build/trembler_hrd/views/`` from the database after the
+ECO (``7_eco``). ``VIEWS_FROM`` names another database stem, and the ECO
+stage is then not run. Every openroad session of the target runs on four
+threads, and each Liberty model is written in a session with its corner
+alone loaded. The abstract and the two models are also committed under
+``views/``, copied there by ``make release-views``, and the sign-off run
+checks that they equal the ones just built.
+
+The table lists the views with their sizes as written from the final
+database of run 006.
+
+==============================  ======================================  ============  ==========
+File                            Content                                 Size (bytes)  Committed
+==============================  ======================================  ============  ==========
+``trembler_hrd.gds``            layout with fill, the final GDS         135,497,292   no
+``trembler_hrd.lef``            abstract: outline, pins, obstructions   74,123        yes
+``trembler_hrd_func_ss.lib``    timing model, mode func, SS             490,980       yes
+``trembler_hrd_func_ff.lib``    timing model, mode func, FF             489,862       yes
+``trembler_hrd.v``              final netlist                           11,832,220    no
+``trembler_hrd_power.v``        final netlist with supply pins          14,822,842    no
+``trembler_hrd_ss.spef``        extracted parasitics, SS                163,362,759   no
+``trembler_hrd_ff.spef``        extracted parasitics, FF                163,362,759   no
+``trembler_hrd_func.sdc``       constraints of mode func                340,423       no
+``trembler_hrd_shift.sdc``      constraints of mode shift               340,036       no
+==============================  ======================================  ============  ==========
+
+2 Abstract
+==========
+
+The outline is 304.29 x 153.36 um. The 453 signal pins lie on the block
+edge on M4 (east and west) and M5 (north and south). The power grid makes
+its M9 straps the supply pins: 14 straps of VDD and 14 of VSS, each 1.6 um
+wide at a pitch of 21.6 um, running north to south over the core. The
+abstract covers M1 to M8 whole with obstructions. M9 gets none, because
+the straps are the only M9 shapes of the block and an obstruction over
+the whole layer would bury the supply pins; the script stops if any other
+M9 supply shape is found. The netlist with supply pins leaves out taps,
+fill and decaps, as the final netlist does.
+
+3 Timing models
+===============
+
+Each model is written by ``write_timing_model`` from the functional SDC
+without ``set_driving_cell``, on a fresh extraction of the database. The
+tool leaves out ``set_timing_derate`` and gives each output the arc of
+its longest path only, so two changes are made to its output from flat
+timing of the same corner:
+
+* the setup and hold values of each input edge carry what the sign-off
+  derates (5% on cells and nets, 10% on the SRAMs) cost that path, since a
+  top can derate the model's delays but not its timing checks, and
+* each output has a second clock to output arc for its shortest path,
+  marked with ``sdf_cond : "early"``, which the timer uses for early
+  arrivals only.
+
+Delay arcs and the insertion delay (``min_clock_tree_path`` and
+``max_clock_tree_path`` of ``core_clk`` and ``ring_clk``) stay without
+derates, and the top must derate the instance as it derates its own cells.
+The models carry no clock uncertainty. Note that the ``area`` attribute
+(24,962 um2) is the cell area, not the outline, and that ``VDD`` and
+``VSS`` appear as input pins without arcs.
+
+``make check-models`` times each model and the flat block at its corner
+on the same port arcs and fails beyond 10 ps. The method and the results
+on run 006 are in the sign-off scripts document, section 2.5.
+
+4 Constraints and parasitics
+============================
+
+Each mode SDC is the project SDC as the timer holds it after sourcing in
+that mode with the clock tree built, and it sources nothing. The port
+delays count from the clock pin of one register, the one nearest the mean
+clock arrival at both SS and FF, which is written out by name
+(``u_line_store.window_words_q[444]`` for ``core_clk`` and
+``u_config.shadow_symbols_q[103]`` for ``ring_clk`` in run 006). The
+crossing bounds name their endpoint pins one by one. The kit has one set
+of extraction rules, so the SS and FF parasitics hold the same
+extraction.

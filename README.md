@@ -114,7 +114,10 @@ took 3 hours 20 minutes in run 006: 2 hours 50 minutes to GDS, 1 hour
 command and 8 for the scripts. It ends with status 1 when the sign-off
 command fails or a script does.
 `make signoff SIGNOFF_FLAGS=--record` writes the run's figures to
-`runs/signoff.csv`, against which later runs are compared. `make images`
+`runs/signoff.csv`, against which later runs are compared. `make views`
+writes the hand-off views (GDS, abstract, timing models at SS and FF,
+netlists, SPEF and one SDC a mode) from the database after the ECO, and
+`make check-models` times the models against the flat block. `make images`
 draws the routed layout and `make cases` regenerates the bench cases from
 the model.
 
@@ -130,5 +133,6 @@ the model.
 | `flow/` | flow settings by stage and the project's Tcl hooks |
 | `scripts/` | the project's own sign-off scripts |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `doc/` | specification, interface, design review, sign-off scripts, [integration notes](doc/integration.rst), [measured results](doc/results.rst) |
+| `views/` | released abstract LEF and timing models, written by `make views` |
+| `doc/` | specification, interface, design review, sign-off scripts, [hand-off views](doc/handoff_views.rst), [integration notes](doc/integration.rst), [measured results](doc/results.rst) |
 | `runs/` | table of flow runs, their records, report excerpts and the recorded sign-off figures |
