@@ -85,6 +85,24 @@ delays count from the clock pin of one register, the one nearest the mean
 clock arrival at both SS and FF, which is written out by name
 (``u_line_store.window_words_q[444]`` for ``core_clk`` and
 ``u_config.shadow_symbols_q[103]`` for ``ring_clk`` in run 006). The
-crossing bounds name their endpoint pins one by one. The kit has one set
+crossing bounds name their endpoint pins one by one.
+
+Timed at SS on the run 006 database and SPEF, the two SDCs gave the
+figures below against the project SDC, which picks its reference
+register for the loaded corner alone. The setup difference is a port path
+(``m_out_tready`` to ``stall_west_q``), whose reference register arrives
+at another time.
+
+=====  ======================  ====================  ====================
+Mode   Figure                  Project SDC (ps)      Hand-off SDC (ps)
+=====  ======================  ====================  ====================
+func   worst setup slack       -67.59                -69.04
+func   worst hold slack        -41.22                -41.19
+func   setup TNS               -11,943.5             -11,996.3
+shift  worst setup slack       848.51                848.51
+shift  worst hold slack        -28.11                -28.26
+=====  ======================  ====================  ====================
+
+FF was not timed this way. The kit has one set
 of extraction rules, so the SS and FF parasitics hold the same
 extraction.
