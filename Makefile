@@ -119,14 +119,25 @@ final: route
 	    cp $(RESULTS)/6_final.$$view $(BUILD_DIR)/6_final.$$view || exit 1; \
 	  done)
 
-# Picture of the routed layout for the documents: the signal layers M2 to
-# M7 of the final GDS.
-.PHONY: images
-images: final
-	mkdir -p doc/images
-	klayout -zz -r flow/scripts/layout_image.py -rd layout=$(BUILD_DIR)/6_final.gds \
-	  -rd image=doc/images/routed.png \
-	  -rd layers="20/0:#6f9fd8 30/0:#d88f6f 40/0:#7fbf7f 50/0:#c8a0d8 60/0:#d8c86f 70/0:#8fd0d0"
+# Layout picture for the documents: macros, cells coloured by unit, clock
+# tree and pins of one database. A missing database fails the target.
+# check-floorplan gives ODB its own default, so only an ODB from the
+# command line or the environment replaces the ECO database here.
+PICTURE_ODB    := $(if $(filter command line environment,$(origin ODB)),$(ODB),$(BUILD_DIR)/7_eco.odb)
+IMAGE          ?= doc/images/layout.png
+PICTURE_TITLE  ?= $(notdir $(PICTURE_ODB))
+PICTURE_BOXES  := $(BUILD_DIR)/picture/boxes.txt
+
+.PHONY: picture
+picture:
+	@test -f $(PICTURE_ODB) || { echo "picture: no database $(PICTURE_ODB)"; exit 1; }
+	rm -f $(PICTURE_BOXES) $(IMAGE)
+	mkdir -p $(dir $(PICTURE_BOXES)) $(dir $(IMAGE))
+	HRD_ODB=$(PICTURE_ODB) HRD_BOXES=$(PICTURE_BOXES) \
+	  openroad -no_splash -no_init -threads 2 -exit scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r scripts/layout_picture.py \
+	  -rd boxes=$(PICTURE_BOXES) -rd image=$(IMAGE) -rd title="$(PICTURE_TITLE)"
+	@test -s $(IMAGE) || { echo "picture: no image $(IMAGE)"; exit 1; }
 
 # ============================================================================
 # Hand-off views

@@ -9,12 +9,13 @@ canonical prefix-coded bitstream. It runs at 1.0 GHz on `core_clk` and
 produces six samples per cycle, and its kernel, code table and pass geometry
 load over a 16-bit register ring on the asynchronous 100 MHz `ring_clk`.
 
-![Routed layout, run 006](doc/images/routed.png)
+![Layout of run 006, cells coloured by unit](doc/images/layout.png)
 
-*Routed layout of run 006 (flow commit `dada577`, RTL commit `754e30d`),
-layers M2 to M7 of `6_final.gds`: SRAM obstructions blue on M2, signal
-wires in the layer colours, the M6 and M7 supply straps yellow and cyan.
-Made by `make images`.*
+*Layout of run 006 (flow commit `dada577`, RTL commit `754e30d`), drawn
+from its `6_final.odb`: the nine SRAM macros outlined, registers solid in
+the colour of their unit, other logic pale in the colour of the registers
+it connects to, clock buffers and gates black, signal pins red on the die
+edge. Made by `make picture ODB=.../6_final.odb`.*
 
 ## Targets and results
 
@@ -117,9 +118,9 @@ command fails or a script does.
 `runs/signoff.csv`, against which later runs are compared. `make views`
 writes the hand-off views (GDS, abstract, timing models at SS and FF,
 netlists, SPEF and one SDC a mode) from the database after the ECO, and
-`make check-models` times the models against the flat block. `make images`
-draws the routed layout and `make cases` regenerates the bench cases from
-the model.
+`make check-models` times the models against the flat block. `make picture`
+draws the layout of `7_eco.odb` (another database with `ODB=`), and
+`make cases` regenerates the bench cases from the model.
 
 ## Contents
 
