@@ -33,11 +33,11 @@ UNIT_COLOURS = [
     ("u_vfilter",        "#006d2c"),
     ("u_hfilter",        "#74c476"),
     ("u_correct",        "#d62728"),
+    ("u_resid_store",    "#ff7f0e"),
     ("g_lane[0].u_lane", "#08519c"),
     ("g_lane[1].u_lane", "#3182bd"),
     ("g_lane[2].u_lane", "#6baed6"),
     ("g_lane[3].u_lane", "#9ecae1"),
-    ("u_resid_store",    "#ff7f0e"),
     ("u_pack",           "#ffbb78"),
     ("top level",        "#c7c7c7"),
 ]
@@ -71,14 +71,17 @@ def pale(colour):
 
 
 # ---------------------------------------------------------------- read boxes
-outline = {}
-insts   = {}
-nets    = []
-pins    = []
+per_micron = 0
+outline    = {}
+insts      = {}
+nets       = []
+pins       = []
 for line in open(boxes_file):
     fields = line.split()
     kind   = fields[0]
-    if kind in ("die", "core"):
+    if kind == "units":
+        per_micron = int(fields[1])
+    elif kind in ("die", "core"):
         outline[kind] = list(map(int, fields[1:5]))
     elif kind in ("macro", "register", "clock", "cell"):
         insts[int(fields[1])] = (kind, list(map(int, fields[2:6])), fields[6])
@@ -89,8 +92,8 @@ for line in open(boxes_file):
     else:
         fail("unknown line: " + line.strip())
 
-if "die" not in outline or not insts:
-    fail("no die or no instances in " + boxes_file)
+if not per_micron or "die" not in outline or not insts:
+    fail("no units, die or instances in " + boxes_file)
 
 # ---------------------------------------------------------------- units
 # Registers keep their module path after flattening. Every other cell takes
@@ -121,6 +124,10 @@ while frontier:
     for number, count in votes.items():
         label[number] = count.most_common(1)[0][0]
     frontier = set(votes)
+
+cells = [number for number, inst in insts.items() if inst[0] == "cell"]
+print("layout_picture: %d of %d cells joined to a unit"
+      % (sum(number in label for number in cells), len(cells)))
 
 units   = sorted(set(label.values()))
 known   = dict(UNIT_COLOURS)
@@ -196,6 +203,7 @@ painter.setBrush(pya.QBrush(pya.Qt.NoBrush))
 
 # ---------------------------------------------------------------- pins
 # A tick leaves the die edge nearest the pin.
+painter.setRenderHint(pya.QPainter.Antialiasing, False)
 painter.setPen(pya.QPen(pya.QBrush(pya.QColor(PIN)), 1.2))
 for box in pins:
     centre_x = (box[0] + box[2]) / 2
@@ -219,13 +227,15 @@ painter.setFont(pya.QFont(FONT, 8))
 top    = MARGIN + die_h + MARGIN + 4
 column = (WIDTH - 2 * MARGIN) / 4
 painter.setPen(pya.QColor("#000000"))
+size = "die %.2f x %.2f um" % ((die_x1 - die_x0) / per_micron,
+                               (die_y1 - die_y0) / per_micron)
 painter.drawText(pya.QPointF(MARGIN, top + 8),
-                 (title_text + "   " if title_text else "") +
-                 "solid: registers of the unit, pale: logic joined to them by nets")
+                 ", ".join(filter(None, [title_text, size])) +
+                 "    solid: registers of the unit, pale: logic joined to them by nets")
 
 entries = [(unit, colours[unit], True) for unit in colours]
 entries.append(("clock buffers and gates", pya.QColor(CLOCK), False))
-entries.append(("macro", pya.QColor(MACRO_FILL), False))
+entries.append(("SRAM macro", pya.QColor(MACRO_FILL), False))
 entries.append(("signal pin", pya.QColor(PIN), False))
 for index, (text, colour, split) in enumerate(entries):
     x = MARGIN + (index // rows) * column
@@ -237,7 +247,7 @@ for index, (text, colour, split) in enumerate(entries):
         painter.fillRect(pya.QRectF(x, y - 9, 20, 12), colour)
     if split:
         painter.fillRect(pya.QRectF(x + 10, y - 9, 10, 12), pale(colour))
-    if text == "macro":
+    if text == "SRAM macro":
         painter.setPen(pya.QPen(pya.QBrush(pya.QColor(MACRO_LINE)), 1))
         painter.drawRect(pya.QRectF(x, y - 9, 20, 12))
     painter.setPen(pya.QColor("#000000"))
@@ -252,7 +262,7 @@ table += [pale(colour).rgb for colour in colours.values()]
 table += [pya.QColor(name).rgb for name in
           (CLOCK, MACRO_FILL, MACRO_LINE, PIN, DIE_LINE, CORE_LINE)]
 table += [pya.QColor(level, level, level).rgb for level in range(0, 256, 8)]
-table += [pya.QColor("#ffffff").rgb, pya.QColor("#f08080").rgb]
+table += [pya.QColor("#ffffff").rgb]
 picture = picture.convertToFormat(pya.QImage.Format_Indexed8, table,
                                   pya.Qt.ThresholdDither | pya.Qt.AvoidDither)
 if not picture.save(image_file, "PNG"):

@@ -13,6 +13,7 @@ proc corners {box} {
 }
 
 # ---------------------------------------------------------------- outline
+puts $out "units [$block getDbUnitsPerMicron]"
 puts $out "die [corners [$block getDieArea]]"
 puts $out "core [corners [$block getCoreArea]]"
 
