@@ -58,6 +58,9 @@ GROUTE_INPUTS    := $(SETTINGS) $(TIMING) flow/route.mk flow/scripts/post_global
 ROUTE_INPUTS     := $(SETTINGS) flow/route.mk
 FINAL_INPUTS     := $(SETTINGS) $(TIMING) flow/final.mk flow/scripts/pre_final_report.tcl \
                     flow/scripts/final_corners.tcl flow/scripts/corner_slack.tcl
+ECO_INPUTS       := $(SETTINGS) $(TIMING) flow/final.mk flow/scripts/eco.tcl flow/scripts/eco_route.tcl \
+                    flow/scripts/corner_slack.tcl scripts/timing_session.tcl \
+                    flow/scripts/pre_final_report.tcl flow/scripts/final_corners.tcl
 
 # A stage reruns when the sha256 of its inputs differs from the stamp beside
 # its result, never because of file dates. Arguments: stage, stamp of the
@@ -74,7 +77,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts global-route route final ci-place check-floorplan region-density clean-flow
+.PHONY: synth floorplan place cts global-route route final eco ci-place check-floorplan region-density clean-flow
 
 synth:
 	$(call run_stage,synth,/dev/null,$(SYNTH_INPUTS),$(BUILD_DIR)/1_synth.odb, \
@@ -119,11 +122,17 @@ final: route
 	    cp $(RESULTS)/6_final.$$view $(BUILD_DIR)/6_final.$$view || exit 1; \
 	  done)
 
+# Sign-off, the check scripts, the views and the picture read the database
+# after the ECO. FINAL_STEM=6_final takes the routed database as it left
+# the flow, and the ECO stage is then not run.
+FINAL_STEM  ?= 7_eco
+FINAL_STAGE := $(if $(filter 7_eco,$(FINAL_STEM)),eco,final)
+
 # Layout picture for the documents: macros, cells coloured by unit, clock
 # tree and pins of one database. A missing database fails the target.
 # check-floorplan gives ODB its own default, so only an ODB from the
 # command line or the environment replaces the ECO database here.
-PICTURE_ODB    := $(if $(filter command line environment,$(origin ODB)),$(ODB),$(BUILD_DIR)/7_eco.odb)
+PICTURE_ODB    := $(if $(filter command line environment,$(origin ODB)),$(ODB),$(BUILD_DIR)/$(FINAL_STEM).odb)
 IMAGE          ?= doc/images/layout.png
 PICTURE_TITLE  ?= $(notdir $(PICTURE_ODB))
 PICTURE_BOXES  := $(BUILD_DIR)/picture/boxes.txt
@@ -139,13 +148,13 @@ picture:
 	  -rd boxes=$(PICTURE_BOXES) -rd image=$(IMAGE) -rd title="$(PICTURE_TITLE)"
 	@test -s $(IMAGE) || { echo "picture: no image $(IMAGE)"; exit 1; }
 
-# ============================================================================
+# =====================================================================
 # Hand-off views
 # ============================================================================
 
-# The views are written from the database after the ECO. VIEWS_FROM names
-# another stem (such as a routed run's 6_final), and eco is then not run.
-VIEWS_FROM    ?= $(BUILD_DIR)/7_eco
+# The views are written from the final database (FINAL_STEM). VIEWS_FROM
+# may name another routed run's stem, and no stage is then run.
+VIEWS_FROM    ?= $(BUILD_DIR)/$(FINAL_STEM)
 VIEWS_DIR     ?= $(BUILD_DIR)/views
 VIEWS_THREADS := 4
 VIEWS_OPENROAD = FLOW_HOME=$(FLOW_HOME) openroad -no_splash -no_init -threads $(VIEWS_THREADS) -exit
@@ -153,7 +162,7 @@ RELEASED      := views/trembler_hrd.lef views/trembler_hrd_func_ss.lib views/tre
 
 .PHONY: views release-views
 
-views: $(if $(filter $(BUILD_DIR)/7_eco,$(VIEWS_FROM)),eco)
+views: $(if $(filter $(BUILD_DIR)/$(FINAL_STEM),$(VIEWS_FROM)),$(FINAL_STAGE))
 	@for view in odb gds v spef; do \
 	  test -f $(VIEWS_FROM).$$view || { echo "views: no $(VIEWS_FROM).$$view"; exit 1; }; \
 	done
@@ -190,6 +199,25 @@ views: $(if $(filter $(BUILD_DIR)/7_eco,$(VIEWS_FROM)),eco)
 release-views:
 	cp $(addprefix $(VIEWS_DIR)/,$(notdir $(RELEASED))) views/
 
+# The ECO repairs the routed database in a flow variant of its own, whose
+# final report and GDS then run as in the base flow. The detailed route has
+# a session of its own, without the timer, since it needs as much memory as
+# the flow's own detailed route.
+ECO_RESULTS := $(WORK_DIR)/results/asap7/trembler_hrd/eco
+
+eco: final
+	$(call run_stage,eco,$(BUILD_DIR)/final.sha256,$(ECO_INPUTS),$(BUILD_DIR)/7_eco.gds, \
+	  $(ORFS) FLOW_VARIANT=eco HRD_ECO_ODB=$(BUILD_DIR)/6_final.odb \
+	    RUN_SCRIPT=$(HRD_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_1_eco run && \
+	  $(ORFS) FLOW_VARIANT=eco \
+	    RUN_SCRIPT=$(HRD_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=7_2_eco_route run && \
+	  cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && \
+	  $(ORFS) FLOW_VARIANT=eco do-6_report && \
+	  $(ORFS) FLOW_VARIANT=eco do-gds && \
+	  for view in odb gds v sdc spef def; do \
+	    cp $(ECO_RESULTS)/6_final.$$view $(BUILD_DIR)/7_eco.$$view || exit 1; \
+	  done)
+
 # The whole sign-off: the flow to GDS, the sign-off command on its own
 # folder, and the project's own check scripts (four-state alone where no
 # other script target exists). Every step runs, and the target fails if
@@ -199,9 +227,9 @@ SIGNOFF_OUT   ?= build/signoff/trembler_hrd
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
-signoff: final
+signoff: $(FINAL_STAGE) views
 	status=0; \
-	signoff run signoff/trembler_hrd.toml -D build=$(patsubst $(HRD_ROOT)/%,%,$(BUILD_DIR)) \
+	signoff run signoff/trembler_hrd.toml -D build=$(patsubst $(HRD_ROOT)/%,%,$(BUILD_DIR)) -D final=$(FINAL_STEM) \
 	  --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	if $(MAKE) -n check-scripts >/dev/null 2>&1; then \
 	  $(MAKE) --no-print-directory -k check-scripts || status=1; \
@@ -270,7 +298,7 @@ ci: test four-state early
 # on the final build. Each check is a target of its own, so make -k runs
 # them all and reports every failure.
 CHECK_DIR      ?= $(BUILD_DIR)/checks
-FINAL_ODB      ?= $(BUILD_DIR)/6_final.odb
+FINAL_ODB      ?= $(BUILD_DIR)/$(FINAL_STEM).odb
 FLOORPLAN_ODB  ?= $(BUILD_DIR)/2_floorplan.odb
 CHECK_SDC      := $(HRD_ROOT)/constraints/trembler_hrd.sdc
 CHECK_THREADS  ?= 2

@@ -10,11 +10,12 @@ patience = 4
 # The Makefile's BUILD_DIR; make signoff passes its own.
 [vars]
 build = "build/trembler_hrd"
+final = "7_eco"
 
 [files]
 synth = "$build/1_synth.v"
-odb   = "$build/6_final.odb"
-gds   = "$build/6_final.gds"
+odb   = "$build/$final.odb"
+gds   = "$build/$final.gds"
 
 # ---------------------------------------------------------------- released views
 # make views writes these under $build/views/, and make release-views
