@@ -20,10 +20,12 @@ Run    RTL commit   Stage         WNS (ps)    TNS (ns)  Hold (ps)  Overflow   DR
 005    ``754e30d``  global route  -91.2       -28.3     +17.1      0          -         -           level the register tree
 006    ``754e30d``  sign-off      -67.6       -11.9     -41.2      0          0         13,619      RTL freeze, ECO next
 007    ``754e30d``  clock tree    -34.0       -0.2      +10.7      -          -         -           scan port buffers
+008    ``754e30d``  ECO, placed   -21.1       -0.2      +24.7      -          -         -           ECO route as a full route
 =====  ===========  ============  ==========  ========  =========  =========  ========  ==========  ============================
 
 Area is the Yosys area of cells and macros at synthesis, and the standard
 cell area without taps once placed (for run 006, the sign-off command's
 cell area). Run 006's figures are the sign-off command's, with hold at SS
-in mode ``func``; the others are the flow's. The RTL is frozen at commit
+in mode ``func``; the others are the flow's, and run 008's are the ECO's
+estimates before its detailed route. The RTL is frozen at commit
 ``754e30d`` from run 006 on.

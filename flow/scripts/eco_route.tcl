@@ -7,11 +7,11 @@ log_cmd read_db $::env(RESULTS_DIR)/7_eco_groute.odb
 set block [ord::get_db_block]
 
 # Every net keeps the guides of the flow's global route, and the touched
-# nets have new ones. The router then visits the whole block, as in a full
-# detailed route: 33.8 GB at a fifth of its first pass with the timer loaded
-# in the same session. Taking the guides off
-# the nets that kept their wires left 1,136,462 violations at 30% of that
-# pass (run 008), so they stay.
+# nets have new ones. The router then visits the whole block as in a full
+# detailed route, which reached 33.8 GB at a fifth of its first pass with
+# the timer in the same session (run 008). With the guides taken off the
+# nets that kept their wires, the pass was no faster and stood at 1,136,462
+# violations at 30%, so the guides stay.
 proc destroy_wires {names} {
   global block
   set count 0

@@ -71,9 +71,10 @@ skew between gated clock branches); hold on the path from `scan_in[7]`,
 which has no port buffer, in every mode and corner, and one functional path
 at FF (-9.6 ps); the five `scan_out` ports and `scan_in[7]` without a port
 buffer; signal slew on 27 to 50 pins; clock slew at TT and port skew at SS
-and TT. Also open: no ECO stage yet repairs the routed database; one
-control mutant that survives and is argued to change no cycle (Testbench
-cases, section 4); the cell count, above the plan's estimate.
+and TT. Also open: the ECO stage's detailed route, which has not yet
+finished (run 008, `runs/008-eco-on-run-006.rst`); one control mutant that
+survives and is argued to change no cycle (Testbench cases, section 4); the
+cell count, above the plan's estimate.
 
 Commit `b67151b`, after run 006, gives each scan port a buffer of its own
 in the stitch script; run 007 (`runs/007-scan-port-buffers.rst`) carried it
@@ -81,6 +82,13 @@ through the clock tree and into global routing, where it was stopped, but
 not to sign-off, so the
 figures above are run 006's and the next `make signoff` reruns from
 placement.
+
+`make eco` repairs the routed database after `make final` and writes
+`7_eco.*`, which the sign-off run and the check scripts read. On run 006's
+database it brought setup at SS from -69.6 to -21.1 ps and hold at FF from
+-25.7 to +10.0 ps before its detailed route, which was stopped both times
+(run 008), so these figures are estimates and no ECO database is signed
+off.
 
 The block is flat, so there is no flat-timing script across levels.
 
@@ -107,7 +115,8 @@ runs, the mutants and the coverage. `make four-state` runs the four-state
 reset simulation, `make place` runs the flow to detailed placement in
 `build/trembler_hrd`, `make ci-place` stops after global placement with the
 flow's own checks, and `make early` adds the early sign-off run. `make cts`,
-`make route` and `make final` continue to GDS, `make check-scripts` runs the
+`make route` and `make final` continue to GDS, `make eco` repairs the
+routed database, `make check-scripts` runs the
 project's own sign-off scripts, and `make signoff` does all of it and the
 complete sign-off run. From a clean checkout on eight threads, `make signoff`
 took 3 hours 20 minutes in run 006: 2 hours 50 minutes to GDS, 1 hour
