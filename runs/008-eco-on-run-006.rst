@@ -93,8 +93,8 @@ then stopped (RSZ-0062). The six slew pins left include the port
 3 Detailed route, stopped
 =========================
 
-The detailed route did not finish in either attempt, so no routed ECO
-database, GDS or sign-off result exists.
+The detailed route did not finish in any of three attempts, so no routed
+ECO database, GDS or sign-off result exists.
 
 In the first attempt the route ran in the repair session. Its first pass
 visited the whole block like a full detailed route, more slowly than run
@@ -103,8 +103,8 @@ process then held 39.7 GB of the machine's 47, and it was stopped.
 
 In the second attempt the route had a session of its own, and the guides
 were taken off the 95,953 nets that kept their wires, so that only the
-touched nets would be routed. The first pass was no faster and its memory
-the same:
+touched nets would be routed. The first pass was no faster and used as much
+memory:
 
 ::
 
@@ -113,10 +113,13 @@ the same:
     Completing 30% with 1136462 violations.
     elapsed time = 00:08:46, memory = 35346.52 (MB).
 
-It was stopped there. ``eco_route.tcl`` now keeps every guide, and the
-route runs without the timer in its own session. The cost of a full
-detailed route (1 hour 45 minutes and 35 GB in run 006) must then be
-expected for every ECO.
+In a third attempt the route again had a session of its own, with every
+guide kept, as ``eco_route.tcl`` now stands. It stood at 1,135,830
+violations at 30% and 34.9 GB at 40% after 11 min 45 s, and it was stopped
+there too. The guides are therefore not the cause of these violations, and
+the cause has not been found. Run 006's full route had 6,736 violations at
+the same point. Until it is found, an ECO costs at least a full detailed
+route (1 hour 45 minutes and 35 GB in run 006).
 
 4 Not run
 =========

@@ -8,10 +8,9 @@ set block [ord::get_db_block]
 
 # Every net keeps the guides of the flow's global route, and the touched
 # nets have new ones. The router then visits the whole block as in a full
-# detailed route, which reached 33.8 GB at a fifth of its first pass with
-# the timer in the same session (run 008). With the guides taken off the
-# nets that kept their wires, the pass was no faster and stood at 1,136,462
-# violations at 30%, so the guides stay.
+# detailed route, and in run 008 its first pass reached 35 GB and about
+# 1,136,000 violations at 30%, with or without the guides of the untouched
+# nets. That run was stopped, and the cause of those violations is open.
 proc destroy_wires {names} {
   global block
   set count 0

@@ -86,9 +86,10 @@ placement.
 `make eco` repairs the routed database after `make final` and writes
 `7_eco.*`, which the sign-off run and the check scripts read. On run 006's
 database it brought setup at SS from -69.6 to -21.1 ps and hold at FF from
--25.7 to +10.0 ps before its detailed route, which was stopped both times
-(run 008), so these figures are estimates and no ECO database is signed
-off.
+-25.7 to +10.0 ps before its detailed route. That route stood at about
+1,136,000 violations a third of the way through its first pass and was
+stopped (run 008), so these figures are estimates and no ECO database is
+signed off.
 
 The block is flat, so there is no flat-timing script across levels.
 
