@@ -256,3 +256,105 @@ proc hrd_balance_clock_leaves {cell percentile tolerance rounds refresh} {
       $clock [lindex $means 0] [lindex $means end] $inserted]
   }
 }
+
+# ----------------------------------------------------------------------------
+# Useful skew
+# ----------------------------------------------------------------------------
+
+# Balanced leaves give every path the full OCV of the tree, and after the
+# tree of run 009 343 of the 387 worst setup endpoints at SS ended on
+# registers whose own outputs had more slack than the miss. A leaf whose
+# registers miss setup while the paths they launch have room takes one
+# more delay buffer a round, and so does a clock gate whose enable misses
+# setup while its registers' paths have room. Leaves that drive SRAM clock
+# pins are left alone.
+proc hrd_pin_slack {pin} {
+  set sta_pin [hrd_sta_pin $pin]
+  if {[llength $sta_pin] == 0} {
+    return 1e6
+  }
+  set slack [get_property $sta_pin slack_max]
+  if {$slack eq "" || $slack > 1e6} {
+    return 1e6
+  }
+  return $slack
+}
+
+# Arguments: delay cell, step and margin in ps, rounds, refresh script
+proc hrd_skew_clock_leaves {cell step margin rounds refresh} {
+  set block  [ord::get_db_block]
+  set leaves [hrd_clock_leaves]
+  set dbu    [$block getDbUnitsPerMicron]
+  set moved  [dict create]
+  set inserted 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    # Worst slack into and out of each leaf's registers
+    set ends   [dict create]
+    set starts [dict create]
+    dict for {name pins} $leaves {
+      set end   1e6
+      set start 1e6
+      foreach pin $pins {
+        set inst [$block findInst [file dirname $pin]]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+          set start -1e6
+          break
+        }
+        set end   [expr {min($end, [hrd_pin_slack [file dirname $pin]/D])}]
+        set start [expr {min($start, [hrd_pin_slack [file dirname $pin]/QN])}]
+      }
+      dict set ends   $name $end
+      dict set starts $name $start
+    }
+
+    # A clock gate whose enable misses setup moves with all its leaves
+    set gates [dict create]
+    dict for {name pins} $leaves {
+      set gate [hrd_leaf_gate [$block findInst $name]]
+      if {$gate ne "NULL" && $gate ne [$block findInst $name]} {
+        dict lappend gates [$gate getName] $name
+      }
+    }
+    set loads {}
+    set taken [dict create]
+    dict for {gate names} $gates {
+      set end   [hrd_pin_slack $gate/ENA]
+      set start 1e6
+      foreach name $names {
+        set end   [expr {min($end, [dict get $ends $name])}]
+        set start [expr {min($start, [dict get $starts $name])}]
+      }
+      if {[hrd_pin_slack $gate/ENA] < 0 && $start - $end > $step + $margin} {
+        lappend loads $gate
+        foreach name $names {
+          dict set taken $name 1
+        }
+      }
+    }
+    dict for {name end} $ends {
+      if {![dict exists $taken $name] && $end < 0 && [dict get $starts $name] - $end > $step + $margin} {
+        lappend loads $name
+      }
+    }
+
+    foreach name $loads {
+      set inst  [$block findInst $name]
+      set input [hrd_leaf_input $inst]
+      lassign [$inst getLocation] x y
+      incr inserted
+      insert_buffer -buffer_cell $cell -load_pins [hrd_sta_pin $name/[[$input getMTerm] getName]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clkskew_$inserted -net_name clkskew_net_$inserted
+      set new_net [$input getNet]
+      $new_net setSigType CLOCK
+      [[hrd_leaf_driver $new_net] getInst] setPlacementStatus PLACED
+      dict incr moved $name
+    }
+    puts "skew_clock_leaves: round $round, [llength $loads] leaves delayed"
+    if {[llength $loads] == 0} {
+      break
+    }
+    uplevel #0 $refresh
+  }
+  puts "skew_clock_leaves: [dict size $moved] leaves, $inserted delay buffers in all"
+}

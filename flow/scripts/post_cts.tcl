@@ -83,6 +83,13 @@ foreach corner {slow fast} {
 # the timing repair, which does not buffer for slew.
 repair_design_helper
 
+# Leaves whose registers miss setup with room behind them, before the
+# data paths are repaired
+estimate_parasitics -placement
+hrd_skew_clock_leaves BUFx2_ASAP7_75t_L 25 10 4 {estimate_parasitics -placement}
+detailed_placement
+estimate_parasitics -placement
+
 # Setup and hold at both corners
 repair_timing_helper
 detailed_placement
