@@ -80,13 +80,13 @@ foreach clock $clocks {
 # ============================================================================
 
 # The resizer names its hold buffers hold<N>, and balance_clock_leaves.tcl
-# its delay buffers clkdelay_<N>.
+# its delay buffers clkdelay_<N> (balance) and clkskew_<N> (useful skew).
 set hold_buffers  0
 set clock_delays  0
 foreach inst [$block getInsts] {
   if {[regexp {^hold[0-9]+$} [$inst getName]]} {
     incr hold_buffers
-  } elseif {[regexp {^clkdelay_[0-9]+} [$inst getName]]} {
+  } elseif {[regexp {^clk(delay|skew)_[0-9]+} [$inst getName]]} {
     incr clock_delays
   }
 }
