@@ -22,6 +22,7 @@ Run    RTL commit   Stage         WNS (ps)    TNS (ns)  Hold (ps)  Overflow   DR
 007    ``754e30d``  clock tree    -34.0       -0.2      +10.7      -          -         -           scan port buffers
 008    ``754e30d``  ECO, placed   -21.1       -0.2      +24.7      -          -         -           ECO route stopped
 009    ``754e30d``  global route  -76.0       -13.1     -          0          -         -           useful skew after the tree
+010    ``754e30d``  global route  -68.4       -14.1     -          0          -         -           clock steps on global routes
 =====  ===========  ============  ==========  ========  =========  =========  ========  ==========  ============================
 
 Area is the Yosys area of cells and macros at synthesis, and the standard
