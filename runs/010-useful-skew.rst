@@ -77,13 +77,30 @@ The run was stopped there, so that the machine could route run 011.
 
 Runs 007, 009 and 010 all lose 50 to 150 ps between the tree stage and the
 global routes (-34 to -85, -36 to -144 and -3 to -159 ps), and the repair
-on the global routes does not win it back. The balancing and the useful
-skew are computed with the placement estimates of the clock wires (M5
-resistance), so the gap most likely lies in the clock or data wires as
-globally routed. This was not measured: the next step is to time run 010's
-tree with global-route parasitics, leaf by leaf, and to run both clock
-steps on the global routes, with hold and port registers in the useful
-skew's condition.
+on the global routes does not win it back. To find where, run 010's
+``4_cts.odb`` was timed at SS in mode ``func`` in a session of its own,
+first with placement estimates and then after a global route with the
+flow's layer settings and global-route parasitics. WNS went from -7.7 to
+-136.8 ps and TNS from -0.02 to -20.2 ns. The mean arrival of the 1,263
+clock leaves rose by 19.5 ps, but unevenly, from +3.0 ps to +84.0 ps, so
+the balance and the useful skew, both computed with the placement estimate
+of the clock wires (M5 resistance), did not survive the global routes. On
+the worst path the launching leaf ``clkbuf_leaf_6_core_clk_regs`` took
+149.8 ps on the global routes:
+
+::
+
+    39.7  346.7 ^ clkbuf_2_1_0_core_clk_regs/Y (BUFx24_ASAP7_75t_L)
+   149.8  496.6 ^ clkbuf_leaf_6_core_clk_regs/Y (BUFx24_ASAP7_75t_L)
+     2.3  498.8 ^ g_lane[3].u_lane.word_head_q[0]$_SDFFE_PP0N_/CLK (SDFHx2_ASAP7_75t_SL)
+   ...
+                -136.8   slack (VIOLATED)  at g_lane[3].u_lane.head_q[0]/D
+
+The next step is therefore to make the tree stage's clock estimate match
+the routes (clock wires kept to the layers that the estimate assumes, or
+the estimate taken from the layers used), and to run both clock steps
+again on the global routes, with hold and the port registers in the useful
+skew's condition. None of this has been run yet.
 
 Not run: hold repair and the antenna check on the global routes, detailed
 routing, sign-off and the check scripts.
