@@ -57,39 +57,48 @@ groups are all coded therefore runs at four samples per cycle.
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review documents; the bit-exact
-reference model and its twelve bench cases; the full RTL at `LANES` 4; the
-self-checking bench with its four figures; mutants and coverage in CI;
-constraints for both modes; the flow from a clean checkout to GDS, with scan
-on eight chains, both clock trees, routing with no violation, fill and the
-GDS; the complete sign-off run in `func` and `shift` at SS, TT and FF, with
-25 checks passing, among them equivalence, gate-level simulation, DRC, LVS,
-routing, IR drop and power; the project's own scripts on the final database.
+Closed: the specification, interface and review documents (review R17
+closed on run 007's region densities); the bit-exact reference model and
+its twelve bench cases; the full RTL at `LANES` 4, frozen; the
+self-checking bench with its four figures and per-class latency; mutants
+and coverage in CI; constraints for both modes; the locked limits with the
+die-area goal, and a floorplan that takes the frozen outline as fixed
+figures, held by the floorplan check in CI; the flow from a clean checkout
+to GDS, with scan on eight chains, both clock trees, routing with no
+violation, fill and the GDS; the complete sign-off run of run 006 in `func`
+and `shift` at SS, TT and FF, with 25 checks passing; the project's own
+scripts on the final database; the hand-off views (`make views`, abstract,
+models at SS and FF, netlists, SPEF, one SDC a mode) with the model check
+(`make check-models`) on run 006; the integration notes and the measured
+results; the layout picture.
 
-Open, each a row of `signoff/pending`: setup at SS in `func` (-67.6 ps,
-skew between gated clock branches); hold on the path from `scan_in[7]`,
-which has no port buffer, in every mode and corner, and one functional path
-at FF (-9.6 ps); the five `scan_out` ports and `scan_in[7]` without a port
-buffer; signal slew on 27 to 50 pins; clock slew at TT and port skew at SS
-and TT. Also open: the ECO stage's detailed route, which has not yet
-finished (run 008, `runs/008-eco-on-run-006.rst`); one control mutant that
-survives and is argued to change no cycle (Testbench cases, section 4); the
-cell count, above the plan's estimate.
+Open, each a row of `signoff/pending` with run 006's figure: setup at SS in
+`func` (-67.6 ps, skew between gated clock branches); hold on the path from
+`scan_in[7]` in every mode and corner, and one functional path at FF (-9.6
+ps); the five `scan_out` ports and `scan_in[7]` without a port buffer;
+signal slew on 27 to 50 pins; clock slew at TT and port skew at SS and TT.
+The flow has changed since at the cause of each (scan port buffers, port
+buffers beside their pins, slew margins, balanced clock leaves), but no
+run of the changed flow has reached sign-off. The block is **not signed
+off**, and release 1.0 has not been made.
 
-Commit `b67151b`, after run 006, gives each scan port a buffer of its own
-in the stitch script; run 007 (`runs/007-scan-port-buffers.rst`) carried it
-through the clock tree and into global routing, where it was stopped, but
-not to sign-off, so the
-figures above are run 006's and the next `make signoff` reruns from
-placement.
+Also open:
 
-`make eco` repairs the routed database after `make final` and writes
-`7_eco.*`, which the sign-off run and the check scripts read. On run 006's
-database it brought setup at SS from -69.6 to -21.1 ps and hold at FF from
--25.7 to +10.0 ps before its detailed route. That route stood at about
-1,136,000 violations a third of the way through its first pass and was
-stopped (run 008), so these figures are estimates and no ECO database is
-signed off.
+* The clock tree. Balancing the leaves after the tree (run 009) cut the
+  skew of `core_clk` at SS from 112.7 to 38.4 ps, and useful skew on top
+  (run 010) met setup after the tree (-3.0 ps), but both are computed with
+  placement estimates of the clock wires, and on the global routes the
+  leaves shift by +3 to +84 ps, so setup fell to -144 and -159 ps there
+  (`runs/009-balanced-clock-leaves.rst`, `runs/010-useful-skew.rst`).
+  Hold buffers rose from 7,869 (run 007) to 8,021 and 9,552.
+* The ECO stage. `make eco` repairs the routed database and routes it
+  again. Routed with the old wires kept, its first pass stood at 1.1
+  million violations (run 008); it now removes every signal wire and routes
+  the whole block from its guides, as long as a full detailed route.
+* `make signoff` from a clean checkout with the ECO and the views has not
+  been run end to end.
+* One control mutant survives and is argued to change no cycle (Testbench
+  cases, section 4). The cell count is above the plan's estimate.
 
 The block is flat, so there is no flat-timing script across levels.
 
@@ -117,7 +126,7 @@ reset simulation, `make place` runs the flow to detailed placement in
 `build/trembler_hrd`, `make ci-place` stops after global placement with the
 flow's own checks, and `make early` adds the early sign-off run. `make cts`,
 `make route` and `make final` continue to GDS, `make eco` repairs the
-routed database, `make check-scripts` runs the
+routed database, `make views` writes the hand-off views, `make check-scripts` runs the
 project's own sign-off scripts, and `make signoff` does all of it and the
 complete sign-off run. From a clean checkout on eight threads, `make signoff`
 took 3 hours 20 minutes in run 006: 2 hours 50 minutes to GDS, 1 hour
