@@ -23,11 +23,13 @@ Run    RTL commit   Stage         WNS (ps)    TNS (ns)  Hold (ps)  Overflow   DR
 008    ``754e30d``  ECO, placed   -21.1       -0.2      +24.7      -          -         -           ECO route stopped
 009    ``754e30d``  global route  -76.0       -13.1     -          0          -         -           useful skew after the tree
 010    ``754e30d``  global route  -68.4       -14.1     -          0          -         -           clock steps on global routes
+011    ``754e30d``  ECO, routed   -81.5       -9.97     +25.0      0          -         -           second ECO round
 =====  ===========  ============  ==========  ========  =========  =========  ========  ==========  ============================
 
 Area is the Yosys area of cells and macros at synthesis, and the standard
 cell area without taps once placed (for run 006, the sign-off command's
 cell area). Run 006's figures are the sign-off command's, with hold at SS
-in mode ``func``; the others are the flow's, and run 008's are the ECO's
-estimates before its detailed route. The RTL is frozen at commit
+in mode ``func``; the others are the flow's, run 008's are the ECO's
+estimates before its detailed route, and run 011's are the flow's final
+report after the ECO's route. The RTL is frozen at commit
 ``754e30d`` from run 006 on.

@@ -94,7 +94,11 @@ Also open:
 * The ECO stage. `make eco` repairs the routed database and routes it
   again. Routed with the old wires kept, its first pass stood at 1.1
   million violations (run 008); it now removes every signal wire and routes
-  the whole block from its guides, as long as a full detailed route.
+  the whole block from its guides, as long as a full detailed route. On
+  run 006's database (run 011, `runs/011-eco-routed.rst`) that route ended
+  with no violation and hold at FF went from -25.7 to -7.0 ps, but setup at
+  SS came back at -81.5 ps after the reroute, so a second repair round on
+  the new extraction is needed. The released views are run 011's.
 * `make signoff` from a clean checkout with the ECO and the views has not
   been run end to end.
 * One control mutant survives and is argued to change no cycle (Testbench
