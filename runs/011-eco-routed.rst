@@ -93,6 +93,31 @@ within 10 ps at SS and FF on the views written from ``7_eco.odb``.
 5 Sign-off
 ==========
 
-SIGNOFF_RESULT
+The sign-off command ran on ``7_eco.*`` (``signoff run signoff/trembler_hrd.toml
+-D build=... -D final=7_eco -j 8``), with the views and the check scripts
+written beside it. Its lines for the open items:
+
+::
+
+    FAIL  electrical   13 of 15 items passed
+            fail pending/port_buffers: nothing fails under the pending row ...: remove the row
+            fail pending/slew/*: nothing fails under the pending row ...: remove the row
+    OPEN  slack        33 of 36 items passed
+            fail setup/func/SS: -0.081546 ns ..., 354 of 22718 endpoints miss, by 9.981 ns in all
+            fail hold/func/FF: -0.006992 ns, u_base_unpack.discarded_q ... to ...write_mask_q[1]/SI; 4 of 21751
+            fail hold/shift/FF: -0.006992 ns, the same path
+    OPEN  clocks       13 of 16 items passed
+            fail port_skew/func/SS/core_clk: 0.052616 ns (at most 0.05), 4 of 659 port registers over
+            fail slew/func/TT: 71.416 ps (at most 60), 3 of 10649 pins over
+    ERROR rebuilt      0 of 1 items passed
+            error run: rebuilt.built: there is no file build/eco_trembler_hrd/views/*.lef
+
+The rows for port buffers and signal slew were removed from the pending
+list, since nothing fails under them now, and the others carry run 011's
+figures. Hold at SS and TT, signal slew at every corner and the port
+buffers pass. The rebuilt check ran before ``make views`` had written the
+abstract, and is run again on its own below.
+
+SIGNOFF_TAIL
 
 Not run: a second ECO round, and ``make signoff`` from a clean checkout.

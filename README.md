@@ -27,6 +27,14 @@ list (`runs/006-release-signoff.rst`). The block is **not
 signed off**: the sign-off command ends in `SIGNOFF OPEN`, with the misses
 listed in `signoff/pending`.
 
+Run 011 (`runs/011-eco-routed.rst`) is run 006's routed database after the
+ECO stage and its full reroute, judged by the sign-off command at commit
+`6d655e7` and later, but not a clean-checkout `make signoff`. There the
+port buffers, signal slew at every corner and hold at SS and TT pass;
+setup at SS is -81.5 ps (354 endpoints, TNS -9.98 ns), hold at FF -7.0 ps
+on 4 scan endpoints, port skew 52.6 ps at SS on 4 registers and clock slew
+71.4 ps at TT on 3 pins. The pending list carries these figures.
+
 | Target | Limit | Measured | Status |
 |---|---|---|---|
 | Setup at SS, `func`, 1.0 ns | slack >= 0 | -67.6 ps, 440 endpoints, TNS -11.94 ns | open |
