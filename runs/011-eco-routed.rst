@@ -118,6 +118,27 @@ figures. Hold at SS and TT, signal slew at every corner and the port
 buffers pass. The rebuilt check ran before ``make views`` had written the
 abstract, and is run again on its own below.
 
-SIGNOFF_TAIL
+The verdict and the remaining failures:
+
+::
+
+    PASS  drc          3 of 3 items passed
+    FAIL  rtl          6 of 7 items passed
+            fail random: 48 differences from the RTL in 64 random runs of 20000 cycles:
+                 u_line_ram_3.u_macro/wd_in[101] in cycle 0, ...
+    PASS  routing      6 of 6 items passed
+    FAIL  record       19 of 20 items passed
+            fail hold_slack_ns: -0.006992, recorded as -0.041216 (within 0.02)
+    SIGNOFF FAIL trembler_hrd (not signed off): 24 passed; failed: rtl, electrical,
+                 rebuilt, record; open: slack, clocks
+
+Run again on its own after the views were written, ``--only rebuilt``
+passed (3 of 3). The record check fails because hold improved beyond the
+recorded figure's tolerance; ``runs/signoff.csv`` keeps run 006's figures,
+since run 011 is not a clean-checkout run. Equivalence passed (6 of 6), but
+the random comparison of the final netlist with the RTL found 48
+differences, all on write data of ``u_line_ram_3`` in cycle 0, where run
+006's netlist had none. Their cause in the ECO's edits has not been found,
+and this ECO database is not to be handed off until it is.
 
 Not run: a second ECO round, and ``make signoff`` from a clean checkout.
