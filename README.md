@@ -34,8 +34,10 @@ port buffers, signal slew at every corner and hold at SS and TT pass;
 setup at SS is -81.5 ps (354 endpoints, TNS -9.98 ns), hold at FF -7.0 ps
 on 4 scan endpoints, port skew 52.6 ps at SS on 4 registers and clock slew
 71.4 ps at TT on 3 pins. The pending list carries these figures. Its
-verdict is `SIGNOFF FAIL`: besides the stale run 006 figures in
-`runs/signoff.csv`, the random comparison of the ECO's netlist with the
+verdict is `SIGNOFF FAIL`: two pending rows that no longer failed (now
+removed), the rebuilt check run before the views existed (it passed on its
+own), the hold figure against run 006's in `runs/signoff.csv`, and the
+random comparison of the ECO's netlist with the
 RTL found 48 differences on the write data of `u_line_ram_3` in cycle 0,
 not yet explained, so run 011's database and its views are not for
 hand-off.
