@@ -199,24 +199,36 @@ views: $(if $(filter $(BUILD_DIR)/$(FINAL_STEM),$(VIEWS_FROM)),$(FINAL_STAGE))
 release-views:
 	cp $(addprefix $(VIEWS_DIR)/,$(notdir $(RELEASED))) views/
 
-# The ECO repairs the routed database in a flow variant of its own, whose
-# final report and GDS then run as in the base flow. The detailed route has
-# a session of its own, without the timer, since it needs as much memory as
-# the flow's own detailed route.
-ECO_RESULTS := $(WORK_DIR)/results/asap7/trembler_hrd/eco
+# The ECO repairs the routed database in two rounds, each in a flow variant
+# of its own, whose final report and GDS then run as in the base flow. The
+# first round starts from the flow's database and routes the whole block
+# again. The second starts from the first's extraction and routes only the
+# nets that it changed. Each detailed route has a session of its own,
+# without the timer, since it needs as much memory as the flow's own.
+ECO_RESULTS = $(WORK_DIR)/results/asap7/trembler_hrd/$(1)
 
-eco: final
-	$(call run_stage,eco,$(BUILD_DIR)/final.sha256,$(ECO_INPUTS),$(BUILD_DIR)/7_eco.gds, \
-	  $(ORFS) FLOW_VARIANT=eco HRD_ECO_ODB=$(BUILD_DIR)/6_final.odb \
-	    RUN_SCRIPT=$(HRD_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_1_eco run && \
-	  $(ORFS) FLOW_VARIANT=eco \
-	    RUN_SCRIPT=$(HRD_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=7_2_eco_route run && \
-	  cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && \
-	  $(ORFS) FLOW_VARIANT=eco do-6_report && \
-	  $(ORFS) FLOW_VARIANT=eco do-gds && \
-	  for view in odb gds v sdc spef def; do \
-	    cp $(ECO_RESULTS)/6_final.$$view $(BUILD_DIR)/7_eco.$$view || exit 1; \
-	  done)
+# Arguments: round, flow variant, database in, stem out
+define eco_round
+	$(ORFS) FLOW_VARIANT=$(2) HRD_ECO_ROUND=$(1) HRD_ECO_ODB=$(3) \
+	  RUN_SCRIPT=$(HRD_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_1_eco run && \
+	$(ORFS) FLOW_VARIANT=$(2) HRD_ECO_ROUND=$(1) \
+	  RUN_SCRIPT=$(HRD_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=7_2_eco_route run && \
+	cp $(call ECO_RESULTS,$(2))/6_1_fill.sdc $(call ECO_RESULTS,$(2))/6_final.sdc && \
+	$(ORFS) FLOW_VARIANT=$(2) do-6_report && \
+	$(ORFS) FLOW_VARIANT=$(2) do-gds && \
+	for view in odb gds v sdc spef def; do \
+	  cp $(call ECO_RESULTS,$(2))/6_final.$$view $(4).$$view || exit 1; \
+	done
+endef
+
+.PHONY: eco1
+eco1: final
+	$(call run_stage,eco1,$(BUILD_DIR)/final.sha256,$(ECO_INPUTS),$(BUILD_DIR)/7_eco1.gds, \
+	  $(call eco_round,1,eco1,$(BUILD_DIR)/6_final.odb,$(BUILD_DIR)/7_eco1))
+
+eco: eco1
+	$(call run_stage,eco,$(BUILD_DIR)/eco1.sha256,$(ECO_INPUTS) flow/scripts/balance_clock_leaves.tcl,$(BUILD_DIR)/7_eco.gds, \
+	  $(call eco_round,2,eco2,$(BUILD_DIR)/7_eco1.odb,$(BUILD_DIR)/7_eco))
 
 # The whole sign-off: the flow to GDS, the sign-off command on its own
 # folder, and the project's own check scripts (four-state alone where no

@@ -280,13 +280,18 @@ proc hrd_pin_slack {pin} {
   return $slack
 }
 
-# Arguments: delay cell, step and margin in ps, rounds, refresh script
-proc hrd_skew_clock_leaves {cell step margin rounds refresh} {
+# Arguments: delay cell, step and margin in ps, rounds, refresh script, and
+# registers whose leaves must keep their arrival (port registers)
+proc hrd_skew_clock_leaves {cell step margin rounds refresh {fixed {}}} {
   set block  [ord::get_db_block]
   set leaves [hrd_clock_leaves]
   set dbu    [$block getDbUnitsPerMicron]
   set moved  [dict create]
   set inserted 0
+  set pinned [dict create]
+  foreach name $fixed {
+    dict set pinned $name 1
+  }
   for {set round 1} {$round <= $rounds} {incr round} {
     # Worst slack into and out of each leaf's registers
     set ends   [dict create]
@@ -296,7 +301,7 @@ proc hrd_skew_clock_leaves {cell step margin rounds refresh} {
       set start 1e6
       foreach pin $pins {
         set inst [$block findInst [file dirname $pin]]
-        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [dict exists $pinned [file dirname $pin]]} {
           set start -1e6
           break
         }

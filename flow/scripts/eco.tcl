@@ -234,6 +234,24 @@ foreach register [port_registers] {
 }
 
 # ----------------------------------------------------------------------------
+# Useful skew
+# ----------------------------------------------------------------------------
+
+# Only in the second round, whose route keeps every untouched wire. The
+# first round's route rewires the clock nets, which moved leaf arrivals by
+# tens of ps (run 011), so skew set before it would not hold. Leaves of port
+# registers keep their arrival, for the port skew limit.
+set eco_round [expr {[info exists ::env(HRD_ECO_ROUND)] ? $::env(HRD_ECO_ROUND) : 1}]
+if {$eco_round >= 2} {
+  source $::env(HRD_FLOW_DIR)/scripts/balance_clock_leaves.tcl
+  set fixed {}
+  foreach register [port_registers] {
+    lappend fixed [[sta::sta_to_db_inst $register] getName]
+  }
+  hrd_skew_clock_leaves BUFx2_ASAP7_75t_L 25 10 4 {} $fixed
+}
+
+# ----------------------------------------------------------------------------
 # Slew, capacitance and fan-out
 # ----------------------------------------------------------------------------
 
