@@ -266,6 +266,9 @@ log_cmd repair_design -slew_margin 10 -cap_margin 10 -verbose
 # Setup first at the slow corner, then hold at the fast one with the flow's
 # margin. Hold buffers can take setup slack, so setup is checked at the slow
 # corner after every hold round and repaired again if it fell below zero.
+# Changed nets carry pin loads only until they are routed, so setup is
+# repaired to a margin of 10 ps.
+set ::env(SETUP_SLACK_MARGIN) 10
 log_cmd repair_timing_helper -setup
 write_corner_slack $::env(REPORTS_DIR)/7_eco_setup_slack.rpt
 

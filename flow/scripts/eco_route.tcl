@@ -7,11 +7,13 @@ log_cmd read_db $::env(RESULTS_DIR)/7_eco_groute.odb
 set block [ord::get_db_block]
 
 # Every net keeps the guides of the flow's global route, and the touched
-# nets have new ones. In the first round, with the old wires of the
-# untouched nets kept, the router's first pass stood at about 1,136,000
-# violations at 30% in run 008, so every signal wire is removed and the
-# whole block is routed again from its guides. The second round keeps the
-# untouched wires, the clock tree's among them.
+# nets have new ones. With the old wires of untouched signal nets kept
+# after an ECO's placement changes, the router's first pass stood at about
+# 1.1 to 1.2 million violations in one stretch of the block (runs 008 and
+# 012), against 1,520 when only wires were removed (run 012's probe), so
+# every signal wire is removed and routed again from its guides. From the
+# second round on, the untouched clock nets keep their wires, and with them
+# the arrivals that the round's useful skew was set on.
 proc destroy_wires {names} {
   global block
   set count 0
@@ -26,15 +28,14 @@ proc destroy_wires {names} {
 }
 
 set eco_round [expr {[info exists ::env(HRD_ECO_ROUND)] ? $::env(HRD_ECO_ROUND) : 1}]
-if {$eco_round == 1} {
-  set routed {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      lappend routed [$net getName]
-    }
+set kept_types [expr {$eco_round == 1 ? {POWER GROUND} : {POWER GROUND CLOCK}}]
+set routed {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni $kept_types && [$net getWire] ne "NULL"} {
+    lappend routed [$net getName]
   }
-  puts "[destroy_wires $routed] nets lose their wires before the route"
 }
+puts "[destroy_wires $routed] nets lose their wires before the route"
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/7_eco_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/7_eco_maze.log -verbose 1]
