@@ -201,10 +201,10 @@ release-views:
 
 # The ECO repairs the routed database in two rounds, each in a flow variant
 # of its own, whose final report and GDS then run as in the base flow. The
-# first round starts from the flow's database and routes the whole block
-# again. The second starts from the first's extraction and routes only the
-# nets that it changed. Each detailed route has a session of its own,
-# without the timer, since it needs as much memory as the flow's own.
+# first round starts from the flow's database, the second from the first's,
+# and each routes the whole block again. Each detailed route has a session
+# of its own, without the timer, since it needs as much memory as the
+# flow's own.
 ECO_RESULTS = $(WORK_DIR)/results/asap7/trembler_hrd/$(1)
 
 # Arguments: round, flow variant, database in, stem out

@@ -237,10 +237,8 @@ foreach register [port_registers] {
 # Useful skew
 # ----------------------------------------------------------------------------
 
-# Only in the second round, whose route keeps every untouched wire. The
-# first round's route rewires the clock nets, which moved leaf arrivals by
-# tens of ps (run 011), so skew set before it would not hold. Leaves of port
-# registers keep their arrival, for the port skew limit.
+# Only in the second round, on the clock routes of the first. Leaves of
+# port registers keep their arrival, for the port skew limit.
 set eco_round [expr {[info exists ::env(HRD_ECO_ROUND)] ? $::env(HRD_ECO_ROUND) : 1}]
 if {$eco_round >= 2} {
   source $::env(HRD_FLOW_DIR)/scripts/balance_clock_leaves.tcl
@@ -266,9 +264,6 @@ log_cmd repair_design -slew_margin 10 -cap_margin 10 -verbose
 # Setup first at the slow corner, then hold at the fast one with the flow's
 # margin. Hold buffers can take setup slack, so setup is checked at the slow
 # corner after every hold round and repaired again if it fell below zero.
-# Changed nets carry pin loads only until they are routed, so setup is
-# repaired to a margin of 10 ps.
-set ::env(SETUP_SLACK_MARGIN) 10
 log_cmd repair_timing_helper -setup
 write_corner_slack $::env(REPORTS_DIR)/7_eco_setup_slack.rpt
 

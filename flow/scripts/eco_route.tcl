@@ -7,13 +7,11 @@ log_cmd read_db $::env(RESULTS_DIR)/7_eco_groute.odb
 set block [ord::get_db_block]
 
 # Every net keeps the guides of the flow's global route, and the touched
-# nets have new ones. With the old wires of untouched signal nets kept
-# after an ECO's placement changes, the router's first pass stood at about
-# 1.1 to 1.2 million violations in one stretch of the block (runs 008 and
-# 012), against 1,520 when only wires were removed (run 012's probe), so
-# every signal wire is removed and routed again from its guides. From the
-# second round on, the untouched clock nets keep their wires, and with them
-# the arrivals that the round's useful skew was set on.
+# nets have new ones. Wires kept across an ECO's placement changes did not
+# route: untouched signal wires took the router's first pass to 1.1 to 1.2
+# million violations (runs 008 and 012), and untouched clock wires ended it
+# in DRT-0206 with clock pins left unconnected (run 012). Every wire is
+# therefore removed and the whole block routed again from its guides.
 proc destroy_wires {names} {
   global block
   set count 0
@@ -27,11 +25,9 @@ proc destroy_wires {names} {
   return $count
 }
 
-set eco_round [expr {[info exists ::env(HRD_ECO_ROUND)] ? $::env(HRD_ECO_ROUND) : 1}]
-set kept_types [expr {$eco_round == 1 ? {POWER GROUND} : {POWER GROUND CLOCK}}]
 set routed {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ni $kept_types && [$net getWire] ne "NULL"} {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
     lappend routed [$net getName]
   }
 }
