@@ -24,6 +24,8 @@ Run    RTL commit   Stage         WNS (ps)    TNS (ns)  Hold (ps)  Overflow   DR
 009    ``754e30d``  global route  -76.0       -13.1     -          0          -         -           useful skew after the tree
 010    ``754e30d``  global route  -68.4       -14.1     -          0          -         -           clock steps on global routes
 011    ``754e30d``  ECO, routed   -81.5       -9.97     +25.0      0          -         -           second ECO round
+012    ``754e30d``  ECO, routed   -79.6       -4.49     -23.6      0          0         -           repair needs routed estimates
+013    ``754e30d``  global route  -57.5       -2.53     +13.6      0          -         -           register tree leaf wires
 =====  ===========  ============  ==========  ========  =========  =========  ========  ==========  ============================
 
 Area is the Yosys area of cells and macros at synthesis, and the standard
@@ -31,5 +33,6 @@ cell area without taps once placed (for run 006, the sign-off command's
 cell area). Run 006's figures are the sign-off command's, with hold at SS
 in mode ``func``; the others are the flow's, run 008's are the ECO's
 estimates before its detailed route, and run 011's are the flow's final
-report after the ECO's route. The RTL is frozen at commit
+report after the ECO's route. Run 012's are the sign-off command's on the
+second ECO round, with hold at FF. The RTL is frozen at commit
 ``754e30d`` from run 006 on.

@@ -19,28 +19,35 @@ edge. Made by `make picture ODB=.../6_final.odb`.*
 
 ## Targets and results
 
-The table gives each target of the specification against the latest
-measurement. Every figure below comes from run 006: the flow of commit
+The second table below gives each target of the specification against
+run 006, the last sign-off of a clean checkout. Every figure in it comes
+from run 006: the flow of commit
 `dada577` on the RTL of commit `754e30d`, from a clean checkout, and its
 complete sign-off run at commit `418acfb`, which added only the pending
 list (`runs/006-release-signoff.rst`). The block is **not
 signed off**: the sign-off command ends in `SIGNOFF OPEN`, with the misses
 listed in `signoff/pending`.
 
-Run 011 (`runs/011-eco-routed.rst`) is run 006's routed database after the
-ECO stage and its full reroute, judged by the sign-off command at commit
-`6d655e7` and later, but not a clean-checkout `make signoff`. There the
-port buffers, signal slew at every corner and hold at SS and TT pass;
-setup at SS is -81.5 ps (354 endpoints, TNS -9.98 ns), hold at FF -7.0 ps
-on 4 scan endpoints, port skew 52.6 ps at SS on 4 registers and clock slew
-71.4 ps at TT on 3 pins. The pending list carries these figures. Its
-verdict is `SIGNOFF FAIL`: two pending rows that no longer failed (now
-removed), the rebuilt check run before the views existed (it passed on its
-own), the hold figure against run 006's in `runs/signoff.csv`, and the
-random comparison of the ECO's netlist with the
-RTL found 48 differences on the write data of `u_line_ram_3` in cycle 0,
-not yet explained, so run 011's database and its views are not for
-hand-off.
+Runs 011 and 012 (`runs/011-eco-routed.rst`, `runs/012-eco-second-round.rst`)
+are the two rounds of the ECO stage on run 006's routed database, each
+judged by the sign-off command, but neither is a clean-checkout
+`make signoff`. The first table gives their open items against run 006's.
+Port buffers, signal slew, DRC, LVS, routing, IR drop, power, equivalence
+and the gate-level bench pass in both. Both end in `SIGNOFF FAIL` on one
+item, the random part of the rtl check, whose 48 (run 011) and 68 (run 012)
+differences all lie on SRAM write data in cycle 0 behind two RTL registers
+that synthesis merged. The netlists were found equal before and after the
+ECO, and the item is now a `tool:` row of the pending list, with the
+check's proofs, equivalence and the gate-level bench standing in. The
+released views are run 011's.
+
+| Open item | Limit | Run 006 | Run 011 | Run 012 |
+|---|---|---|---|---|
+| Setup at SS, `func` | slack >= 0 | -67.6 ps, 440 endpoints, -11.94 ns | -81.5 ps, 354, -9.98 ns | -79.6 ps, 222, -4.49 ns |
+| Hold, worst corner | slack >= 0 | -41.2 ps at SS (`scan_in[7]`) | -7.0 ps at FF, 4 endpoints | -23.6 ps at FF, 6; -6.8 ps at TT |
+| Port skew, `core_clk` at SS | 50 ps | 62.5 ps | 52.6 ps, 4 of 659 | 52.1 ps, 2 of 659 |
+| Clock slew at TT | 60 ps | 99.3 ps, 33 pins | 71.4 ps, 3 pins | 83.7 ps, 3 pins |
+| Signal slew, port buffers | Liberty, buffered | 50 pins, 6 ports | met | met |
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -84,36 +91,32 @@ violation, fill and the GDS; the complete sign-off run of run 006 in `func`
 and `shift` at SS, TT and FF, with 25 checks passing; the project's own
 scripts on the final database; the hand-off views (`make views`, abstract,
 models at SS and FF, netlists, SPEF, one SDC a mode) with the model check
-(`make check-models`) on run 006; the integration notes and the measured
+(`make check-models`) on runs 011 and 012; the integration notes and the measured
 results; the layout picture.
 
-Open, each a row of `signoff/pending` with run 006's figure: setup at SS in
-`func` (-67.6 ps, skew between gated clock branches); hold on the path from
-`scan_in[7]` in every mode and corner, and one functional path at FF (-9.6
-ps); the five `scan_out` ports and `scan_in[7]` without a port buffer;
-signal slew on 27 to 50 pins; clock slew at TT and port skew at SS and TT.
-The flow has changed since at the cause of each (scan port buffers, port
-buffers beside their pins, slew margins, balanced clock leaves), but no
-run of the changed flow has reached sign-off. The block is **not signed
-off**, and release 1.0 has not been made.
+Open, each a row of `signoff/pending` with its best figure: setup at SS in
+`func`, hold, port skew and clock slew (table above), and the rtl check's
+random item as a `tool:` row. The block is **not signed off**, and release
+1.0 has not been made.
 
 Also open:
 
-* The clock tree. Balancing the leaves after the tree (run 009) cut the
-  skew of `core_clk` at SS from 112.7 to 38.4 ps, and useful skew on top
-  (run 010) met setup after the tree (-3.0 ps), but both are computed with
-  placement estimates of the clock wires, and on the global routes the
-  leaves shift by +3 to +84 ps, so setup fell to -144 and -159 ps there
-  (`runs/009-balanced-clock-leaves.rst`, `runs/010-useful-skew.rst`).
-  Hold buffers rose from 7,869 (run 007) to 8,021 and 9,552.
-* The ECO stage. `make eco` repairs the routed database and routes it
-  again. Routed with the old wires kept, its first pass stood at 1.1
-  million violations (run 008); it now removes every signal wire and routes
-  the whole block from its guides, as long as a full detailed route. On
-  run 006's database (run 011, `runs/011-eco-routed.rst`) that route ended
-  with no violation and hold at FF went from -25.7 to -7.0 ps, but setup at
-  SS came back at -81.5 ps after the reroute, so a second repair round on
-  the new extraction is needed. The released views are run 011's.
+* The clock tree. Balanced leaves and useful skew after the tree (runs
+  009, 010) met setup after the tree (-3.0 ps), but on the global routes
+  the leaves shift by +3 to +84 ps. Run 013, the same flow from a clean
+  checkout of `dbd3ff6`, reached -57.5 ps and -2.53 ns at global route with
+  no overflow, outside the routing gate of about 20 ps, and was not routed.
+  Its worst path is launched through `clkbuf_leaf_6_core_clk_regs`, whose
+  input wire makes it take 166.6 ps for 10.4 fF
+  (`runs/013-clean-global-route.rst`).
+* The ECO stage. `make eco` runs two rounds (`eco1`, then `eco`), each a
+  repair on the extracted database and a full reroute. Kept wires did not
+  route after placement changes (1.2 million violations with signal wires
+  kept, DRT-0206 with clock wires kept, run 012). Each round repaired setup
+  to about 0 ps with the changed nets at pin loads, and each full reroute
+  brought it back to about -80 ps. Estimates from an incremental global
+  route for the changed nets, a setup margin, and clock wires kept through
+  the route are the next steps.
 * `make signoff` from a clean checkout with the ECO and the views has not
   been run end to end.
 * One control mutant survives and is argued to change no cycle (Testbench
@@ -145,7 +148,7 @@ reset simulation, `make place` runs the flow to detailed placement in
 `build/trembler_hrd`, `make ci-place` stops after global placement with the
 flow's own checks, and `make early` adds the early sign-off run. `make cts`,
 `make route` and `make final` continue to GDS, `make eco` repairs the
-routed database, `make views` writes the hand-off views, `make check-scripts` runs the
+routed database in two rounds (`make eco1` runs the first alone), `make views` writes the hand-off views, `make check-scripts` runs the
 project's own sign-off scripts, and `make signoff` does all of it and the
 complete sign-off run. From a clean checkout on eight threads, `make signoff`
 took 3 hours 20 minutes in run 006: 2 hours 50 minutes to GDS, 1 hour
