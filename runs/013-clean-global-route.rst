@@ -52,5 +52,10 @@ path's shape is taken from it) shows the worst path from
 launch clock passes ``clkbuf_leaf_6_core_clk_regs``, a ``BUFx24`` that
 takes 166.6 ps to drive 10.4 fF, which is the long input wire that run 010
 found on the same buffer (149.8 ps). The launch arrives at 515.8 ps and the
-capture at 405.0 ps. Placing the register tree's leaf buffers with their
-parents is the next fix at the tree.
+capture at 405.0 ps. The net into that buffer, ``clknet_2_1_0_core_clk_regs``,
+has 11 loads (three leaf buffers and eight delay and skew buffers that
+the leaf steps put ahead of other leaves) spread from x = 23.6 to 71.8 um
+and y = 54.8 to 132.8 um, while its driver ``clkbuf_2_1_0_core_clk_regs``
+stands at (96.5, 98.5), 64.5 um from ``clkbuf_leaf_6_core_clk_regs`` at
+(32.0, 110.2). Placing that driver among its loads, or buffering the net
+again after the leaf steps, is the next fix at the tree. It was not tried.
