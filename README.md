@@ -33,9 +33,10 @@ are the two rounds of the ECO stage on run 006's routed database, each
 judged by the sign-off command, but neither is a clean-checkout
 `make signoff`. The first table gives their open items against run 006's.
 Port buffers, signal slew, DRC, LVS, routing, IR drop, power, equivalence
-and the gate-level bench pass in both. Both end in `SIGNOFF FAIL` on one
-item, the random part of the rtl check, whose 48 (run 011) and 68 (run 012)
-differences all lie on SRAM write data in cycle 0 behind two RTL registers
+and the gate-level bench pass in both. Run 012 ends in `SIGNOFF FAIL` on
+one item, the random part of the rtl check (run 011 failed it too, besides
+two stale pending rows, the views' order and its recorded figures). Its 48
+(run 011) and 68 (run 012) differences all lie on SRAM write data in cycle 0 behind two RTL registers
 that synthesis merged. The netlists were found equal before and after the
 ECO, and the item is now a `tool:` row of the pending list, with the
 check's proofs, equivalence and the gate-level bench standing in. The
