@@ -51,6 +51,7 @@ PLACE_INPUTS     := $(SETTINGS) $(TIMING) flow/place.mk flow/scripts/hold_regist
                     flow/scripts/connect_supplies.tcl flow/scripts/place_repair.tcl
 CTS_INPUTS       := $(SETTINGS) $(TIMING) flow/cts.mk flow/scripts/pre_cts.tcl \
                     flow/scripts/corner_slack.tcl flow/scripts/balance_register_tree.tcl \
+                    flow/scripts/split_clock_nets.tcl \
                     flow/scripts/balance_clock_leaves.tcl \
                     flow/scripts/post_cts.tcl
 GROUTE_INPUTS    := $(SETTINGS) $(TIMING) flow/route.mk flow/scripts/post_global_route.tcl \

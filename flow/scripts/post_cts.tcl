@@ -59,6 +59,11 @@ foreach clock {core_clk ring_clk} {
 }
 estimate_parasitics -placement
 
+# Branch nets whose far loads take a slow edge are split, and branch
+# buffers left outside their loads move to them, before the leaves are timed
+source $::env(HRD_FLOW_DIR)/scripts/split_clock_nets.tcl
+hrd_split_clock_nets BUFx12f_ASAP7_75t_L 60 50 20 {estimate_parasitics -placement}
+
 # Leaves of each clock within 8 ps of the 90th percentile at SS
 source $::env(HRD_FLOW_DIR)/scripts/balance_clock_leaves.tcl
 hrd_balance_clock_leaves BUFx2_ASAP7_75t_L 90 8 10 {estimate_parasitics -placement}
