@@ -127,7 +127,7 @@ final: route
 # after the ECO. FINAL_STEM=6_final takes the routed database as it left
 # the flow, and the ECO stage is then not run.
 FINAL_STEM  ?= 7_eco
-FINAL_STAGE := $(if $(filter 7_eco,$(FINAL_STEM)),eco,final)
+FINAL_STAGE := $(if $(filter 7_eco,$(FINAL_STEM)),eco,$(if $(filter 7_vt,$(FINAL_STEM)),eco-vt,final))
 
 # Layout picture for the documents: macros, cells coloured by unit, clock
 # tree and pins of one database. A missing database fails the target.
@@ -230,6 +230,31 @@ eco1: final
 eco: eco1
 	$(call run_stage,eco,$(BUILD_DIR)/eco1.sha256,$(ECO_INPUTS) flow/scripts/balance_clock_leaves.tcl,$(BUILD_DIR)/7_eco.gds, \
 	  $(call eco_round,2,eco2,$(BUILD_DIR)/7_eco1.odb,$(BUILD_DIR)/7_eco))
+
+# Threshold-voltage swaps on the routed database (eco_vt.tcl): no cell
+# moves and no wire changes, so only the final report and the GDS are made
+# again, in the flow variant ecovt. Margins in ps: setup paths below
+# VT_SETUP_MARGIN take faster twins, hold paths below VT_HOLD_MARGIN at FF
+# take a slower twin on a cell with more than VT_SETUP_ROOM of setup slack.
+# In run 017 its database failed the sign-off command's routing and DRC
+# checks over the whole die, for a cause not yet traced, so make signoff
+# does not use it.
+VT_SETUP_MARGIN ?= 5
+VT_SETUP_ROOM   ?= 30
+VT_HOLD_MARGIN  ?= 3
+
+.PHONY: eco-vt
+eco-vt: final
+	$(call run_stage,eco_vt,$(BUILD_DIR)/final.sha256,$(ECO_INPUTS) flow/scripts/eco_vt.tcl,$(BUILD_DIR)/7_vt.gds, \
+	  $(ORFS) FLOW_VARIANT=ecovt HRD_ECO_ODB=$(BUILD_DIR)/6_final.odb \
+	    HRD_VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) HRD_VT_SETUP_ROOM=$(VT_SETUP_ROOM) HRD_VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) \
+	    RUN_SCRIPT=$(HRD_ROOT)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=7_1_vt_eco run && \
+	  cp $(call ECO_RESULTS,ecovt)/6_1_fill.sdc $(call ECO_RESULTS,ecovt)/6_final.sdc && \
+	  $(ORFS) FLOW_VARIANT=ecovt do-6_report && \
+	  $(ORFS) FLOW_VARIANT=ecovt do-gds && \
+	  for view in odb gds v sdc spef def; do \
+	    cp $(call ECO_RESULTS,ecovt)/6_final.$$view $(BUILD_DIR)/7_vt.$$view || exit 1; \
+	  done)
 
 # The whole sign-off: the flow to GDS, the sign-off command on its own
 # folder, and the project's own check scripts (four-state alone where no
