@@ -26,6 +26,10 @@ Run    RTL commit   Stage         WNS (ps)    TNS (ns)  Hold (ps)  Overflow   DR
 011    ``754e30d``  ECO, routed   -81.5       -9.97     +25.0      0          -         -           second ECO round
 012    ``754e30d``  ECO, routed   -79.6       -4.49     -23.6      0          0         -           repair needs routed estimates
 013    ``754e30d``  global route  -57.5       -2.53     +13.6      0          -         -           register tree leaf wires
+014    ``754e30d``  probes        -           -         -          -          -         -           split slow clock nets
+015    ``754e30d``  sign-off      -17.7       -0.18     -0.2       0          0         13,834      swap Vt on routed wires
+016    ``754e30d``  global route  -165.8      -49.9     -43.3      0          -         -           step not kept
+017    ``754e30d``  ECO, Vt swap  -3.8        -0.004    +1.0       -          fail      -           routing broke, not kept
 =====  ===========  ============  ==========  ========  =========  =========  ========  ==========  ============================
 
 Area is the Yosys area of cells and macros at synthesis, and the standard
@@ -34,5 +38,8 @@ cell area). Run 006's figures are the sign-off command's, with hold at SS
 in mode ``func``; the others are the flow's, run 008's are the ECO's
 estimates before its detailed route, and run 011's are the flow's final
 report after the ECO's route. Run 012's are the sign-off command's on the
-second ECO round, with hold at FF. The RTL is frozen at commit
+second ECO round, with hold at FF, and so are run 015's, on its routed
+database without the ECO. Run 016's are on the first global route before
+the flow's repair, and run 017's are the sign-off command's on run 015's
+database after the swaps, which failed its routing and DRC checks. The RTL is frozen at commit
 ``754e30d`` from run 006 on.

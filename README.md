@@ -20,57 +20,55 @@ edge. Made by `make picture ODB=.../6_final.odb`.*
 ## Targets and results
 
 The second table below gives each target of the specification against
-run 006, the last sign-off of a clean checkout. Every figure in it comes
-from run 006: the flow of commit
-`dada577` on the RTL of commit `754e30d`, from a clean checkout, and its
-complete sign-off run at commit `418acfb`, which added only the pending
-list (`runs/006-release-signoff.rst`). The block is **not
-signed off**: the sign-off command ends in `SIGNOFF OPEN`, with the misses
-listed in `signoff/pending`.
+run 015, the latest complete sign-off: the flow of commit `8727ce3` on the
+RTL of commit `754e30d`, from an empty build folder, routed and signed
+off on its routed database `6_final` without the ECO stage
+(`make signoff FINAL_STEM=6_final`, `runs/015-split-clock-nets.rst`).
+Every figure in it comes from that run unless its row names another. The
+block is **not signed off**: the sign-off command ends in `SIGNOFF FAIL`
+on run 015, failed only by `rebuilt` (the committed views were then run
+011's, and run 015's have since been released), with setup, hold, port
+skew and clock slew open and listed in `signoff/pending`.
 
-Runs 011 and 012 (`runs/011-eco-routed.rst`, `runs/012-eco-second-round.rst`)
-are the two rounds of the ECO stage on run 006's routed database, each
-judged by the sign-off command, but neither is a clean-checkout
-`make signoff`. The first table gives their open items against run 006's.
-Port buffers, signal slew, DRC, LVS, routing, IR drop, power, equivalence
-and the gate-level bench pass in both. Run 012 ends in `SIGNOFF FAIL` on
-one item, the random part of the rtl check (run 011 failed it too, besides
-two stale pending rows, the views' order and its recorded figures). Its 48
-(run 011) and 68 (run 012) differences all lie on SRAM write data in cycle 0 behind two RTL registers
-that synthesis merged. The netlists were found equal before and after the
-ECO, and the item is now a `tool:` row of the pending list, with the
-check's proofs, equivalence and the gate-level bench standing in. The
-released views are run 011's.
+Run 017 (`runs/017-vt-swap-eco.rst`) is `make eco-vt` on run 015's
+database: cells on the failing paths swapped for their faster or slower
+threshold-voltage twins, with every wire kept, judged by the sign-off
+command's timing, electrical, clock, routing, DRC and equivalence checks
+only. Its routing and DRC failed over the whole die, so its figures do
+not stand, and run 015's database remains the best. The first table gives
+the open items across runs.
 
-| Open item | Limit | Run 006 | Run 011 | Run 012 |
+| Open item | Limit | Run 012 (two ECO rounds) | Run 015 (no ECO) | Run 017 (Vt swaps) |
 |---|---|---|---|---|
-| Setup at SS, `func` | slack >= 0 | -67.6 ps, 440 endpoints, -11.94 ns | -81.5 ps, 354, -9.98 ns | -79.6 ps, 222, -4.49 ns |
-| Hold, worst corner | slack >= 0 | -41.2 ps at SS (`scan_in[7]`) | -7.0 ps at FF, 4 endpoints | -23.6 ps at FF, 6; -6.8 ps at TT |
-| Port skew, `core_clk` at SS | 50 ps | 62.5 ps | 52.6 ps, 4 of 659 | 52.1 ps, 2 of 659 |
-| Clock slew at TT | 60 ps | 99.3 ps, 33 pins | 71.4 ps, 3 pins | 83.7 ps, 3 pins |
-| Signal slew, port buffers | Liberty, buffered | 50 pins, 6 ports | met | met |
+| Setup at SS, `func` | slack >= 0 | -79.6 ps, 222 endpoints, -4.49 ns | -17.7 ps, 31 endpoints, -0.18 ns | -3.8 ps, 2 endpoints, -0.004 ns |
+| Hold, worst corner | slack >= 0 | -23.6 ps at FF, 6; -6.8 ps at TT | -0.2 ps at FF, 1 endpoint | +1.0 ps at FF, met |
+| Port skew, `core_clk` at SS | 50 ps | 52.1 ps, 2 of 659 | 131.1 ps, 95 of 659 | 131.1 ps, 95 of 659 |
+| Clock slew at TT | 60 ps | 83.7 ps, 3 pins | 95.8 ps, 35 pins | 95.8 ps, 35 pins |
+| Routing and DRC | no violation | pass | pass | fail: 45,225 router violations, 33,928 DRC markers |
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Setup at SS, `func`, 1.0 ns | slack >= 0 | -67.6 ps, 440 endpoints, TNS -11.94 ns | open |
-| Setup at TT and FF, `func` | slack >= 0 | +50.9 ps, +102.4 ps | met |
-| Setup in `shift`, 10 ns | slack >= 0 | +798.8 ps (SS) | met |
-| Hold at SS, TT, FF, both modes | slack >= 0 | -41.2, -28.4, -24.2 ps, one path from `scan_in[7]`; one more at FF, -9.6 ps | open |
-| Routing on M2 to M7, power on M8 and M9 | no violation | 0 router violations, 651.6 mm of wire | met |
+| Setup at SS, `func`, 1.0 ns | slack >= 0 | -17.7 ps, 31 of 22,716 endpoints, TNS -0.18 ns | open |
+| Setup at TT and FF, `func` | slack >= 0 | +131.8 ps, +179.7 ps | met |
+| Setup in `shift`, 10 ns | slack >= 0 | +822.5 ps (SS) | met |
+| Hold at SS, TT, FF, both modes | slack >= 0 | +12.9, +10.6 ps; -0.2 ps at FF on one endpoint (`ring_rst_n` to `ring_reset_q`) | open |
+| Routing on M2 to M7, power on M8 and M9 | no violation | 0 router violations, 651.5 mm of wire, 1,057,351 vias | met |
 | DRC, LVS | no class beyond a stock block's | both pass; DRC on the 100 of 496 windows the command drew, LVS by tracing metal to pins (the kit has no LVS deck) | met |
 | Antenna | no violation | 0 in the flow's check; the sign-off command has no ASAP7 antenna rules (N/A) | met in the flow |
-| Static IR drop per rail | 3% or less | 1.63% (11.4 mV) | met |
-| Power on the `workload` run | reported | 62.3 mW, of which SRAMs 37.7 mW, clock 7.9 mW | reported |
-| Signal and clock slew, port skew | Liberty and the specification | signal slew over 0.32 ns on 50 pins at SS; clock slew 99.3 ps at TT on 33 pins; port skew 62.5 ps at SS | open |
-| SLVT share | 32% of cells or less | 6.2% of 99,677 cells | met |
+| Static IR drop per rail | 3% or less | 1.42% (9.9 mV) | met |
+| Power on the `workload` run | reported | 63.5 mW at TT, of which SRAMs 37.7 mW, clock 9.1 mW | reported |
+| Signal slew, capacitance, fanout | Liberty | electrical 13 of 13 items pass | met |
+| Clock slew at TT | 60 ps | 95.8 ps on 35 of 10,649 register clock pins (best: 71.4 ps on 3, run 011) | open |
+| Port skew, `core_clk` | 50 ps from the port registers' mean | 131.1 ps at SS on 95 of 659 (best: 52.1 ps on 2, run 012) | open |
+| SLVT share | 32% of cells or less | 4.5% of 101,979 cells | met |
 | Starting utilization | 52% | 52.5% at the floorplan, with taps | met |
 | Outline | about 2:1, east-west | die 304.290 x 153.360 um (46,666 um2), core 300.186 x 149.040 um | met |
-| Placed cells | about 51,000 (estimate) | 99,677 with `LANES` 4; 85,012 after synthesis | above the estimate |
+| Placed cells | about 51,000 (estimate) | 101,979 with `LANES` 4; 85,012 after synthesis | above the estimate |
 | Samples per kcycle (`workload`) | 5,940 or more | 5,996 | met |
 | Coded residuals per lane per kcycle (`dense`) | 990 or more | 995 | met |
 | Latency, every beat of whole passes (`latency`) | 12 cycles or less | 12 | met |
 | Gap between passes (`passes`) | 2,000 cycles or less | 344 | met |
-| Mutants caught, all / control | 85% / 70% | 100% / 90% | met |
+| Mutants caught, all / control | 85% / 70% | 100% / 95% | met |
 | RTL lines / branches covered | 90% / 90% | 99.0% / 99.1% | met |
 | Gate-level bench, synthesised and final netlists | passes | 24 of 24 runs | met |
 
@@ -88,38 +86,45 @@ and coverage in CI; constraints for both modes; the locked limits with the
 die-area goal, and a floorplan that takes the frozen outline as fixed
 figures, held by the floorplan check in CI; the flow from a clean checkout
 to GDS, with scan on eight chains, both clock trees, routing with no
-violation, fill and the GDS; the complete sign-off run of run 006 in `func`
-and `shift` at SS, TT and FF, with 25 checks passing; the project's own
-scripts on the final database; the hand-off views (`make views`, abstract,
-models at SS and FF, netlists, SPEF, one SDC a mode) with the model check
-(`make check-models`) on runs 011 and 012; the integration notes and the measured
-results; the layout picture.
+violation, fill and the GDS; the complete sign-off run of run 015 in `func`
+and `shift` at SS, TT and FF, with 26 checks passing, the rtl check among
+them (its `tool:` row of runs 011 and 012 is gone); the project's own
+scripts on run 015's final database; the hand-off views (`make views`,
+abstract, models at SS and FF, netlists, SPEF, one SDC a mode), released
+from run 015, with the model check (`make check-models`) passing on it;
+the integration notes and the measured results (on run 006, see below);
+the layout picture (run 006).
 
 Open, each a row of `signoff/pending` with its best figure: setup at SS in
-`func`, hold, port skew and clock slew (table above), and the rtl check's
-random item as a `tool:` row. The block is **not signed off**, and release
-1.0 has not been made.
+`func`, hold at FF, port skew and clock slew (tables above). The block is
+**not signed off**, and release 1.0 has not been made.
 
 Also open:
 
-* The clock tree. Balanced leaves and useful skew after the tree (runs
-  009, 010) met setup after the tree (-3.0 ps), but on the global routes
-  the leaves shift by +3 to +84 ps. Run 013, the same flow from a clean
-  checkout of `dbd3ff6`, reached -57.5 ps and -2.53 ns at global route with
-  no overflow, outside the routing gate of about 20 ps, and was not routed.
-  Its worst path is launched through `clkbuf_leaf_6_core_clk_regs`, whose
-  input wire makes it take 166.6 ps for 10.4 fF
-  (`runs/013-clean-global-route.rst`).
 * The ECO stage. `make eco` runs two rounds (`eco1`, then `eco`), each a
-  repair on the extracted database and a full reroute. Kept wires did not
-  route after placement changes (1.2 million violations with signal wires
-  kept, DRT-0206 with clock wires kept, run 012). Each round repaired setup
-  to about 0 ps with the changed nets at pin loads, and each full reroute
-  brought it back to about -80 ps. Estimates from an incremental global
-  route for the changed nets, a setup margin, and clock wires kept through
-  the route are the next steps.
+  repair on the extracted database and a full reroute of about 2 h 15 min.
+  This router routes every net again from its guides whatever wires it
+  keeps (run 014), and each round's setup repair did not survive its
+  reroute (runs 011, 012). `make eco-vt` (run 017) swaps threshold
+  voltages on the routed wires instead, with nothing rerouted. It took
+  setup to -3.8 ps and met hold, but the database it wrote failed routing
+  and DRC over the whole die, for a cause not yet traced, so it is not
+  part of `make signoff`, which still runs `make eco`. It does not move
+  port registers or buffer slow clock pins, which `make eco` does.
+* Port skew and clock slew. Run 015 reads them as run 006 did, since the
+  ECO's port-register and clock-pin steps did not run on it. The
+  useful-skew step after the tree does not leave port registers' leaves
+  out, as the ECO's does.
+* The clock tree. Splitting slow clock nets after the tree (run 014)
+  took global route from -57.5 ps (run 013) to -27.7 ps and the routed
+  block to -17.7 ps (run 015); balancing the leaves again on global routes
+  made setup worse (run 016). The tree still has 11,086 hold buffers and
+  core_clk skew of 178.9 ps at SS (`make check-clock-tree`).
 * `make signoff` from a clean checkout with the ECO and the views has not
-  been run end to end.
+  been run end to end; with two ECO rounds it takes about 8 h.
+* The integration notes (`doc/integration.rst`) and the measured results
+  (`doc/results.rst`) give run 006's figures; run 015's views and
+  figures are not yet carried into them. The layout picture is run 006's.
 * One control mutant survives and is argued to change no cycle (Testbench
   cases, section 4). The cell count is above the plan's estimate.
 
@@ -149,7 +154,8 @@ reset simulation, `make place` runs the flow to detailed placement in
 `build/trembler_hrd`, `make ci-place` stops after global placement with the
 flow's own checks, and `make early` adds the early sign-off run. `make cts`,
 `make route` and `make final` continue to GDS, `make eco` repairs the
-routed database in two rounds (`make eco1` runs the first alone), `make views` writes the hand-off views, `make check-scripts` runs the
+routed database in two rounds (`make eco1` runs the first alone), `make eco-vt`
+swaps threshold voltages on the routed database (run 017, whose result failed routing), `make views` writes the hand-off views, `make check-scripts` runs the
 project's own sign-off scripts, and `make signoff` does all of it and the
 complete sign-off run. From a clean checkout on eight threads, `make signoff`
 took 3 hours 20 minutes in run 006: 2 hours 50 minutes to GDS, 1 hour
