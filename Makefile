@@ -236,19 +236,22 @@ eco: eco1
 # again, in the flow variant ecovt. Margins in ps: setup paths below
 # VT_SETUP_MARGIN take faster twins, hold paths below VT_HOLD_MARGIN at FF
 # take a slower twin on a cell with more than VT_SETUP_ROOM of setup slack.
-# In run 017 its database failed the sign-off command's routing and DRC
-# checks over the whole die, for a cause not yet traced, so make signoff
-# does not use it.
+# In run 017 the choosing session's extraction rewrote the wires, and its
+# database failed routing and DRC; the swaps are now applied to the routed
+# database in a session of their own (eco_vt_apply.tcl). make signoff does
+# not use this stage until the sign-off command has judged it.
 VT_SETUP_MARGIN ?= 5
 VT_SETUP_ROOM   ?= 30
 VT_HOLD_MARGIN  ?= 3
 
 .PHONY: eco-vt
 eco-vt: final
-	$(call run_stage,eco_vt,$(BUILD_DIR)/final.sha256,$(ECO_INPUTS) flow/scripts/eco_vt.tcl,$(BUILD_DIR)/7_vt.gds, \
+	$(call run_stage,eco_vt,$(BUILD_DIR)/final.sha256,$(ECO_INPUTS) flow/scripts/eco_vt.tcl flow/scripts/eco_vt_apply.tcl,$(BUILD_DIR)/7_vt.gds, \
 	  $(ORFS) FLOW_VARIANT=ecovt HRD_ECO_ODB=$(BUILD_DIR)/6_final.odb \
 	    HRD_VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) HRD_VT_SETUP_ROOM=$(VT_SETUP_ROOM) HRD_VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) \
 	    RUN_SCRIPT=$(HRD_ROOT)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=7_1_vt_eco run && \
+	  $(ORFS) FLOW_VARIANT=ecovt HRD_ECO_ODB=$(BUILD_DIR)/6_final.odb \
+	    RUN_SCRIPT=$(HRD_ROOT)/flow/scripts/eco_vt_apply.tcl RUN_LOG_NAME_STEM=7_2_vt_apply run && \
 	  cp $(call ECO_RESULTS,ecovt)/6_1_fill.sdc $(call ECO_RESULTS,ecovt)/6_final.sdc && \
 	  $(ORFS) FLOW_VARIANT=ecovt do-6_report && \
 	  $(ORFS) FLOW_VARIANT=ecovt do-gds && \

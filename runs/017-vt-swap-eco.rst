@@ -90,9 +90,17 @@ The swaps took setup from -17.7 to -3.8 ps and met hold without a cell
 moved, but the database they wrote does not stand: its routing and DRC
 fail over the whole die, far beyond the 339 swapped cells. The LEF views
 of an LVT cell and its SLVT twin have the same pins and differ only in
-their implant obstructions (compared for ``XNOR2x2``), so the swaps
-themselves are not the likely cause; the session's database round trip
-(read, extraction kept in the database, write, then the flow's final
-report and GDS in a new variant) is the first suspect. It was not traced.
-Run 015's database stays the best one, and ``make eco-vt`` is not part
-of ``make signoff``.
+their implant obstructions (compared for ``XNOR2x2``). A comparison of the
+databases found the cause: the wire of net ``_000003_``, whose cell was
+not swapped, has 139 entries in run 015's ``6_final.odb`` and 26 in the
+ECO session's output, with the same instance and net counts. The
+extraction in that session rewrote the wires, and the session then wrote
+its database.
+
+The stage now chooses the swaps in the extracting session, which no longer
+writes a database, and applies its list (``7_vt_swaps.rpt``) to the routed
+database in a session of its own (``flow/scripts/eco_vt_apply.tcl``). The
+apply step was run once by hand on run 017's list (339 cells swapped), with
+the final report and GDS after it; the sign-off command has not judged that
+result. Run 015's database stays the best one, and ``make eco-vt`` is not
+part of ``make signoff``.

@@ -195,5 +195,6 @@ close $report
 puts "vt_eco: [dict size $swapped] cells swapped"
 write_corner_slack $::env(REPORTS_DIR)/7_vt_end_slack.rpt
 
-orfs_write_db  $::env(RESULTS_DIR)/6_1_fill.odb
+# The extraction has rewritten the wires here, so eco_vt_apply.tcl applies
+# the list to the routed database in a session of its own.
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

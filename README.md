@@ -34,8 +34,9 @@ Run 017 (`runs/017-vt-swap-eco.rst`) is `make eco-vt` on run 015's
 database: cells on the failing paths swapped for their faster or slower
 threshold-voltage twins, with every wire kept, judged by the sign-off
 command's timing, electrical, clock, routing, DRC and equivalence checks
-only. Its routing and DRC failed over the whole die, so its figures do
-not stand, and run 015's database remains the best. The first table gives
+only. Its routing and DRC failed over the whole die, since the session's
+extraction had rewritten the wires, so its figures do not stand, and run
+015's database remains the best. The first table gives
 the open items across runs.
 
 | Open item | Limit | Run 012 (two ECO rounds) | Run 015 (no ECO) | Run 017 (Vt swaps) |
@@ -108,8 +109,10 @@ Also open:
   reroute (runs 011, 012). `make eco-vt` (run 017) swaps threshold
   voltages on the routed wires instead, with nothing rerouted. It took
   setup to -3.8 ps and met hold, but the database it wrote failed routing
-  and DRC over the whole die, for a cause not yet traced, so it is not
-  part of `make signoff`, which still runs `make eco`. It does not move
+  and DRC over the whole die: the extraction in its session had rewritten
+  the wires. The swaps are now applied in a session of their own, which
+  the sign-off command has not yet judged, and the stage is not part of
+  `make signoff`, which still runs `make eco`. It does not move
   port registers or buffer slow clock pins, which `make eco` does.
 * Port skew and clock slew. Run 015 reads them as run 006 did, since the
   ECO's port-register and clock-pin steps did not run on it. The
@@ -155,7 +158,7 @@ reset simulation, `make place` runs the flow to detailed placement in
 flow's own checks, and `make early` adds the early sign-off run. `make cts`,
 `make route` and `make final` continue to GDS, `make eco` repairs the
 routed database in two rounds (`make eco1` runs the first alone), `make eco-vt`
-swaps threshold voltages on the routed database (run 017, whose result failed routing), `make views` writes the hand-off views, `make check-scripts` runs the
+swaps threshold voltages on the routed database (run 017, whose first result failed routing), `make views` writes the hand-off views, `make check-scripts` runs the
 project's own sign-off scripts, and `make signoff` does all of it and the
 complete sign-off run. From a clean checkout on eight threads, `make signoff`
 took 3 hours 20 minutes in run 006: 2 hours 50 minutes to GDS, 1 hour
