@@ -52,7 +52,7 @@ PLACE_INPUTS     := $(SETTINGS) $(TIMING) flow/place.mk flow/scripts/hold_regist
 CTS_INPUTS       := $(SETTINGS) $(TIMING) flow/cts.mk flow/scripts/pre_cts.tcl \
                     flow/scripts/corner_slack.tcl flow/scripts/balance_register_tree.tcl \
                     flow/scripts/split_clock_nets.tcl \
-                    flow/scripts/balance_clock_leaves.tcl \
+                    flow/scripts/balance_clock_leaves.tcl flow/scripts/port_registers.tcl \
                     flow/scripts/post_cts.tcl
 GROUTE_INPUTS    := $(SETTINGS) $(TIMING) flow/route.mk flow/scripts/post_global_route.tcl \
                     flow/scripts/corner_slack.tcl
@@ -60,7 +60,7 @@ ROUTE_INPUTS     := $(SETTINGS) flow/route.mk
 FINAL_INPUTS     := $(SETTINGS) $(TIMING) flow/final.mk flow/scripts/pre_final_report.tcl \
                     flow/scripts/final_corners.tcl flow/scripts/corner_slack.tcl
 ECO_INPUTS       := $(SETTINGS) $(TIMING) flow/final.mk flow/scripts/eco.tcl flow/scripts/eco_route.tcl \
-                    flow/scripts/corner_slack.tcl scripts/timing_session.tcl \
+                    flow/scripts/port_registers.tcl flow/scripts/corner_slack.tcl scripts/timing_session.tcl \
                     flow/scripts/pre_final_report.tcl flow/scripts/final_corners.tcl
 
 # A stage reruns when the sha256 of its inputs differs from the stamp beside
@@ -124,9 +124,11 @@ final: route
 	  done)
 
 # Sign-off, the check scripts, the views and the picture read the database
-# after the ECO. FINAL_STEM=6_final takes the routed database as it left
-# the flow, and the ECO stage is then not run.
-FINAL_STEM  ?= 7_eco
+# after the ECO stage, by default the threshold-voltage ECO (7_vt), which
+# keeps every wire. FINAL_STEM=7_eco takes the two rerouting ECO rounds
+# instead, and FINAL_STEM=6_final the routed database as it left the flow,
+# with no ECO stage run.
+FINAL_STEM  ?= 7_vt
 FINAL_STAGE := $(if $(filter 7_eco,$(FINAL_STEM)),eco,$(if $(filter 7_vt,$(FINAL_STEM)),eco-vt,final))
 
 # Layout picture for the documents: macros, cells coloured by unit, clock
@@ -238,8 +240,10 @@ eco: eco1
 # take a slower twin on a cell with more than VT_SETUP_ROOM of setup slack.
 # In run 017 the choosing session's extraction rewrote the wires, and its
 # database failed routing and DRC; the swaps are now applied to the routed
-# database in a session of their own (eco_vt_apply.tcl). make signoff does
-# not use this stage until the sign-off command has judged it.
+# database in a session of their own (eco_vt_apply.tcl), and so applied
+# they passed routing, drc, equiv and electrical in run 018. This is the
+# ECO stage that make signoff runs: the rerouting rounds (make eco) route
+# every net again from its guides (run 014) and lost setup in run 012.
 VT_SETUP_MARGIN ?= 5
 VT_SETUP_ROOM   ?= 30
 VT_HOLD_MARGIN  ?= 3

@@ -171,24 +171,7 @@ dict for {net_name pins} $slow_pins {
 # keeps its clock gate. Registers between 25 and 48 ps stay where they are,
 # because hoisting all of them moved 139 registers and a hundred of them
 # onto one net.
-proc port_registers {} {
-  set inputs {}
-  foreach port [all_inputs] {
-    if {[get_full_name $port] ni {core_clk ring_clk scan_en}} {
-      lappend inputs $port
-    }
-  }
-  set registers [dict create]
-  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
-    dict set registers [get_full_name [$pin instance]] [$pin instance]
-  }
-  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
-    if {![$pin is_top_level_port]} {
-      dict set registers [get_full_name [$pin instance]] [$pin instance]
-    }
-  }
-  return [dict values $registers]
-}
+source $::env(HRD_FLOW_DIR)/scripts/port_registers.tcl
 
 proc slow_arrival {pin} {
   sta::worst_slack_cmd max
@@ -203,7 +186,7 @@ set port_skew_limit  48.0
 set port_skew_target 25.0
 set mean [expr {1e12 * [dict get [lindex [::clock_arrival::measure core_clk] 2] slow]}]
 puts [format "core_clk mean arrival at the slow corner %.1f ps" $mean]
-foreach register [port_registers] {
+foreach register [hrd_port_registers] {
   set name  [get_full_name $register]
   set iterm [[sta::sta_to_db_inst $register] findITerm CLK]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
@@ -242,11 +225,7 @@ foreach register [port_registers] {
 set eco_round [expr {[info exists ::env(HRD_ECO_ROUND)] ? $::env(HRD_ECO_ROUND) : 1}]
 if {$eco_round >= 2} {
   source $::env(HRD_FLOW_DIR)/scripts/balance_clock_leaves.tcl
-  set fixed {}
-  foreach register [port_registers] {
-    lappend fixed [[sta::sta_to_db_inst $register] getName]
-  }
-  hrd_skew_clock_leaves BUFx2_ASAP7_75t_L 25 10 4 {} $fixed
+  hrd_skew_clock_leaves BUFx2_ASAP7_75t_L 25 10 4 {} [hrd_port_register_names]
 }
 
 # ----------------------------------------------------------------------------

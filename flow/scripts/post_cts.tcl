@@ -60,9 +60,13 @@ foreach clock {core_clk ring_clk} {
 estimate_parasitics -placement
 
 # Branch nets whose far loads take a slow edge are split, and branch
-# buffers left outside their loads move to them, before the leaves are timed
+# buffers left outside their loads move to them, before the leaves are timed.
+# The placement estimate reads the leaf nets' edges low: in run 015 the pins
+# that missed the 60 ps limit at TT once routed (up to 95.8 ps, 35 pins) read
+# 35 to 59 ps at SS here, on leaf nets behind clock gates whose loads spread
+# over 25 to 80 um. Hence a limit of 30 ps and groups of 25 um.
 source $::env(HRD_FLOW_DIR)/scripts/split_clock_nets.tcl
-hrd_split_clock_nets BUFx12f_ASAP7_75t_L 60 50 20 {estimate_parasitics -placement}
+hrd_split_clock_nets BUFx12f_ASAP7_75t_L 30 25 12 {estimate_parasitics -placement}
 
 # Leaves of each clock within 8 ps of the 90th percentile at SS
 source $::env(HRD_FLOW_DIR)/scripts/balance_clock_leaves.tcl
@@ -89,9 +93,14 @@ foreach corner {slow fast} {
 repair_design_helper
 
 # Leaves whose registers miss setup with room behind them, before the
-# data paths are repaired
+# data paths are repaired. Port registers keep their arrival: in run 015 all
+# 125 port registers more than 50 ps from the mean at this stage lay behind
+# such delay buffers (up to four, ahead of the clock gates of
+# u_base_unpack), and port skew at SS read 131.1 ps against 50 ps.
 estimate_parasitics -placement
-hrd_skew_clock_leaves BUFx2_ASAP7_75t_L 25 10 4 {estimate_parasitics -placement}
+source $::env(HRD_FLOW_DIR)/scripts/port_registers.tcl
+hrd_skew_clock_leaves BUFx2_ASAP7_75t_L 25 10 4 {estimate_parasitics -placement} \
+  [hrd_port_register_names]
 detailed_placement
 estimate_parasitics -placement
 

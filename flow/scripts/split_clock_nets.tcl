@@ -170,11 +170,14 @@ proc hrd_split_clock_nets {cell limit span reach refresh} {
       if {[llength $group] < 2 && $far <= $span_dbu} {
         continue
       }
-      # A group further than span from the driver takes its buffer halfway,
-      # which halves both wires.
+      # A group further than span from the driver takes its buffer three
+      # quarters of the way to it: the long wire then ends on the buffer's
+      # input, and the registers see the short one. In run 015, with the
+      # buffer halfway only for groups beyond 50 um, ring_reset_q sat 80 um
+      # from its leaf buffer and took a 95.8 ps edge at TT once routed.
       if {$far > $span_dbu} {
-        set x [expr {($x + $driver_x) / 2}]
-        set y [expr {($y + $driver_y) / 2}]
+        set x [expr {$driver_x + 3 * ($x - $driver_x) / 4}]
+        set y [expr {$driver_y + 3 * ($y - $driver_y) / 4}]
       }
       incr inserted
       incr buffered
