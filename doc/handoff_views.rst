@@ -10,30 +10,39 @@ Trembler-HRD hand-off views
 =======
 
 The block is handed to chip integration as the views below. ``make views``
-writes them into ``build/trembler_hrd/views/`` from the database after the
-ECO (``7_eco``). ``VIEWS_FROM`` names another database stem, and the ECO
-stage is then not run. Every openroad session of the target runs on four
-threads, and each Liberty model is written in a session with its corner
-alone loaded. The abstract and the two models are also committed under
-``views/``, copied there by ``make release-views``, and the sign-off run
-checks that they equal the ones just built.
+writes them into ``build/trembler_hrd/views/`` from the final database
+that ``FINAL_STEM`` names. By default that is the database after the
+threshold-voltage ECO stage (``7_vt``), which swaps cells for their twins
+of another threshold voltage and keeps every wire, and ``make views``
+makes that stage first. ``FINAL_STEM=7_eco`` takes the two rerouting ECO
+rounds instead, and ``FINAL_STEM=6_final`` the routed database as it left
+the flow. ``VIEWS_FROM`` names another database stem, and no stage is then
+run. Every openroad process of the target runs on four threads, and each
+Liberty model is written by a process with its corner alone loaded. The
+abstract and the two models are also committed under ``views/``, copied
+there by ``make release-views``, and the sign-off run checks that they
+equal the ones just built.
 
-The table lists the views with their sizes as written from the final
-database of run 006.
+The committed views were written in run 015 from its routed database
+``6_final`` (``make signoff FINAL_STEM=6_final``) and released after its
+sign-off run. No views have been written from run 018's ``7_vt``, which is
+that database with 339 threshold-voltage swaps, so a run on ``7_vt`` must
+write and release its own. The table lists the views with their sizes as
+written in run 015.
 
 ==============================  ======================================  ============  ==========
 File                            Content                                 Size (bytes)  Committed
 ==============================  ======================================  ============  ==========
-``trembler_hrd.gds``            layout with fill, the final GDS         135,497,292   no
+``trembler_hrd.gds``            layout with fill, the final GDS         137,208,128   no
 ``trembler_hrd.lef``            abstract: outline, pins, obstructions   74,123        yes
-``trembler_hrd_func_ss.lib``    timing model, mode func, SS             490,980       yes
-``trembler_hrd_func_ff.lib``    timing model, mode func, FF             489,862       yes
-``trembler_hrd.v``              final netlist                           11,832,220    no
-``trembler_hrd_power.v``        final netlist with supply pins          14,822,842    no
-``trembler_hrd_ss.spef``        extracted parasitics, SS                163,362,759   no
-``trembler_hrd_ff.spef``        extracted parasitics, FF                163,362,759   no
-``trembler_hrd_func.sdc``       constraints of mode func                340,423       no
-``trembler_hrd_shift.sdc``      constraints of mode shift               340,036       no
+``trembler_hrd_func_ss.lib``    timing model, mode func, SS             491,091       yes
+``trembler_hrd_func_ff.lib``    timing model, mode func, FF             489,826       yes
+``trembler_hrd.v``              final netlist                           12,059,373    no
+``trembler_hrd_power.v``        final netlist with supply pins          15,119,055    no
+``trembler_hrd_ss.spef``        extracted parasitics, SS                166,081,692   no
+``trembler_hrd_ff.spef``        extracted parasitics, FF                166,081,692   no
+``trembler_hrd_func.sdc``       constraints of mode func                342,071       no
+``trembler_hrd_shift.sdc``      constraints of mode shift               322,654       no
 ==============================  ======================================  ============  ==========
 
 2 Abstract
@@ -69,27 +78,53 @@ Delay arcs and the insertion delay (``min_clock_tree_path`` and
 ``max_clock_tree_path`` of ``core_clk`` and ``ring_clk``) stay without
 derates, and the top must derate the instance as it derates its own cells.
 The models carry no clock uncertainty. Note that the ``area`` attribute
-(24,962 um2) is the cell area, not the outline, and that ``VDD`` and
-``VSS`` appear as input pins without arcs.
+(25,176 um2 in run 015's models) is the cell area, not the outline, and
+that ``VDD`` and ``VSS`` appear as input pins without arcs.
 
 ``make check-models`` times each model and the flat block at its corner
-on the same port arcs and fails beyond 10 ps. The method and the results
-on run 006 are in the sign-off scripts document, section 2.5.
+on the same port arcs and fails beyond 10 ps. The method is given in
+section 2.5 of the Trembler-HRD sign-off scripts. In run 015 the check
+passed at both corners, on the released models against ``6_final``. The
+table gives the number of arcs compared and the worst difference, model
+minus flat, with its port.
+
+======================  =====  ==================================  ==================================
+Arcs                    Count  SS (ps)                             FF (ps)
+======================  =====  ==================================  ==================================
+input setup             566    -0.00 (``ring_in_sop``, rise)       -0.00 (``ring_in_data[12]``, rise)
+input hold              566    0.00 (``s_base_tdata[108]``, fall)  -0.00 (``s_base_tdata[18]``, rise)
+clock to output, late   302    0.86 (``s_bits_tready``, rise)      0.82 (``s_bits_tready``, rise)
+clock to output, early  302    -0.77 (``s_bits_tready``, rise)     -0.74 (``s_bits_tready``, rise)
+insertion               8      -0.00 (``ring_clk``, max fall)      -0.00 (``ring_clk``, min fall)
+======================  =====  ==================================  ==================================
 
 4 Constraints and parasitics
 ============================
 
 Each mode SDC is the project SDC as the timer holds it after sourcing in
 that mode with the clock tree built, and it sources nothing. The port
-delays count from the clock pin of one register, the one nearest the mean
-clock arrival at both SS and FF, which is written out by name
-(``u_line_store.window_words_q[444]`` for ``core_clk`` and
-``u_config.shadow_symbols_q[103]`` for ``ring_clk`` in run 006). The
-crossing bounds name their endpoint pins one by one.
+delays count from the clock pin of one register per clock in each mode,
+the one nearest the mean clock arrival at both SS and FF, which is written
+out by name.
+The crossing bounds name their endpoint pins one by one. The table gives
+the reference registers of run 015's SDCs.
 
-Timed at SS on the run 006 database and SPEF, the two SDCs gave the
-figures below against the project SDC, which picks its reference
-register for the loaded corner alone. The setup difference is a port path
+=====  ============  ===========================================
+Mode   Clock         Reference register
+=====  ============  ===========================================
+func   ``core_clk``  ``g_lane[1].u_lane.pending_rest_q[7]``
+func   ``ring_clk``  ``u_config.shadow_symbols_q[246]``
+shift  ``core_clk``  ``stall_south_q``
+shift  ``ring_clk``  ``u_config.dropped_q[8]``
+=====  ============  ===========================================
+
+The hand-off SDCs were compared with the project SDC on run 006 only, and
+the comparison was not repeated on run 015. Timed at SS on the run 006
+database and SPEF, the two SDCs of run 006 (reference registers
+``u_line_store.window_words_q[444]`` and
+``u_config.shadow_symbols_q[103]``) gave the figures below against the
+project SDC, which picks its reference register for the loaded corner
+alone. The setup difference is a port path
 (``m_out_tready`` to ``stall_west_q``), whose reference register arrives
 at another time.
 

@@ -16,12 +16,15 @@ Both instances sit on one 16-bit register ring on ``ring_clk``, and the
 host reaches the first with ``hop`` 0 and the second with ``hop`` 1, so the
 instances need no strap.
 
-The RTL is frozen at commit ``754e30d``. Every measured figure in these
-notes comes from run 006 (flow commit ``dada577``, sign-off run at commit
-``418acfb``), the latest complete run, and each appears in one table only,
-so a later run replaces those tables and nothing else. The block is not
-signed off (section 10). Latency, throughput and stall results are given in
-the Trembler-HRD measured results.
+The RTL is frozen at commit ``754e30d``. The measured figures in these
+notes come from run 015 (flow commit ``8727ce3``), the latest complete
+sign-off run, made on its routed database ``6_final``, and from run 018,
+which is the same database with 339 threshold-voltage swaps (``7_vt``).
+Run 018 ran part of the sign-off checks only, and its figures are used
+where the swaps change them. Each table, or the sentence that introduces
+it, names the run of its figures, so a later run replaces those entries. The block is not signed off
+(section 10). Latency, throughput and stall results are given in the
+Trembler-HRD measured results.
 
 1.1 Outline
 -----------
@@ -29,17 +32,17 @@ the Trembler-HRD measured results.
 The outline is frozen with the RTL. The flow's floorplan settings fix the
 die and core below, which give 52% starting utilization of cells and macros
 at about 2:1, with the row count a multiple of eight, and the locked limits
-hold the die area to 46,666 um2 at most. Run 006's routed database has the
-same outline. Coordinates are in um from the die's lower left corner, which
-is the block's origin.
+hold the die area to 46,666 um2 at most. Run 015's routed database has the
+same outline, and the swaps of run 018 moved no cell. Coordinates are in um
+from the die's lower left corner, which is the block's origin.
 
-==================  ===================  ===================================
+==================  ===================  ====================================
 Item                Size (um)            Lower left to upper right (um)
-==================  ===================  ===================================
+==================  ===================  ====================================
 die                 304.290 x 153.360    (0.000, 0.000) to (304.290, 153.360)
 core                300.186 x 149.040    (2.052, 2.160) to (302.238, 151.200)
 die area            46,666 um2
-==================  ===================  ===================================
+==================  ===================  ====================================
 
 The long side runs east-west.
 
@@ -69,10 +72,11 @@ scan on the south. The floorplan allows M4 and M6 on the west and east
 edges and M5 and M7 on the north and south. Port functions are given in
 section 1 of the Trembler-HRD interface.
 
-The table gives each pin group as placed in run 006's routed database.
-West and east pins are M4 shapes of 0.084 x 0.024 um, north and south pins
-M5 shapes of 0.024 x 0.084 um, all touching the die edge. The span is the
-range of pin centres along the edge, in um.
+The table gives each pin group as placed in run 015's routed database,
+read from the abstract that was written from it. West and east pins are M4
+shapes of 0.084 x 0.024 um, north and south pins M5 shapes of
+0.024 x 0.084 um, all touching the die edge. The span is the range of pin
+centres along the edge, in um.
 
 ================================================  =====  =====  =====  =========================
 Group                                             Pins   Edge   Layer  Span (um)
@@ -90,8 +94,8 @@ Group                                             Pins   Edge   Layer  Span (um)
 The clock and reset pins lie in the 10 um gap between the two line-buffer
 pairs, so the chip's clock tree reaches them from the south. The pin
 placer sets the positions within the regions of the floorplan script, so a
-later run can move them, and the chip floorplan takes them from the run
-that it integrates.
+later run can move them, and the chip floorplan takes them from the
+abstract of the run that it integrates.
 
 3 Supply
 ========
@@ -102,7 +106,8 @@ that it integrates.
 The block has one supply pair, ``VDD`` and ``VSS``. Its pins are the M9
 straps of the power grid, 14 of each, 1.6 um wide, running north-south over
 the core from y 2.151 to 151.209 um at a pitch of 21.6 um. The chip's grid
-must join every one of them on M9.
+must join every one of them on M9. The table gives the pins of run 015's
+abstract.
 
 ====  =====  ============================  ==========  ============
 Net   Pins   First pin, x (um)             Pitch (um)  Width (um)
@@ -239,8 +244,8 @@ results, section 3, assumes that.
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold
 ``core_clk`` registers and chain 7 holds ``ring_clk`` registers. The chains
 are stitched by location after global placement, so their lengths and
-polarity belong to one run's netlist. The table gives run 006's, as traced
-by the scan shift script on the final database.
+polarity belong to one run's netlist. The table gives run 015's, as traced
+by the scan shift script on its final database.
 
 =====  ============  ======  ================
 Chain  Clock         Length  Polarity
@@ -291,36 +296,43 @@ exceptions bound the two handshakes inside the block.
 9 Measured characteristics
 ==========================
 
-The table gives the figures of run 006 that the chip needs. Mean arrival is
+The table gives the figures that the chip needs, each with the run that
+measured it. Clock figures are run 015's, and run 018's swaps left the
+clock tree as it was, so its sign-off run read the same clock figures.
+Setup and hold are run 018's, since the swaps changed them. Mean arrival is
 the reference of the port budgets. Arrival range is the late arrival over
 every register and SRAM clock pin with the 5% late derate. Figures marked
 (estimate) rest on the SRAMs' typical-only view, whose arcs carry a 10%
 derate at every corner, or on the SRAM power figures of the specification.
 
-=================================================  ===========================  ==========================
-Figure                                             Value                        Source
-=================================================  ===========================  ==========================
-``core_clk`` mean arrival, SS / TT / FF            379.1 / 285.6 / 233.6 ps     sign-off, clocks
-``ring_clk`` mean arrival, SS / TT / FF            292.6 / 211.9 / 168.8 ps     sign-off, clocks
-``core_clk`` arrival range, SS (estimate)          313.3 to 480.1 ps            clock tree script
-``core_clk`` arrival range, FF (estimate)          183.8 to 308.0 ps            clock tree script
-``ring_clk`` arrival range, SS / FF                307.3 to 334.6 ps /          clock tree script
-                                                   175.8 to 197.5 ps
-``core_clk`` port register spread, SS / TT / FF    62.5 / 53.9 / 48.8 ps        sign-off, clocks
-``ring_clk`` port register spread, SS / TT / FF    20.1 / 15.8 / 14.8 ps        sign-off, clocks
-worst setup slack, func, SS / TT / FF (estimate)   -67.6 / +50.9 / +102.4 ps    sign-off, slack
-worst hold slack, func, SS / TT / FF (estimate)    -41.2 / -28.4 / -24.2 ps     sign-off, slack
-static drop, VDD / VSS (estimate)                  1.37% / 1.63% (11.4 mV)      sign-off, ir
-power, ``workload`` run at TT (estimate)           62.3 mW, SRAMs 37.7 mW       sign-off, power
-placed standard cells                              99,677, SLVT 6.2%            VT share script
-=================================================  ===========================  ==========================
+=================================================  =============================  ========  ===================
+Figure                                             Value                          Run       Source
+=================================================  =============================  ========  ===================
+``core_clk`` mean arrival, SS / TT / FF            419.7 / 312.5 / 252.5 ps       015, 018  sign-off, clocks
+``ring_clk`` mean arrival, SS / TT / FF            291.3 / 210.8 / 167.9 ps       015, 018  sign-off, clocks
+``core_clk`` arrival range, SS                     413.3 to 592.3 ps              015       clock tree script
+``core_clk`` arrival range, FF                     245.3 to 372.5 ps              015       clock tree script
+``ring_clk`` arrival range, SS / FF                306.0 to 345.7 ps /            015       clock tree script
+                                                   174.0 to 205.3 ps
+``core_clk`` port register spread, SS / TT / FF    131.1 / 108.8 / 95.1 ps        015, 018  sign-off, clocks
+``ring_clk`` port register spread, SS / TT / FF    33.7 / 28.2 / 25.2 ps          015, 018  sign-off, clocks
+clock slew at TT, worst register clock pin         95.8 ps, 35 pins over 60 ps    015, 018  sign-off, clocks
+worst setup slack, func, SS / TT / FF (estimate)   -3.8 / +131.8 / +179.7 ps      018       sign-off, slack
+worst hold slack, func, SS / TT / FF (estimate)    +12.9 / +10.6 / +1.0 ps        018       sign-off, slack
+static drop, VDD / VSS (estimate)                  1.18% / 1.42% (9.9 mV)         015       sign-off, ir
+power, ``workload`` run at TT (estimate)           63.5 mW, SRAMs 37.7 mW         015       sign-off, power
+placed standard cells                              101,979, SLVT 4.5%             015       VT share script
+=================================================  =============================  ========  ===================
 
-The earliest ``core_clk`` sinks are the SRAM clock pins, whose load comes
-from the typical view, so the ranges are estimates at their low end. Every
-setup and hold figure includes paths into and out of the SRAMs, read at
-240 ps instead of the typical 218 ps at every corner. The power and drop
-take the SRAMs at 4 mW per 256x128 and 1.5 mW per 256x32 macro, the
-specification's figures, in place of a characterized view.
+Both ends of each ``core_clk`` range are registers, the earliest
+``u_correct.base_resid_even_q[27]`` and the latest
+``u_base_unpack.sample_beat_q[20]``, so the SRAM clock pins lie inside the
+ranges. Every setup and hold figure includes paths into and out of the
+SRAMs, read at 240 ps instead of the typical 218 ps at every corner. The
+power and drop take the SRAMs at 4 mW per 256x128 and 1.5 mW per 256x32
+macro, the specification's figures, in place of a characterized view. The
+SLVT share was counted on run 015's database. Of run 018's swaps, 336 are
+to SLVT cells, and the share of its database was not counted.
 
 10 Checks and open items
 ========================
@@ -328,43 +340,85 @@ specification's figures, in place of a characterized view.
 10.1 What was checked
 ---------------------
 
-Run 006 ran the sign-off command on the final database in both modes at
-SS, TT and FF, and the project's own scripts. The table gives what each
-check covered and what it left out.
+Run 015 ran the sign-off command on its final database in both modes at
+SS, TT and FF, and the project's own scripts. Run 018 ran six of the
+command's checks on ``7_vt``: slack, clocks, routing, drc, equiv and
+electrical. The table gives what each check covered, and in which run, and
+what it left out.
 
 ===========  ==================================================  ==============================================
-Check        Covered in run 006                                  Not covered
+Check        Covered                                             Not covered
 ===========  ==================================================  ==============================================
-DRC          the flow's KLayout deck for the kit, 258 rules, on  the other 396 windows, and 47,959 markers in
+DRC          the flow's KLayout deck for the kit, 258 rules, on  the other 396 windows, and 47,375 markers in
              100 of the die's 496 windows of 10 um, no           18 rules that stock blocks also break, not
-             violation                                           judged. The SRAMs as their abstracts only
+             violation (runs 015 and 018)                        judged. The SRAMs as their abstracts only
 LVS          GDS metal and vias traced to every cell pin and     devices, since the kit has no LVS deck. The
-             all 455 ports, no open and no short                 SRAMs as their abstracts only
-Antenna      the flow's check at global routing, no violation    sign-off antenna check (the kit has no
-                                                                 antenna rules, N/A)
-Equivalence  final against synthesized netlist with ``scan_en``  8 of 33,517 compare points rest on 20,000
-             low, and final netlist against the RTL               random cycles instead of a proof
-Simulation   the twelve bench runs on both netlists, zero delay  timing simulation with delays
-IR drop      static drop from the M9 pins                        dynamic drop, current density
-Scan         eight chains traced and shifted without mismatch    capture and fault coverage
+             all 455 ports, no open and no short (run 015)       SRAMs as their abstracts only. Not run in
+                                                                 run 018
+Antenna      the flow's check after detailed routing, no         sign-off antenna check (the kit has no
+             violation (run 015)                                 antenna rules, N/A)
+Equivalence  final against synthesized netlist with ``scan_en``  8 of 33,517 compare points against the RTL
+             low (runs 015 and 018), and run 015's final         rest on 64 random runs of 20,000 cycles
+             netlist against the RTL                             instead of a proof. ``scan_en`` high
+Simulation   the twelve bench runs on both netlists of run 015,  timing simulation with delays. Run 018's
+             zero delay, from four starts each                   netlist, which was not simulated
+IR drop      static drop from the M9 pins (run 015)              dynamic drop, current density. Not run in
+                                                                 run 018
+Scan         eight chains traced and shifted without mismatch    capture and fault coverage. Not run in
+             (run 015)                                           run 018
 ===========  ==================================================  ==============================================
 
-Run 006 produced GDS, netlist, SDC, SPEF and DEF. The abstract (LEF) and the
-timing models (Liberty at SS and FF) are not built by the flow yet, so the
-chip must take the outline and pins from this document or the routed
-database until they are.
+Run 015 produced GDS, netlist, SDC, SPEF and DEF, and ``make views`` wrote
+the hand-off views from its ``6_final``. The abstract and the Liberty
+models at SS and FF are committed with the block, as the Trembler-HRD
+hand-off views describe. No views have been written from run 018's
+``7_vt``, so the committed models are those of the database before the
+swaps.
 
 10.2 Open items
 ---------------
 
-Run 006 ended in ``SIGNOFF OPEN``, and the misses stand in the sign-off
-configuration's pending list. Those that the chip sees are the setup miss at
-SS in the functional mode, the hold miss on ``scan_in[7]`` at every corner,
-six scan ports (``scan_in[7]`` and five ``scan_out``) without a port buffer,
-and the port register of ``scan_out[3]`` outside the 50 ps spread at SS and
-TT. The causes are given in section 5 of the run 006 record (Run 006: clean
-checkout to sign-off). Later flow commits give every scan port a buffer of
-its own, move port buffers beside their pins and keep a slew margin in
-repair, but no complete run carries them yet. A later run with an ECO
-stage on the routed database is to repair the misses, and its figures will
-replace the tables of sections 2.1, 7 and 9.
+Neither run ended in ``SIGNOFF PASS``, so the block is not signed off.
+Run 015 ended in ``SIGNOFF FAIL``. Its ``rebuilt`` check failed because the
+committed views were still an earlier run's, and run 015's views were
+released after it, while ``slack`` and ``clocks`` were open. Run 018 ended
+in ``SIGNOFF FAIL`` too, its slack check failing on the setup miss and on
+the pending list's hold row, under which nothing fails any more. The three
+open items below stand in the sign-off configuration's pending list. The
+causes of the two clock items are given in section 3 of the run 018 record
+(Run 018: threshold-voltage swaps applied to the routed wires).
+
+Setup at SS in the functional mode misses by 3.8 ps on 2 of 22,716
+endpoints in run 018, with a total negative slack of -0.004 ns, and the
+worst path runs from ``g_lane[0].u_lane.word_head_q[0]`` to
+``g_lane[0].u_lane.head_q[19]``. Run 015 read -17.7 ps on 31 endpoints
+before the swaps. The worst path of run 018 still holds three LVT cells,
+because each swap round took one path per endpoint, and another path to
+the same endpoint became the worst as the first path's cells were swapped.
+Hold, which run 015 missed at FF by 0.2 ps on one endpoint (``ring_rst_n``
+to ``ring_reset_q``), is met in run 018 at every corner in both modes.
+
+The ``core_clk`` port registers spread by up to 131.1 ps at SS in runs 015
+and 018, against the 50 ps of section 8, on 95 of 659 port registers. The
+worst is ``u_base_unpack.sample_beat_q[20]``, at 550.8 ps against a mean of
+419.7 ps. On run 015's clock tree database, every port register more than
+50 ps from the mean was late and lay behind delay buffers of the
+useful-skew step after the tree. That step put four delay buffers ahead of
+each clone of the ``u_base_unpack`` clock gate, whose enable from
+``s_base_tvalid`` missed setup, so 100 ``sample_beat_q`` and 16
+``pair_queue_q`` registers took the clock about 70 ps later. The chip should not count on the 50 ps
+bound for these registers until a run meets it.
+
+Clock slew at TT reaches 95.8 ps on 35 of 10,649 register clock pins in
+runs 015 and 018, against 60 ps, and the worst pin is ``ring_reset_q`` CLK,
+80 um from its leaf buffer. The 35 pins sit on leaf nets of gated branches
+and of ``ring_clk`` whose loads lie 25 to 80 um from their leaf buffer.
+After the clock tree they read 35 to 59 ps at SS with placement estimates,
+below the 60 ps at which run 015's flow split clock nets, so none of those
+nets was split.
+
+Flow commit ``a1e2ae2`` holds the port registers fixed in the useful-skew
+step and splits clock nets from 30 ps estimated, in groups of 25 um, and
+``make signoff`` now takes the threshold-voltage ECO stage (``7_vt``). No
+routed run carries these changes yet, and the first that does replaces the
+figures of sections 2.1, 7, 9 and 10.

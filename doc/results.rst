@@ -10,34 +10,37 @@ Trembler-HRD measured results
 ==============
 
 The latency, throughput and stall figures below come from the self-checking
-testbench, run on the RTL and on the gate-level netlists of run 006, and
-from the stall reach script on run 006's final database. The testbench
+testbench, run on the RTL and on the gate-level netlists of run 015, and
+from the stall reach script on run 015's final database. The testbench
 drives the ports only, compares every output beat with the reference model
 and prints the figures of section 7.4 of the Trembler-HRD block
 specification. From commit ``6974704`` it also prints the latency of each
 beat class and the refused cycles of the ``stalls`` run.
 
-The table gives each measurement, its command from the project's root and
-what it ran on. ``BUILD`` is the build folder of run 006, which holds
-``1_synth.v`` and ``6_final.odb``.
+All three measurements ran in run 015's
+``make signoff FINAL_STEM=6_final SIGNOFF_FLAGS=--record``, which runs the
+sign-off command with every check on the routed database ``6_final`` and
+then the project's scripts. The table gives each measurement, the part of
+that run that made it, and what it ran on.
 
-=====  ==============================================================  ==================================================
-Name   Command                                                         Design and bench
-=====  ==============================================================  ==================================================
-A      ``signoff run signoff/trembler_hrd.toml --only bench``          RTL of commit ``754e30d``, bench of commit
-       ``--out build/signoff/bench -j 3``                              ``6974704``, the twelve runs once each
-B      ``signoff run signoff/trembler_hrd.toml --only gatesim``        run 006's synthesized netlist and the netlist
-       ``-D build=BUILD --out build/signoff/gatesim -j 3``             written from its ``6_final.odb`` (the same as
-                                                                       its ``6_final.v``), bench of commit ``6974704``
-C      ``make check-stall-reach FINAL_ODB=BUILD/6_final.odb``          run 006's final database, script of commit
-                                                                       ``89ff493``
-=====  ==============================================================  ==================================================
+=====  ============================================  ==================================================
+Name   Part of run 015                               Design and bench
+=====  ============================================  ==================================================
+A      sign-off command, check ``bench``             RTL of commit ``754e30d``, bench of commit
+                                                     ``6974704``, the twelve runs once each
+B      sign-off command, check ``gatesim``           run 015's synthesized netlist and the netlist
+                                                     written from its ``6_final.odb`` (the same as
+                                                     its ``6_final.v``), bench of commit ``6974704``
+C      ``make check-stall-reach``                    run 015's ``6_final.odb``, script as of flow
+                                                     commit ``8727ce3``
+=====  ============================================  ==================================================
 
-The gate-level check has no narrower selection than the whole check, so B
-ran all twelve runs on both netlists from three random starts and from all
-ones, and all 96 passed. Its cells have no delay and the SRAMs use the
-project's own models, so A and B compare cycle behaviour, and timing is
-left to the sign-off timing checks.
+The gate-level check runs all twelve runs on both netlists from three
+random starts and from all ones, and in run 015 all 96 passed. Its cells
+have no delay and the SRAMs use the project's own models, so A and B
+compare cycle behaviour, and timing is left to the sign-off timing checks.
+The RTL is frozen at commit ``754e30d``, so A stands until the RTL or the
+bench changes.
 
 2 Latency
 =========
@@ -55,8 +58,9 @@ the two repeated bottom rows. In each row pair the row start is the first
 beat, the row end the beat with ``m_out_tlast``, and the interior every
 other beat.
 
-The table gives the latency of each class. A and B gave the same range for
-every class, on the RTL, on both netlists and from every start.
+The table gives the latency of each class as A printed it in run 015. B
+gave the same range for every class, on both netlists and from every
+start.
 
 =======  ==============  ==========  =====  ======================
 Width    Row pairs       Class       Beats  Latency (cycles)
@@ -85,7 +89,8 @@ holds over whole passes at both widths. The bound leaves no spare cycle.
 =========================
 
 The table gives the figures that the testbench prints against their
-targets. A and all eight runs of each figure in B printed the same value.
+targets, as A printed them in run 015. All eight runs of each figure in B
+printed the same value.
 
 =========================  =============  ========  ====================================================
 Figure                     Target         Measured  Basis
@@ -111,7 +116,8 @@ before it accepts, then refuses one or two cycles at a time, and finally
 refuses 1, 4, 16 or 39 cycles at a time. The sources offer beats at random
 in the first and last passes and always in the other two. Every beat is compared with the model, and the
 testbench checks in every cycle that a refused beat stays on ``m_out``
-unchanged. The table gives the outcome. A runs with the first seed.
+unchanged. The table gives the outcome in run 015. A runs with the first
+seed.
 The starts of B reseed the testbench's random draws, so the refusals differ
 between starts, while the start of all ones keeps the first seed.
 
@@ -131,29 +137,33 @@ both netlists (B)          ones    1,028         1,617            pass
 The specification requires the registered output ready to reach every
 pipeline register, SRAM enable and both input readies in the next cycle,
 with no timing exception. The stall reach script (C) traced the four stall
-copies on run 006's final database at SS, with extracted parasitics and
+copies on run 015's final database at SS, with extracted parasitics and
 propagated clocks. The table gives its figures.
 
 =====================================  ===================================================
-Figure                                 Run 006 (C)
+Figure                                 Run 015 (C)
 =====================================  ===================================================
-targets reached                        295 of 295 (284 clock gates, 9 SRAMs, 2 readies)
+targets reached                        293 of 293 (282 clock gates, 9 SRAMs, 2 readies)
 pipeline registers covered             8,083, each behind a reached clock gate or with the
                                        stall at its input
 paths with a timing exception          none
-worst setup slack                      53.6 ps, at the enable of clock gate ``_153964_``
+worst setup slack                      80.0 ps, at ``s_base_tready``
 =====================================  ===================================================
 
-The script does not report hold. The hold misses of run 006 lie on other
-paths, from ``scan_in[7]`` and, at FF, from the active kernel taps into the
-vertical pass. The slack at the nine SRAM targets rests on the SRAMs'
-typical-only view with a 10% derate and is an estimate.
+The script times setup at SS only and does not report hold. The stall
+paths carry no exception, so the sign-off command times them with every
+other path in both modes at SS, TT and FF. The slack at the nine SRAM
+targets rests on the SRAMs' typical-only view with a 10% derate and is an
+estimate.
 
 5 Not measured
 ==============
 
 Latency was measured at ``WB`` 4 and 160 only, and only without stalls and
 with residuals decoded ahead, since the specification bounds no other case.
-No simulation with cell or wire delays was run. No netlist after run 006
-has been simulated, so a run with an ECO stage must repeat B, and C on its
-database.
+No simulation with cell or wire delays was run. The stall reach script was
+not run at TT or FF. Run 018's database (``7_vt``, run 015's with 339
+threshold-voltage swaps) was neither simulated nor traced for stall reach.
+Its netlist was proved equivalent to the synthesized netlist with
+``scan_en`` low, but a run that signs off that database must still repeat
+B, and C on it.

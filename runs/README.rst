@@ -30,6 +30,7 @@ Run    RTL commit   Stage         WNS (ps)    TNS (ns)  Hold (ps)  Overflow   DR
 015    ``754e30d``  sign-off      -17.7       -0.18     -0.2       0          0         13,834      swap Vt on routed wires
 016    ``754e30d``  global route  -165.8      -49.9     -43.3      0          -         -           step not kept
 017    ``754e30d``  ECO, Vt swap  -3.8        -0.004    +1.0       -          fail      -           routing broke, not kept
+018    ``754e30d``  ECO, Vt swap  -3.8        -0.004    +1.0       -          0         -           make signoff takes it
 =====  ===========  ============  ==========  ========  =========  =========  ========  ==========  ============================
 
 Area is the Yosys area of cells and macros at synthesis, and the standard
@@ -41,5 +42,7 @@ report after the ECO's route. Run 012's are the sign-off command's on the
 second ECO round, with hold at FF, and so are run 015's, on its routed
 database without the ECO. Run 016's are on the first global route before
 the flow's repair, and run 017's are the sign-off command's on run 015's
-database after the swaps, which failed its routing and DRC checks. The RTL is frozen at commit
+database after the swaps, which failed its routing and DRC checks, and run
+018's are the sign-off command's on the same swaps applied in a session of
+their own, which passed them. The RTL is frozen at commit
 ``754e30d`` from run 006 on.
