@@ -9,50 +9,49 @@ canonical prefix-coded bitstream. It runs at 1.0 GHz on `core_clk` and
 produces six samples per cycle, and its kernel, code table and pass geometry
 load over a 16-bit register ring on the asynchronous 100 MHz `ring_clk`.
 
-![Layout of run 006, cells coloured by unit](doc/images/layout.png)
+![Layout of run 018, cells coloured by unit](doc/images/layout.png)
 
-*Layout of run 006 (flow commit `dada577`, RTL commit `754e30d`), drawn
-from its `6_final.odb`: the nine SRAM macros outlined, registers solid in
+*Layout of run 018 (flow commit `53b56f4`, RTL commit `754e30d`), drawn
+from its `7_vt.odb`: the nine SRAM macros outlined, registers solid in
 the colour of their unit, other logic pale in the colour of the registers
 it connects to, clock buffers and gates black, signal pins red on the die
-edge. Made by `make picture ODB=.../6_final.odb`.*
+edge. Made by `make picture ODB=build/trembler_hrd/7_vt.odb`.*
 
 ## Targets and results
 
 The second table below gives each target of the specification against
 run 015, the latest complete sign-off: the flow of commit `8727ce3` on the
 RTL of commit `754e30d`, from an empty build folder, routed and signed
-off on its routed database `6_final` without the ECO stage
-(`make signoff FINAL_STEM=6_final`, `runs/015-split-clock-nets.rst`).
-Every figure in it comes from that run unless its row names another. The
-block is **not signed off**: the sign-off command ends in `SIGNOFF FAIL`
-on run 015, failed only by `rebuilt` (the committed views were then run
-011's, and run 015's have since been released), with setup, hold, port
-skew and clock slew open and listed in `signoff/pending`.
+off on its routed database `6_final` without an ECO stage
+(`make signoff FINAL_STEM=6_final`, `runs/015-split-clock-nets.rst`), and
+against run 018 where its threshold-voltage ECO changes a figure. Every
+figure names its run. The block is **not signed off**: run 015 ends in
+`SIGNOFF FAIL`, failed only by `rebuilt` (the committed views were then
+run 011's; run 015's have since been released), with setup, hold, port
+skew and clock slew open, and run 018 leaves setup, port skew and clock
+slew open, listed in `signoff/pending`.
 
-Run 017 (`runs/017-vt-swap-eco.rst`) is `make eco-vt` on run 015's
-database: cells on the failing paths swapped for their faster or slower
-threshold-voltage twins, with every wire kept, judged by the sign-off
-command's timing, electrical, clock, routing, DRC and equivalence checks
-only. Its routing and DRC failed over the whole die, since the session's
-extraction had rewritten the wires, so its figures do not stand, and run
-015's database remains the best. The first table gives
-the open items across runs.
+Run 018 (`runs/018-vt-swaps-applied.rst`) is `make eco-vt` on run 015's
+database: 339 cells on the failing paths swapped for their faster or
+slower threshold-voltage twins, with every wire kept, judged by the
+sign-off command's slack, clock, electrical, routing, DRC and equivalence
+checks only, which all pass but setup and the two clock items. The first
+table gives the open items across runs.
 
-| Open item | Limit | Run 012 (two ECO rounds) | Run 015 (no ECO) | Run 017 (Vt swaps) |
+| Open item | Limit | Run 012 (two ECO rounds) | Run 015 (no ECO) | Run 018 (Vt swaps) |
 |---|---|---|---|---|
 | Setup at SS, `func` | slack >= 0 | -79.6 ps, 222 endpoints, -4.49 ns | -17.7 ps, 31 endpoints, -0.18 ns | -3.8 ps, 2 endpoints, -0.004 ns |
 | Hold, worst corner | slack >= 0 | -23.6 ps at FF, 6; -6.8 ps at TT | -0.2 ps at FF, 1 endpoint | +1.0 ps at FF, met |
 | Port skew, `core_clk` at SS | 50 ps | 52.1 ps, 2 of 659 | 131.1 ps, 95 of 659 | 131.1 ps, 95 of 659 |
 | Clock slew at TT | 60 ps | 83.7 ps, 3 pins | 95.8 ps, 35 pins | 95.8 ps, 35 pins |
-| Routing and DRC | no violation | pass | pass | fail: 45,225 router violations, 33,928 DRC markers |
+| Routing and DRC | no violation | pass | pass | pass |
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Setup at SS, `func`, 1.0 ns | slack >= 0 | -17.7 ps, 31 of 22,716 endpoints, TNS -0.18 ns | open |
+| Setup at SS, `func`, 1.0 ns | slack >= 0 | -17.7 ps, 31 of 22,716 endpoints, TNS -0.18 ns; run 018: -3.8 ps on 2, TNS -0.004 ns | open |
 | Setup at TT and FF, `func` | slack >= 0 | +131.8 ps, +179.7 ps | met |
 | Setup in `shift`, 10 ns | slack >= 0 | +822.5 ps (SS) | met |
-| Hold at SS, TT, FF, both modes | slack >= 0 | +12.9, +10.6 ps; -0.2 ps at FF on one endpoint (`ring_rst_n` to `ring_reset_q`) | open |
+| Hold at SS, TT, FF, both modes | slack >= 0 | +12.9, +10.6 ps; -0.2 ps at FF on one endpoint (`ring_rst_n` to `ring_reset_q`); run 018: +12.9, +10.6, +1.0 ps | met in run 018 |
 | Routing on M2 to M7, power on M8 and M9 | no violation | 0 router violations, 651.5 mm of wire, 1,057,351 vias | met |
 | DRC, LVS | no class beyond a stock block's | both pass; DRC on the 100 of 496 windows the command drew, LVS by tracing metal to pins (the kit has no LVS deck) | met |
 | Antenna | no violation | 0 in the flow's check; the sign-off command has no ASAP7 antenna rules (N/A) | met in the flow |
@@ -89,45 +88,39 @@ figures, held by the floorplan check in CI; the flow from a clean checkout
 to GDS, with scan on eight chains, both clock trees, routing with no
 violation, fill and the GDS; the complete sign-off run of run 015 in `func`
 and `shift` at SS, TT and FF, with 26 checks passing, the rtl check among
-them (its `tool:` row of runs 011 and 012 is gone); the project's own
-scripts on run 015's final database; the hand-off views (`make views`,
-abstract, models at SS and FF, netlists, SPEF, one SDC a mode), released
-from run 015, with the model check (`make check-models`) passing on it;
-the integration notes and the measured results (on run 006, see below);
-the layout picture (run 006).
+them; hold at every corner, met by the threshold-voltage ECO (run 018),
+whose database passes routing, DRC, equivalence and the electrical check;
+the project's own scripts on run 015's final database; the hand-off views
+(`make views`, abstract, models at SS and FF, netlists, SPEF, one SDC a
+mode), released from run 015, with the model check (`make check-models`)
+passing on it; the integration notes and the measured results on runs 015
+and 018; the layout picture (run 018).
 
 Open, each a row of `signoff/pending` with its best figure: setup at SS in
-`func`, hold at FF, port skew and clock slew (tables above). The block is
-**not signed off**, and release 1.0 has not been made.
+`func` (-3.8 ps, run 018), port skew and clock slew (tables above). The
+block is **not signed off**, and release 1.0 has not been made.
 
 Also open:
 
-* The ECO stage. `make eco` runs two rounds (`eco1`, then `eco`), each a
-  repair on the extracted database and a full reroute of about 2 h 15 min.
-  This router routes every net again from its guides whatever wires it
-  keeps (run 014), and each round's setup repair did not survive its
-  reroute (runs 011, 012). `make eco-vt` (run 017) swaps threshold
-  voltages on the routed wires instead, with nothing rerouted. It took
-  setup to -3.8 ps and met hold, but the database it wrote failed routing
-  and DRC over the whole die: the extraction in its session had rewritten
-  the wires. The swaps are now applied in a session of their own, which
-  the sign-off command has not yet judged, and the stage is not part of
-  `make signoff`, which still runs `make eco`. It does not move
-  port registers or buffer slow clock pins, which `make eco` does.
-* Port skew and clock slew. Run 015 reads them as run 006 did, since the
-  ECO's port-register and clock-pin steps did not run on it. The
-  useful-skew step after the tree does not leave port registers' leaves
-  out, as the ECO's does.
-* The clock tree. Splitting slow clock nets after the tree (run 014)
-  took global route from -57.5 ps (run 013) to -27.7 ps and the routed
-  block to -17.7 ps (run 015); balancing the leaves again on global routes
-  made setup worse (run 016). The tree still has 11,086 hold buffers and
-  core_clk skew of 178.9 ps at SS (`make check-clock-tree`).
+* The ECO stage. `make signoff` now runs `make eco-vt`, which swaps
+  threshold voltages on the routed wires with nothing rerouted (runs 017,
+  018). `make eco` still runs the two rerouting rounds (`eco1`, then `eco`),
+  each a repair on the extracted database and a full reroute of about
+  2 h 15 min; this router routes every net again from its guides whatever
+  wires it keeps (run 014), and each round's setup repair did not survive
+  its reroute (runs 011, 012). The threshold-voltage ECO neither moves
+  port registers nor buffers slow clock pins, which `make eco` does.
+* Port skew and clock slew. Their causes are traced in run 018's record:
+  the useful-skew step after the tree delayed the clock gates of
+  `u_base_unpack` and so 116 port registers, and leaf nets with loads 25
+  to 80 um from their buffer read below the split limit on placement
+  estimates. The flow of commit `a1e2ae2` holds port registers out of
+  that step and splits clock nets at 30 ps and 25 um; no routed run of it
+  has been judged.
+* The clock tree has 11,086 hold buffers and core_clk skew of 178.9 ps at
+  SS on run 015 (`make check-clock-tree`).
 * `make signoff` from a clean checkout with the ECO and the views has not
-  been run end to end; with two ECO rounds it takes about 8 h.
-* The integration notes (`doc/integration.rst`) and the measured results
-  (`doc/results.rst`) give run 006's figures; run 015's views and
-  figures are not yet carried into them. The layout picture is run 006's.
+  been run end to end.
 * One control mutant survives and is argued to change no cycle (Testbench
   cases, section 4). The cell count is above the plan's estimate.
 
@@ -158,9 +151,10 @@ reset simulation, `make place` runs the flow to detailed placement in
 flow's own checks, and `make early` adds the early sign-off run. `make cts`,
 `make route` and `make final` continue to GDS, `make eco` repairs the
 routed database in two rounds (`make eco1` runs the first alone), `make eco-vt`
-swaps threshold voltages on the routed database (run 017, whose first result failed routing), `make views` writes the hand-off views, `make check-scripts` runs the
-project's own sign-off scripts, and `make signoff` does all of it and the
-complete sign-off run. From a clean checkout on eight threads, `make signoff`
+swaps threshold voltages on the routed database with every wire kept (runs
+017 and 018), `make views` writes the hand-off views, `make check-scripts` runs the
+project's own sign-off scripts, and `make signoff` does all of it, with
+`make eco-vt` as its ECO stage, and the complete sign-off run. From a clean checkout on eight threads, `make signoff`
 took 3 hours 20 minutes in run 006: 2 hours 50 minutes to GDS, 1 hour
 45 minutes of it in detailed routing (35 GB), 21 minutes for the sign-off
 command and 8 for the scripts. It ends with status 1 when the sign-off
@@ -170,7 +164,8 @@ command fails or a script does.
 writes the hand-off views (GDS, abstract, timing models at SS and FF,
 netlists, SPEF and one SDC a mode) from the database after the ECO, and
 `make check-models` times the models against the flat block. `make picture`
-draws the layout of `7_eco.odb` (another database with `ODB=`), and
+draws the layout of the final database, `7_vt.odb` (another database with
+`ODB=`), and
 `make cases` regenerates the bench cases from the model.
 
 ## Contents
