@@ -19,47 +19,55 @@ edge. Made by `make picture ODB=build/trembler_hrd/7_vt.odb`.*
 
 ## Targets and results
 
-The second table below gives each target of the specification against
-run 015, the latest complete sign-off: the flow of commit `8727ce3` on the
-RTL of commit `754e30d`, from an empty build folder, routed and signed
-off on its routed database `6_final` without an ECO stage
-(`make signoff FINAL_STEM=6_final`, `runs/015-split-clock-nets.rst`), and
-against run 018 where its threshold-voltage ECO changes a figure. Every
-figure names its run. The block is **not signed off**: run 015 ends in
-`SIGNOFF FAIL`, failed only by `rebuilt` (the committed views were then
-run 011's; run 015's have since been released), with setup, hold, port
-skew and clock slew open, and run 018 leaves setup, port skew and clock
-slew open, listed in `signoff/pending`.
+The block is **not signed off**, and release 1.0 has not been made. Three
+runs give the figures below; each figure names its run.
 
-Run 018 (`runs/018-vt-swaps-applied.rst`) is `make eco-vt` on run 015's
-database: 339 cells on the failing paths swapped for their faster or
-slower threshold-voltage twins, with every wire kept, judged by the
-sign-off command's slack, clock, electrical, routing, DRC and equivalence
-checks only, which all pass but setup and the two clock items. The first
-table gives the open items across runs.
+* Run 015 (`runs/015-split-clock-nets.rst`), the latest complete sign-off:
+  the flow of commit `8727ce3` on the RTL of commit `754e30d`, from an
+  empty build folder, signed off on its routed database `6_final`
+  (`make signoff FINAL_STEM=6_final`). It ends in `SIGNOFF FAIL`, failed
+  only by `rebuilt` (its views have since been released), with setup,
+  hold, port skew and clock slew open. The second table is from it.
+* Runs 018 and 021 (`runs/018-vt-swaps-applied.rst`,
+  `runs/021-vt-swaps-registers.rst`): the threshold-voltage ECO on run
+  015's routed wires, judged by the sign-off command's slack check (run 018
+  also by clocks, electrical, routing, DRC and equivalence, which pass).
+  Run 021 takes setup at SS to -0.05 ps on one endpoint with hold met.
+* Run 019 (`runs/019-release-run.rst`): `make signoff` from a clean
+  checkout of commit `a1e2ae2` (the clone brought to `d412482` before its
+  ECO stage, which only that commit changed), whose clock tree holds port
+  registers out of the useful-skew step and splits slow clock nets
+  finer. Its routed database, judged by the sign-off command's slack and
+  clock checks, passes port skew at every corner for the first time and
+  brings clock slew to 68.9 ps on 3 pins, but misses setup by 59.4 ps and
+  hold by 11.6 ps. Its full sign-off run, after the ECO stage and the
+  views, had not ended when this README was written.
 
-| Open item | Limit | Run 012 (two ECO rounds) | Run 015 (no ECO) | Run 018 (Vt swaps) |
+The open items, in `signoff/pending` with run 019's figures (the flow as
+committed) and the best figure of any run:
+
+| Open item | Limit | Run 015 (no ECO) | Run 021 (Vt ECO on run 015) | Run 019 (routed, no ECO) |
 |---|---|---|---|---|
-| Setup at SS, `func` | slack >= 0 | -79.6 ps, 222 endpoints, -4.49 ns | -17.7 ps, 31 endpoints, -0.18 ns | -3.8 ps, 2 endpoints, -0.004 ns |
-| Hold, worst corner | slack >= 0 | -23.6 ps at FF, 6; -6.8 ps at TT | -0.2 ps at FF, 1 endpoint | +1.0 ps at FF, met |
-| Port skew, `core_clk` at SS | 50 ps | 52.1 ps, 2 of 659 | 131.1 ps, 95 of 659 | 131.1 ps, 95 of 659 |
-| Clock slew at TT | 60 ps | 83.7 ps, 3 pins | 95.8 ps, 35 pins | 95.8 ps, 35 pins |
-| Routing and DRC | no violation | pass | pass | pass |
+| Setup at SS, `func` | slack >= 0 | -17.7 ps, 31 endpoints, -0.18 ns | -0.05 ps, 1 endpoint | -59.4 ps, 66 endpoints, -0.65 ns |
+| Hold, worst corner | slack >= 0 | -0.2 ps at FF, 1 endpoint | +1.0 ps at FF, met | -11.6 ps at FF, 4 endpoints |
+| Port skew, `core_clk` at SS | 50 ps | 131.1 ps, 95 of 659 | 131.1 ps (run 018) | 31.0 ps, met at every corner |
+| Clock slew at TT | 60 ps | 95.8 ps, 35 pins | 95.8 ps (run 018) | 68.9 ps, 3 pins |
+| Routing and DRC | no violation | pass | pass (run 018) | 0 router violations; DRC not yet judged |
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Setup at SS, `func`, 1.0 ns | slack >= 0 | -17.7 ps, 31 of 22,716 endpoints, TNS -0.18 ns; run 018: -3.8 ps on 2, TNS -0.004 ns | open |
+| Setup at SS, `func`, 1.0 ns | slack >= 0 | -17.7 ps, 31 of 22,716 endpoints, TNS -0.18 ns; run 021: -0.05 ps on 1; run 019: -59.4 ps on 66 | open |
 | Setup at TT and FF, `func` | slack >= 0 | +131.8 ps, +179.7 ps | met |
 | Setup in `shift`, 10 ns | slack >= 0 | +822.5 ps (SS) | met |
-| Hold at SS, TT, FF, both modes | slack >= 0 | +12.9, +10.6 ps; -0.2 ps at FF on one endpoint (`ring_rst_n` to `ring_reset_q`); run 018: +12.9, +10.6, +1.0 ps | met in run 018 |
+| Hold at SS, TT, FF, both modes | slack >= 0 | +12.9, +10.6 ps; -0.2 ps at FF on one endpoint (`ring_rst_n` to `ring_reset_q`); runs 018 and 021: +12.9, +10.6, +1.0 ps; run 019: -8.4, -10.8, -11.6 ps | open |
 | Routing on M2 to M7, power on M8 and M9 | no violation | 0 router violations, 651.5 mm of wire, 1,057,351 vias | met |
 | DRC, LVS | no class beyond a stock block's | both pass; DRC on the 100 of 496 windows the command drew, LVS by tracing metal to pins (the kit has no LVS deck) | met |
 | Antenna | no violation | 0 in the flow's check; the sign-off command has no ASAP7 antenna rules (N/A) | met in the flow |
 | Static IR drop per rail | 3% or less | 1.42% (9.9 mV) | met |
 | Power on the `workload` run | reported | 63.5 mW at TT, of which SRAMs 37.7 mW, clock 9.1 mW | reported |
 | Signal slew, capacitance, fanout | Liberty | electrical 13 of 13 items pass | met |
-| Clock slew at TT | 60 ps | 95.8 ps on 35 of 10,649 register clock pins (best: 71.4 ps on 3, run 011) | open |
-| Port skew, `core_clk` | 50 ps from the port registers' mean | 131.1 ps at SS on 95 of 659 (best: 52.1 ps on 2, run 012) | open |
+| Clock slew at TT | 60 ps | 95.8 ps on 35 of 10,649 register clock pins; run 019: 68.9 ps on 3 | open |
+| Port skew, `core_clk` | 50 ps from the port registers' mean | 131.1 ps at SS on 95 of 659; run 019: 31.0 ps at SS, 24.6 at TT, 20.7 at FF | met in run 019 |
 | SLVT share | 32% of cells or less | 4.5% of 101,979 cells | met |
 | Starting utilization | 52% | 52.5% at the floorplan, with taps | met |
 | Outline | about 2:1, east-west | die 304.290 x 153.360 um (46,666 um2), core 300.186 x 149.040 um | met |
@@ -88,17 +96,20 @@ figures, held by the floorplan check in CI; the flow from a clean checkout
 to GDS, with scan on eight chains, both clock trees, routing with no
 violation, fill and the GDS; the complete sign-off run of run 015 in `func`
 and `shift` at SS, TT and FF, with 26 checks passing, the rtl check among
-them; hold at every corner, met by the threshold-voltage ECO (run 018),
+them; hold at every corner on run 015's database, met by the
+threshold-voltage ECO (runs 018 and 021),
 whose database passes routing, DRC, equivalence and the electrical check;
 the project's own scripts on run 015's final database; the hand-off views
 (`make views`, abstract, models at SS and FF, netlists, SPEF, one SDC a
-mode), released from run 015, with the model check (`make check-models`)
+mode), released from run 015 (the committed views are run 015's, so a
+sign-off run on another database fails `rebuilt` until its views are
+released), with the model check (`make check-models`)
 passing on it; the integration notes and the measured results on runs 015
-and 018; the layout picture (run 018).
+and 018; the layout picture (run 018); port skew at every corner (run 019).
 
-Open, each a row of `signoff/pending` with its best figure: setup at SS in
-`func` (-3.8 ps, run 018), port skew and clock slew (tables above). The
-block is **not signed off**, and release 1.0 has not been made.
+Open, each a row of `signoff/pending`: setup at SS in `func`, hold, and
+clock slew (tables above). Port skew passes on run 019's routed database.
+The block is **not signed off**, and release 1.0 has not been made.
 
 Also open:
 
@@ -110,17 +121,17 @@ Also open:
   wires it keeps (run 014), and each round's setup repair did not survive
   its reroute (runs 011, 012). The threshold-voltage ECO neither moves
   port registers nor buffers slow clock pins, which `make eco` does.
-* Port skew and clock slew. Their causes are traced in run 018's record:
-  the useful-skew step after the tree delayed the clock gates of
-  `u_base_unpack` and so 116 port registers, and leaf nets with loads 25
-  to 80 um from their buffer read below the split limit on placement
-  estimates. The flow of commit `a1e2ae2` holds port registers out of
-  that step and splits clock nets at 30 ps and 25 um; no routed run of it
-  has been judged.
+* The setup miss of run 019. Holding the port registers out of the
+  useful-skew step closed port skew but left the enable of
+  `u_base_unpack`'s clock gate clones, driven from `s_base_tvalid`, 59.4 ps
+  short; run 015 met it with 70 ps of delay on the gates. One 25 ps step
+  for port registers (run 020) read 12 ps better after the tree and was
+  not routed. The ECO stage cannot reach a clock gate's enable.
 * The clock tree has 11,086 hold buffers and core_clk skew of 178.9 ps at
   SS on run 015 (`make check-clock-tree`).
-* `make signoff` from a clean checkout with the ECO and the views has not
-  been run end to end.
+* `make signoff` from a clean checkout with the ECO and the views (run 019)
+  ran to its ECO stage and views within the time it had; its full sign-off
+  run and its own scripts had not ended, so `runs/signoff.csv` is run 015's.
 * One control mutant survives and is argued to change no cycle (Testbench
   cases, section 4). The cell count is above the plan's estimate.
 
