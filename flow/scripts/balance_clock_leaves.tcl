@@ -221,6 +221,20 @@ proc hrd_balance_clock_leaves {cell percentile tolerance rounds refresh} {
     }
     lappend loads {*}[dict keys $early]
 
+    # Steps taken by bounded registers: a gate's step counts for all the
+    # registers of its leaves
+    foreach name $loads {
+      set names [expr {[dict exists $gates $name] ? [dict get $gates $name] : [list $name]}]
+      foreach leaf $names {
+        foreach pin [dict get $leaves $leaf] {
+          set register [file dirname $pin]
+          if {[dict exists $pinned $register]} {
+            dict incr pinned $register
+          }
+        }
+      }
+    }
+
     foreach name $loads {
       set inst  [$block findInst $name]
       set input [hrd_leaf_input $inst]
@@ -280,9 +294,11 @@ proc hrd_pin_slack {pin} {
   return $slack
 }
 
-# Arguments: delay cell, step and margin in ps, rounds, refresh script, and
-# registers whose leaves must keep their arrival (port registers)
-proc hrd_skew_clock_leaves {cell step margin rounds refresh {fixed {}}} {
+# Arguments: delay cell, step and margin in ps, rounds, refresh script,
+# registers whose arrival is bounded (port registers), and the number of
+# steps that such a register may take, on its leaf and its clock gate
+# together (none by default).
+proc hrd_skew_clock_leaves {cell step margin rounds refresh {fixed {}} {fixed_steps 0}} {
   set block  [ord::get_db_block]
   set leaves [hrd_clock_leaves]
   set dbu    [$block getDbUnitsPerMicron]
@@ -290,7 +306,7 @@ proc hrd_skew_clock_leaves {cell step margin rounds refresh {fixed {}}} {
   set inserted 0
   set pinned [dict create]
   foreach name $fixed {
-    dict set pinned $name 1
+    dict set pinned $name 0
   }
   for {set round 1} {$round <= $rounds} {incr round} {
     # Worst slack into and out of each leaf's registers
@@ -301,7 +317,9 @@ proc hrd_skew_clock_leaves {cell step margin rounds refresh {fixed {}}} {
       set start 1e6
       foreach pin $pins {
         set inst [$block findInst [file dirname $pin]]
-        if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [dict exists $pinned [file dirname $pin]]} {
+        set register [file dirname $pin]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock] ||
+            ([dict exists $pinned $register] && [dict get $pinned $register] >= $fixed_steps)} {
           set start -1e6
           break
         }
@@ -339,6 +357,20 @@ proc hrd_skew_clock_leaves {cell step margin rounds refresh {fixed {}}} {
     dict for {name end} $ends {
       if {![dict exists $taken $name] && $end < 0 && [dict get $starts $name] - $end > $step + $margin} {
         lappend loads $name
+      }
+    }
+
+    # Steps taken by bounded registers: a gate's step counts for all the
+    # registers of its leaves
+    foreach name $loads {
+      set names [expr {[dict exists $gates $name] ? [dict get $gates $name] : [list $name]}]
+      foreach leaf $names {
+        foreach pin [dict get $leaves $leaf] {
+          set register [file dirname $pin]
+          if {[dict exists $pinned $register]} {
+            dict incr pinned $register
+          }
+        }
       }
     }
 

@@ -93,14 +93,17 @@ foreach corner {slow fast} {
 repair_design_helper
 
 # Leaves whose registers miss setup with room behind them, before the
-# data paths are repaired. Port registers keep their arrival: in run 015 all
-# 125 port registers more than 50 ps from the mean at this stage lay behind
-# such delay buffers (up to four, ahead of the clock gates of
-# u_base_unpack), and port skew at SS read 131.1 ps against 50 ps.
+# data paths are repaired. Port registers take one step at most: in run 015
+# all 125 port registers more than 50 ps from the mean at this stage lay
+# behind such delay buffers (up to four, ahead of the clock gates of
+# u_base_unpack), and port skew at SS read 131.1 ps against 50 ps. With no
+# step (run 019) the enable of those gates from s_base_tvalid missed setup
+# by 27.0 ps here and by 59.4 ps once routed, with port skew at 26.8 ps
+# estimated and 31.0 ps routed; with one step (run 020) 15.2 ps and 38.7 ps.
 estimate_parasitics -placement
 source $::env(HRD_FLOW_DIR)/scripts/port_registers.tcl
 hrd_skew_clock_leaves BUFx2_ASAP7_75t_L 25 10 4 {estimate_parasitics -placement} \
-  [hrd_port_register_names]
+  [hrd_port_register_names] 1
 detailed_placement
 estimate_parasitics -placement
 
