@@ -221,20 +221,6 @@ proc hrd_balance_clock_leaves {cell percentile tolerance rounds refresh} {
     }
     lappend loads {*}[dict keys $early]
 
-    # Steps taken by bounded registers: a gate's step counts for all the
-    # registers of its leaves
-    foreach name $loads {
-      set names [expr {[dict exists $gates $name] ? [dict get $gates $name] : [list $name]}]
-      foreach leaf $names {
-        foreach pin [dict get $leaves $leaf] {
-          set register [file dirname $pin]
-          if {[dict exists $pinned $register]} {
-            dict incr pinned $register
-          }
-        }
-      }
-    }
-
     foreach name $loads {
       set inst  [$block findInst $name]
       set input [hrd_leaf_input $inst]
