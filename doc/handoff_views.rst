@@ -23,12 +23,13 @@ abstract and the two models are also committed under ``views/``, copied
 there by ``make release-views``, and the sign-off run checks that they
 equal the ones just built.
 
-The committed views were written in run 015 from its routed database
-``6_final`` (``make signoff FINAL_STEM=6_final``) and released after its
-sign-off run. No views have been written from run 018's ``7_vt``, which is
-that database with 339 threshold-voltage swaps, so a run on ``7_vt`` must
-write and release its own. The table lists the views with their sizes as
-written in run 015.
+The committed views were written in run 023 (``make signoff`` from a
+clean checkout, flow commit ``03e6d25``) from its threshold-voltage ECO
+database ``7_vt``, and released after its sign-off run; the abstract is
+the same file as run 015's. The sizes, figures and check results below
+are run 015's unless a line names run 023; in run 023 the model check
+passed at both corners on the released models against ``7_vt``, with
+every arc within 0.76 ps at SS and 0.75 ps at FF.
 
 ==============================  ======================================  ============  ==========
 File                            Content                                 Size (bytes)  Committed

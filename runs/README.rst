@@ -34,6 +34,7 @@ Run    RTL commit   Stage         WNS (ps)    TNS (ns)  Hold (ps)  Overflow   DR
 019    ``754e30d``  routed        -59.4       -0.65     -11.6      0          -         -           port skew met, setup worse
 020    ``754e30d``  clock tree    -15.2       -0.55     -9.8       -          -         -           step budget not taken on
 021    ``754e30d``  ECO, Vt swap  -0.05       -0.000    +1.0       -          -         -           leaf step added
+023    ``754e30d``  sign-off      -18.7       -0.064    -6.2       0          0         13,915      release 1.0, not signed off
 =====  ===========  ============  ==========  ========  =========  =========  ========  ==========  ============================
 
 Area is the Yosys area of cells and macros at synthesis, and the standard
@@ -48,7 +49,8 @@ the flow's repair, and run 017's are the sign-off command's on run 015's
 database after the swaps, which failed its routing and DRC checks, and run
 018's are the sign-off command's on the same swaps applied in a session of
 their own, which passed them. Run 019's are the sign-off command's slack check on its routed database,
-with hold at FF. Run 020's are the flow's after the clock
+with hold at FF. Run 023's are the sign-off command's on its ECO database
+``7_vt``, with hold at FF and the sign-off command's cell area. Run 020's are the flow's after the clock
 tree, with hold at FF, and run 021's the sign-off command's slack check on
 run 015's database after the widened swaps. The RTL is frozen at commit
 ``754e30d`` from run 006 on.

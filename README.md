@@ -9,69 +9,54 @@ canonical prefix-coded bitstream. It runs at 1.0 GHz on `core_clk` and
 produces six samples per cycle, and its kernel, code table and pass geometry
 load over a 16-bit register ring on the asynchronous 100 MHz `ring_clk`.
 
-![Layout of run 018, cells coloured by unit](doc/images/layout.png)
+![Layout of run 023, cells coloured by unit](doc/images/layout.png)
 
-*Layout of run 018 (flow commit `53b56f4`, RTL commit `754e30d`), drawn
+*Layout of run 023 (flow commit `03e6d25`, RTL commit `754e30d`), drawn
 from its `7_vt.odb`: the nine SRAM macros outlined, registers solid in
 the colour of their unit, other logic pale in the colour of the registers
 it connects to, clock buffers and gates black, signal pins red on the die
 edge. Made by `make picture ODB=build/trembler_hrd/7_vt.odb`.*
 
+## Release 1.0
+
+Release 1.0 is the flow of commit `03e6d25` on the RTL of commit
+`754e30d`, built by run 023 (`runs/023-release-run.rst`): one
+`make signoff NUM_CORES=12 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record` from a
+clean checkout with an empty build folder, through the threshold-voltage
+ECO (`7_vt`), the hand-off views, the sign-off command and the project's
+own scripts. The committed abstract and models (`views/`) are that run's,
+and `runs/signoff.csv` holds its figures.
+
+The block is **not signed off**: the sign-off command ends in
+`SIGNOFF FAIL`, failed by `electrical` (3 pins 5 ps over the slew limit)
+and by `rebuilt` (the committed models were still run 015's; released from
+run 023's views, `rebuilt` then passed on the same build), with `slack`
+and `clocks` open. 25 checks pass, and so do all of the project's scripts.
+`signoff run --release` was therefore not run.
+
 ## Targets and results
 
-The block is **not signed off**, and release 1.0 has not been made. Three
-runs give the figures below; each figure names its run.
+Every figure is run 023's, from the sign-off command on `7_vt` or from
+the project's scripts in the same make, unless the row names another run.
 
-* Run 015 (`runs/015-split-clock-nets.rst`), the latest complete sign-off:
-  the flow of commit `8727ce3` on the RTL of commit `754e30d`, from an
-  empty build folder, signed off on its routed database `6_final`
-  (`make signoff FINAL_STEM=6_final`). It ends in `SIGNOFF FAIL`, failed
-  only by `rebuilt` (its views have since been released), with setup,
-  hold, port skew and clock slew open. The second table is from it.
-* Runs 018 and 021 (`runs/018-vt-swaps-applied.rst`,
-  `runs/021-vt-swaps-registers.rst`): the threshold-voltage ECO on run
-  015's routed wires, judged by the sign-off command's slack check (run 018
-  also by clocks, electrical, routing, DRC and equivalence, which pass).
-  Run 021 takes setup at SS to -0.05 ps on one endpoint with hold met.
-* Run 019 (`runs/019-release-run.rst`): `make signoff` from a clean
-  checkout of commit `a1e2ae2` (the clone brought to `d412482` before its
-  ECO stage, which only that commit changed), whose clock tree holds port
-  registers out of the useful-skew step and splits slow clock nets
-  finer. Its routed database, judged by the sign-off command's slack and
-  clock checks, passes port skew at every corner for the first time and
-  brings clock slew to 68.9 ps on 3 pins, but misses setup by 59.4 ps and
-  hold by 11.6 ps. Its full sign-off run, after the ECO stage and the
-  views, had not ended when this README was written.
-
-The open items, in `signoff/pending` with run 019's figures (the flow as
-committed) and the best figure of any run:
-
-| Open item | Limit | Run 015 (no ECO) | Run 021 (Vt ECO on run 015) | Run 019 (routed, no ECO) |
-|---|---|---|---|---|
-| Setup at SS, `func` | slack >= 0 | -17.7 ps, 31 endpoints, -0.18 ns | -0.05 ps, 1 endpoint | -59.4 ps, 66 endpoints, -0.65 ns |
-| Hold, worst corner | slack >= 0 | -0.2 ps at FF, 1 endpoint | +1.0 ps at FF, met | -11.6 ps at FF, 4 endpoints |
-| Port skew, `core_clk` at SS | 50 ps | 131.1 ps, 95 of 659 | 131.1 ps (run 018) | 31.0 ps, met at every corner |
-| Clock slew at TT | 60 ps | 95.8 ps, 35 pins | 95.8 ps (run 018) | 68.9 ps, 3 pins |
-| Routing and DRC | no violation | pass | pass (run 018) | 0 router violations; DRC not yet judged |
-
-| Target | Limit | Measured | Status |
+| Target | Limit | Measured (run 023) | Status |
 |---|---|---|---|
-| Setup at SS, `func`, 1.0 ns | slack >= 0 | -17.7 ps, 31 of 22,716 endpoints, TNS -0.18 ns; run 021: -0.05 ps on 1; run 019: -59.4 ps on 66 | open |
-| Setup at TT and FF, `func` | slack >= 0 | +131.8 ps, +179.7 ps | met |
-| Setup in `shift`, 10 ns | slack >= 0 | +822.5 ps (SS) | met |
-| Hold at SS, TT, FF, both modes | slack >= 0 | +12.9, +10.6 ps; -0.2 ps at FF on one endpoint (`ring_rst_n` to `ring_reset_q`); runs 018 and 021: +12.9, +10.6, +1.0 ps; run 019: -8.4, -10.8, -11.6 ps | open |
-| Routing on M2 to M7, power on M8 and M9 | no violation | 0 router violations, 651.5 mm of wire, 1,057,351 vias | met |
+| Setup at SS, `func`, 1.0 ns | slack >= 0 | -18.7 ps on 6 of 22,716 endpoints, TNS -0.064 ns, all on enables of clock gates fed from the west-edge ports; before the ECO -56.7 ps on 176; best of any run -0.05 ps (run 021, with port skew failing) | open |
+| Setup at TT and FF, `func` | slack >= 0 | +81.2 ps, +133.8 ps | met |
+| Setup in `shift`, 10 ns | slack >= 0 | +828.3 ps (SS) | met |
+| Hold, both modes | slack >= 0 | +11.5 ps at SS, +0.3 ps at TT, -6.2 ps at FF on 3 scan paths; best met at every corner (runs 018 and 021) | open |
+| Port skew, `core_clk` | 50 ps from the mean | 42.2 ps at SS, 32.2 at TT, 24.5 at FF, no register over | met |
+| Clock slew at TT | 60 ps | 78.9 ps on 6 of 10,649 register clock pins; run 019 68.9 ps on 3 | open |
+| Signal slew, capacitance, fanout | Liberty | slew at SS 325.2 ps against 320 ps on 3 pins of one port buffer's net; capacitance and fanout pass, and slew at TT and FF | open |
+| Routing on M2 to M7, power on M8 and M9 | no violation | 0 router violations, 660,412 um of wire, 1,060,568 vias | met |
 | DRC, LVS | no class beyond a stock block's | both pass; DRC on the 100 of 496 windows the command drew, LVS by tracing metal to pins (the kit has no LVS deck) | met |
 | Antenna | no violation | 0 in the flow's check; the sign-off command has no ASAP7 antenna rules (N/A) | met in the flow |
-| Static IR drop per rail | 3% or less | 1.42% (9.9 mV) | met |
-| Power on the `workload` run | reported | 63.5 mW at TT, of which SRAMs 37.7 mW, clock 9.1 mW | reported |
-| Signal slew, capacitance, fanout | Liberty | electrical 13 of 13 items pass | met |
-| Clock slew at TT | 60 ps | 95.8 ps on 35 of 10,649 register clock pins; run 019: 68.9 ps on 3 | open |
-| Port skew, `core_clk` | 50 ps from the port registers' mean | 131.1 ps at SS on 95 of 659; run 019: 31.0 ps at SS, 24.6 at TT, 20.7 at FF | met in run 019 |
-| SLVT share | 32% of cells or less | 4.5% of 101,979 cells | met |
+| Static IR drop per rail | 3% or less | 1.62% on VSS (11.4 mV), 1.24% on VDD | met |
+| Power on the `workload` run | reported | 64.6 mW at TT, of which SRAMs 37.7 mW, clock 9.9 mW | reported |
+| SLVT share | 32% of cells or less | 8.0% of 102,485 cells (`make check-vt-share`) | met |
 | Starting utilization | 52% | 52.5% at the floorplan, with taps | met |
 | Outline | about 2:1, east-west | die 304.290 x 153.360 um (46,666 um2), core 300.186 x 149.040 um | met |
-| Placed cells | about 51,000 (estimate) | 101,979 with `LANES` 4; 85,012 after synthesis | above the estimate |
+| Placed cells | about 51,000 (estimate) | 102,485 with `LANES` 4; 85,012 after synthesis | above the estimate |
 | Samples per kcycle (`workload`) | 5,940 or more | 5,996 | met |
 | Coded residuals per lane per kcycle (`dense`) | 990 or more | 995 | met |
 | Latency, every beat of whole passes (`latency`) | 12 cycles or less | 12 | met |
@@ -79,6 +64,11 @@ committed) and the best figure of any run:
 | Mutants caught, all / control | 85% / 70% | 100% / 95% | met |
 | RTL lines / branches covered | 90% / 90% | 99.0% / 99.1% | met |
 | Gate-level bench, synthesised and final netlists | passes | 24 of 24 runs | met |
+| Models against flat timing (`make check-models`) | 10 ps | worst 0.76 ps at SS, 0.75 ps at FF | met |
+
+Clock insertion (`make check-clock-tree`, run 023): `core_clk` 411.3 to
+566.6 ps at SS (mean 455.0 ps) and 251.1 to 330.0 ps at FF; `ring_clk`
+341.5 to 411.0 ps at SS and 195.0 to 236.2 ps at FF; 11,330 hold buffers.
 
 `LANES` is 4, the nearest value to the planned cell count, since one lane
 costs about 7,300 cells and four already exceed it (run 001). A pass whose
@@ -93,45 +83,42 @@ self-checking bench with its four figures and per-class latency; mutants
 and coverage in CI; constraints for both modes; the locked limits with the
 die-area goal, and a floorplan that takes the frozen outline as fixed
 figures, held by the floorplan check in CI; the flow from a clean checkout
-to GDS, with scan on eight chains, both clock trees, routing with no
-violation, fill and the GDS; the complete sign-off run of run 015 in `func`
-and `shift` at SS, TT and FF, with 26 checks passing, the rtl check among
-them; hold at every corner on run 015's database, met by the
-threshold-voltage ECO (runs 018 and 021),
-whose database passes routing, DRC, equivalence and the electrical check;
-the project's own scripts on run 015's final database; the hand-off views
-(`make views`, abstract, models at SS and FF, netlists, SPEF, one SDC a
-mode), released from run 015 (the committed views are run 015's, so a
-sign-off run on another database fails `rebuilt` until its views are
-released), with the model check (`make check-models`)
-passing on it; the integration notes and the measured results on runs 015
-and 018; the layout picture (run 018); port skew at every corner (run 019).
+to GDS with the threshold-voltage ECO, scan on eight chains, both clock
+trees, routing with no violation, fill and the GDS; port skew at every
+corner (runs 019 and 023); the complete sign-off run of run 023 in `func`
+and `shift` at SS, TT and FF with 25 checks passing, the rtl check among
+them, and all of the project's scripts passing on its final database; the
+hand-off views (`make views`: abstract, models at SS and FF, netlists,
+SPEF, one SDC a mode), released from run 023, with the model check
+passing; the layout picture (run 023).
 
-Open, each a row of `signoff/pending`: setup at SS in `func`, hold, and
-clock slew (tables above). Port skew passes on run 019's routed database.
-The block is **not signed off**, and release 1.0 has not been made.
+Open, each a row of `signoff/pending` with its cause and best figure:
+
+* Setup at SS on the enables of clock gates fed from `s_base_*` and
+  `s_bits_*` (-18.7 ps). The ports are on the west edge and the gates of
+  `u_base_unpack` in the middle of the die; a gate's clock runs about
+  140 ps ahead of the registers' mean that the 500 ps input budget counts
+  from. Three attempts (delay on the gates, run 015; port registers held,
+  run 019; one 25 ps step, run 023) did not close it, and the ECO stage
+  cannot reach an enable. The next step is the RTL (no port straight into
+  a clock gate's enable) or the gates' placement.
+* Hold at FF on three scan paths (-6.2 ps), whose hold buffers are RVT
+  already; the scan chains are stitched by location before the tree.
+* Clock slew at TT on 6 pins (78.9 ps), which the placement estimate does
+  not show.
+* Signal slew at SS on one port buffer's 145 um net (325.2 ps against
+  320 ps).
 
 Also open:
 
-* The ECO stage. `make signoff` now runs `make eco-vt`, which swaps
-  threshold voltages on the routed wires with nothing rerouted (runs 017,
-  018). `make eco` still runs the two rerouting rounds (`eco1`, then `eco`),
-  each a repair on the extracted database and a full reroute of about
-  2 h 15 min; this router routes every net again from its guides whatever
-  wires it keeps (run 014), and each round's setup repair did not survive
-  its reroute (runs 011, 012). The threshold-voltage ECO neither moves
-  port registers nor buffers slow clock pins, which `make eco` does.
-* The setup miss of run 019. Holding the port registers out of the
-  useful-skew step closed port skew but left the enable of
-  `u_base_unpack`'s clock gate clones, driven from `s_base_tvalid`, 59.4 ps
-  short; run 015 met it with 70 ps of delay on the gates. One 25 ps step
-  for port registers (run 020) read 12 ps better after the tree and was
-  not routed. The ECO stage cannot reach a clock gate's enable.
-* The clock tree has 11,086 hold buffers and core_clk skew of 178.9 ps at
-  SS on run 015 (`make check-clock-tree`).
-* `make signoff` from a clean checkout with the ECO and the views (run 019)
-  ran to its ECO stage and views within the time it had; its full sign-off
-  run and its own scripts had not ended, so `runs/signoff.csv` is run 015's.
+* `make eco` still runs the two rerouting rounds (`eco1`, then `eco`), each
+  a full reroute of about 2 h 15 min whose setup repair did not survive its
+  reroute (runs 011, 012); `make signoff` takes `make eco-vt`, which swaps
+  threshold voltages with every wire kept and neither buffers nor moves.
+* The documents `doc/integration.rst`, `doc/results.rst` and
+  `doc/handoff_views.rst` still give run 015's and run 018's figures; run
+  023 repeated the same bench, gate-level, stall-reach and model checks
+  with the outcomes in the table above.
 * One control mutant survives and is argued to change no cycle (Testbench
   cases, section 4). The cell count is above the plan's estimate.
 
@@ -165,10 +152,13 @@ routed database in two rounds (`make eco1` runs the first alone), `make eco-vt`
 swaps threshold voltages on the routed database with every wire kept (runs
 017 and 018), `make views` writes the hand-off views, `make check-scripts` runs the
 project's own sign-off scripts, and `make signoff` does all of it, with
-`make eco-vt` as its ECO stage, and the complete sign-off run. From a clean checkout on eight threads, `make signoff`
-took 3 hours 20 minutes in run 006: 2 hours 50 minutes to GDS, 1 hour
-45 minutes of it in detailed routing (35 GB), 21 minutes for the sign-off
-command and 8 for the scripts. It ends with status 1 when the sign-off
+`make eco-vt` as its ECO stage, and the complete sign-off run. From a clean
+checkout on twelve threads, `make signoff` took about 4 h 55 min of work in
+run 023: 15 min to placement, 50 min for the clock tree, 49 min for global
+routing, 1 h 57 min for detailed routing (38.2 GB), about 30 min for the
+final report and the ECO, 7 min for the views, 22 min for the sign-off
+command and 11 for the scripts. On eight threads run 019's detailed route
+took 2 h 34 min. It ends with status 1 when the sign-off
 command fails or a script does.
 `make signoff SIGNOFF_FLAGS=--record` writes the run's figures to
 `runs/signoff.csv`, against which later runs are compared. `make views`
