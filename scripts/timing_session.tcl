@@ -104,10 +104,6 @@ proc open_timing_session {corner mode} {
   set tree   [clock_tree_built $block core_clk]
   set routed [database_routed $block]
 
-  set ::hrd_mode         $mode
-  set ::clock_tree_built $tree
-  uplevel #0 [list source $::env(HRD_SDC)]
-
   set platform_dir $::env(FLOW_HOME)/platforms/asap7
   if {$routed} {
     define_process_corner -ext_model_index 0 X
@@ -121,7 +117,18 @@ proc open_timing_session {corner mode} {
     file delete $spef
     check_annotation
     set parasitics extracted
+    # The SDC is read after the parasitics, as the sign-off command reads
+    # it: its port budgets count from the register nearest the mean clock
+    # arrival when it is read, and read before the extraction that choice
+    # fell on a register 24.9 ps late at SS on run 023's 7_vt.
+    set ::hrd_mode         $mode
+    set ::clock_tree_built $tree
+    uplevel #0 [list source $::env(HRD_SDC)]
   } else {
+    # Wire estimates tell clock nets by the SDC's clocks, so it comes first.
+    set ::hrd_mode         $mode
+    set ::clock_tree_built $tree
+    uplevel #0 [list source $::env(HRD_SDC)]
     source $platform_dir/setRC.tcl
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement

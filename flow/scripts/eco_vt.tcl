@@ -12,13 +12,12 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(HRD_FLOW_DIR)/scripts/corner_slack.tcl
 source [file dirname $::env(HRD_FLOW_DIR)]/scripts/timing_session.tcl
+source $::env(HRD_FLOW_DIR)/scripts/port_registers.tcl
 
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $::env(HRD_ECO_ODB)
 set block [ord::get_db_block]
 
-set ::clock_tree_built 1
-read_sdc $::env(HRD_SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
 
 define_process_corner -ext_model_index 0 X
@@ -33,6 +32,15 @@ proc extract_again {} {
   check_annotation
 }
 extract_again
+
+# The SDC is read once the block is extracted, as the sign-off command reads
+# it. Its port budgets count from the register nearest the mean clock
+# arrival, chosen when the SDC is read: read before the extraction, the
+# choice fell on a register whose extracted arrival lies 24.9 ps after that
+# of the sign-off command's choice at SS (run 023's 7_vt), and the session
+# read setup at SS -43.6 ps where the sign-off command read -18.7 ps.
+set ::clock_tree_built 1
+read_sdc $::env(HRD_SDC_FILE)
 write_corner_slack $::env(REPORTS_DIR)/7_vt_start_slack.rpt
 
 set slow [sta::find_scene slow]
@@ -59,9 +67,9 @@ proc twin {master step} {
     return NULL
   }
   set other "$stem[lindex $flavours $index]"
-  # The dont-use list bars scan flip-flops from synthesis and repair; a
-  # scan flip-flop already placed may still take its own twin.
-  if {![string match SDF* $name]} {
+  # The dont-use list bars scan flip-flops and clock gates from synthesis
+  # and repair; one already placed may still take its own twin.
+  if {![regexp {^(SDF|ICG)} $name]} {
     foreach pattern $dont_use_patterns {
       if {[string match $pattern $other]} {
         return NULL
@@ -145,6 +153,18 @@ set margin [expr {$::env(HRD_VT_SETUP_MARGIN) * 1e-12}]
 set hold_margin [expr {$::env(HRD_VT_HOLD_MARGIN) * 1e-12}]
 set hold_guard [expr {$hold_margin + 2e-12}]
 
+# A pin's slack in seconds. The timer's properties are in its user unit,
+# ps here, while the margins and sta::worst_slack_scene are in seconds. Run
+# 023's ECO (commit 03e6d25) compared the two, so each of its guards stood
+# at 0 ps instead of its stated margin. An empty property stays empty.
+proc pin_slack {pin property} {
+  set value [get_property $pin $property]
+  if {$value eq ""} {
+    return ""
+  }
+  return [sta::time_ui_sta $value]
+}
+
 # Worst hold slack at the cell's pins, its clock pin left out: a register's
 # data inputs and outputs both count.
 proc hold_slack {sta_inst} {
@@ -153,7 +173,7 @@ proc hold_slack {sta_inst} {
     if {[get_property $pin is_register_clock]} {
       continue
     }
-    set value [get_property $pin slack_min]
+    set value [pin_slack $pin slack_min]
     if {$value ne "" && $value < $slack} {
       set slack $value
     }
@@ -237,7 +257,10 @@ for {set round 1} {$round <= 4} {incr round} {
       }
       set slack 1e6
       foreach pin [get_pins -of_objects $sta_inst -filter "direction == output"] {
-        set slack [expr {min($slack, [get_property $pin slack_max])}]
+        set value [pin_slack $pin slack_max]
+        if {$value ne ""} {
+          set slack [expr {min($slack, $value)}]
+        }
       }
       if {$slack > $best_slack} {
         set best $inst
@@ -322,7 +345,7 @@ proc leaf_ok {net} {
       return [format "load %s has %.1f ps of hold" [$load getName] [expr {1e12 * $hold}]]
     }
     foreach pin [get_pins -of_objects $sta_load -filter "direction == output"] {
-      set value [get_property $pin slack_max]
+      set value [pin_slack $pin slack_max]
       if {$value ne "" && $value <= $margin + 10e-12} {
         return [format "load %s launches with %.1f ps of setup" [$load getName] [expr {1e12 * $value}]]
       }
@@ -391,6 +414,336 @@ for {set round 1} {$round <= 2} {incr round} {
   puts [format "vt_eco: setup at SS %.1f ps, hold at FF %.1f ps" \
     [expr {1e12 * [sta::worst_slack_scene $slow max]}] \
     [expr {1e12 * [sta::worst_slack_scene $fast min]}]]
+}
+
+# ----------------------------------------------------------------------------
+# Clock branches
+# ----------------------------------------------------------------------------
+
+# Endpoints still failing are mended on their clock branches, one buffer at
+# a time, walking up from the clock pin. A setup miss takes a slower twin
+# on the capture branch and a faster one on the launch branch; a hold miss
+# the reverse. A clock gate whose enable misses setup first takes its own
+# faster twin, which lowers its setup time (run 023's 7_vt, _153866__clone_4
+# at SS: 6.8 ps for the gate, 5.4 ps for each of its two single-load clock
+# buffers taking RVT). Each swap is tried and kept only if the endpoint gains
+# and every pin of every cell whose clock it moves keeps setup at SS at its
+# old slack or the setup margin, and hold at FF at its old slack or the hold
+# guard; port registers among them must stay within 45 ps of the mean clock
+# arrival at both corners (limit 50 ps). Branches that clock more than 400
+# cells are left alone.
+set branch_limit 400
+set port_skew_guard 45e-12
+set port_names [dict create]
+foreach name [hrd_port_register_names] {
+  dict set port_names $name 1
+}
+
+proc clock_iterm {inst} {
+  foreach name {CLK clk} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Buffers from the clock pin up, nearest first, through clock gates
+proc clock_chain {inst} {
+  set chain {}
+  set iterm [clock_iterm $inst]
+  while {$iterm ne "NULL" && [llength $chain] < 8} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match BUF* $master]} {
+      lappend chain $cell
+      set iterm [$cell findITerm A]
+    } elseif {[string match ICG* $master]} {
+      set iterm [clock_iterm $cell]
+    } else {
+      break
+    }
+    if {[$iterm getNet] eq "NULL"} {
+      break
+    }
+  }
+  return $chain
+}
+
+# Cells clocked through a buffer or clock gate, clock gates included
+proc clock_sinks {inst} {
+  global branch_limit
+  set sinks {}
+  set nets {}
+  foreach name {Y GCLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  while {[llength $nets]} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set cell [$iterm getInst]
+      set master [[$cell getMaster] getName]
+      if {[string match BUF* $master]} {
+        set out [$cell findITerm Y]
+        if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+          lappend nets [$out getNet]
+        }
+        continue
+      }
+      lappend sinks $cell
+      if {[string match ICG* $master]} {
+        lappend nets [[$cell findITerm GCLK] getNet]
+      }
+      if {[llength $sinks] > $branch_limit} {
+        return {}
+      }
+    }
+  }
+  return $sinks
+}
+
+# {pin {setup hold}} for every pin of the cells but their clock pins
+proc branch_slacks {cells} {
+  set slacks [dict create]
+  foreach cell $cells {
+    set sta_inst [sta_cell $cell]
+    if {[llength $sta_inst] != 1} {
+      error "clock branches: [$cell getName] not found in the timer"
+    }
+    foreach pin [get_pins -of_objects $sta_inst] {
+      if {[get_property $pin lib_pin_name] in {CLK clk GCLK}} {
+        continue
+      }
+      dict set slacks [get_full_name $pin] [list [pin_slack $pin slack_max] [pin_slack $pin slack_min]]
+    }
+  }
+  return $slacks
+}
+
+proc port_arrivals_ok {cells means} {
+  global port_names port_skew_guard
+  foreach cell $cells {
+    if {![dict exists $port_names [$cell getName]]} {
+      continue
+    }
+    set pin [get_pins -of_objects [sta_cell $cell] -filter "lib_pin_name == CLK"]
+    if {[llength $pin] != 1} {
+      continue
+    }
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $arrivals core_clk]} {
+      continue
+    }
+    dict for {corner time} [dict get $arrivals core_clk] {
+      if {[dict exists $means $corner] && abs($time - [dict get $means $corner]) > $port_skew_guard} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+proc slack_of {pin_name side} {
+  set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+  set value [pin_slack $pin [expr {$side eq "setup" ? "slack_max" : "slack_min"}]]
+  return [expr {$value eq "" ? 1e6 : $value}]
+}
+
+# Tries one swap; keeps it and returns 1 if the target pin gains and the
+# branch keeps its slacks, else puts the cell back and returns 0.
+proc try_branch_swap {cell step target side means} {
+  global margin hold_guard swapped
+  set other [twin [$cell getMaster] $step]
+  if {$other eq "NULL"} {
+    return 0
+  }
+  set sinks [clock_sinks $cell]
+  if {![llength $sinks]} {
+    return 0
+  }
+  sta::worst_slack_cmd max
+  set before [branch_slacks $sinks]
+  set target_before [slack_of $target $side]
+  set master [$cell getMaster]
+  set record [expr {[dict exists $swapped [$cell getName]] ? [dict get $swapped [$cell getName]] : ""}]
+  $cell swapMaster $other
+  set target_after [slack_of $target $side]
+  set keep [expr {$target_after > $target_before + 0.5e-12}]
+  if {$keep} {
+    dict for {pin values} [branch_slacks $sinks] {
+      if {$pin eq $target || ![dict exists $before $pin]} {
+        continue
+      }
+      lassign [dict get $before $pin] setup hold
+      lassign $values new_setup new_hold
+      if {$setup ne "" && $new_setup ne "" && $new_setup < min($setup, $margin) - 0.1e-12} {
+        set keep 0
+        break
+      }
+      if {$hold ne "" && $new_hold ne "" && $new_hold < min($hold, $hold_guard) - 0.1e-12} {
+        set keep 0
+        break
+      }
+    }
+  }
+  if {$keep && ![port_arrivals_ok $sinks $means]} {
+    set keep 0
+  }
+  if {!$keep} {
+    $cell swapMaster $master
+    return 0
+  }
+  set from [expr {$record eq "" ? [$master getName] : [lindex $record 0]}]
+  if {$from eq [$other getName]} {
+    dict unset swapped [$cell getName]
+  } else {
+    dict set swapped [$cell getName] [list $from [$other getName]]
+  }
+  puts [format "vt_eco: %s %s to %s for %s %s, %.1f to %.1f ps" [$cell getName] [$master getName] \
+    [$other getName] $side $target [expr {1e12 * $target_before}] [expr {1e12 * $target_after}]]
+  return 1
+}
+
+# Walks a branch while the target misses its goal
+proc mend_branch {chain step target side goal means} {
+  set count 0
+  foreach cell $chain {
+    if {[slack_of $target $side] >= $goal} {
+      break
+    }
+    incr count [try_branch_swap $cell $step $target $side $means]
+  }
+  return $count
+}
+
+proc failing_ends {side scene} {
+  set paths [find_timing_paths -path_delay [expr {$side eq "setup" ? "max" : "min"}] -scenes $scene \
+    -group_path_count 200 -endpoint_path_count 1 -slack_max 0]
+  set ends {}
+  foreach path $paths {
+    set end_pin   [get_property $path endpoint]
+    set start_pin [get_property $path startpoint]
+    lappend ends [list [get_full_name $end_pin] [$end_pin is_top_level_port] \
+      [get_full_name $start_pin] [$start_pin is_top_level_port]]
+  }
+  return $ends
+}
+
+proc db_cell_of {pin_name} {
+  set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  return [expr {$inst eq "" ? "NULL" : $inst}]
+}
+
+set means [lindex [::clock_arrival::measure core_clk] 2]
+foreach {side scene goal capture_step} [list setup slow $margin -1 hold fast $hold_margin 1] {
+  set count 0
+  set ends [failing_ends $side $scene]
+  foreach end $ends {
+    lassign $end end_name end_port start_name start_port
+    if {$end_port} {
+      continue
+    }
+    set capture [db_cell_of $end_name]
+    if {$capture eq "NULL"} {
+      continue
+    }
+    if {$side eq "setup" && [string match ICG* [[$capture getMaster] getName]]} {
+      incr count [try_branch_swap $capture 1 $end_name $side $means]
+    }
+    incr count [mend_branch [clock_chain $capture] $capture_step $end_name $side $goal $means]
+    if {!$start_port && [slack_of $end_name $side] < $goal} {
+      set launch [db_cell_of $start_name]
+      if {$launch ne "NULL"} {
+        incr count [mend_branch [clock_chain $launch] [expr {-$capture_step}] $end_name $side $goal $means]
+      }
+    }
+  }
+  puts "vt_eco: clock branches, $side: [llength $ends] endpoints, $count swaps"
+  if {$count} {
+    extract_again
+    puts [format "vt_eco: setup at SS %.1f ps, hold at FF %.1f ps" \
+      [expr {1e12 * [sta::worst_slack_scene $slow max]}] \
+      [expr {1e12 * [sta::worst_slack_scene $fast min]}]]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Signal slew
+# ----------------------------------------------------------------------------
+
+# A net whose loads see a slew above 310 ps at SS (limit 320 ps) takes the
+# faster twin of its driver, kept only if the slew falls and hold at FF at
+# the driver stays at its old slack or the guard. In run 023 three pins read
+# 325.2 ps at SS, on the long net of the port buffer input154.
+set slew_threshold 310.0
+proc net_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+set slow_nets [dict create]
+foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+  set slew [get_property $pin slew_max]
+  if {$slew ne "" && $slew > $slew_threshold} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 1} {
+      dict set slow_nets [get_full_name $net] $net
+    }
+  }
+}
+set count 0
+dict for {name net} $slow_nets {
+  set db_net [sta::sta_to_db_net $net]
+  set driver [$db_net getFirstOutput]
+  if {$driver eq "NULL" || ![swappable [$driver getInst]]} {
+    puts "vt_eco: net $name ([format %.1f [net_slew $net]] ps) kept: its driver is no cell that may swap"
+    continue
+  }
+  set inst [$driver getInst]
+  set other [twin [$inst getMaster] 1]
+  if {$other eq "NULL"} {
+    puts "vt_eco: net $name ([format %.1f [net_slew $net]] ps) kept: [$inst getName] has no faster twin"
+    continue
+  }
+  set sta_inst [sta_cell $inst]
+  set slew_before [net_slew $net]
+  set hold_before [hold_slack $sta_inst]
+  set master [$inst getMaster]
+  $inst swapMaster $other
+  set slew_after [net_slew $net]
+  set hold_after [hold_slack $sta_inst]
+  if {$slew_after < $slew_before && $hold_after >= min($hold_before, $hold_guard)} {
+    $inst swapMaster $master
+    swap $inst 1
+    incr count
+    puts [format "vt_eco: net %s, driver %s faster, slew %.1f to %.1f ps" $name [$inst getName] $slew_before $slew_after]
+  } else {
+    $inst swapMaster $master
+    puts [format "vt_eco: net %s kept: slew %.1f to %.1f ps, hold at %s %.1f to %.1f ps" $name \
+      $slew_before $slew_after [$inst getName] [expr {1e12 * $hold_before}] [expr {1e12 * $hold_after}]]
+  }
+}
+puts "vt_eco: signal slew, [dict size $slow_nets] nets over [format %.0f $slew_threshold] ps, $count drivers faster"
+if {$count} {
+  extract_again
 }
 
 # ----------------------------------------------------------------------------
