@@ -532,8 +532,11 @@ proc branch_slacks {cells} {
   return $slacks
 }
 
-proc port_arrivals_ok {cells means} {
-  global port_names port_skew_guard
+# {register offset}: each port register's largest distance from the mean
+# clock arrival over the corners, in seconds
+proc port_offsets {cells means} {
+  global port_names
+  set offsets [dict create]
   foreach cell $cells {
     if {![dict exists $port_names [$cell getName]]} {
       continue
@@ -546,10 +549,23 @@ proc port_arrivals_ok {cells means} {
     if {![dict exists $arrivals core_clk]} {
       continue
     }
+    set offset 0.0
     dict for {corner time} [dict get $arrivals core_clk] {
-      if {[dict exists $means $corner] && abs($time - [dict get $means $corner]) > $port_skew_guard} {
-        return 0
+      if {[dict exists $means $corner]} {
+        set offset [expr {max($offset, abs($time - [dict get $means $corner]))}]
       }
+    }
+    dict set offsets [$cell getName] $offset
+  }
+  return $offsets
+}
+
+# A port register may end beyond the guard only if the swap brought it closer
+proc port_offsets_ok {before after} {
+  global port_skew_guard
+  dict for {name offset} $after {
+    if {$offset > $port_skew_guard && (![dict exists $before $name] || $offset > [dict get $before $name] + 0.1e-12)} {
+      return 0
     }
   }
   return 1
@@ -571,16 +587,25 @@ proc try_branch_swap {cell step target side means} {
   }
   set sinks [clock_sinks $cell]
   if {![llength $sinks]} {
+    puts "vt_eco: [$cell getName] kept for $side $target: it clocks no cell or more than $::branch_limit"
     return 0
+  }
+  foreach reference $::reference_cells {
+    if {[lsearch -exact $sinks $reference] >= 0} {
+      puts "vt_eco: [$cell getName] kept for $side $target: it clocks [$reference getName], the port budgets' reference"
+      return 0
+    }
   }
   sta::worst_slack_cmd max
   set before [branch_slacks $sinks]
+  set offsets_before [port_offsets $sinks $means]
   set target_before [slack_of $target $side]
   set master [$cell getMaster]
   set record [expr {[dict exists $swapped [$cell getName]] ? [dict get $swapped [$cell getName]] : ""}]
   $cell swapMaster $other
   set target_after [slack_of $target $side]
   set keep [expr {$target_after > $target_before + 0.5e-12}]
+  set reason [format "the endpoint goes from %.1f to %.1f ps" [expr {1e12 * $target_before}] [expr {1e12 * $target_after}]]
   if {$keep} {
     dict for {pin values} [branch_slacks $sinks] {
       if {$pin eq $target || ![dict exists $before $pin]} {
@@ -590,19 +615,23 @@ proc try_branch_swap {cell step target side means} {
       lassign $values new_setup new_hold
       if {$setup ne "" && $new_setup ne "" && $new_setup < min($setup, $margin) - 0.1e-12} {
         set keep 0
+        set reason [format "setup at %s goes from %.1f to %.1f ps" $pin [expr {1e12 * $setup}] [expr {1e12 * $new_setup}]]
         break
       }
       if {$hold ne "" && $new_hold ne "" && $new_hold < min($hold, $hold_guard) - 0.1e-12} {
         set keep 0
+        set reason [format "hold at %s goes from %.1f to %.1f ps" $pin [expr {1e12 * $hold}] [expr {1e12 * $new_hold}]]
         break
       }
     }
   }
-  if {$keep && ![port_arrivals_ok $sinks $means]} {
+  if {$keep && ![port_offsets_ok $offsets_before [port_offsets $sinks $means]]} {
     set keep 0
+    set reason "a port register would leave the port skew guard"
   }
   if {!$keep} {
     $cell swapMaster $master
+    puts "vt_eco: [$cell getName] kept for $side $target: $reason"
     return 0
   }
   set from [expr {$record eq "" ? [$master getName] : [lindex $record 0]}]
@@ -647,37 +676,63 @@ proc db_cell_of {pin_name} {
   return [expr {$inst eq "" ? "NULL" : $inst}]
 }
 
+# The SDC's port budgets count from the clock pin of one register, chosen
+# when it was read, while the sign-off command chooses it again on the
+# final database. A branch that clocks that register is left alone, so that
+# port paths here are judged against a clock that the swaps do not move.
+set reference_cells {}
+foreach key [array names ::clock_arrival::chosen] {
+  set inst [sta::sta_to_db_inst [$::clock_arrival::chosen($key) instance]]
+  lappend reference_cells $inst
+  puts "vt_eco: port budgets count from [$inst getName] ($key)"
+}
+if {![llength $reference_cells]} {
+  error "clock branches: the SDC chose no reference register"
+}
+
+# Up to three rounds, each on the extraction after the last, since a swap
+# moves the slack of other endpoints. A clock gate whose own swap was
+# refused before its branch moved may take it once the branch is later.
 set means [lindex [::clock_arrival::measure core_clk] 2]
-foreach {side scene goal capture_step} [list setup slow $margin -1 hold fast $hold_margin 1] {
-  set count 0
-  set ends [failing_ends $side $scene]
-  foreach end $ends {
-    lassign $end end_name end_port start_name start_port
-    if {$end_port} {
-      continue
-    }
-    set capture [db_cell_of $end_name]
-    if {$capture eq "NULL"} {
-      continue
-    }
-    if {$side eq "setup" && [string match ICG* [[$capture getMaster] getName]]} {
-      incr count [try_branch_swap $capture 1 $end_name $side $means]
-    }
-    incr count [mend_branch [clock_chain $capture] $capture_step $end_name $side $goal $means]
-    if {!$start_port && [slack_of $end_name $side] < $goal} {
-      set launch [db_cell_of $start_name]
-      if {$launch ne "NULL"} {
-        incr count [mend_branch [clock_chain $launch] [expr {-$capture_step}] $end_name $side $goal $means]
+for {set round 1} {$round <= 3} {incr round} {
+  set round_count 0
+  foreach {side scene goal capture_step} [list setup slow $margin -1 hold fast $hold_margin 1] {
+    set count 0
+    set ends [failing_ends $side $scene]
+    foreach end $ends {
+      lassign $end end_name end_port start_name start_port
+      if {$end_port} {
+        continue
+      }
+      set capture [db_cell_of $end_name]
+      if {$capture eq "NULL"} {
+        continue
+      }
+      set gate [expr {$side eq "setup" && [string match ICG* [[$capture getMaster] getName]]}]
+      if {$gate} {
+        incr count [try_branch_swap $capture 1 $end_name $side $means]
+      }
+      incr count [mend_branch [clock_chain $capture] $capture_step $end_name $side $goal $means]
+      if {!$start_port && [slack_of $end_name $side] < $goal} {
+        set launch [db_cell_of $start_name]
+        if {$launch ne "NULL"} {
+          incr count [mend_branch [clock_chain $launch] [expr {-$capture_step}] $end_name $side $goal $means]
+        }
+      }
+      if {$gate && [slack_of $end_name $side] < $goal} {
+        incr count [try_branch_swap $capture 1 $end_name $side $means]
       }
     }
+    puts "vt_eco: clock branches round $round, $side: [llength $ends] endpoints, $count swaps"
+    incr round_count $count
   }
-  puts "vt_eco: clock branches, $side: [llength $ends] endpoints, $count swaps"
-  if {$count} {
-    extract_again
-    puts [format "vt_eco: setup at SS %.1f ps, hold at FF %.1f ps" \
-      [expr {1e12 * [sta::worst_slack_scene $slow max]}] \
-      [expr {1e12 * [sta::worst_slack_scene $fast min]}]]
+  if {$round_count == 0} {
+    break
   }
+  extract_again
+  puts [format "vt_eco: setup at SS %.1f ps, hold at FF %.1f ps" \
+    [expr {1e12 * [sta::worst_slack_scene $slow max]}] \
+    [expr {1e12 * [sta::worst_slack_scene $fast min]}]]
 }
 
 # ----------------------------------------------------------------------------
