@@ -153,10 +153,11 @@ set margin [expr {$::env(HRD_VT_SETUP_MARGIN) * 1e-12}]
 set hold_margin [expr {$::env(HRD_VT_HOLD_MARGIN) * 1e-12}]
 set hold_guard [expr {$hold_margin + 2e-12}]
 
-# A pin's slack in seconds. The timer's properties are in its user unit,
-# ps here, while the margins and sta::worst_slack_scene are in seconds. Run
-# 023's ECO (commit 03e6d25) compared the two, so each of its guards stood
-# at 0 ps instead of its stated margin. An empty property stays empty.
+# A pin's slack in seconds. The timer's properties and the -slack_max of
+# find_timing_paths are in its user unit, ps here, while the margins and
+# sta::worst_slack_scene are in seconds. Run 023's ECO (commit 03e6d25)
+# mixed the two, so each of its guards and path searches stood at 0 ps
+# instead of its stated margin. An empty property stays empty.
 proc pin_slack {pin property} {
   set value [get_property $pin $property]
   if {$value eq ""} {
@@ -185,7 +186,7 @@ proc setup_rounds {label rounds} {
   global margin hold_guard slow fast
   for {set round 1} {$round <= $rounds} {incr round} {
     set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 2000 \
-      -endpoint_path_count 5 -unique_paths_to_endpoint -slack_max $margin]
+      -endpoint_path_count 5 -unique_paths_to_endpoint -slack_max [sta::time_sta_ui $margin]]
     # The paths' cells are all read before any other timing query, since
     # a query for hold slack freed the paths found (the timer stopped on an
     # assertion or a segmentation fault), and are chosen before any is
@@ -238,7 +239,7 @@ if {[catch {setup_rounds setup 8} message]} {
 set room [expr {$::env(HRD_VT_SETUP_ROOM) * 1e-12}]
 for {set round 1} {$round <= 4} {incr round} {
   set paths [find_timing_paths -path_delay min -scenes fast -group_path_count 2000 \
-    -endpoint_path_count 1 -slack_max $hold_margin]
+    -endpoint_path_count 1 -slack_max [sta::time_sta_ui $hold_margin]]
   set count 0
   set chosen [dict create]
   set path_cells {}
@@ -657,9 +658,12 @@ proc mend_branch {chain step target side goal means} {
   return $count
 }
 
-proc failing_ends {side scene} {
+# Endpoints below the goal, since the sign-off command reads port paths
+# 1.2 ps worse than this session at SS (run 024) and hold at FF only just
+# met (+0.6 ps) leaves the block no margin at the top
+proc failing_ends {side scene goal} {
   set paths [find_timing_paths -path_delay [expr {$side eq "setup" ? "max" : "min"}] -scenes $scene \
-    -group_path_count 200 -endpoint_path_count 1 -slack_max 0]
+    -group_path_count 200 -endpoint_path_count 1 -slack_max [sta::time_sta_ui $goal]]
   set ends {}
   foreach path $paths {
     set end_pin   [get_property $path endpoint]
@@ -698,7 +702,7 @@ for {set round 1} {$round <= 3} {incr round} {
   set round_count 0
   foreach {side scene goal capture_step} [list setup slow $margin -1 hold fast $hold_margin 1] {
     set count 0
-    set ends [failing_ends $side $scene]
+    set ends [failing_ends $side $scene $goal]
     foreach end $ends {
       lassign $end end_name end_port start_name start_port
       if {$end_port} {
