@@ -377,8 +377,10 @@ check-clock-tree:
 	done
 
 check-stall-reach:
-	HRD_ODB=$(FINAL_ODB) HRD_SDC=$(CHECK_SDC) FLOW_HOME=$(FLOW_HOME) \
-	  $(CHECK_OPENROAD) scripts/check_stall_reach.tcl
+	for corner in SS FF; do \
+	  HRD_ODB=$(FINAL_ODB) HRD_SDC=$(CHECK_SDC) HRD_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
+	    $(CHECK_OPENROAD) scripts/check_stall_reach.tcl || exit 1; \
+	done
 
 # The models in the views folder, against the database they were written from
 MODEL_DIR ?= $(VIEWS_DIR)

@@ -87,8 +87,8 @@ sign-off command.
 2.4 Stall reach
 ---------------
 
-The script reads the SDC in mode ``func`` at SS and traces the combinational
-fan-out of ``stall_west_q``, ``stall_north_q``, ``stall_south_q`` and
+The script reads the SDC in mode ``func`` at SS or FF and traces the
+combinational fan-out of ``stall_west_q``, ``stall_north_q``, ``stall_south_q`` and
 ``stall_east_q``. The registers that the specification lets run through a
 stall are left out, as listed below.
 
@@ -103,9 +103,11 @@ clock gate enable and ``ce_in`` and both input readies must be reached too.
 For each reached target the worst setup and hold paths from the stall copies
 are found. A target with no timed path, a path ended by a maximum or minimum
 delay, or a capture edge moved by a multicycle path counts as an exception.
-The worst setup slack is reported, and it fails the check once the database
-is routed. A routed database is extracted with the kit's rules and a placed
-one gets placement estimates.
+The worst setup and hold slacks are reported, and either fails the check
+below zero once the database is routed. ``make check-stall-reach`` runs the
+script at SS and at FF. A routed database is extracted with the kit's rules
+and the SDC is read after the extraction, as the sign-off command reads it,
+and a placed one gets placement estimates.
 
 2.5 Models against layout
 -------------------------
@@ -160,6 +162,8 @@ Script                      Bad input                                           
 ``check_stall_reach.tcl``   SDC with a multicycle path to one ``ce_in``, a       FAIL, 4 stall path checks carry a timing exception
                             maximum delay to ``s_base_tready`` and a false
                             path to one SRAM clock gate enable
+``check_stall_reach.tcl``   run 024's ``7_vt`` at FF with an SDC whose hold      FAIL, stall paths fail hold by 364.6 ps at FF
+                            uncertainty is 400 ps
 ``check_clock_tree.tcl``    final database of run 006 with the wires of all      FAIL, 98,879 of 100,733 drivers carry no parasitics
                             signal nets but one removed
 ``check_floorplan.tcl``     floorplan database made by the flow's floorplan      FAIL, starting utilization 45.5% is not 52% within

@@ -2,7 +2,8 @@
 # check_stall_reach.tcl : registered stall reaches every gate and ready
 # ============================================================================
 
-# Reads HRD_ODB and HRD_SDC, in mode func at SS.
+# Reads HRD_ODB and HRD_SDC, in mode func at the corner HRD_CORNER (SS or
+# FF, SS if unset).
 set copy_names {stall_west_q stall_north_q stall_south_q stall_east_q}
 set readies    {s_base_tready s_bits_tready}
 
@@ -26,8 +27,13 @@ proc finish {verdict reason} {
 # Design
 # ============================================================================
 
+set corner [expr {[info exists ::env(HRD_CORNER)] && $::env(HRD_CORNER) ne "" ? $::env(HRD_CORNER) : "SS"}]
+if {$corner ni {SS FF}} {
+  finish FAIL "HRD_CORNER must be SS or FF, not $corner"
+}
+
 source [file join [file dirname [info script]] timing_session.tcl]
-if {[catch {open_timing_session SS func} session]} {
+if {[catch {open_timing_session $corner func} session]} {
   finish FAIL $session
 }
 set routed           [dict get $session routed]
@@ -176,6 +182,7 @@ foreach key [dict keys $targets] {
 }
 set excepted   0
 set worst      {}
+set worst_hold {}
 
 foreach {role offset} [list max $period min 0.0] {
   set found {}
@@ -188,11 +195,13 @@ foreach {role offset} [list max $period min 0.0] {
       incr excepted
     }
     dict set found $pin 1
+    set slack [$path_end slack]
     if {$role eq "max"} {
-      set slack [$path_end slack]
       if {$worst eq "" || $slack < [lindex $worst 0]} {
         set worst [list $slack $pin]
       }
+    } elseif {$worst_hold eq "" || $slack < [lindex $worst_hold 0]} {
+      set worst_hold [list $slack $pin]
     }
   }
   foreach pin [dict keys $targets] {
@@ -203,12 +212,14 @@ foreach {role offset} [list max $period min 0.0] {
   }
 }
 
-if {$worst eq ""} {
-  finish FAIL "no timed path from the stall copies"
+if {$worst eq "" || $worst_hold eq ""} {
+  finish FAIL "no timed setup or hold path from the stall copies"
 }
 set worst_ps [expr {[lindex $worst 0] * 1e12}]
-puts [format "check_stall_reach: worst setup slack %.1f ps at %s, parasitics %s, clocks %s" \
-  $worst_ps [lindex $worst 1] $parasitics [expr {$clock_tree_built ? "propagated" : "ideal"}]]
+set hold_ps  [expr {[lindex $worst_hold 0] * 1e12}]
+puts [format "check_stall_reach: %s, worst setup slack %.1f ps at %s, worst hold slack %.1f ps at %s, parasitics %s, clocks %s" \
+  $corner $worst_ps [lindex $worst 1] $hold_ps [lindex $worst_hold 1] $parasitics \
+  [expr {$clock_tree_built ? "propagated" : "ideal"}]]
 
 # ============================================================================
 # Verdict
@@ -224,7 +235,10 @@ if {$excepted > 0} {
   finish FAIL "$excepted stall path checks carry a timing exception"
 }
 if {$routed && $worst_ps < 0} {
-  finish FAIL [format "stall paths fail setup by %.1f ps" [expr {-$worst_ps}]]
+  finish FAIL [format "stall paths fail setup by %.1f ps at %s" [expr {-$worst_ps}] $corner]
 }
-finish PASS [format "%d targets reached, no exception, worst setup slack %.1f ps%s" \
-  [dict size $targets] $worst_ps [expr {$routed ? "" : " before routing"}]]
+if {$routed && $hold_ps < 0} {
+  finish FAIL [format "stall paths fail hold by %.1f ps at %s" [expr {-$hold_ps}] $corner]
+}
+finish PASS [format "%s, %d targets reached, no exception, worst setup slack %.1f ps, worst hold slack %.1f ps%s" \
+  $corner [dict size $targets] $worst_ps $hold_ps [expr {$routed ? "" : " before routing"}]]
