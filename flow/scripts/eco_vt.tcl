@@ -430,9 +430,11 @@ for {set round 1} {$round <= 2} {incr round} {
 # buffers taking RVT). Each swap is tried and kept only if the endpoint gains
 # and every pin of every cell whose clock it moves keeps setup at SS at its
 # old slack or the setup margin, and hold at FF at its old slack or the hold
-# guard; port registers among them must stay within 45 ps of the mean clock
-# arrival at both corners (limit 50 ps). Branches that clock more than 400
-# cells are left alone.
+# margin (run 025: the guard of 5 ps, 2 ps above the margin, refused every
+# capture buffer of g_lane[2].u_lane.head_q[22], left at -5.1 ps). Port
+# registers among them must stay within 45 ps of the mean clock arrival at
+# both corners (limit 50 ps). Branches that clock more than 400 cells are
+# left alone.
 set branch_limit 400
 set port_skew_guard 45e-12
 set port_names [dict create]
@@ -581,7 +583,7 @@ proc slack_of {pin_name side} {
 # Tries one swap; keeps it and returns 1 if the target pin gains and the
 # branch keeps its slacks, else puts the cell back and returns 0.
 proc try_branch_swap {cell step target side means} {
-  global margin hold_guard swapped
+  global margin hold_margin swapped
   set other [twin [$cell getMaster] $step]
   if {$other eq "NULL"} {
     return 0
@@ -619,7 +621,7 @@ proc try_branch_swap {cell step target side means} {
         set reason [format "setup at %s goes from %.1f to %.1f ps" $pin [expr {1e12 * $setup}] [expr {1e12 * $new_setup}]]
         break
       }
-      if {$hold ne "" && $new_hold ne "" && $new_hold < min($hold, $hold_guard) - 0.1e-12} {
+      if {$hold ne "" && $new_hold ne "" && $new_hold < min($hold, $hold_margin) - 0.1e-12} {
         set keep 0
         set reason [format "hold at %s goes from %.1f to %.1f ps" $pin [expr {1e12 * $hold}] [expr {1e12 * $new_hold}]]
         break
