@@ -23,27 +23,24 @@ abstract and the two models are also committed under ``views/``, copied
 there by ``make release-views``, and the sign-off run checks that they
 equal the ones just built.
 
-The committed views were written in run 023 (``make signoff`` from a
-clean checkout, flow commit ``03e6d25``) from its threshold-voltage ECO
-database ``7_vt``, and released after its sign-off run; the abstract is
-the same file as run 015's. The sizes, figures and check results below
-are run 015's unless a line names run 023; in run 023 the model check
-passed at both corners on the released models against ``7_vt``, with
-every arc within 0.76 ps at SS and 0.75 ps at FF.
+The committed views were written in run 026 (``make signoff`` from a
+clean checkout of flow commit ``a7e8268`` with an empty build folder) from
+its threshold-voltage ECO database ``7_vt``, and released after its
+sign-off run. The sizes, figures and check results below are run 026's.
 
 ==============================  ======================================  ============  ==========
 File                            Content                                 Size (bytes)  Committed
 ==============================  ======================================  ============  ==========
-``trembler_hrd.gds``            layout with fill, the final GDS         137,208,128   no
+``trembler_hrd.gds``            layout with fill, the final GDS         137,700,678   no
 ``trembler_hrd.lef``            abstract: outline, pins, obstructions   74,123        yes
-``trembler_hrd_func_ss.lib``    timing model, mode func, SS             491,091       yes
-``trembler_hrd_func_ff.lib``    timing model, mode func, FF             489,826       yes
-``trembler_hrd.v``              final netlist                           12,059,373    no
-``trembler_hrd_power.v``        final netlist with supply pins          15,119,055    no
-``trembler_hrd_ss.spef``        extracted parasitics, SS                166,081,692   no
-``trembler_hrd_ff.spef``        extracted parasitics, FF                166,081,692   no
-``trembler_hrd_func.sdc``       constraints of mode func                342,071       no
-``trembler_hrd_shift.sdc``      constraints of mode shift               322,654       no
+``trembler_hrd_func_ss.lib``    timing model, mode func, SS             490,970       yes
+``trembler_hrd_func_ff.lib``    timing model, mode func, FF             489,809       yes
+``trembler_hrd.v``              final netlist                           12,119,454    no
+``trembler_hrd_power.v``        final netlist with supply pins          15,194,316    no
+``trembler_hrd_ss.spef``        extracted parasitics, SS                166,307,077   no
+``trembler_hrd_ff.spef``        extracted parasitics, FF                166,307,077   no
+``trembler_hrd_func.sdc``       constraints of mode func                339,599       no
+``trembler_hrd_shift.sdc``      constraints of mode shift               337,130       no
 ==============================  ======================================  ============  ==========
 
 2 Abstract
@@ -79,24 +76,24 @@ Delay arcs and the insertion delay (``min_clock_tree_path`` and
 ``max_clock_tree_path`` of ``core_clk`` and ``ring_clk``) stay without
 derates, and the top must derate the instance as it derates its own cells.
 The models carry no clock uncertainty. Note that the ``area`` attribute
-(25,176 um2 in run 015's models) is the cell area, not the outline, and
+(25,257 um2 in run 026's models) is the cell area, not the outline, and
 that ``VDD`` and ``VSS`` appear as input pins without arcs.
 
 ``make check-models`` times each model and the flat block at its corner
 on the same port arcs and fails beyond 10 ps. The method is given in
-section 2.5 of the Trembler-HRD sign-off scripts. In run 015 the check
-passed at both corners, on the released models against ``6_final``. The
+section 2.5 of the Trembler-HRD sign-off scripts. In run 026 the check
+passed at both corners, on the released models against ``7_vt``. The
 table gives the number of arcs compared and the worst difference, model
 minus flat, with its port.
 
 ======================  =====  ==================================  ==================================
 Arcs                    Count  SS (ps)                             FF (ps)
 ======================  =====  ==================================  ==================================
-input setup             566    -0.00 (``ring_in_sop``, rise)       -0.00 (``ring_in_data[12]``, rise)
-input hold              566    0.00 (``s_base_tdata[108]``, fall)  -0.00 (``s_base_tdata[18]``, rise)
-clock to output, late   302    0.86 (``s_bits_tready``, rise)      0.82 (``s_bits_tready``, rise)
-clock to output, early  302    -0.77 (``s_bits_tready``, rise)     -0.74 (``s_bits_tready``, rise)
-insertion               8      -0.00 (``ring_clk``, max fall)      -0.00 (``ring_clk``, min fall)
+input setup             566    -0.00 (``ring_in_data[4]``, fall)   0.00 (``ring_in_data[8]``, fall)
+input hold              566    -0.00 (``s_base_tdata[115]``, fall) -0.00 (``s_base_tdata[82]``, rise)
+clock to output, late   302    0.76 (``s_bits_tready``, rise)      0.75 (``s_bits_tready``, rise)
+clock to output, early  302    -0.69 (``s_bits_tready``, rise)     -0.68 (``s_bits_tready``, rise)
+insertion               8      0.00 (``ring_clk``, min fall)       0.00 (``ring_clk``, max fall)
 ======================  =====  ==================================  ==================================
 
 4 Constraints and parasitics
@@ -108,19 +105,19 @@ delays count from the clock pin of one register per clock in each mode,
 the one nearest the mean clock arrival at both SS and FF, which is written
 out by name.
 The crossing bounds name their endpoint pins one by one. The table gives
-the reference registers of run 015's SDCs.
+the reference registers of run 026's SDCs.
 
 =====  ============  ===========================================
 Mode   Clock         Reference register
 =====  ============  ===========================================
-func   ``core_clk``  ``g_lane[1].u_lane.pending_rest_q[7]``
-func   ``ring_clk``  ``u_config.shadow_symbols_q[246]``
-shift  ``core_clk``  ``stall_south_q``
-shift  ``ring_clk``  ``u_config.dropped_q[8]``
+func   ``core_clk``  ``u_base_unpack.sample_beat_q[56]``
+func   ``ring_clk``  ``u_config.shadow_symbols_q[307]``
+shift  ``core_clk``  ``u_config.derive_wrap_q[5]``
+shift  ``ring_clk``  ``u_config.status_acknowledge_q``
 =====  ============  ===========================================
 
 The hand-off SDCs were compared with the project SDC on run 006 only, and
-the comparison was not repeated on run 015. Timed at SS on the run 006
+the comparison was not repeated on later runs. Timed at SS on the run 006
 database and SPEF, the two SDCs of run 006 (reference registers
 ``u_line_store.window_words_q[444]`` and
 ``u_config.shadow_symbols_q[103]``) gave the figures below against the

@@ -16,14 +16,12 @@ Both instances sit on one 16-bit register ring on ``ring_clk``, and the
 host reaches the first with ``hop`` 0 and the second with ``hop`` 1, so the
 instances need no strap.
 
-The RTL is frozen at commit ``754e30d``. The measured figures in these
-notes come from run 015 (flow commit ``8727ce3``), the latest complete
-sign-off run, made on its routed database ``6_final``, and from run 018,
-which is the same database with 339 threshold-voltage swaps (``7_vt``).
-Run 018 ran part of the sign-off checks only, and its figures are used
-where the swaps change them. Each table, or the sentence that introduces
-it, names the run of its figures, so a later run replaces those entries. The block is not signed off
-(section 10). Latency, throughput and stall results are given in the
+The RTL is frozen at commit ``754e30d``. The figures in these notes come
+from run 026, a ``make signoff`` from a clean checkout of flow commit
+``a7e8268`` with an empty build folder, on its threshold-voltage ECO
+database ``7_vt``, from which the committed views were also written. Each
+table, or the sentence that introduces it, names the run of its figures.
+The block is not signed off (section 10). Latency, throughput and stall results are given in the
 Trembler-HRD measured results.
 
 1.1 Outline
@@ -32,8 +30,8 @@ Trembler-HRD measured results.
 The outline is frozen with the RTL. The flow's floorplan settings fix the
 die and core below, which give 52% starting utilization of cells and macros
 at about 2:1, with the row count a multiple of eight, and the locked limits
-hold the die area to 46,666 um2 at most. Run 015's routed database has the
-same outline, and the swaps of run 018 moved no cell. Coordinates are in um
+hold the die area to 46,666 um2 at most. Run 026's routed database has the
+same outline. Coordinates are in um
 from the die's lower left corner, which is the block's origin.
 
 ==================  ===================  ====================================
@@ -72,8 +70,8 @@ scan on the south. The floorplan allows M4 and M6 on the west and east
 edges and M5 and M7 on the north and south. Port functions are given in
 section 1 of the Trembler-HRD interface.
 
-The table gives each pin group as placed in run 015's routed database,
-read from the abstract that was written from it. West and east pins are M4
+The table gives each pin group as placed in run 026's routed database,
+read from the abstract that was written from it, the same file as those of runs 015 and 023. West and east pins are M4
 shapes of 0.084 x 0.024 um, north and south pins M5 shapes of
 0.024 x 0.084 um, all touching the die edge. The span is the range of pin
 centres along the edge, in um.
@@ -106,7 +104,7 @@ abstract of the run that it integrates.
 The block has one supply pair, ``VDD`` and ``VSS``. Its pins are the M9
 straps of the power grid, 14 of each, 1.6 um wide, running north-south over
 the core from y 2.151 to 151.209 um at a pitch of 21.6 um. The chip's grid
-must join every one of them on M9. The table gives the pins of run 015's
+must join every one of them on M9. The table gives the pins of run 026's
 abstract.
 
 ====  =====  ============================  ==========  ============
@@ -244,8 +242,8 @@ results, section 3, assumes that.
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold
 ``core_clk`` registers and chain 7 holds ``ring_clk`` registers. The chains
 are stitched by location after global placement, so their lengths and
-polarity belong to one run's netlist. The table gives run 015's, as traced
-by the scan shift script on its final database.
+polarity belong to one run's netlist. The table gives those of run 026's
+``7_vt``, as traced by the scan shift script, which are those of runs 015 and 023 too (8 chains, 10,649 cells, 1,434 shift cycles).
 
 =====  ============  ======  ================
 Chain  Clock         Length  Polarity
@@ -296,43 +294,40 @@ exceptions bound the two handshakes inside the block.
 9 Measured characteristics
 ==========================
 
-The table gives the figures that the chip needs, each with the run that
-measured it. Clock figures are run 015's, and run 018's swaps left the
-clock tree as it was, so its sign-off run read the same clock figures.
-Setup and hold are run 018's, since the swaps changed them. Mean arrival is
-the reference of the port budgets. Arrival range is the late arrival over
-every register and SRAM clock pin with the 5% late derate. Figures marked
-(estimate) rest on the SRAMs' typical-only view, whose arcs carry a 10%
-derate at every corner, or on the SRAM power figures of the specification.
+The table gives the figures that the chip needs, all from run 026: the
+sign-off command's checks on ``7_vt`` and the project's scripts in the same
+make. Mean arrival is the reference of the port budgets. Arrival range is
+the late arrival over every register and SRAM clock pin with the 5% late
+derate, from the clock tree script. Figures marked (estimate) rest on the
+SRAMs' typical-only view, whose arcs carry a 10% derate at every corner,
+or on the SRAM power figures of the specification.
 
-=================================================  =============================  ========  ===================
-Figure                                             Value                          Run       Source
-=================================================  =============================  ========  ===================
-``core_clk`` mean arrival, SS / TT / FF            419.7 / 312.5 / 252.5 ps       015, 018  sign-off, clocks
-``ring_clk`` mean arrival, SS / TT / FF            291.3 / 210.8 / 167.9 ps       015, 018  sign-off, clocks
-``core_clk`` arrival range, SS                     413.3 to 592.3 ps              015       clock tree script
-``core_clk`` arrival range, FF                     245.3 to 372.5 ps              015       clock tree script
-``ring_clk`` arrival range, SS / FF                306.0 to 345.7 ps /            015       clock tree script
-                                                   174.0 to 205.3 ps
-``core_clk`` port register spread, SS / TT / FF    131.1 / 108.8 / 95.1 ps        015, 018  sign-off, clocks
-``ring_clk`` port register spread, SS / TT / FF    33.7 / 28.2 / 25.2 ps          015, 018  sign-off, clocks
-clock slew at TT, worst register clock pin         95.8 ps, 35 pins over 60 ps    015, 018  sign-off, clocks
-worst setup slack, func, SS / TT / FF (estimate)   -3.8 / +131.8 / +179.7 ps      018       sign-off, slack
-worst hold slack, func, SS / TT / FF (estimate)    +12.9 / +10.6 / +1.0 ps        018       sign-off, slack
-static drop, VDD / VSS (estimate)                  1.18% / 1.42% (9.9 mV)         015       sign-off, ir
-power, ``workload`` run at TT (estimate)           63.5 mW, SRAMs 37.7 mW         015       sign-off, power
-placed standard cells                              101,979, SLVT 4.5%             015       VT share script
-=================================================  =============================  ========  ===================
+=================================================  =============================  ===================
+Figure                                             Value (run 026)                Source
+=================================================  =============================  ===================
+``core_clk`` mean arrival, SS / TT / FF            422.4 / 316.8 / 258.8 ps       sign-off, clocks
+``ring_clk`` mean arrival, SS / TT / FF            325.1 / 235.1 / 186.4 ps       sign-off, clocks
+``core_clk`` arrival range, SS                     411.3 to 566.6 ps              clock tree script
+``core_clk`` arrival range, FF                     251.1 to 330.0 ps              clock tree script
+``ring_clk`` arrival range, SS / FF                341.5-411.0 / 195.0-236.2 ps   clock tree script
+``core_clk`` port register spread, SS / TT / FF    42.2 / 32.2 / 24.4 ps          sign-off, clocks
+``ring_clk`` port register spread, SS / TT / FF    59.4 / 43.7 / 35.5 ps          sign-off, clocks
+clock slew at TT, worst register clock pin         78.9 ps, 6 pins over 60 ps     sign-off, clocks
+worst setup slack, func, SS / TT / FF (estimate)   -3.1 / +95.8 / +141.6 ps       sign-off, slack
+worst hold slack, func, SS / TT / FF (estimate)    +8.3 / +4.7 / +3.2 ps          sign-off, slack
+static drop, VDD / VSS (estimate)                  1.26% / 1.62% (11.4 mV)        sign-off, ir
+power, ``workload`` run at TT (estimate)           64.6 mW, SRAMs 37.7 mW         sign-off, power
+placed standard cells                              102,485, SLVT 8.4%             VT share script
+=================================================  =============================  ===================
 
-Both ends of each ``core_clk`` range are registers, the earliest
-``u_correct.base_resid_even_q[27]`` and the latest
-``u_base_unpack.sample_beat_q[20]``, so the SRAM clock pins lie inside the
-ranges. Every setup and hold figure includes paths into and out of the
-SRAMs, read at 240 ps instead of the typical 218 ps at every corner. The
-power and drop take the SRAMs at 4 mW per 256x128 and 1.5 mW per 256x32
-macro, the specification's figures, in place of a characterized view. The
-SLVT share was counted on run 015's database. Of run 018's swaps, 336 are
-to SLVT cells, and the share of its database was not counted.
+Every setup and hold figure includes paths into and out of the SRAMs, read
+at 240 ps instead of the typical 218 ps at every corner. The power and drop
+take the SRAMs at 4 mW per 256x128 and 1.5 mW per 256x32 macro, the
+specification's figures, in place of a characterized view. Hold inside the
+block is met at FF by 3.2 ps only. Flat timing of a chip
+with the block inside has read hold a few ps worse than the block alone on
+this kit, so the chip should time the block flat, with its netlist and
+SPEF, before it relies on the Liberty model's hold figures.
 
 10 Checks and open items
 ========================
@@ -340,85 +335,55 @@ to SLVT cells, and the share of its database was not counted.
 10.1 What was checked
 ---------------------
 
-Run 015 ran the sign-off command on its final database in both modes at
-SS, TT and FF, and the project's own scripts. Run 018 ran six of the
-command's checks on ``7_vt``: slack, clocks, routing, drc, equiv and
-electrical. The table gives what each check covered, and in which run, and
-what it left out.
+Run 026 ran the sign-off command on ``7_vt`` in both modes at SS, TT and
+FF, and then the project's scripts. The table gives what each check
+covered and what it left out.
 
 ===========  ==================================================  ==============================================
 Check        Covered                                             Not covered
 ===========  ==================================================  ==============================================
-DRC          the flow's KLayout deck for the kit, 258 rules, on  the other 396 windows, and 47,375 markers in
-             100 of the die's 496 windows of 10 um, no           18 rules that stock blocks also break, not
-             violation (runs 015 and 018)                        judged. The SRAMs as their abstracts only
+DRC          the flow's KLayout deck for the kit, on the         the other windows, and markers in rules that
+             windows of 10 um that the command draws,            stock blocks also break, not judged. The
+             100 of 496, no violation                                             SRAMs as their abstracts only
 LVS          GDS metal and vias traced to every cell pin and     devices, since the kit has no LVS deck. The
-             all 455 ports, no open and no short (run 015)       SRAMs as their abstracts only. Not run in
-                                                                 run 018
+             all ports, no open and no short                     SRAMs as their abstracts only
 Antenna      the flow's check after detailed routing, no         sign-off antenna check (the kit has no
-             violation (run 015)                                 antenna rules, N/A)
-Equivalence  final against synthesized netlist with ``scan_en``  8 of 33,517 compare points against the RTL
-             low (runs 015 and 018), and run 015's final         rest on 64 random runs of 20,000 cycles
-             netlist against the RTL                             instead of a proof. ``scan_en`` high
-Simulation   the twelve bench runs on both netlists of run 015,  timing simulation with delays. Run 018's
-             zero delay, from four starts each                   netlist, which was not simulated
-IR drop      static drop from the M9 pins (run 015)              dynamic drop, current density. Not run in
-                                                                 run 018
-Scan         eight chains traced and shifted without mismatch    capture and fault coverage. Not run in
-             (run 015)                                           run 018
+             violation                                           antenna rules, N/A)
+Equivalence  final against synthesized netlist with ``scan_en``  compare points against the RTL that rest on
+             low, and the final netlist against the RTL          random runs instead of a proof. ``scan_en``
+                                                                 high
+Simulation   the twelve bench runs on the synthesized and the    timing simulation with delays
+             final netlist, zero delay, from four starts each
+IR drop      static drop from the M9 pins                        dynamic drop, current density
+Scan         eight chains traced and shifted without mismatch    capture and fault coverage
 ===========  ==================================================  ==============================================
 
-Run 015 produced GDS, netlist, SDC, SPEF and DEF, and ``make views`` wrote
-the hand-off views from its ``6_final``. The abstract and the Liberty
-models at SS and FF are committed with the block, as the Trembler-HRD
-hand-off views describe. No views have been written from run 018's
-``7_vt``, so the committed models are those of the database before the
-swaps.
+``make views`` wrote the hand-off views from run 026's ``7_vt`` in the same
+make, and the abstract and the Liberty models at SS and FF are committed
+with the block, as the Trembler-HRD hand-off views describe.
 
 10.2 Open items
 ---------------
 
-Neither run ended in ``SIGNOFF PASS``, so the block is not signed off.
-Run 015 ended in ``SIGNOFF FAIL``. Its ``rebuilt`` check failed because the
-committed views were still an earlier run's, and run 015's views were
-released after it, while ``slack`` and ``clocks`` were open. Run 018 ended
-in ``SIGNOFF FAIL`` too, its slack check failing on the setup miss and on
-the pending list's hold row, under which nothing fails any more. The three
-open items below stand in the sign-off configuration's pending list. The
-causes of the two clock items are given in section 3 of the run 018 record
-(Run 018: threshold-voltage swaps applied to the routed wires).
+Run 026 ended in ``SIGNOFF FAIL``, so the block is not signed off. 25
+checks passed. ``rebuilt`` failed because the committed views were still
+run 023's; released from run 026's views, it passed on the same build. The
+``slack`` and ``electrical`` checks failed only on setup at SS and on
+pending rows for hold and signal slew under which nothing failed any more;
+those rows were then removed. Two items stay open in the sign-off
+configuration's pending list.
 
-Setup at SS in the functional mode misses by 3.8 ps on 2 of 22,716
-endpoints in run 018, with a total negative slack of -0.004 ns, and the
-worst path runs from ``g_lane[0].u_lane.word_head_q[0]`` to
-``g_lane[0].u_lane.head_q[19]``. Run 015 read -17.7 ps on 31 endpoints
-before the swaps. The worst path of run 018 still holds three LVT cells,
-because each swap round took one path per endpoint, and another path to
-the same endpoint became the worst as the first path's cells were swapped.
-Hold, which run 015 missed at FF by 0.2 ps on one endpoint (``ring_rst_n``
-to ``ring_reset_q``), is met in run 018 at every corner in both modes.
+Setup at SS in the functional mode misses by 3.1 ps on 2 of 22,716
+endpoints, -0.005 ns in all: ``s_base_tuser`` to the enable of
+``_153866__clone_5``, a clone of the clock gate of ``u_base_unpack``, and
+``g_lane[2].u_lane.head_q[22]`` at -2.2 ps. The gate's enable comes from
+the west-edge ports, and the gate's clock runs ahead of the registers'
+mean from which the input budget counts. TT and FF are met.
 
-The ``core_clk`` port registers spread by up to 131.1 ps at SS in runs 015
-and 018, against the 50 ps of section 8, on 95 of 659 port registers. The
-worst is ``u_base_unpack.sample_beat_q[20]``, at 550.8 ps against a mean of
-419.7 ps. On run 015's clock tree database, every port register more than
-50 ps from the mean was late and lay behind delay buffers of the
-useful-skew step after the tree. That step put four delay buffers ahead of
-each clone of the ``u_base_unpack`` clock gate, whose enable from
-``s_base_tvalid`` missed setup, so 100 ``sample_beat_q`` and 16
-``pair_queue_q`` registers took the clock about 70 ps later. The chip should not count on the 50 ps
-bound for these registers until a run meets it.
+Clock slew at TT reaches 78.9 ps on 6 of 10,649 register clock pins in
+both modes, against 60 ps, worst ``u_vfilter.base_pair_q[19]``. The pins
+sit at the far end of leaf nets routed mostly on M2 and M3. SS and FF are
+within their limits.
 
-Clock slew at TT reaches 95.8 ps on 35 of 10,649 register clock pins in
-runs 015 and 018, against 60 ps, and the worst pin is ``ring_reset_q`` CLK,
-80 um from its leaf buffer. The 35 pins sit on leaf nets of gated branches
-and of ``ring_clk`` whose loads lie 25 to 80 um from their leaf buffer.
-After the clock tree they read 35 to 59 ps at SS with placement estimates,
-below the 60 ps at which run 015's flow split clock nets, so none of those
-nets was split.
-
-Flow commit ``a1e2ae2`` holds the port registers fixed in the useful-skew
-step and splits clock nets from 30 ps estimated, in groups of 25 um, and
-``make signoff`` now takes the threshold-voltage ECO stage (``7_vt``). No
-routed run carries these changes yet, and the first that does replaces the
-figures of sections 2.1, 7, 9 and 10.
+Hold is met at every corner in both modes, by 3.2 ps at FF, and signal
+slew, capacitance and port skew are met at every corner.

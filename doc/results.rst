@@ -10,33 +10,35 @@ Trembler-HRD measured results
 ==============
 
 The latency, throughput and stall figures below come from the self-checking
-testbench, run on the RTL and on the gate-level netlists of run 015, and
-from the stall reach script on run 015's final database. The testbench
+testbench, run on the RTL and on the gate-level netlists of run 026, and
+from the stall reach script on run 026's final database. The testbench
 drives the ports only, compares every output beat with the reference model
 and prints the figures of section 7.4 of the Trembler-HRD block
 specification. From commit ``6974704`` it also prints the latency of each
 beat class and the refused cycles of the ``stalls`` run.
 
-All three measurements ran in run 015's
-``make signoff FINAL_STEM=6_final SIGNOFF_FLAGS=--record``, which runs the
-sign-off command with every check on the routed database ``6_final`` and
-then the project's scripts. The table gives each measurement, the part of
-that run that made it, and what it ran on.
+All three measurements ran in run 026's
+``make signoff NUM_CORES=12 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` from
+a clean checkout of flow commit ``a7e8268`` with an empty build folder,
+which built the block to its threshold-voltage ECO database ``7_vt``, ran
+the sign-off command with every check on it, and then the project's
+scripts. The table gives each measurement, the part of that run that made
+it, and what it ran on.
 
 =====  ============================================  ==================================================
-Name   Part of run 015                               Design and bench
+Name   Part of run 026                               Design and bench
 =====  ============================================  ==================================================
 A      sign-off command, check ``bench``             RTL of commit ``754e30d``, bench of commit
                                                      ``6974704``, the twelve runs once each
-B      sign-off command, check ``gatesim``           run 015's synthesized netlist and the netlist
-                                                     written from its ``6_final.odb`` (the same as
-                                                     its ``6_final.v``), bench of commit ``6974704``
-C      ``make check-stall-reach``                    run 015's ``6_final.odb``, script as of flow
-                                                     commit ``8727ce3``
+B      sign-off command, check ``gatesim``           run 026's synthesized netlist and the netlist
+                                                     written from its ``7_vt.odb``, bench of commit
+                                                     ``6974704``
+C      ``make check-stall-reach``                    run 026's ``7_vt.odb`` at SS and FF, script as
+                                                     of flow commit ``a7e8268``
 =====  ============================================  ==================================================
 
 The gate-level check runs all twelve runs on both netlists from three
-random starts and from all ones, and in run 015 all 96 passed. Its cells
+random starts and from all ones, and in run 026 all 96 passed. Its cells
 have no delay and the SRAMs use the project's own models, so A and B
 compare cycle behaviour, and timing is left to the sign-off timing checks.
 The RTL is frozen at commit ``754e30d``, so A stands until the RTL or the
@@ -58,9 +60,9 @@ the two repeated bottom rows. In each row pair the row start is the first
 beat, the row end the beat with ``m_out_tlast``, and the interior every
 other beat.
 
-The table gives the latency of each class as A printed it in run 015. B
+The table gives the latency of each class as A printed it in run 026. B
 gave the same range for every class, on both netlists and from every
-start.
+start, and so did runs 015 and 023.
 
 =======  ==============  ==========  =====  ======================
 Width    Row pairs       Class       Beats  Latency (cycles)
@@ -89,7 +91,7 @@ holds over whole passes at both widths. The bound leaves no spare cycle.
 =========================
 
 The table gives the figures that the testbench prints against their
-targets, as A printed them in run 015. All eight runs of each figure in B
+targets, as A printed them in run 026. All eight runs of each figure in B
 printed the same value.
 
 =========================  =============  ========  ====================================================
@@ -116,7 +118,7 @@ before it accepts, then refuses one or two cycles at a time, and finally
 refuses 1, 4, 16 or 39 cycles at a time. The sources offer beats at random
 in the first and last passes and always in the other two. Every beat is compared with the model, and the
 testbench checks in every cycle that a refused beat stays on ``m_out``
-unchanged. The table gives the outcome in run 015. A runs with the first
+unchanged. The table gives the outcome in run 026. A runs with the first
 seed.
 The starts of B reseed the testbench's random draws, so the refusals differ
 between starts, while the start of all ones keeps the first seed.
@@ -137,24 +139,26 @@ both netlists (B)          ones    1,028         1,617            pass
 The specification requires the registered output ready to reach every
 pipeline register, SRAM enable and both input readies in the next cycle,
 with no timing exception. The stall reach script (C) traced the four stall
-copies on run 015's final database at SS, with extracted parasitics and
-propagated clocks. The table gives its figures.
+copies on run 026's final database at SS and at FF, with extracted
+parasitics and propagated clocks. The table gives its figures.
 
 =====================================  ===================================================
-Figure                                 Run 015 (C)
+Figure                                 Run 026 (C)
 =====================================  ===================================================
 targets reached                        293 of 293 (282 clock gates, 9 SRAMs, 2 readies)
 pipeline registers covered             8,083, each behind a reached clock gate or with the
                                        stall at its input
 paths with a timing exception          none
-worst setup slack                      80.0 ps, at ``s_base_tready``
+worst setup slack, SS                  45.8 ps, at the enable of clock gate ``_153966_``
+worst setup slack, FF                  276.1 ps, at ``s_base_tready``
+worst hold slack, SS                   107.5 ps, at ``u_line_ram_1`` ``ce_in``
+worst hold slack, FF                   27.5 ps, at ``u_line_ram_1`` ``ce_in``
 =====================================  ===================================================
 
-The script times setup at SS only and does not report hold. The stall
-paths carry no exception, so the sign-off command times them with every
-other path in both modes at SS, TT and FF. The slack at the nine SRAM
-targets rests on the SRAMs' typical-only view with a 10% derate and is an
-estimate.
+The stall paths carry no exception, so the sign-off command times them
+with every other path in both modes at SS, TT and FF. The slack at the nine
+SRAM targets rests on the SRAMs' typical-only view with a 10% derate and is
+an estimate.
 
 5 Not measured
 ==============
@@ -162,8 +166,4 @@ estimate.
 Latency was measured at ``WB`` 4 and 160 only, and only without stalls and
 with residuals decoded ahead, since the specification bounds no other case.
 No simulation with cell or wire delays was run. The stall reach script was
-not run at TT or FF. Run 018's database (``7_vt``, run 015's with 339
-threshold-voltage swaps) was neither simulated nor traced for stall reach.
-Its netlist was proved equivalent to the synthesized netlist with
-``scan_en`` low, but a run that signs off that database must still repeat
-B, and C on it.
+not run at TT.

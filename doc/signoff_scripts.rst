@@ -245,66 +245,63 @@ Clock         Corner  Sinks  Insertion (ps)    Skew (ps)
 6 Results on the final database
 ===============================
 
-``make signoff`` of run 006 ran the scripts on ``6_final.odb``, with
-``2_floorplan.odb`` for the starting utilization. The clock tree and stall
-scripts then read the extraction into the timer only as the database's own
-copy, which the timer does not use, so they timed pin loads alone: they
-gave a core_clk insertion of 208.9 to 306.5 ps at SS and a stall slack of
-376.7 ps, where the sign-off command's own paths showed clock arrivals up
-to 479 ps. The timing session now writes the extraction out and reads it
-back, and fails when more than a tenth of the drivers carry no
-parasitics; both scripts ran again on the same database. The table gives
-the figures of that second run for those two and of ``make signoff`` for
-the others.
+``make signoff`` of run 026 (a clean checkout of flow commit ``a7e8268``
+with an empty build folder) ran the scripts on its threshold-voltage ECO
+database ``7_vt.odb``, with ``2_floorplan.odb`` for the starting
+utilization. The clock tree, stall reach and model scripts read the
+extraction into the timer through a SPEF written and read back, and fail
+when more than a tenth of the drivers carry no parasitics; on run 006 they
+had timed pin loads alone, since the timer does not use the database's own
+copy of the extraction. The table gives run 026's figures.
 
 ==========================  ======  ====================================================================
 Script                      Result  Figures
 ==========================  ======  ====================================================================
 ``four_state_sim``          PASS    no unknown control output after both resets
-``scan_shift_sim``          PASS    8 chains, 10,649 scan flip-flops (six of 1,370, one of 1,366 and
-                                    one of 1,063 on ``ring_clk``), 1,434 shift cycles, no mismatch
-``check_vt_share.tcl``      PASS    99,677 cells, of which 82,578 LVT, 10,900 RVT and 6,199 SLVT (6.2%)
+``scan_shift_sim``          PASS    8 chains, 10,649 scan flip-flops, 1,434 shift cycles, no mismatch
+``check_vt_share.tcl``      PASS    102,485 cells, of which 81,812 LVT, 12,087 RVT and 8,586 SLVT (8.4%)
 ``check_floorplan.tcl``     PASS    starting utilization 52.5%, core 300.19 x 149.04 um
-``check_clock_tree.tcl``    PASS    at SS and FF, figures below
-``check_stall_reach.tcl``   PASS    295 targets (284 clock gates, 9 SRAMs, 2 readies), 8,083 pipeline
-                                    registers, no exception, worst setup slack 53.6 ps at the enable
-                                    of clock gate ``_153964_``, extracted parasitics
+``check_clock_tree.tcl``    PASS    at SS and FF, figures below; 11,330 hold buffers, 1,170 clock delay
+                                    buffers
+``check_stall_reach.tcl``   PASS    293 targets (282 clock gates, 9 SRAMs, 2 readies), 8,083 pipeline
+                                    registers, no exception; at SS worst setup 45.8 ps (``_153966_``
+                                    enable), hold 107.5 ps; at FF setup 276.1 ps, hold 27.5 ps
+``check_models.tcl``        PASS    at SS and FF, section 7
 ==========================  ======  ====================================================================
 
 ============  ======  =====  ================  =========
 Clock         Corner  Sinks  Insertion (ps)    Skew (ps)
 ============  ======  =====  ================  =========
-``core_clk``  SS      9,595  313.3 to 480.1    166.8
-``core_clk``  FF      9,595  183.8 to 308.0    124.2
-``ring_clk``  SS      1,063  307.3 to 334.6    27.3
-``ring_clk``  FF      1,063  175.8 to 197.5    21.7
+``core_clk``  SS      9,595  411.3 to 566.6    155.3
+``core_clk``  FF      9,595  251.1 to 330.0    78.9
+``ring_clk``  SS      1,063  341.5 to 411.0    69.6
+``ring_clk``  FF      1,063  195.0 to 236.2    41.2
 ============  ======  =====  ================  =========
 
-The core_clk sinks include the nine SRAM clock pins, which arrive first
-(``u_line_ram_2``). The latest sink is a register of ``u_vfilter`` behind a
-cloned clock gate, the branch that also launches the worst setup path of
-the sign-off run.
+The core_clk sinks include the nine SRAM clock pins. The mean insertion
+is 455.1 ps at SS and 277.8 ps at FF; the latest sink at FF is
+``u_tile_router.sum_beat_q[1]``.
 
 7 Results of the model check
 ============================
 
-``make check-models`` ran on the models that ``make views`` wrote from the
-final database of run 006, against that database. It passed at both
-corners. The table gives the number of arcs compared and the worst
-difference, model minus flat, with its port.
+``make check-models`` ran in run 026 on the models that ``make views``
+wrote from ``7_vt``, against that database. It passed at both corners. The table gives
+the number of arcs compared and the worst difference, model minus flat,
+with its port.
 
 ======================  ======  =====  ================================  ================================
 Arcs                    Count   Unit   SS                                FF
 ======================  ======  =====  ================================  ================================
-input setup             566     ps     0.00 (``ring_in_data[12]``)       0.00 (``ring_in_data[2]``)
-input hold              566     ps     0.00 (``s_bits_tdata[54]``)       0.00 (``s_bits_tdata[28]``)
-clock to output, late   302     ps     6.96 (``scan_out[5]``, fall)      7.52 (``scan_out[5]``, fall)
-clock to output, early  302     ps     -6.30 (``scan_out[5]``, fall)     -6.80 (``scan_out[5]``, fall)
+input setup             566     ps     -0.00 (``ring_in_data[4]``)       0.00 (``ring_in_data[8]``)
+input hold              566     ps     -0.00 (``s_base_tdata[115]``)     -0.00 (``s_base_tdata[82]``)
+clock to output, late   302     ps     0.76 (``s_bits_tready``, rise)    0.75 (``s_bits_tready``, rise)
+clock to output, early  302     ps     -0.69 (``s_bits_tready``, rise)   -0.68 (``s_bits_tready``, rise)
 insertion               8       ps     0.00                              0.00
 ======================  ======  =====  ================================  ================================
 
 The input arcs agree by construction once the derates are folded in,
-because the fold measures the same flat slacks. Before the fold, with the
-derates off on both sides, they agreed within 0.01 ps at SS, which shows
+because the fold measures the same flat slacks. Before the fold, on run
+006's models with the derates off on both sides, they agreed within 0.01 ps at SS, which shows
 that ``write_timing_model`` itself matches the flat block there; this was
 not run at FF.

@@ -37,6 +37,7 @@ Run    RTL commit   Stage         WNS (ps)    TNS (ns)  Hold (ps)  Overflow   DR
 023    ``754e30d``  sign-off      -18.7       -0.064    -6.2       0          0         13,915      release 1.0, not signed off
 024    ``754e30d``  sign-off      -13.1       -0.046    +0.6       0          0         13,915      hold and slew met, ECO again
 025    ``754e30d``  ECO, Vt swap  -5.1        -         +3.3       -          -         -           sign-off lost, hold floor 3 ps
+026    ``754e30d``  sign-off      -3.1        -0.005    +3.2       0          0         13,915      release 1.1, not signed off
 =====  ===========  ============  ==========  ========  =========  =========  ========  ==========  ============================
 
 Area is the Yosys area of cells and macros at synthesis, and the standard
