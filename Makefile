@@ -233,6 +233,33 @@ eco: eco1
 	$(call run_stage,eco,$(BUILD_DIR)/eco1.sha256,$(ECO_INPUTS) flow/scripts/balance_clock_leaves.tcl,$(BUILD_DIR)/7_eco.gds, \
 	  $(call eco_round,2,eco2,$(BUILD_DIR)/7_eco1.odb,$(BUILD_DIR)/7_eco))
 
+# Clock leaf nets routed again wider (eco_clock.tcl). A session at TT lists
+# the nets that drive a register clock pin slower than CLOCK_SLEW_SELECT ps
+# (sign-off limit 60 ps at TT), and those nets take a rule of twice the width
+# and spacing and are routed again; no cell moves. Its final report and GDS
+# run as in the base flow, in the flow variant ecoclk, and the result is
+# 6_clk, from which the threshold-voltage ECO starts.
+CLOCK_SLEW_SELECT ?= 45
+ECO_CLOCK_INPUTS  := $(ECO_INPUTS) flow/scripts/eco_clock_nets.tcl flow/scripts/eco_clock.tcl
+
+.PHONY: eco-clock
+eco-clock: final
+	$(call run_stage,eco_clock,$(BUILD_DIR)/final.sha256,$(ECO_CLOCK_INPUTS),$(BUILD_DIR)/6_clk.gds, \
+	  mkdir -p $(call ECO_RESULTS,ecoclk) && \
+	  HRD_ODB=$(BUILD_DIR)/6_final.odb HRD_SDC=$(HRD_ROOT)/constraints/trembler_hrd.sdc FLOW_HOME=$(FLOW_HOME) \
+	    HRD_NETS_OUT=$(BUILD_DIR)/6_clk_nets.txt HRD_CLOCK_SLEW_SELECT=$(CLOCK_SLEW_SELECT) \
+	    openroad -no_splash -no_init -threads 4 -exit flow/scripts/eco_clock_nets.tcl \
+	    > $(BUILD_DIR)/6_clk_nets.log 2>&1 && grep '^eco_clock_nets:' $(BUILD_DIR)/6_clk_nets.log && \
+	  $(ORFS) FLOW_VARIANT=ecoclk HRD_ECO_ODB=$(BUILD_DIR)/6_final.odb HRD_CLOCK_NETS=$(BUILD_DIR)/6_clk_nets.txt \
+	    RUN_SCRIPT=$(HRD_ROOT)/flow/scripts/eco_clock.tcl RUN_LOG_NAME_STEM=7_0_clock_eco run && \
+	  cp $(BUILD_DIR)/6_final.sdc $(call ECO_RESULTS,ecoclk)/6_1_fill.sdc && \
+	  cp $(BUILD_DIR)/6_final.sdc $(call ECO_RESULTS,ecoclk)/6_final.sdc && \
+	  $(ORFS) FLOW_VARIANT=ecoclk do-6_report && \
+	  $(ORFS) FLOW_VARIANT=ecoclk do-gds && \
+	  for view in odb gds v sdc spef def; do \
+	    cp $(call ECO_RESULTS,ecoclk)/6_final.$$view $(BUILD_DIR)/6_clk.$$view || exit 1; \
+	  done)
+
 # Threshold-voltage swaps on the routed database (eco_vt.tcl): no cell
 # moves and no wire changes, so only the final report and the GDS are made
 # again, in the flow variant ecovt. Margins in ps: setup paths below
@@ -249,12 +276,12 @@ VT_SETUP_ROOM   ?= 30
 VT_HOLD_MARGIN  ?= 3
 
 .PHONY: eco-vt
-eco-vt: final
-	$(call run_stage,eco_vt,$(BUILD_DIR)/final.sha256,$(ECO_INPUTS) flow/scripts/eco_vt.tcl flow/scripts/eco_vt_apply.tcl,$(BUILD_DIR)/7_vt.gds, \
-	  $(ORFS) FLOW_VARIANT=ecovt HRD_ECO_ODB=$(BUILD_DIR)/6_final.odb \
+eco-vt: eco-clock
+	$(call run_stage,eco_vt,$(BUILD_DIR)/eco_clock.sha256,$(ECO_INPUTS) flow/scripts/eco_vt.tcl flow/scripts/eco_vt_apply.tcl,$(BUILD_DIR)/7_vt.gds, \
+	  $(ORFS) FLOW_VARIANT=ecovt HRD_ECO_ODB=$(BUILD_DIR)/6_clk.odb \
 	    HRD_VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) HRD_VT_SETUP_ROOM=$(VT_SETUP_ROOM) HRD_VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) \
 	    RUN_SCRIPT=$(HRD_ROOT)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=7_1_vt_eco run && \
-	  $(ORFS) FLOW_VARIANT=ecovt HRD_ECO_ODB=$(BUILD_DIR)/6_final.odb \
+	  $(ORFS) FLOW_VARIANT=ecovt HRD_ECO_ODB=$(BUILD_DIR)/6_clk.odb \
 	    RUN_SCRIPT=$(HRD_ROOT)/flow/scripts/eco_vt_apply.tcl RUN_LOG_NAME_STEM=7_2_vt_apply run && \
 	  cp $(call ECO_RESULTS,ecovt)/6_1_fill.sdc $(call ECO_RESULTS,ecovt)/6_final.sdc && \
 	  $(ORFS) FLOW_VARIANT=ecovt do-6_report && \

@@ -577,7 +577,84 @@ proc port_offsets_ok {before after} {
 proc slack_of {pin_name side} {
   set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
   set value [pin_slack $pin [expr {$side eq "setup" ? "slack_max" : "slack_min"}]]
-  return [expr {$value eq "" ? 1e6 : $value}]
+  if {$value eq ""} {
+    return 1e6
+  }
+  return [expr {$value + [port_correction $pin_name $side]}]
+}
+
+# Port budgets. The SDC counts them from the clock pin of one register,
+# chosen when it is read as the register nearest the mean clock arrival
+# over the corners loaded. This session loads SS and FF together, while the
+# sign-off command reads one corner at a time and chooses at that corner's
+# mean: in run 026 u_base_unpack.sample_beat_q[53] here and
+# u_hfilter.complement_even_q[1] at SS in sign-off. A port path is
+# therefore judged here against the mean arrival at its corner, and its
+# slack is corrected by the distance of this session's reference from that
+# mean. A swap on the reference's own branch then moves the correction with
+# it, instead of being refused: run 026 refused every swap on the branch of
+# _153866__clone_5, whose enable missed setup at SS by 3.1 ps from
+# s_base_tuser at sign-off.
+set reference_pins [dict create]
+foreach key [array names ::clock_arrival::chosen] {
+  set clock [lindex [split $key ,] 0]
+  dict set reference_pins $clock $::clock_arrival::chosen($key)
+}
+set clock_means [dict create]
+dict for {clock pin} $reference_pins {
+  dict set clock_means $clock [lindex [::clock_arrival::measure $clock] 2]
+}
+
+# The reference's arrival less the mean, in seconds, at a corner
+proc reference_offset {clock corner} {
+  global reference_pins clock_means
+  if {![dict exists $reference_pins $clock]} {
+    error "port budgets: no reference register for $clock"
+  }
+  sta::worst_slack_cmd max
+  set pin [dict get $reference_pins $clock]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrivals $clock $corner] || ![dict exists $clock_means $clock $corner]} {
+    error "port budgets: no arrival of $clock at $corner on [get_full_name $pin]"
+  }
+  return [expr {[dict get $arrivals $clock $corner] - [dict get $clock_means $clock $corner]}]
+}
+
+# {endpoint {start_port end_port start_clock end_clock}} of the port paths
+# among the branch step's targets
+set port_targets [dict create]
+
+# A port path's slack against the mean instead of the reference: a launch
+# from an input port counts from the reference, so at SS its setup slack
+# gains the reference's offset and at FF its hold slack loses it; a capture
+# at an output port the reverse.
+proc port_correction {end_name side} {
+  global port_targets
+  if {![dict exists $port_targets $end_name]} {
+    return 0.0
+  }
+  lassign [dict get $port_targets $end_name] start_port end_port start_clock end_clock
+  set corner [expr {$side eq "setup" ? "slow" : "fast"}]
+  set sign   [expr {$side eq "setup" ? 1.0 : -1.0}]
+  set correction 0.0
+  if {$start_port && $start_clock ne ""} {
+    set correction [expr {$correction + $sign * [reference_offset $start_clock $corner]}]
+  }
+  if {$end_port && $end_clock ne ""} {
+    set correction [expr {$correction - $sign * [reference_offset $end_clock $corner]}]
+  }
+  return $correction
+}
+
+# {clock,corner offset}: each reference's offset at each corner, in seconds
+proc reference_offsets {} {
+  set offsets [dict create]
+  dict for {clock pin} $::reference_pins {
+    foreach corner {slow fast} {
+      dict set offsets $clock,$corner [reference_offset $clock $corner]
+    }
+  }
+  return $offsets
 }
 
 # Tries one swap; keeps it and returns 1 if the target pin gains and the
@@ -593,20 +670,32 @@ proc try_branch_swap {cell step target side means} {
     puts "vt_eco: [$cell getName] kept for $side $target: it clocks no cell or more than $::branch_limit"
     return 0
   }
+  set moves_reference 0
   foreach reference $::reference_cells {
     if {[lsearch -exact $sinks $reference] >= 0} {
-      puts "vt_eco: [$cell getName] kept for $side $target: it clocks [$reference getName], the port budgets' reference"
-      return 0
+      set moves_reference 1
     }
   }
   sta::worst_slack_cmd max
   set before [branch_slacks $sinks]
   set offsets_before [port_offsets $sinks $means]
   set target_before [slack_of $target $side]
+  if {$moves_reference} {
+    set references_before [reference_offsets]
+  }
   set master [$cell getMaster]
   set record [expr {[dict exists $swapped [$cell getName]] ? [dict get $swapped [$cell getName]] : ""}]
   $cell swapMaster $other
   set target_after [slack_of $target $side]
+  # A branch that clocks the reference moves this session's port budgets
+  # by the reference's move, which the sign-off command does not see, so
+  # the slacks of that branch's cells must hold with that much to spare.
+  set shift 0.0
+  if {$moves_reference} {
+    dict for {key offset} [reference_offsets] {
+      set shift [expr {max($shift, abs($offset - [dict get $references_before $key]))}]
+    }
+  }
   set keep [expr {$target_after > $target_before + 0.5e-12}]
   set reason [format "the endpoint goes from %.1f to %.1f ps" [expr {1e12 * $target_before}] [expr {1e12 * $target_after}]]
   if {$keep} {
@@ -616,6 +705,12 @@ proc try_branch_swap {cell step target side means} {
       }
       lassign [dict get $before $pin] setup hold
       lassign $values new_setup new_hold
+      if {$new_setup ne ""} {
+        set new_setup [expr {$new_setup - $shift}]
+      }
+      if {$new_hold ne ""} {
+        set new_hold [expr {$new_hold - $shift}]
+      }
       if {$setup ne "" && $new_setup ne "" && $new_setup < min($setup, $margin) - 0.1e-12} {
         set keep 0
         set reason [format "setup at %s goes from %.1f to %.1f ps" $pin [expr {1e12 * $setup}] [expr {1e12 * $new_setup}]]
@@ -645,6 +740,9 @@ proc try_branch_swap {cell step target side means} {
   }
   puts [format "vt_eco: %s %s to %s for %s %s, %.1f to %.1f ps" [$cell getName] [$master getName] \
     [$other getName] $side $target [expr {1e12 * $target_before}] [expr {1e12 * $target_after}]]
+  if {$moves_reference} {
+    puts [format "vt_eco: %s moves the port budgets' reference by %.1f ps" [$cell getName] [expr {1e12 * $shift}]]
+  }
   return 1
 }
 
@@ -662,16 +760,41 @@ proc mend_branch {chain step target side goal means} {
 
 # Endpoints below the goal, since the sign-off command reads port paths
 # 1.2 ps worse than this session at SS (run 024) and hold at FF only just
-# met (+0.6 ps) leaves the block no margin at the top
+# met (+0.6 ps) leaves the block no margin at the top. Port paths are judged
+# against the mean clock arrival: the search reaches past the goal by twice
+# the largest reference offset, and a port path found is kept only if its
+# corrected slack misses the goal.
 proc failing_ends {side scene goal} {
+  global port_targets
+  set reach 0.0
+  dict for {key offset} [reference_offsets] {
+    set reach [expr {max($reach, 2 * abs($offset))}]
+  }
   set paths [find_timing_paths -path_delay [expr {$side eq "setup" ? "max" : "min"}] -scenes $scene \
-    -group_path_count 200 -endpoint_path_count 1 -slack_max [sta::time_sta_ui $goal]]
-  set ends {}
+    -group_path_count 200 -endpoint_path_count 1 -slack_max [sta::time_sta_ui [expr {$goal + $reach}]]]
+  set found {}
   foreach path $paths {
     set end_pin   [get_property $path endpoint]
     set start_pin [get_property $path startpoint]
-    lappend ends [list [get_full_name $end_pin] [$end_pin is_top_level_port] \
-      [get_full_name $start_pin] [$start_pin is_top_level_port]]
+    set start_clock [get_property $path startpoint_clock]
+    set end_clock   [get_property $path endpoint_clock]
+    lappend found [list [get_full_name $end_pin] [$end_pin is_top_level_port] \
+      [get_full_name $start_pin] [$start_pin is_top_level_port] \
+      [expr {$start_clock in {"" NULL} ? "" : [get_full_name $start_clock]}] \
+      [expr {$end_clock in {"" NULL} ? "" : [get_full_name $end_clock]}]]
+  }
+  unset paths
+  set ends {}
+  foreach end $found {
+    lassign $end end_name end_port start_name start_port start_clock end_clock
+    if {$end_port || $start_port} {
+      dict set port_targets $end_name [list $start_port $end_port $start_clock $end_clock]
+    } elseif {[dict exists $port_targets $end_name]} {
+      dict unset port_targets $end_name
+    }
+    if {[slack_of $end_name $side] < $goal} {
+      lappend ends [lrange $end 0 3]
+    }
   }
   return $ends
 }
@@ -682,15 +805,15 @@ proc db_cell_of {pin_name} {
   return [expr {$inst eq "" ? "NULL" : $inst}]
 }
 
-# The SDC's port budgets count from the clock pin of one register, chosen
-# when it was read, while the sign-off command chooses it again on the
-# final database. A branch that clocks that register is left alone, so that
-# port paths here are judged against a clock that the swaps do not move.
+# The registers from which the SDC's port budgets count here (see port
+# correction above)
 set reference_cells {}
 foreach key [array names ::clock_arrival::chosen] {
   set inst [sta::sta_to_db_inst [$::clock_arrival::chosen($key) instance]]
   lappend reference_cells $inst
-  puts "vt_eco: port budgets count from [$inst getName] ($key)"
+  set clock [lindex [split $key ,] 0]
+  puts [format "vt_eco: port budgets count from %s (%s), %.1f ps from the mean at SS and %.1f ps at FF" \
+    [$inst getName] $key [expr {1e12 * [reference_offset $clock slow]}] [expr {1e12 * [reference_offset $clock fast]}]]
 }
 if {![llength $reference_cells]} {
   error "clock branches: the SDC chose no reference register"
