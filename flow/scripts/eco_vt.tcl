@@ -780,19 +780,20 @@ proc failing_ends {side scene goal} {
     set end_clock   [get_property $path endpoint_clock]
     lappend found [list [get_full_name $end_pin] [$end_pin is_top_level_port] \
       [get_full_name $start_pin] [$start_pin is_top_level_port] \
-      [expr {$start_clock in {"" NULL} ? "" : [get_full_name $start_clock]}] \
-      [expr {$end_clock in {"" NULL} ? "" : [get_full_name $end_clock]}]]
+      [sta::time_ui_sta [get_property $path slack]] \
+      [expr {$start_clock in {"" NULL} ? "" : [sta::get_full_name $start_clock]}] \
+      [expr {$end_clock in {"" NULL} ? "" : [sta::get_full_name $end_clock]}]]
   }
   unset paths
   set ends {}
   foreach end $found {
-    lassign $end end_name end_port start_name start_port start_clock end_clock
+    lassign $end end_name end_port start_name start_port slack start_clock end_clock
     if {$end_port || $start_port} {
       dict set port_targets $end_name [list $start_port $end_port $start_clock $end_clock]
     } elseif {[dict exists $port_targets $end_name]} {
       dict unset port_targets $end_name
     }
-    if {[slack_of $end_name $side] < $goal} {
+    if {$slack + [port_correction $end_name $side] < $goal} {
       lappend ends [lrange $end 0 3]
     }
   }
