@@ -3,13 +3,14 @@
 # ============================================================================
 
 # The nets that eco_clock_nets.tcl listed take a non-default rule of twice
-# the width and twice the spacing on M2 to M7, lose their wires and are
-# routed again by the detailed router along their global routes, which
-# stay in the database. A wire of twice the width has half the resistance,
+# the width and twice the spacing on M2 to M7, and the detailed router
+# routes the block again along the global routes, which stay in the
+# database. A wire of twice the width has half the resistance,
 # and the slow edges come from the resistance of long leaf wires on M2 and
 # M3 (run 026: 88 of 92 um of one leaf net). Earlier attempts on the
 # placement side (clock buffers at the far registers in runs 011 to 019)
-# left 68.9 to 71.4 ps on 3 pins. No cell is added, moved or resized.
+# left 68.9 to 71.4 ps on 3 pins. No cell is moved or resized, and none is
+# added but antenna diodes if the antenna check asks for them.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 log_cmd read_db $::env(HRD_ECO_ODB)
@@ -51,6 +52,21 @@ foreach name $names {
 }
 puts "eco_clock: [llength $names] clock nets to route again"
 
+# Every other wire goes too, and the whole block is routed again from its
+# global routes. With the other wires kept, the router stopped 50 minutes
+# in (run 027, second pass) on DRT-1231 at a pin of a net that was not
+# touched, u_resid_store.entry_data_q[0][185]/D, whose old wire blocked its
+# access; the flow's own detailed route from the same global routes never
+# met it.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "eco_clock: $destroyed other nets lose their wires"
+
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
@@ -58,32 +74,7 @@ puts "eco_clock: [llength $names] clock nets to route again"
 set route_args [list -output_drc $::env(REPORTS_DIR)/7_clock_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/7_clock_maze.log -droute_end_iter 64 -verbose 1]
 
-# The router can stop on DRT-1231 at a pin of a net that was not touched,
-# whose old wire blocks the access. Those nets lose their wires too, and the
-# route runs again.
-set attempt 1
-while {[catch {detailed_route {*}$route_args} message]} {
-  puts "detailed_route stopped: $message"
-  if {$attempt >= 3 || ![regexp {DRT-1231} $message]} {
-    error $message
-  }
-  set blocked {}
-  foreach {match pin} [regexp -all -inline {(\S+/\S+)} $message] {
-    set iterm [$block findITerm [string trim $pin {'"}]]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      set net [$iterm getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      lappend blocked [$net getName]
-    }
-  }
-  if {![llength $blocked]} {
-    error $message
-  }
-  puts "eco_clock: these nets lose their wires too: $blocked"
-  incr attempt
-}
+detailed_route {*}$route_args
 
 for {set round 1} {$round <= 3} {incr round} {
   if {![check_antennas -report_file $::env(REPORTS_DIR)/7_clock_antennas.log]} {
