@@ -236,10 +236,17 @@ eco: eco1
 # Clock leaf nets routed again wider (eco_clock.tcl). A session at TT lists
 # the nets that drive a register clock pin slower than CLOCK_SLEW_SELECT ps
 # (sign-off limit 60 ps at TT), and those nets take a rule of twice the width
-# and spacing and are routed again; no cell moves. Its final report and GDS
-# run as in the base flow, in the flow variant ecoclk, and the result is
-# 6_clk, from which the threshold-voltage ECO starts.
+# and spacing, and the detailed router routes the whole block again from its
+# global routes; no cell moves. Its final report and GDS run as in the base
+# flow, in the flow variant ecoclk, and the result is 6_clk. With
+# CLOCK_ECO=1 the threshold-voltage ECO starts from 6_clk, else from
+# 6_final. It is off by default: its route was stopped unfinished in run
+# 027 for time (about 2 h on twelve threads), so no run has yet measured it.
 CLOCK_SLEW_SELECT ?= 45
+CLOCK_ECO         ?= 0
+ECO_BASE          := $(if $(filter 1,$(CLOCK_ECO)),6_clk,6_final)
+ECO_BASE_STAGE    := $(if $(filter 1,$(CLOCK_ECO)),eco-clock,final)
+ECO_BASE_STAMP    := $(if $(filter 1,$(CLOCK_ECO)),eco_clock,final)
 ECO_CLOCK_INPUTS  := $(ECO_INPUTS) flow/scripts/eco_clock_nets.tcl flow/scripts/eco_clock.tcl
 
 .PHONY: eco-clock
@@ -276,12 +283,12 @@ VT_SETUP_ROOM   ?= 30
 VT_HOLD_MARGIN  ?= 3
 
 .PHONY: eco-vt
-eco-vt: eco-clock
-	$(call run_stage,eco_vt,$(BUILD_DIR)/eco_clock.sha256,$(ECO_INPUTS) flow/scripts/eco_vt.tcl flow/scripts/eco_vt_apply.tcl,$(BUILD_DIR)/7_vt.gds, \
-	  $(ORFS) FLOW_VARIANT=ecovt HRD_ECO_ODB=$(BUILD_DIR)/6_clk.odb \
+eco-vt: $(ECO_BASE_STAGE)
+	$(call run_stage,eco_vt,$(BUILD_DIR)/$(ECO_BASE_STAMP).sha256,$(ECO_INPUTS) flow/scripts/eco_vt.tcl flow/scripts/eco_vt_apply.tcl,$(BUILD_DIR)/7_vt.gds, \
+	  $(ORFS) FLOW_VARIANT=ecovt HRD_ECO_ODB=$(BUILD_DIR)/$(ECO_BASE).odb \
 	    HRD_VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) HRD_VT_SETUP_ROOM=$(VT_SETUP_ROOM) HRD_VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) \
 	    RUN_SCRIPT=$(HRD_ROOT)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=7_1_vt_eco run && \
-	  $(ORFS) FLOW_VARIANT=ecovt HRD_ECO_ODB=$(BUILD_DIR)/6_clk.odb \
+	  $(ORFS) FLOW_VARIANT=ecovt HRD_ECO_ODB=$(BUILD_DIR)/$(ECO_BASE).odb \
 	    RUN_SCRIPT=$(HRD_ROOT)/flow/scripts/eco_vt_apply.tcl RUN_LOG_NAME_STEM=7_2_vt_apply run && \
 	  cp $(call ECO_RESULTS,ecovt)/6_1_fill.sdc $(call ECO_RESULTS,ecovt)/6_final.sdc && \
 	  $(ORFS) FLOW_VARIANT=ecovt do-6_report && \
