@@ -657,10 +657,35 @@ proc reference_offsets {} {
   return $offsets
 }
 
+# True if the worst path of that side at the pin starts or ends at a port
+proc port_path_at {pin_name side} {
+  set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+  set scene [expr {$side eq "max" ? "slow" : "fast"}]
+  if {[get_property $pin direction] eq "input"} {
+    set paths [find_timing_paths -to $pin -path_delay $side -scenes $scene -group_path_count 1 -endpoint_path_count 1]
+  } else {
+    set paths [find_timing_paths -through $pin -path_delay $side -scenes $scene -group_path_count 1 -endpoint_path_count 1]
+  }
+  foreach path $paths {
+    if {[[get_property $path startpoint] is_top_level_port] || [[get_property $path endpoint] is_top_level_port]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Setup that a swap may leave at another pin of the branch: the hold
+# margin, 3 ps. The setup margin of 5 ps allows for the 1.2 ps by which the
+# sign-off command read port paths worse than this session (run 024); paths
+# between registers read alike in both (run 026: g_lane[2].u_lane.head_q[22]
+# at -2.2 ps in both). In runs 025 to 027 the 5 ps refused every capture
+# buffer of head_q[22], which would have left head_q[25] 4.0 ps of setup.
+set branch_setup_floor [expr {min($margin, $hold_margin)}]
+
 # Tries one swap; keeps it and returns 1 if the target pin gains and the
 # branch keeps its slacks, else puts the cell back and returns 0.
 proc try_branch_swap {cell step target side means} {
-  global margin hold_margin swapped
+  global margin hold_margin swapped branch_setup_floor
   set other [twin [$cell getMaster] $step]
   if {$other eq "NULL"} {
     return 0
@@ -688,8 +713,12 @@ proc try_branch_swap {cell step target side means} {
   $cell swapMaster $other
   set target_after [slack_of $target $side]
   # A branch that clocks the reference moves this session's port budgets
-  # by the reference's move, which the sign-off command does not see, so
-  # the slacks of that branch's cells must hold with that much to spare.
+  # by the reference's move, which the sign-off command does not see: a pin
+  # of the branch whose worst path starts or ends at a port must keep its
+  # slack with that much to spare. Paths between registers of the branch
+  # move at both ends here as at sign-off. Run 027 took the move off every
+  # pin of the branch, and so refused the gate _153866__clone_5 on a hold
+  # path from u_base_unpack.sample_beat_q[69] inside its own branch.
   set shift 0.0
   if {$moves_reference} {
     dict for {key offset} [reference_offsets] {
@@ -705,13 +734,15 @@ proc try_branch_swap {cell step target side means} {
       }
       lassign [dict get $before $pin] setup hold
       lassign $values new_setup new_hold
-      if {$new_setup ne ""} {
+      if {$shift > 0 && $new_setup ne "" && $setup ne "" && $new_setup - $shift < min($setup, $branch_setup_floor) - 0.1e-12 &&
+          [port_path_at $pin max]} {
         set new_setup [expr {$new_setup - $shift}]
       }
-      if {$new_hold ne ""} {
+      if {$shift > 0 && $new_hold ne "" && $hold ne "" && $new_hold - $shift < min($hold, $hold_margin) - 0.1e-12 &&
+          [port_path_at $pin min]} {
         set new_hold [expr {$new_hold - $shift}]
       }
-      if {$setup ne "" && $new_setup ne "" && $new_setup < min($setup, $margin) - 0.1e-12} {
+      if {$setup ne "" && $new_setup ne "" && $new_setup < min($setup, $branch_setup_floor) - 0.1e-12} {
         set keep 0
         set reason [format "setup at %s goes from %.1f to %.1f ps" $pin [expr {1e12 * $setup}] [expr {1e12 * $new_setup}]]
         break
