@@ -23,10 +23,13 @@ abstract and the two models are also committed under ``views/``, copied
 there by ``make release-views``, and the sign-off run checks that they
 equal the ones just built.
 
-The committed views were written in run 026 (``make signoff`` from a
-clean checkout of flow commit ``a7e8268`` with an empty build folder) from
-its threshold-voltage ECO database ``7_vt``, and released after its
-sign-off run. The sizes, figures and check results below are run 026's.
+The committed views were written in run 027 (``make signoff`` from a
+clean checkout of flow commit ``ceffb76``, its build folder holding run
+026's routed stages) from its threshold-voltage ECO database ``7_vt``, and
+released after its sign-off run. The sizes, figures and check results
+below are run 026's, whose views differ from run 027's only in 76 entries
+of the SS model and 70 of the FF model, on the constraints of the
+``s_base`` inputs, whose clock gates run 027 swapped.
 
 ==============================  ======================================  ============  ==========
 File                            Content                                 Size (bytes)  Committed

@@ -313,7 +313,7 @@ Figure                                             Value (run 026)              
 ``core_clk`` port register spread, SS / TT / FF    42.2 / 32.2 / 24.4 ps          sign-off, clocks
 ``ring_clk`` port register spread, SS / TT / FF    59.4 / 43.7 / 35.5 ps          sign-off, clocks
 clock slew at TT, worst register clock pin         78.9 ps, 6 pins over 60 ps     sign-off, clocks
-worst setup slack, func, SS / TT / FF (estimate)   -3.1 / +95.8 / +141.6 ps       sign-off, slack
+worst setup slack, func, SS / TT / FF (estimate)   +3.0 / +95.9 / +142.0 (027)    sign-off, slack
 worst hold slack, func, SS / TT / FF (estimate)    +8.3 / +4.7 / +3.2 ps          sign-off, slack
 static drop, VDD / VSS (estimate)                  1.26% / 1.62% (11.4 mV)        sign-off, ir
 power, ``workload`` run at TT (estimate)           64.6 mW, SRAMs 37.7 mW         sign-off, power
@@ -365,25 +365,18 @@ with the block, as the Trembler-HRD hand-off views describe.
 10.2 Open items
 ---------------
 
-Run 026 ended in ``SIGNOFF FAIL``, so the block is not signed off. 25
-checks passed. ``rebuilt`` failed because the committed views were still
-run 023's; released from run 026's views, it passed on the same build. The
-``slack`` and ``electrical`` checks failed only on setup at SS and on
-pending rows for hold and signal slew under which nothing failed any more;
-those rows were then removed. Two items stay open in the sign-off
-configuration's pending list.
-
-Setup at SS in the functional mode misses by 3.1 ps on 2 of 22,716
-endpoints, -0.005 ns in all: ``s_base_tuser`` to the enable of
-``_153866__clone_5``, a clone of the clock gate of ``u_base_unpack``, and
-``g_lane[2].u_lane.head_q[22]`` at -2.2 ps. The gate's enable comes from
-the west-edge ports, and the gate's clock runs ahead of the registers'
-mean from which the input budget counts. TT and FF are met.
+Run 026 ended in ``SIGNOFF FAIL``, so the block is not signed off. Run 027
+ran the ECO stage again on run 026's routed database (commit
+``ceffb76``): setup at SS is met by 3.0 ps there, 26 checks passed, and
+its hold, port skew, clock slew, drop and power figures equal run 026's
+in this section. The released views are run 027's. One item stays open
+in the sign-off configuration's pending list.
 
 Clock slew at TT reaches 78.9 ps on 6 of 10,649 register clock pins in
 both modes, against 60 ps, worst ``u_vfilter.base_pair_q[19]``. The pins
 sit at the far end of leaf nets routed mostly on M2 and M3. SS and FF are
-within their limits.
+within their limits. A clock stage that routes those nets at twice the
+width and spacing is written (``CLOCK_ECO=1``) and has not been measured.
 
 Hold is met at every corner in both modes, by 3.2 ps at FF, and signal
 slew, capacitance and port skew are met at every corner.

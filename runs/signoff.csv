@@ -12,8 +12,8 @@ trembler_hrd,exceptions,6
 trembler_hrd,hold_slack_ns,0.003188
 trembler_hrd,max_delays_ns,1
 trembler_hrd,period_ns,1
-trembler_hrd,power_mw,64.6043
-trembler_hrd,setup_slack_ns,-0.003069
+trembler_hrd,power_mw,64.6047
+trembler_hrd,setup_slack_ns,0.003018
 trembler_hrd,synth_cells,85012
 trembler_hrd,timed_endpoints,45734
 trembler_hrd,wire_length_um,660412

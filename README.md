@@ -17,30 +17,33 @@ the colour of their unit, other logic pale in the colour of the registers
 it connects to, clock buffers and gates black, signal pins red on the die
 edge. Made by `make picture ODB=build/trembler_hrd/7_vt.odb`.*
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the flow of commit `a7e8268` on the RTL of commit
-`754e30d`, built by run 026 (`runs/026-release-run.rst`): one
+Release 1.2 is the flow of commit `ceffb76` on the RTL of commit
+`754e30d`, built by run 027 (`runs/027-eco-port-reference.rst`):
 `make signoff NUM_CORES=12 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record` from a
-clean checkout with an empty build folder, through the threshold-voltage
-ECO (`7_vt`), the hand-off views, the sign-off command and the project's
-own scripts. The committed abstract and models (`views/`) are that run's,
-and `runs/signoff.csv` holds its figures. Release 1.0 (run 023, flow
-commit `03e6d25`) had the same flow up to the routed database; release
-1.1 differs in the ECO stage, which now also swaps clock branches and slow
-signal nets' drivers and reads its constraints as the sign-off command does.
+clean checkout, through the threshold-voltage ECO (`7_vt`), the hand-off
+views, the sign-off command and the project's own scripts. Its build
+folder held run 026's stages up to the routed database (`6_final`), which
+`make` kept since none of their inputs changed; run 026 built them from an
+empty build folder (commit `a7e8268`) and gave run 023's figures exactly,
+so run 027 is not itself a run from an empty build folder. The committed
+abstract and models (`views/`) are run 027's, and `runs/signoff.csv` holds
+its figures. Release 1.2 differs from 1.1 in the ECO stage only: port
+paths are judged against the mean clock arrival, and the clock branch
+step may move the session's own reference register.
 
-The block is **not signed off**: the sign-off command ends in `SIGNOFF FAIL` with 25 checks passing. Open: setup at SS, -3.1 ps on 2 endpoints, and clock slew at TT, 78.9 ps on 6 pins, both in `signoff/pending`. `rebuilt` failed in the run because the committed views were run 023's; released from run 026, it passed on the same build. The hold and signal-slew pending rows failed as empty and were removed. `signoff run --release` was not run. All of the project's scripts passed.
+The block is **not signed off**: the sign-off command ends in `SIGNOFF FAIL` with 26 checks passing. Open: clock slew at TT, 78.9 ps on 6 pins, in `signoff/pending`. `slack` failed only on the setup pending row, under which nothing failed any more; the row was removed. `rebuilt` failed because the committed views were run 026's, and the views were then released from run 027. `signoff run --release` was not run.
 
 ## Targets and results
 
-Every figure is run 026's, from the sign-off command on `7_vt` or from
+Every figure is run 027's, from the sign-off command on `7_vt` or from
 the project's scripts in the same make, unless the row names another run.
 
-| Target | Limit | Measured (run 026) | Status |
+| Target | Limit | Measured (run 027) | Status |
 |---|---|---|---|
-| Setup at SS, `func`, 1.0 ns | slack >= 0 | -3.1 ps on 2 of 22,716 endpoints, TNS -0.005 ns (run 023: -18.7 ps on 6) | open |
-| Setup at TT and FF, `func` | slack >= 0 | +95.8 ps, +141.6 ps | met |
+| Setup at SS, `func`, 1.0 ns | slack >= 0 | +3.0 ps (run 026: -3.1 ps on 2 endpoints; run 023: -18.7 ps on 6) | met |
+| Setup at TT and FF, `func` | slack >= 0 | +95.9 ps, +142.0 ps | met |
 | Setup in `shift`, 10 ns | slack >= 0 | +828.3 ps (SS) | met |
 | Hold, both modes | slack >= 0 | +8.3 ps at SS, +4.7 ps at TT, +3.2 ps at FF | met |
 | Port skew, `core_clk` | 50 ps from the mean | 42.2 ps at SS, 32.2 at TT, 24.4 at FF | met |
@@ -75,16 +78,15 @@ and coverage in CI; constraints for both modes; the locked limits with the
 die-area goal, and a floorplan that takes the frozen outline as fixed
 figures, held by the floorplan check in CI; the flow from a clean checkout
 to GDS with the threshold-voltage ECO, scan on eight chains, both clock
-trees, routing with no violation, fill and the GDS; port skew, hold and signal slew at every corner (run 026); the complete sign-off run of run 026 with 25 checks passing and all of the project's scripts passing; the
+trees, routing with no violation, fill and the GDS; setup, port skew, hold and signal slew at every corner (run 027); the sign-off run of run 027 with 26 checks passing, and run 026's complete run from an empty build folder with 25; the
 hand-off views (`make views`: abstract, models at SS and FF, netlists,
-SPEF, one SDC a mode), released from run 026, with the model check
-passing; the integration notes and measured results from run 026; the
-layout picture (run 026).
+SPEF, one SDC a mode), released from run 027; the integration notes and
+measured results from run 026, with run 027's timing figures in the
+integration notes; the layout picture (run 026).
 
-Open, each a row of `signoff/pending` with its cause and best figure:
+Open, a row of `signoff/pending` with its cause and best figure:
 
-* Setup at SS, -3.1 ps on 2 endpoints: the enable of a `u_base_unpack` gate clone fed from the west-edge ports, and `g_lane[2].u_lane.head_q[22]`.
-* Clock slew at TT, 78.9 ps on 6 pins at the far end of leaf nets routed on M2 and M3.
+* Clock slew at TT, 78.9 ps on 6 pins at the far end of four leaf nets routed on M2 and M3. The clock stage (`make eco-clock`, on with `CLOCK_ECO=1`) routes those nets at twice the width and spacing and the block again from its global routes; in run 027 it was stopped unfinished for time, so it is unmeasured and off by default.
 
 Also open:
 
@@ -98,6 +100,11 @@ Also open:
   command's by about 25 ps of clock arrival. The ECO stage and the check
   scripts read the SDC after extraction; the flow's stages were left as
   they are.
+* Run 027 is not a run from an empty build folder: it reused run 026's
+  routed stages, whose inputs had not changed. No complete run from an
+  empty build folder has been made at commit `ceffb76`.
+* Hold at FF is met by 3.2 ps only, below the 4 to 6 ps by which flat
+  timing of a chip has read hold inside a block worse on this kit.
 * One control mutant survives and is argued to change no cycle (Testbench
   cases, section 4). The cell count is above the plan's estimate.
 
@@ -129,7 +136,8 @@ flow's own checks, and `make early` adds the early sign-off run. `make cts`,
 `make route` and `make final` continue to GDS, `make eco` repairs the
 routed database in two rounds (`make eco1` runs the first alone), `make eco-vt`
 swaps cells for their twins of another threshold voltage on the routed
-database, on data paths, clock branches and the drivers of slow nets, with
+database (after `make eco-clock` when `CLOCK_ECO=1`, which routes slow clock
+leaf nets again at twice the width and spacing, unmeasured so far), on data paths, clock branches and the drivers of slow nets, with
 every wire kept (runs 017, 018 and 024 to 026), `make views` writes the hand-off views, `make check-scripts` runs the
 project's own sign-off scripts, and `make signoff` does all of it, with
 `make eco-vt` as its ECO stage, and the complete sign-off run. From a clean
