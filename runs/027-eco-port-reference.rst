@@ -14,8 +14,10 @@ A clean clone of the flow at commits ``1901f7d`` to ``ceffb76`` (RTL
 routed database (``6_final``). No input of those stages changed since run
 026, which gave run 023's figures exactly on the same twelve threads, so
 ``make`` kept them by their input hashes, and the run started at the ECO
-stage. It is therefore not a run from an empty build folder. The run
-tried two changes:
+stage. It is therefore not a run from an empty build folder. The last
+attempt was ``make signoff NUM_CORES=12 SIGNOFF_JOBS=12
+SIGNOFF_FLAGS=--record`` at commit ``ceffb76``, from 18:51 to 20:23. The
+run tried two changes:
 
 * a clock stage (``eco_clock_nets.tcl``, ``eco_clock.tcl``): clock leaf
   nets that drive a register clock pin over 45 ps at TT take a
@@ -128,7 +130,12 @@ entries of the SS model and 70 of the FF model differ, on the
 run. ``clocks`` stays open on the clock slew at TT, unchanged, since the
 clock stage did not run.
 
-5 Outcome
+5 Project scripts
+=================
+
+All passed: four-state, scan shift (8 chains, 10,649 cells, 1,434 cycles), SLVT 8.4% of 102,485 cells, floorplan, clock tree (``core_clk`` skew 155.3 ps at SS, insertion up to 566.6 ps), stall reach (setup 45.8 ps at SS and 275.8 ps at FF, hold 107.5 and 27.5 ps), models within 0.76 ps at SS and 0.75 ps at FF. The model check in the make compared run 026's committed models with run 027's flat timing; after the release, ``signoff run --only rebuilt`` on the same build, in a folder of its own, passed 3 of 3 items.
+
+6 Outcome
 =========
 
 Setup at SS closed on run 026's routed database by the ECO stage alone.

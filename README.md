@@ -62,7 +62,7 @@ the project's scripts in the same make, unless the row names another run.
 | Lines / branches covered | 90% / 90% | 99.0% / 99.1% | met |
 | Models against flat timing | 10 ps | worst 0.76 ps at SS, 0.75 ps at FF | met |
 
-Clock insertion (`make check-clock-tree`, run 026): `core_clk` 411.3 to 566.6 ps at SS (mean 455.1 ps) and 251.1 to 330.0 ps at FF; `ring_clk` 341.5 to 411.0 ps at SS and 195.0 to 236.2 ps at FF; 11,330 hold buffers.
+Clock insertion (`make check-clock-tree`, run 026; run 027 read the same skew and insertion at SS): `core_clk` 411.3 to 566.6 ps at SS (mean 455.1 ps) and 251.1 to 330.0 ps at FF; `ring_clk` 341.5 to 411.0 ps at SS and 195.0 to 236.2 ps at FF; 11,330 hold buffers.
 
 `LANES` is 4, the nearest value to the planned cell count, since one lane
 costs about 7,300 cells and four already exceed it (run 001). A pass whose
