@@ -16,6 +16,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 log_cmd read_db $::env(HRD_ECO_ODB)
 set block [ord::get_db_block]
 
+# Antenna repair may add diodes after the route, and they need free sites:
+# the fill goes now and is placed again at the end, as in the ECO rounds.
+log_cmd remove_fillers
+
 set input [open $::env(HRD_CLOCK_NETS) r]
 set names {}
 foreach line [split [read $input] "\n"] {
@@ -92,5 +96,13 @@ foreach name $names {
     error "eco_clock: $name has no wire after the route"
   }
 }
+
+# ----------------------------------------------------------------------------
+# Fill and results
+# ----------------------------------------------------------------------------
+
+log_cmd filler_placement $::env(FILL_CELLS)
+global_connect
+log_cmd check_placement -verbose
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
