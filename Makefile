@@ -240,8 +240,9 @@ eco: eco1
 # global routes; no cell moves. Its final report and GDS run as in the base
 # flow, in the flow variant ecoclk, and the result is 6_clk. With
 # CLOCK_ECO=1 the threshold-voltage ECO starts from 6_clk, else from
-# 6_final. It is off by default: its route was stopped unfinished in run
-# 027 for time (about 2 h on twelve threads), so no run has yet measured it.
+# 6_final. It is off by default: in run 028 its route took 3 h 37 min on
+# twelve threads and left 3 Rect Only violations on M5, and the clock slew
+# at TT fell only from 78.9 to 71.5 ps.
 CLOCK_SLEW_SELECT ?= 45
 CLOCK_ECO         ?= 0
 ECO_BASE          := $(if $(filter 1,$(CLOCK_ECO)),6_clk,6_final)

@@ -344,7 +344,7 @@ Check        Covered                                             Not covered
 ===========  ==================================================  ==============================================
 DRC          the flow's KLayout deck for the kit, on the         the other windows, and markers in rules that
              windows of 10 um that the command draws,            stock blocks also break, not judged. The
-             100 of 496, no violation                                             SRAMs as their abstracts only
+             100 of 496, no violation
 LVS          GDS metal and vias traced to every cell pin and     devices, since the kit has no LVS deck. The
              all ports, no open and no short                     SRAMs as their abstracts only
 Antenna      the flow's check after detailed routing, no         sign-off antenna check (the kit has no
@@ -376,7 +376,9 @@ Clock slew at TT reaches 78.9 ps on 6 of 10,649 register clock pins in
 both modes, against 60 ps, worst ``u_vfilter.base_pair_q[19]``. The pins
 sit at the far end of leaf nets routed mostly on M2 and M3. SS and FF are
 within their limits. A clock stage that routes those nets at twice the
-width and spacing is written (``CLOCK_ECO=1``) and has not been measured.
+width and spacing (``CLOCK_ECO=1``) gave 71.5 ps on 5 pins in run 028 by
+the project's own check at TT and left 3 router violations, and is not
+kept.
 
 Hold is met at every corner in both modes, by 3.2 ps at FF, and signal
 slew, capacitance and port skew are met at every corner.

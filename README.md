@@ -86,7 +86,7 @@ integration notes; the layout picture (run 026).
 
 Open, a row of `signoff/pending` with its cause and best figure:
 
-* Clock slew at TT, 78.9 ps on 6 pins at the far end of four leaf nets routed on M2 and M3. The clock stage (`make eco-clock`, on with `CLOCK_ECO=1`) routes those nets at twice the width and spacing and the block again from its global routes; in run 027 it was stopped unfinished for time, so it is unmeasured and off by default.
+* Clock slew at TT, 78.9 ps on 6 pins at the far end of four leaf nets routed on M2 and M3. The clock stage (`make eco-clock`, on with `CLOCK_ECO=1`) routes those nets at twice the width and spacing and the block again from its global routes; run 028 ran it to its end on run 026's routed database (`runs/028-clock-stage-wide-leaves.rst`): the project's own check at TT read 71.5 ps on 5 pins, and the route left 3 `Rect Only` violations on M5 after 3 h 37 min, so the stage is not kept and stays off by default. No sign-off figure was taken on it.
 
 Also open:
 
@@ -137,7 +137,7 @@ flow's own checks, and `make early` adds the early sign-off run. `make cts`,
 routed database in two rounds (`make eco1` runs the first alone), `make eco-vt`
 swaps cells for their twins of another threshold voltage on the routed
 database (after `make eco-clock` when `CLOCK_ECO=1`, which routes slow clock
-leaf nets again at twice the width and spacing, unmeasured so far), on data paths, clock branches and the drivers of slow nets, with
+leaf nets again at twice the width and spacing; not kept after run 028), on data paths, clock branches and the drivers of slow nets, with
 every wire kept (runs 017, 018 and 024 to 026), `make views` writes the hand-off views, `make check-scripts` runs the
 project's own sign-off scripts, and `make signoff` does all of it, with
 `make eco-vt` as its ECO stage, and the complete sign-off run. From a clean
