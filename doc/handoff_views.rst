@@ -89,15 +89,15 @@ passed at both corners, on the released models against ``7_vt``. The
 table gives the number of arcs compared and the worst difference, model
 minus flat, with its port.
 
-======================  =====  ==================================  ==================================
-Arcs                    Count  SS (ps)                             FF (ps)
-======================  =====  ==================================  ==================================
-input setup             566    -0.00 (``ring_in_data[4]``, fall)   0.00 (``ring_in_data[8]``, fall)
-input hold              566    -0.00 (``s_base_tdata[115]``, fall) -0.00 (``s_base_tdata[82]``, rise)
-clock to output, late   302    0.76 (``s_bits_tready``, rise)      0.75 (``s_bits_tready``, rise)
-clock to output, early  302    -0.69 (``s_bits_tready``, rise)     -0.68 (``s_bits_tready``, rise)
-insertion               8      0.00 (``ring_clk``, min fall)       0.00 (``ring_clk``, max fall)
-======================  =====  ==================================  ==================================
+======================  =====  ===================================  ==================================
+Arcs                    Count  SS (ps)                              FF (ps)
+======================  =====  ===================================  ==================================
+input setup             566    -0.00 (``ring_in_data[4]``, fall)    0.00 (``ring_in_data[8]``, fall)
+input hold              566    -0.00 (``s_base_tdata[115]``, fall)  -0.00 (``s_base_tdata[82]``, rise)
+clock to output, late   302    0.76 (``s_bits_tready``, rise)       0.75 (``s_bits_tready``, rise)
+clock to output, early  302    -0.69 (``s_bits_tready``, rise)      -0.68 (``s_bits_tready``, rise)
+insertion               8      0.00 (``ring_clk``, min fall)        0.00 (``ring_clk``, max fall)
+======================  =====  ===================================  ==================================
 
 4 Constraints and parasitics
 ============================

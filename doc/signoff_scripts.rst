@@ -21,31 +21,31 @@ statement that cannot be read, a crash or a time-out gives FAIL.
 
 The table below lists the scripts with their bounds and the source of each.
 
-==========================  ===================  ========================================  ====================================
-Script                      Make target          Check and bound                           Source of the bound
-==========================  ===================  ========================================  ====================================
-``four_state_sim``          check-four-state     no unknown control output after either    Block implementation specification,
-                                                 reset, in Icarus on the RTL               Verification and sign-off
-``scan_shift_sim``          check-scan-shift     every scan chain traced from its input    Specification, section 9, and
-                                                 to its output and shifted without a       interface, section 1.1
+==========================  ===================  ==========================================  ====================================
+Script                      Make target          Check and bound                             Source of the bound
+==========================  ===================  ==========================================  ====================================
+``four_state_sim``          check-four-state     no unknown control output after either      Block implementation specification,
+                                                 reset, in Icarus on the RTL                 Verification and sign-off
+``scan_shift_sim``          check-scan-shift     every scan chain traced from its input      Specification, section 9, and
+                                                 to its output and shifted without a         interface, section 1.1
                                                  mismatch, on the netlist of the database
-``check_vt_share.tcl``      check-vt-share       SLVT at most 32% of the placed standard   Specification, section 10
+``check_vt_share.tcl``      check-vt-share       SLVT at most 32% of the placed standard     Specification, section 10
                                                  cells
-``check_floorplan.tcl``     check-utilization    frozen outline, starting utilization 52%  Specification, section 9
+``check_floorplan.tcl``     check-utilization    frozen outline, starting utilization 52%    Specification, section 9
                                                  within 1.5 points, on ``2_floorplan.odb``,
                                                  with the other floorplan targets
-``check_clock_tree.tcl``    check-clock-tree     insertion delay and skew of ``core_clk``  none given, so reported only
+``check_clock_tree.tcl``    check-clock-tree     insertion delay and skew of ``core_clk``    none given, so reported only
                                                  and ``ring_clk`` at SS and FF, fails
                                                  without a built tree
-``check_stall_reach.tcl``   check-stall-reach    the stall copies reach every pipeline     Specification, section 6.4
+``check_stall_reach.tcl``   check-stall-reach    the stall copies reach every pipeline       Specification, section 6.4
                                                  clock gate, SRAM clock gate and chip
                                                  enable and both readies, with no timing
                                                  exception, and no negative setup slack
                                                  once routed
-``check_models.tcl``        check-models         each Liberty model within 10 ps of the    margin derived in section 2.5
+``check_models.tcl``        check-models         each Liberty model within 10 ps of the      margin derived in section 2.5
                                                  flat extracted block on every port arc,
                                                  at SS and FF
-==========================  ===================  ========================================  ====================================
+==========================  ===================  ==========================================  ====================================
 
 2 What each script counts
 =========================
@@ -146,9 +146,9 @@ Each script was run once on a bad input made for the purpose. The bad inputs
 were written under the build folder and are not kept in the repository.
 The table below gives the input and the line that each script printed.
 
-==========================  ===================================================  ===================================================
+==========================  ===================================================  ====================================================
 Script                      Bad input                                            Result
-==========================  ===================================================  ===================================================
+==========================  ===================================================  ====================================================
 ``four_state_sim``          copy of the RTL with the reset of the output         FAIL, 7,952 unknown control output samples
                             marker bits (``m_out_tuser``, ``m_out_tlast``)
                             removed from ``hrd_pack``
@@ -180,7 +180,7 @@ Script                      Bad input                                           
 ``check_models.tcl``        models as ``write_timing_model`` wrote them for      FAIL at SS, input setup up to 40.6 ps and hold up to
                             run 006, before the derates and the shortest         33.9 ps off, shortest clock to output up to
                             paths were folded in                                 292.0 ps off; FAIL at FF, 26.6, 21.5 and 194.5 ps
-==========================  ===================================================  ===================================================
+==========================  ===================================================  ====================================================
 
 On the floorplan database of run 006, made with ``CORE_UTILIZATION`` 52,
 ``check_floorplan.tcl`` passed with a core of 300.19 x 149.04 um and a

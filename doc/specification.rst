@@ -37,14 +37,14 @@ keeps six.
 
 The formats below hold everywhere in the block.
 
-===================  ======  ==========================
+===================  ======  ===========================
 Quantity             Bits    Format
-===================  ======  ==========================
+===================  ======  ===========================
 sample               10      unsigned, 0 to 1023
 residual             12      two's complement
 kernel tap           8       two's complement
 filter result        13      two's complement, saturated
-===================  ======  ==========================
+===================  ======  ===========================
 
 2.2 Plane geometry
 ------------------
@@ -360,9 +360,9 @@ the handshake resumes from whatever state it is in.
 
 The error flags are sticky and are cleared only by a core reset.
 
-=====  ===================  ==============================================
+=====  ===================  ===============================================
 Bit    Flag                 Set when
-=====  ===================  ==============================================
+=====  ===================  ===============================================
 0      ``MALFORMED``        a tile was malformed (section 4.5)
 1      ``TRUNCATED``        ``s_bits_tlast`` came before a pass's last beat
 2      ``BITS_FRAMING``     ``s_bits_tlast`` was missing on a pass's last
@@ -370,7 +370,7 @@ Bit    Flag                 Set when
 3      ``BASE_FRAMING``     ``s_base_tlast`` or ``s_base_tuser`` was
                             misplaced
 4      ``DISCARDED``        an input port discarded a beat (section 6.3)
-=====  ===================  ==============================================
+=====  ===================  ===============================================
 
 6 Clocks, resets and passes
 ===========================
@@ -557,10 +557,10 @@ residuals.
 
 The bench measures the four figures below.
 
-================================  =========================================  ========
-Figure                            Definition                                 Target
-================================  =========================================  ========
-``samples_per_kcycle``            output samples per 1,000 cycles from the   5,940
+================================  ==========================================  ========
+Figure                            Definition                                  Target
+================================  ==========================================  ========
+``samples_per_kcycle``            output samples per 1,000 cycles from the    5,940
                                   first to the last beat of a pass at         or more
                                   ``WB`` 160, source and sink always ready
 ``coded_per_lane_kcycle``         coded residuals per lane per 1,000 cycles   990
@@ -569,11 +569,11 @@ Figure                            Definition                                 Tar
                                   every in-plane group coded, the bitstream
                                   port not the bound
 ``latency_max_cycles``            section 7.3, over every beat of whole       12
-                                  passes at ``WB`` 4 and 160                 or less
+                                  passes at ``WB`` 4 and 160                  or less
 ``pass_gap_cycles``               cycles from the last beat of a pass to the  2,000
-                                  first beat of the next, the next commit    or less
+                                  first beat of the next, the next commit     or less
                                   already open
-================================  =========================================  ========
+================================  ==========================================  ========
 
 The lane figure's window starts at row pair 2 because the residual store can
 hold up to 32 decoded tiles when the output starts, and that lead is used up

@@ -43,23 +43,23 @@ Setup and hold after the tree are the repair's, with placement parasitics,
 and those at global route are from ``post_global_route.tcl``, with
 global-route parasitics.
 
-=============================  =====================  ======================
-Figure                         SS                     FF
-=============================  =====================  ======================
-floorplan core                 300.19 x 149.04 um     -
-floorplan die                  304.29 x 153.36 um     -
-starting utilization           52.5%, taps included   -
-register tree leveling         1 of 5 buffers removed -
-core_clk latency, skew         291 to 472 ps, 181 ps  167 to 298 ps, 131 ps
-ring_clk latency, skew         287 to 360 ps, 74 ps   163 to 207 ps, 45 ps
-setup after the tree           -37.0 ps, -4.6 ns      +133.1 ps
-hold after the tree            +14.5 ps               +6.6 ps
-hold buffers after the tree    6,518                  -
-global route overflow          0                      -
-setup at global route          -77.8 ps, -14.7 ns     +146.3 ps
-hold at global route           +17.0 ps               -8.5 ps
-hold buffers at global route   2,001                  -
-=============================  =====================  ======================
+=============================  ======================  ======================
+Figure                         SS                      FF
+=============================  ======================  ======================
+floorplan core                 300.19 x 149.04 um      -
+floorplan die                  304.29 x 153.36 um      -
+starting utilization           52.5%, taps included    -
+register tree leveling         1 of 5 buffers removed  -
+core_clk latency, skew         291 to 472 ps, 181 ps   167 to 298 ps, 131 ps
+ring_clk latency, skew         287 to 360 ps, 74 ps    163 to 207 ps, 45 ps
+setup after the tree           -37.0 ps, -4.6 ns       +133.1 ps
+hold after the tree            +14.5 ps                +6.6 ps
+hold buffers after the tree    6,518                   -
+global route overflow          0                       -
+setup at global route          -77.8 ps, -14.7 ns      +146.3 ps
+hold at global route           +17.0 ps                -8.5 ps
+hold buffers at global route   2,001                   -
+=============================  ======================  ======================
 
 The register tree leveling measured a mean arrival of 445.8 ps at the 403
 ungated registers of ``core_clk`` and 425.8 ps at its 9,183 gated ones, and

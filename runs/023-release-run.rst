@@ -149,24 +149,24 @@ same build (``--only rebuilt``, in a folder of its own). The abstract is
 unchanged from run 015's. ``electrical`` has a pending row from this run
 on.
 
-=========================  ==============  ==============  ==============
-Figure                     Run 015         Run 019         Run 023
-                           (6_final)       (6_final)       (7_vt)
-=========================  ==============  ==============  ==============
-Setup SS func (ps)         -17.7 (31)      -59.4 (66)      -18.7 (6)
-TNS SS func (ns)           -0.18           -0.65           -0.064
-Setup TT / FF func (ps)    +131.8 / +179.7 -               +81.2 / +133.8
-Hold SS / TT / FF (ps)     +12.9 / +10.6   -8.4 / -10.8    +11.5 / +0.3
-                           / -0.2          / -11.6         / -6.2 (3)
-Port skew core_clk SS      131.1 (95)      31.0 (0)        42.2 (0)
-Port skew TT / FF          108.8 / 95.1    24.6 / 20.7     32.2 / 24.5
-Clock slew TT (ps)         95.8 (35)       68.9 (3)        78.9 (6)
-Signal slew SS             pass            not run         325.2 ps (3)
-IR drop, worst rail        1.42%           not run         1.62% (VSS)
-Power at TT (mW)           63.5            not run         64.6
-Placed cells               101,979         not run         102,485
-Wire (um)                  651,530         not run         660,412
-=========================  ==============  ==============  ==============
+=========================  ===============  ==============  ==============
+Figure                     Run 015          Run 019         Run 023
+                           (6_final)        (6_final)       (7_vt)
+=========================  ===============  ==============  ==============
+Setup SS func (ps)         -17.7 (31)       -59.4 (66)      -18.7 (6)
+TNS SS func (ns)           -0.18            -0.65           -0.064
+Setup TT / FF func (ps)    +131.8 / +179.7  -               +81.2 / +133.8
+Hold SS / TT / FF (ps)     +12.9 / +10.6    -8.4 / -10.8    +11.5 / +0.3
+                           / -0.2           / -11.6         / -6.2 (3)
+Port skew core_clk SS      131.1 (95)       31.0 (0)        42.2 (0)
+Port skew TT / FF          108.8 / 95.1     24.6 / 20.7     32.2 / 24.5
+Clock slew TT (ps)         95.8 (35)        68.9 (3)        78.9 (6)
+Signal slew SS             pass             not run         325.2 ps (3)
+IR drop, worst rail        1.42%            not run         1.62% (VSS)
+Power at TT (mW)           63.5             not run         64.6
+Placed cells               101,979          not run         102,485
+Wire (um)                  651,530          not run         660,412
+=========================  ===============  ==============  ==============
 
 Port skew passes at every corner with one step for port registers, at
 42.2 ps against 50 ps at SS (run 020's estimate after the tree: 38.7 ps).
