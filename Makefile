@@ -65,10 +65,11 @@ ECO_INPUTS       := $(SETTINGS) $(TIMING) flow/final.mk flow/scripts/eco.tcl flo
 
 # A stage reruns when the sha256 of its inputs differs from the stamp beside
 # its result, never because of file dates. Arguments: stage, stamp of the
-# stage before, inputs, result, commands.
+# stage before, inputs, result, commands, and the make variables that the
+# commands pass on (their values join the hash).
 define run_stage
 	@mkdir -p $(BUILD_DIR)
-	@hash=$$( { echo "$(RTL_FILES) $(DONT_USE)"; cat $(2) $(3); } | sha256sum | cut -c1-64 ); \
+	@hash=$$( { echo "$(RTL_FILES) $(DONT_USE)$(if $(6), $(6))"; cat $(2) $(3); } | sha256sum | cut -c1-64 ); \
 	if [ -f $(4) ] && [ "$$hash" = "$$(cat $(BUILD_DIR)/$(1).sha256 2>/dev/null)" ]; then \
 	  echo "$(1): inputs unchanged, $(4) kept"; \
 	else \
@@ -233,17 +234,19 @@ eco: eco1
 	$(call run_stage,eco,$(BUILD_DIR)/eco1.sha256,$(ECO_INPUTS) flow/scripts/balance_clock_leaves.tcl,$(BUILD_DIR)/7_eco.gds, \
 	  $(call eco_round,2,eco2,$(BUILD_DIR)/7_eco1.odb,$(BUILD_DIR)/7_eco))
 
-# Clock leaf nets routed again wider (eco_clock.tcl). A session at TT lists
-# the nets that drive a register clock pin slower than CLOCK_SLEW_SELECT ps
-# (sign-off limit 60 ps at TT), and those nets take a rule of twice the width
-# and spacing, and the detailed router routes the whole block again from its
-# global routes; no cell moves. Its final report and GDS run as in the base
-# flow, in the flow variant ecoclk, and the result is 6_clk. With
-# CLOCK_ECO=1 the threshold-voltage ECO starts from 6_clk, else from
-# 6_final. It is off by default: in run 028 its route took 3 h 37 min on
-# twelve threads and left 3 Rect Only violations on M5, and the clock slew
-# at TT fell only from 78.9 to 71.5 ps.
+# Far registers of slow clock leaf nets on a clock buffer of their own
+# (eco_clock.tcl). A session at TT lists the register clock pins slower than
+# CLOCK_SLEW_SELECT ps (sign-off limit 60 ps at TT); those of one leaf net
+# within CLOCK_GROUP_SPAN um of each other get a CLOCK_BUFFER at their
+# centre, driven by the leaf net. Only the new buffers are placed; the leaf
+# nets and the new nets are routed again and every other wire is kept. Its
+# final report and GDS run as in the base flow, in the flow variant ecoclk,
+# and the result is 6_clk. With CLOCK_ECO=1 the threshold-voltage ECO starts
+# from 6_clk, else from 6_final. The stage of run 028 routed four leaf nets
+# at twice the width and spacing instead, took 3 h 37 min and gained 7 ps.
 CLOCK_SLEW_SELECT ?= 45
+CLOCK_GROUP_SPAN  ?= 15
+CLOCK_BUFFER      ?= BUFx4f_ASAP7_75t_L
 CLOCK_ECO         ?= 0
 ECO_BASE          := $(if $(filter 1,$(CLOCK_ECO)),6_clk,6_final)
 ECO_BASE_STAGE    := $(if $(filter 1,$(CLOCK_ECO)),eco-clock,final)
@@ -258,7 +261,8 @@ eco-clock: final
 	    HRD_NETS_OUT=$(BUILD_DIR)/6_clk_nets.txt HRD_CLOCK_SLEW_SELECT=$(CLOCK_SLEW_SELECT) \
 	    openroad -no_splash -no_init -threads 4 -exit flow/scripts/eco_clock_nets.tcl \
 	    > $(BUILD_DIR)/6_clk_nets.log 2>&1 && grep '^eco_clock_nets:' $(BUILD_DIR)/6_clk_nets.log && \
-	  $(ORFS) FLOW_VARIANT=ecoclk HRD_ECO_ODB=$(BUILD_DIR)/6_final.odb HRD_CLOCK_NETS=$(BUILD_DIR)/6_clk_nets.txt \
+	  $(ORFS) FLOW_VARIANT=ecoclk HRD_ECO_ODB=$(BUILD_DIR)/6_final.odb HRD_CLOCK_PINS=$(BUILD_DIR)/6_clk_nets.txt \
+	    HRD_CLOCK_BUFFER=$(CLOCK_BUFFER) HRD_CLOCK_GROUP_SPAN=$(CLOCK_GROUP_SPAN) \
 	    RUN_SCRIPT=$(HRD_ROOT)/flow/scripts/eco_clock.tcl RUN_LOG_NAME_STEM=7_0_clock_eco run && \
 	  cp $(BUILD_DIR)/6_final.sdc $(call ECO_RESULTS,ecoclk)/6_1_fill.sdc && \
 	  cp $(BUILD_DIR)/6_final.sdc $(call ECO_RESULTS,ecoclk)/6_final.sdc && \
@@ -266,7 +270,7 @@ eco-clock: final
 	  $(ORFS) FLOW_VARIANT=ecoclk do-gds && \
 	  for view in odb gds v sdc spef def; do \
 	    cp $(call ECO_RESULTS,ecoclk)/6_final.$$view $(BUILD_DIR)/6_clk.$$view || exit 1; \
-	  done)
+	  done,CLOCK_SLEW_SELECT=$(CLOCK_SLEW_SELECT) CLOCK_GROUP_SPAN=$(CLOCK_GROUP_SPAN) CLOCK_BUFFER=$(CLOCK_BUFFER))
 
 # Threshold-voltage swaps on the routed database (eco_vt.tcl): no cell
 # moves and no wire changes, so only the final report and the GDS are made
@@ -296,7 +300,7 @@ eco-vt: $(ECO_BASE_STAGE)
 	  $(ORFS) FLOW_VARIANT=ecovt do-gds && \
 	  for view in odb gds v sdc spef def; do \
 	    cp $(call ECO_RESULTS,ecovt)/6_final.$$view $(BUILD_DIR)/7_vt.$$view || exit 1; \
-	  done)
+	  done,VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_SETUP_ROOM=$(VT_SETUP_ROOM) VT_HOLD_MARGIN=$(VT_HOLD_MARGIN))
 
 # The whole sign-off: the flow to GDS, the sign-off command on its own
 # folder, and the project's own check scripts (four-state alone where no

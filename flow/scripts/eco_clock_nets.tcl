@@ -7,9 +7,9 @@
 # wires ran mostly on M2 and M3: the global router keeps the clock layers
 # (M4 to M7, route.mk) for the tree's inner nets and routes leaf nets on the
 # signal layers. This session extracts the routed block, times it at TT in
-# the functional mode and lists every net that drives a register clock pin
-# slower than HRD_CLOCK_SLEW_SELECT ps, for eco_clock.tcl to route again
-# wider.
+# the functional mode and lists every register clock pin slower than
+# HRD_CLOCK_SLEW_SELECT ps with its net and slew, one line each in database
+# names, for eco_clock.tcl to give those registers a clock buffer nearby.
 
 foreach variable {HRD_ODB HRD_SDC HRD_NETS_OUT HRD_CLOCK_SLEW_SELECT FLOW_HOME} {
   if {![info exists ::env($variable)] || $::env($variable) eq ""} {
@@ -63,7 +63,12 @@ foreach pin [all_registers -clock_pins] {
   incr pins
   set worst [expr {max($worst, $slew)}]
   if {$slew > $limit} {
-    dict lappend slow [get_full_name [get_nets -of_objects $pin]] [list [get_full_name $pin] $slew]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco_clock_nets: no database pin or net for [get_full_name $pin]"
+    }
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    dict lappend slow [[$iterm getNet] getName] [list $name $slew]
   }
 }
 if {$pins == 0} {
@@ -71,7 +76,7 @@ if {$pins == 0} {
 }
 
 set output [open $::env(HRD_NETS_OUT) w]
-puts $output "# Clock nets to route again, from eco_clock_nets.tcl: register clock pins over $limit ps at TT"
+puts $output "# Register clock pins over $limit ps at TT, from eco_clock_nets.tcl: leaf net, pin, slew in ps"
 dict for {name loads} $slow {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -84,8 +89,8 @@ dict for {name loads} $slow {
   puts "eco_clock_nets: $name, [llength $loads] pins over $limit ps, wire [join $layers {, }] um"
   foreach load $loads {
     puts [format "eco_clock_nets:   %s %.1f ps" {*}$load]
+    puts $output [format "%s %s %.1f" $name {*}$load]
   }
-  puts $output $name
 }
 close $output
 puts [format "eco_clock_nets: %d of %d register clock pins over %.0f ps at TT on %d nets, worst %.1f ps" \
