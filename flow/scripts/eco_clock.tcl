@@ -166,7 +166,7 @@ dict for {net_name pin_names} $slow {
     lappend touched [$far getName]
     puts [format "eco_clock: %s at (%.2f, %.2f) um takes %d pins of %s: %s" $name \
       [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [llength $group] $net_name \
-      [join [lmap iterm $group {[[$iterm getInst] getName]}] ", "]]
+      [join [lmap iterm $group {[$iterm getInst] getName}] ", "]]
   }
   lappend touched $net_name
 }
