@@ -238,8 +238,10 @@ eco: eco1
 # (eco_clock.tcl). A session at TT lists the register clock pins slower than
 # CLOCK_SLEW_SELECT ps (sign-off limit 60 ps at TT); those of one leaf net
 # within CLOCK_GROUP_SPAN um of each other get a CLOCK_BUFFER at their
-# centre, driven by the leaf net. Only the new buffers are placed; the leaf
-# nets and the new nets are routed again and every other wire is kept. Its
+# centre, driven by the leaf net. Only the new buffers are placed. With
+# CLOCK_ROUTE=all the block is routed again from its global routes, with
+# touched only the leaf nets and the new nets (run 029: the kept wires then
+# left 3,495 violations after two iterations, so all is the default). Its
 # final report and GDS run as in the base flow, in the flow variant ecoclk,
 # and the result is 6_clk. With CLOCK_ECO=1 the threshold-voltage ECO starts
 # from 6_clk, else from 6_final. The stage of run 028 routed four leaf nets
@@ -247,6 +249,7 @@ eco: eco1
 CLOCK_SLEW_SELECT ?= 45
 CLOCK_GROUP_SPAN  ?= 15
 CLOCK_BUFFER      ?= BUFx4f_ASAP7_75t_L
+CLOCK_ROUTE       ?= all
 CLOCK_ECO         ?= 0
 ECO_BASE          := $(if $(filter 1,$(CLOCK_ECO)),6_clk,6_final)
 ECO_BASE_STAGE    := $(if $(filter 1,$(CLOCK_ECO)),eco-clock,final)
@@ -262,7 +265,7 @@ eco-clock: final
 	    openroad -no_splash -no_init -threads 4 -exit flow/scripts/eco_clock_nets.tcl \
 	    > $(BUILD_DIR)/6_clk_nets.log 2>&1 && grep '^eco_clock_nets:' $(BUILD_DIR)/6_clk_nets.log && \
 	  $(ORFS) FLOW_VARIANT=ecoclk HRD_ECO_ODB=$(BUILD_DIR)/6_final.odb HRD_CLOCK_PINS=$(BUILD_DIR)/6_clk_nets.txt \
-	    HRD_CLOCK_BUFFER=$(CLOCK_BUFFER) HRD_CLOCK_GROUP_SPAN=$(CLOCK_GROUP_SPAN) \
+	    HRD_CLOCK_BUFFER=$(CLOCK_BUFFER) HRD_CLOCK_GROUP_SPAN=$(CLOCK_GROUP_SPAN) HRD_CLOCK_ROUTE=$(CLOCK_ROUTE) \
 	    RUN_SCRIPT=$(HRD_ROOT)/flow/scripts/eco_clock.tcl RUN_LOG_NAME_STEM=7_0_clock_eco run && \
 	  cp $(BUILD_DIR)/6_final.sdc $(call ECO_RESULTS,ecoclk)/6_1_fill.sdc && \
 	  cp $(BUILD_DIR)/6_final.sdc $(call ECO_RESULTS,ecoclk)/6_final.sdc && \
@@ -270,7 +273,7 @@ eco-clock: final
 	  $(ORFS) FLOW_VARIANT=ecoclk do-gds && \
 	  for view in odb gds v sdc spef def; do \
 	    cp $(call ECO_RESULTS,ecoclk)/6_final.$$view $(BUILD_DIR)/6_clk.$$view || exit 1; \
-	  done,CLOCK_SLEW_SELECT=$(CLOCK_SLEW_SELECT) CLOCK_GROUP_SPAN=$(CLOCK_GROUP_SPAN) CLOCK_BUFFER=$(CLOCK_BUFFER))
+	  done,CLOCK_SLEW_SELECT=$(CLOCK_SLEW_SELECT) CLOCK_GROUP_SPAN=$(CLOCK_GROUP_SPAN) CLOCK_BUFFER=$(CLOCK_BUFFER) CLOCK_ROUTE=$(CLOCK_ROUTE))
 
 # Threshold-voltage swaps on the routed database (eco_vt.tcl): no cell
 # moves and no wire changes, so only the final report and the GDS are made

@@ -14,17 +14,18 @@
 # each group gets a clock buffer at its registers' centre, driven by the
 # leaf net: the leaf wire then ends at one buffer input instead of several
 # clock pins, and the registers take their edge from a few um of wire.
-# Every other cell keeps its place, and every other wire is kept: the leaf
-# nets and the new nets lose their wires and are routed again along new
-# global routes. Where the router stops on DRT-1231 (a pin without access
-# point) at a net that was not touched, that net loses its wire too and the
-# route runs again, as in eco_route.tcl.
+# Every other cell keeps its place. The leaf nets and the new nets lose
+# their wires and take new global routes; with HRD_CLOCK_ROUTE = all every
+# other wire goes too and the block is routed again from its global routes,
+# with touched only the other wires are kept. Where the router stops on
+# DRT-1231 (a pin without access point) at a net that was not touched, that
+# net loses its wire too and the route runs again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 log_cmd read_db $::env(HRD_ECO_ODB)
 set block [ord::get_db_block]
 
-foreach variable {HRD_CLOCK_PINS HRD_CLOCK_BUFFER HRD_CLOCK_GROUP_SPAN} {
+foreach variable {HRD_CLOCK_PINS HRD_CLOCK_BUFFER HRD_CLOCK_GROUP_SPAN HRD_CLOCK_ROUTE} {
   if {![info exists ::env($variable)] || $::env($variable) eq ""} {
     error "eco_clock: $variable is not set"
   }
@@ -220,6 +221,25 @@ proc destroy_wires {names} {
 puts "eco_clock: [destroy_wires $touched] of [llength $touched] touched nets lose their wires"
 log_cmd global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/7_clock_congestion.rpt
+
+# With the other wires kept (run 029, first attempt), the router's first
+# iteration found 3,515 violations, 1,721 of them metal spacing on M1 and
+# 1,732 on M2, away from the touched nets, and its second left 3,495: the
+# kept wires do not route as the flow's session left them (run 027's kept
+# route showed the same 1,721 on M1). With HRD_CLOCK_ROUTE = all every
+# other wire goes too and the block is routed again from its global routes,
+# as the ECO rounds do (runs 011 and 012 routed so without a violation).
+if {$::env(HRD_CLOCK_ROUTE) eq "all"} {
+  set others {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      lappend others [$net getName]
+    }
+  }
+  puts "eco_clock: [destroy_wires $others] other nets lose their wires"
+} elseif {$::env(HRD_CLOCK_ROUTE) ne "touched"} {
+  error "eco_clock: HRD_CLOCK_ROUTE is '$::env(HRD_CLOCK_ROUTE)', not all or touched"
+}
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/7_clock_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/7_clock_maze.log -verbose 1]
