@@ -241,7 +241,8 @@ eco: eco1
 # centre, driven by the leaf net. Only the new buffers are placed. With
 # CLOCK_ROUTE=all the block is routed again from its global routes, with
 # touched only the leaf nets and the new nets (run 029: the kept wires then
-# left 3,495 violations after two iterations, so all is the default). Its
+# left 3,515 violations after one iteration and 3,469 well into the second,
+# so all is the default). Its
 # final report and GDS run as in the base flow, in the flow variant ecoclk,
 # and the result is 6_clk. With CLOCK_ECO=1 the threshold-voltage ECO starts
 # from 6_clk, else from 6_final. The stage of run 028 routed four leaf nets

@@ -224,7 +224,8 @@ log_cmd global_route -end_incremental \
 
 # With the other wires kept (run 029, first attempt), the router's first
 # iteration found 3,515 violations, 1,721 of them metal spacing on M1 and
-# 1,732 on M2, away from the touched nets, and its second left 3,495: the
+# 1,732 on M2, away from the touched nets, and its second still had 3,469
+# at 80%, when it was stopped: the
 # kept wires do not route as the flow's session left them (run 027's kept
 # route showed the same 1,721 on M1). With HRD_CLOCK_ROUTE = all every
 # other wire goes too and the block is routed again from its global routes,
