@@ -242,16 +242,18 @@ eco: eco1
 # CLOCK_ROUTE=all the block is routed again from its global routes, with
 # touched only the leaf nets and the new nets (run 029: the kept wires then
 # left 3,515 violations after one iteration and 3,469 well into the second,
-# so all is the default). Its
-# final report and GDS run as in the base flow, in the flow variant ecoclk,
-# and the result is 6_clk. With CLOCK_ECO=1 the threshold-voltage ECO starts
-# from 6_clk, else from 6_final. The stage of run 028 routed four leaf nets
-# at twice the width and spacing instead, took 3 h 37 min and gained 7 ps.
+# so all is the default). Its final report and GDS run as in the base flow,
+# in the flow variant ecoclk, and the result is 6_clk. With CLOCK_ECO=1, the
+# default since run 029 (worst clock slew at TT 78.9 ps before, 43.3 ps
+# after, by the stage's own session), the threshold-voltage ECO starts from
+# 6_clk; with CLOCK_ECO=0 from 6_final. The stage of run 028 routed four
+# leaf nets at twice the width and spacing instead, took 3 h 37 min and
+# gained 7 ps.
 CLOCK_SLEW_SELECT ?= 45
 CLOCK_GROUP_SPAN  ?= 15
 CLOCK_BUFFER      ?= BUFx4f_ASAP7_75t_L
 CLOCK_ROUTE       ?= all
-CLOCK_ECO         ?= 0
+CLOCK_ECO         ?= 1
 ECO_BASE          := $(if $(filter 1,$(CLOCK_ECO)),6_clk,6_final)
 ECO_BASE_STAGE    := $(if $(filter 1,$(CLOCK_ECO)),eco-clock,final)
 ECO_BASE_STAMP    := $(if $(filter 1,$(CLOCK_ECO)),eco_clock,final)

@@ -23,26 +23,26 @@ abstract and the two models are also committed under ``views/``, copied
 there by ``make release-views``, and the sign-off run checks that they
 equal the ones just built.
 
-The committed views were written in run 027 (``make signoff`` from a
-clean checkout of flow commit ``ceffb76``, its build folder holding run
-026's routed stages) from its threshold-voltage ECO database ``7_vt``, and
-released after its sign-off run. The sizes, figures and check results
-below are run 026's, whose views differ from run 027's only in 76 entries
-of the SS model and 70 of the FF model, on the constraints of the
-``s_base`` inputs, whose clock gates run 027 swapped.
+The committed views were written in run 029 (release 1.3: ``make
+signoff`` from a clean checkout of flow commit ``bf8bbc0``, its build
+folder holding run 026's routed stages) from its threshold-voltage ECO
+database ``7_vt``, after its clock stage, and released before its
+sign-off command ran, which then passed ``rebuilt`` on them. The sizes
+in the table are run 029's; the other figures below are run 026's unless
+named.
 
 ==============================  ======================================  ============  ==========
 File                            Content                                 Size (bytes)  Committed
 ==============================  ======================================  ============  ==========
-``trembler_hrd.gds``            layout with fill, the final GDS         137,700,678   no
+``trembler_hrd.gds``            layout with fill, the final GDS         137,806,406   no
 ``trembler_hrd.lef``            abstract: outline, pins, obstructions   74,123        yes
-``trembler_hrd_func_ss.lib``    timing model, mode func, SS             490,970       yes
-``trembler_hrd_func_ff.lib``    timing model, mode func, FF             489,809       yes
-``trembler_hrd.v``              final netlist                           12,119,454    no
-``trembler_hrd_power.v``        final netlist with supply pins          15,194,316    no
-``trembler_hrd_ss.spef``        extracted parasitics, SS                166,307,077   no
-``trembler_hrd_ff.spef``        extracted parasitics, FF                166,307,077   no
-``trembler_hrd_func.sdc``       constraints of mode func                339,599       no
+``trembler_hrd_func_ss.lib``    timing model, mode func, SS             490,974       yes
+``trembler_hrd_func_ff.lib``    timing model, mode func, FF             489,808       yes
+``trembler_hrd.v``              final netlist                           12,119,577    no
+``trembler_hrd_power.v``        final netlist with supply pins          15,194,559    no
+``trembler_hrd_ss.spef``        extracted parasitics, SS                166,290,576   no
+``trembler_hrd_ff.spef``        extracted parasitics, FF                166,290,576   no
+``trembler_hrd_func.sdc``       constraints of mode func                342,071       no
 ``trembler_hrd_shift.sdc``      constraints of mode shift               337,130       no
 ==============================  ======================================  ============  ==========
 
@@ -87,7 +87,9 @@ on the same port arcs and fails beyond 10 ps. The method is given in
 section 2.5 of the Trembler-HRD sign-off scripts. In run 026 the check
 passed at both corners, on the released models against ``7_vt``. The
 table gives the number of arcs compared and the worst difference, model
-minus flat, with its port.
+minus flat, with its port. In run 029 it passed again, with the same
+worst differences on the clock-to-output arcs (0.76 and -0.69 ps at SS,
+0.75 and -0.68 ps at FF, all at ``s_bits_tready``).
 
 ======================  =====  ===================================  ==================================
 Arcs                    Count  SS (ps)                              FF (ps)

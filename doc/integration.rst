@@ -18,11 +18,16 @@ instances need no strap.
 
 The RTL is frozen at commit ``754e30d``. The figures in these notes come
 from run 026, a ``make signoff`` from a clean checkout of flow commit
-``a7e8268`` with an empty build folder, on its threshold-voltage ECO
-database ``7_vt``, from which the committed views were also written. Each
-table, or the sentence that introduces it, names the run of its figures.
-The block is not signed off (section 10). Latency, throughput and stall results are given in the
-Trembler-HRD measured results.
+``a7e8268`` with an empty build folder, and from run 029 (release 1.3,
+flow commit ``bf8bbc0``), which took run 026's routed database, gave the
+registers at the far end of four slow clock leaf nets a clock buffer of
+their own, routed the block again from its global routes, and ran the
+threshold-voltage ECO, the views and the sign-off on the result
+(``7_vt``); the committed views are run 029's. Run 029 keeps run 026's
+outline, pins, placement and scan chains, with four clock buffers added.
+Each table, or the sentence that introduces it, names the run of its
+figures. The block is signed off (section 10). Latency, throughput and
+stall results are given in the Trembler-HRD measured results.
 
 1.1 Outline
 -----------
@@ -294,37 +299,37 @@ exceptions bound the two handshakes inside the block.
 9 Measured characteristics
 ==========================
 
-The table gives the figures that the chip needs, all from run 026: the
+The table gives the figures that the chip needs, all from run 029: the
 sign-off command's checks on ``7_vt`` and the project's scripts in the same
-make. Mean arrival is the reference of the port budgets. Arrival range is
+run. Mean arrival is the reference of the port budgets. Arrival range is
 the late arrival over every register and SRAM clock pin with the 5% late
 derate, from the clock tree script. Figures marked (estimate) rest on the
 SRAMs' typical-only view, whose arcs carry a 10% derate at every corner,
 or on the SRAM power figures of the specification.
 
 =================================================  =============================  ===================
-Figure                                             Value (run 026)                Source
+Figure                                             Value (run 029)                Source
 =================================================  =============================  ===================
-``core_clk`` mean arrival, SS / TT / FF            422.4 / 316.8 / 258.8 ps       sign-off, clocks
-``ring_clk`` mean arrival, SS / TT / FF            325.1 / 235.1 / 186.4 ps       sign-off, clocks
-``core_clk`` arrival range, SS                     411.3 to 566.6 ps              clock tree script
-``core_clk`` arrival range, FF                     251.1 to 330.0 ps              clock tree script
-``ring_clk`` arrival range, SS / FF                341.5-411.0 / 195.0-236.2 ps   clock tree script
-``core_clk`` port register spread, SS / TT / FF    42.2 / 32.2 / 24.4 ps          sign-off, clocks
-``ring_clk`` port register spread, SS / TT / FF    59.4 / 43.7 / 35.5 ps          sign-off, clocks
-clock slew at TT, worst register clock pin         78.9 ps, 6 pins over 60 ps     sign-off, clocks
-worst setup slack, func, SS / TT / FF (estimate)   +3.0 / +95.9 / +142.0 (027)    sign-off, slack
-worst hold slack, func, SS / TT / FF (estimate)    +8.3 / +4.7 / +3.2 ps          sign-off, slack
-static drop, VDD / VSS (estimate)                  1.26% / 1.62% (11.4 mV)        sign-off, ir
+``core_clk`` mean arrival, SS / TT / FF            423.0 / 317.2 / 259.2 ps       sign-off, clocks
+``ring_clk`` mean arrival, SS / TT / FF            324.9 / 234.9 / 186.4 ps       sign-off, clocks
+``core_clk`` arrival range, SS                     411.8 to 564.6 ps              clock tree script
+``core_clk`` arrival range, FF                     251.5 to 330.7 ps              clock tree script
+``ring_clk`` arrival range, SS / FF                341.1-411.4 / 195.0-236.9 ps   clock tree script
+``core_clk`` port register spread, SS / TT / FF    36.6 / 28.5 / 22.0 ps          sign-off, clocks
+``ring_clk`` port register spread, SS / TT / FF    59.9 / 44.4 / 36.1 ps          sign-off, clocks
+clock slew at TT, worst register clock pin         43.5 ps, none over 60 ps       sign-off, clocks
+worst setup slack, func, SS / TT / FF (estimate)   +3.8 / +94.6 / +142.2 ps       sign-off, slack
+worst hold slack, func, SS / TT / FF (estimate)    +8.0 / +4.5 / +3.0 ps          sign-off, slack
+static drop, VDD / VSS (estimate)                  1.26% / 1.63% (11.4 mV)        sign-off, ir
 power, ``workload`` run at TT (estimate)           64.6 mW, SRAMs 37.7 mW         sign-off, power
-placed standard cells                              102,485, SLVT 8.4%             VT share script
+placed standard cells                              102,489, SLVT 8.2%             VT share script
 =================================================  =============================  ===================
 
 Every setup and hold figure includes paths into and out of the SRAMs, read
 at 240 ps instead of the typical 218 ps at every corner. The power and drop
 take the SRAMs at 4 mW per 256x128 and 1.5 mW per 256x32 macro, the
 specification's figures, in place of a characterized view. Hold inside the
-block is met at FF by 3.2 ps only. Flat timing of a chip
+block is met at FF by 3.0 ps only. Flat timing of a chip
 with the block inside has read hold a few ps worse than the block alone on
 this kit, so the chip should time the block flat, with its netlist and
 SPEF, before it relies on the Liberty model's hold figures.
@@ -335,9 +340,9 @@ SPEF, before it relies on the Liberty model's hold figures.
 10.1 What was checked
 ---------------------
 
-Run 026 ran the sign-off command on ``7_vt`` in both modes at SS, TT and
-FF, and then the project's scripts. The table gives what each check
-covered and what it left out.
+Run 029 ran the sign-off command on ``7_vt`` in both modes at SS, TT and
+FF, and the project's scripts. The table gives what each check covered
+and what it left out.
 
 ===========  ==================================================  ==============================================
 Check        Covered                                             Not covered
@@ -358,27 +363,21 @@ IR drop      static drop from the M9 pins                        dynamic drop, c
 Scan         eight chains traced and shifted without mismatch    capture and fault coverage
 ===========  ==================================================  ==============================================
 
-``make views`` wrote the hand-off views from run 026's ``7_vt`` in the same
-make, and the abstract and the Liberty models at SS and FF are committed
+``make views`` wrote the hand-off views from run 029's ``7_vt`` in the same
+run, and the abstract and the Liberty models at SS and FF are committed
 with the block, as the Trembler-HRD hand-off views describe.
 
 10.2 Open items
 ---------------
 
-Run 026 ended in ``SIGNOFF FAIL``, so the block is not signed off. Run 027
-ran the ECO stage again on run 026's routed database (commit
-``ceffb76``): setup at SS is met by 3.0 ps there, 26 checks passed, and
-its hold, port skew, clock slew, drop and power figures equal run 026's
-in this section. The released views are run 027's. One item stays open
-in the sign-off configuration's pending list.
+Run 029 ended in ``SIGNOFF PASS`` (29 checks passed; frozen, antenna,
+levels, faults and record not applicable), with nothing on the sign-off
+configuration's pending list, and the project's scripts passed. Clock
+slew at TT, open through release 1.2 at 78.9 ps on 6 pins, reads 43.5 ps
+with no register clock pin over 60 ps: the registers at the far end of
+the four slow leaf nets take their edge from a buffer of their own. The
+run reused run 026's routed stages, so no complete run from an empty
+build folder stands behind release 1.3.
 
-Clock slew at TT reaches 78.9 ps on 6 of 10,649 register clock pins in
-both modes, against 60 ps, worst ``u_vfilter.base_pair_q[19]``. The pins
-sit at the far end of leaf nets routed mostly on M2 and M3. SS and FF are
-within their limits. A clock stage that routes those nets at twice the
-width and spacing (``CLOCK_ECO=1``) gave 71.5 ps on 5 pins in run 028 by
-the project's own check at TT and left 3 router violations, and is not
-kept.
-
-Hold is met at every corner in both modes, by 3.2 ps at FF, and signal
+Hold is met at every corner in both modes, by 3.0 ps at FF, and signal
 slew, capacitance and port skew are met at every corner.

@@ -25,6 +25,13 @@ the sign-off command with every check on it, and then the project's
 scripts. The table gives each measurement, the part of that run that made
 it, and what it ran on.
 
+Release 1.3 comes from run 029, which gave run 026's routed database four
+clock buffers, routed it again and ran the threshold-voltage ECO anew.
+Its sign-off command ran the bench on its final netlist (``gatesim``, 24
+of 24 runs passed) and the stall reach script ran on its ``7_vt``
+(last column of the stall table below); the per-class latency figures
+of this section were not read again from its netlist.
+
 =====  ============================================  ==================================================
 Name   Part of run 026                               Design and bench
 =====  ============================================  ==================================================
@@ -142,18 +149,18 @@ with no timing exception. The stall reach script (C) traced the four stall
 copies on run 026's final database at SS and at FF, with extracted
 parasitics and propagated clocks. The table gives its figures.
 
-=====================================  ===================================================
-Figure                                 Run 026 (C)
-=====================================  ===================================================
-targets reached                        293 of 293 (282 clock gates, 9 SRAMs, 2 readies)
-pipeline registers covered             8,083, each behind a reached clock gate or with the
+=====================================  ===================================================  ==============
+Figure                                 Run 026 (C)                                          Run 029 (C)
+=====================================  ===================================================  ==============
+targets reached                        293 of 293 (282 clock gates, 9 SRAMs, 2 readies)     293 of 293
+pipeline registers covered             8,083, each behind a reached clock gate or with the  8,083
                                        stall at its input
-paths with a timing exception          none
-worst setup slack, SS                  45.8 ps, at the enable of clock gate ``_153966_``
-worst setup slack, FF                  276.1 ps, at ``s_base_tready``
-worst hold slack, SS                   107.5 ps, at ``u_line_ram_1`` ``ce_in``
-worst hold slack, FF                   27.5 ps, at ``u_line_ram_1`` ``ce_in``
-=====================================  ===================================================
+paths with a timing exception          none                                                 none
+worst setup slack, SS                  45.8 ps, at the enable of clock gate ``_153966_``    49.1 ps, same
+worst setup slack, FF                  276.1 ps, at ``s_base_tready``                       276.1 ps, same
+worst hold slack, SS                   107.5 ps, at ``u_line_ram_1`` ``ce_in``              107.9 ps, same
+worst hold slack, FF                   27.5 ps, at ``u_line_ram_1`` ``ce_in``               27.5 ps, same
+=====================================  ===================================================  ==============
 
 The stall paths carry no exception, so the sign-off command times them
 with every other path in both modes at SS, TT and FF. The slack at the nine

@@ -2,9 +2,9 @@
 .. 013-clean-global-route.rst : clean checkout through global route
 .. ============================================================================
 
-=====================================
+=======================================
 Run 013: clean checkout to global route
-=====================================
+=======================================
 
 1 Run
 =====

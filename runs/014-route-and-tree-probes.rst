@@ -2,9 +2,9 @@
 .. 014-route-and-tree-probes.rst : kept wires, split clock nets, GRT estimates
 .. ============================================================================
 
-=====================================
+=============================================================
 Run 014: probes of the router, the tree and the ECO estimates
-=====================================
+=============================================================
 
 1 Runs
 ======

@@ -2,9 +2,9 @@
 .. 015-split-clock-nets.rst : clean build with split clock nets, routed, signed off
 .. ============================================================================
 
-=====================================
+================================================
 Run 015: split clock nets, routed and signed off
-=====================================
+================================================
 
 1 Run
 =====

@@ -2,9 +2,9 @@
 .. 016-leaves-on-global-routes.rst : clock leaves balanced again on global routes
 .. ============================================================================
 
-=====================================
+===============================================
 Run 016: clock leaves balanced on global routes
-=====================================
+===============================================
 
 1 Run
 =====

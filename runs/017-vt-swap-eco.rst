@@ -2,9 +2,9 @@
 .. 017-vt-swap-eco.rst : threshold-voltage swaps on run 015's routed database
 .. ============================================================================
 
-=====================================
+=====================================================
 Run 017: threshold-voltage swaps with every wire kept
-=====================================
+=====================================================
 
 1 Run
 =====

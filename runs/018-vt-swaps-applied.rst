@@ -2,9 +2,9 @@
 .. 018-vt-swaps-applied.rst : run 017's swaps applied in a session of their own
 .. ============================================================================
 
-=====================================
+============================================================
 Run 018: threshold-voltage swaps applied to the routed wires
-=====================================
+============================================================
 
 1 Run
 =====

@@ -2,9 +2,9 @@
 .. 019-release-run.rst : make signoff from a clean checkout, flow a1e2ae2
 .. ============================================================================
 
-=====================================
+======================================================================
 Run 019: make signoff from a clean checkout, with the clock tree fixes
-=====================================
+======================================================================
 
 1 Run
 =====

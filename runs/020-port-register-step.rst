@@ -2,9 +2,9 @@
 .. 020-port-register-step.rst : one useful-skew step for port registers, at CTS
 .. ============================================================================
 
-=====================================
+=======================================================================
 Run 020: one useful-skew step for port registers, judged after the tree
-=====================================
+=======================================================================
 
 1 Run
 =====

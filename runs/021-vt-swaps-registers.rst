@@ -2,9 +2,9 @@
 .. 021-vt-swaps-registers.rst : the threshold-voltage ECO widened, on run 015
 .. ============================================================================
 
-=====================================
+============================================================================
 Runs 021 and 022: more paths, scan flip-flops and a hold guard in the Vt ECO
-=====================================
+============================================================================
 
 1 Runs
 ======

@@ -2,9 +2,9 @@
 .. 023-release-run.rst : make signoff from a clean checkout, release 1.0
 .. ============================================================================
 
-=====================================
+========================================================
 Run 023: make signoff from a clean checkout, release 1.0
-=====================================
+========================================================
 
 1 Run
 =====

@@ -2,9 +2,9 @@
 .. 024-eco-clock-branches.rst : ECO stage again on run 023's routed block
 .. ============================================================================
 
-=====================================
+======================================================
 Run 024: the ECO stage again on run 023's routed block
-=====================================
+======================================================
 
 1 Run
 =====

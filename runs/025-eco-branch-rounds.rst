@@ -2,9 +2,9 @@
 .. 025-eco-branch-rounds.rst : ECO stage with clock-branch rounds, session only
 .. ============================================================================
 
-=====================================
+=========================================================================
 Run 025: the ECO stage with clock-branch rounds on run 023's routed block
-=====================================
+=========================================================================
 
 1 Run
 =====

@@ -2,9 +2,9 @@
 .. 026-release-run.rst : make signoff from a clean checkout, release 1.1
 .. ============================================================================
 
-=====================================
+========================================================
 Run 026: make signoff from a clean checkout, release 1.1
-=====================================
+========================================================
 
 1 Run
 =====

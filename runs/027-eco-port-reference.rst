@@ -2,9 +2,9 @@
 .. 027-eco-port-reference.rst : ECO stage again on run 026's routed database
 .. ============================================================================
 
-=====================================
+=====================================================
 Run 027: ECO stage again on run 026's routed database
-=====================================
+=====================================================
 
 1 Run
 =====

@@ -92,3 +92,88 @@ registers with 6.5 to 10.4 ps edges; three take their input at 11.6 to
 ``clknet_1_0__leaf__153862__clone_3_gclk``, at 77.4 ps, since the leaf wire
 to it stays long: a buffer input has no clock slew limit.
 
+4 ECO stage, views and sign-off
+===============================
+
+``make signoff CLOCK_ECO=1 NUM_CORES=12 SIGNOFF_JOBS=12
+SIGNOFF_FLAGS=--record`` then ran the threshold-voltage ECO on the clock
+stage's database (04:51 to 05:26). Its session read setup at SS -32.1 ps
+and hold at FF -8.6 ps on the new route (run 027's session on run 026's
+route: -34.7 and -6.2 ps), and after its rounds +5.0 ps and +3.0 ps, with
+1,698 cells swapped (run 027: 1,837). The views were built from its
+``7_vt`` (05:27 to 05:35).
+
+The sign-off command's first start was stopped once the views were
+built, the views were released from the same build (``make
+release-views``: both Liberty models changed, the abstract did not), and
+the command ran again with the same arguments from 05:40 (commit
+``3401462``, which differs from ``bf8bbc0`` by the pending list, emptied
+since the clock stage's own TT check read 43.3 ps, and by this record),
+with the project's scripts beside it (``make check-scripts``):
+
+.. code-block:: text
+
+   SIGNOFF PASS trembler_hrd: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+``record`` was written, not compared (``--record``); ``runs/signoff.csv``
+holds the figures.
+
+==========================================  ==========================  ==========================
+Figure (sign-off command unless named)      Run 027                     Run 029
+==========================================  ==========================  ==========================
+setup, func, SS / TT / FF                   +3.0 / +95.9 / +142.0 ps    +3.8 / +94.6 / +142.2 ps
+setup, shift, SS                            +828.3 ps                   +829.4 ps
+hold, both modes, SS / TT / FF              +8.3 / +4.7 / +3.2 ps       +8.0 / +4.5 / +3.0 ps
+port skew ``core_clk``, SS / TT / FF        42.2 / 32.2 / 24.4 ps       36.6 / 28.5 / 22.0 ps
+port skew ``ring_clk``, SS / TT / FF        59.4 / 43.7 / 35.5 ps       59.9 / 44.4 / 36.1 ps
+clock slew at TT                            78.9 ps, 6 pins over 60     43.5 ps, none over
+signal slew, worst                          312.6 ps                    312.7 ps (FF)
+wire                                        660,412 um                  660,344 um
+static drop VSS / VDD                       1.62% / 1.26%               1.63% / 1.26%
+power, ``workload`` at TT                   64.6 mW                     64.6 mW
+cells, SLVT share (VT share script)         102,485, 8.4%               102,489, 8.2%
+clock tree, SS ``core_clk`` (script)        411.3 to 566.6 ps           411.8 to 564.6 ps
+clock tree, FF ``core_clk`` (script)        251.1 to 330.0 ps           251.5 to 330.7 ps
+hold buffers (clock tree script)            11,330                      11,330
+stall reach, worst setup SS (script)        45.8 ps                     49.1 ps
+models against flat timing (script)         0.76 ps SS, 0.75 ps FF      0.76 ps SS, 0.75 ps FF
+==========================================  ==========================  ==========================
+
+Every check of the project's scripts passed: four-state, scan shift (8
+chains, 10,649 cells, 1,434 cycles), VT share, clock tree, stall reach
+(293 targets, no exception) and models. ``make picture`` on the run's
+``7_vt`` drew the same image, byte for byte, as run 026's: the four new
+buffers do not show at its scale.
+
+5 Release bars
+==============
+
+``signoff run signoff/trembler_hrd.toml -D build=build/trembler_hrd -D
+final=7_vt --out build/signoff/release -j 12 --release`` on the same build
+and checkout, from 05:58 to 06:12:
+
+.. code-block:: text
+
+   SIGNOFF PASS trembler_hrd: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Here ``record`` compared the run's figures with the ``runs/signoff.csv``
+just written, 20 of 20 within their bounds.
+
+6 Outcome
+=========
+
+Kept, and release 1.3: the clock stage is on by default (``CLOCK_ECO=1``,
+``CLOCK_ROUTE=all``), the pending list is empty, the views and
+``runs/signoff.csv`` are run 029's. The clock slew at TT fell from 78.9 ps
+on 6 pins to 43.5 ps with none over 60 ps, setup and hold moved by 1.3 ps
+or less at every corner, and port skew on ``core_clk`` fell by 2.4 to 5.6
+ps.
+
+Left open: the run reused run 026's routed stages, so no complete run from
+an empty build folder stands behind release 1.3 (about 7 h on twelve
+threads with the clock stage). The kept-wire route of the first attempt
+was not explained: its metal-spacing violations on M1 and M2 lay away from
+every touched net, and the stage routes the whole block again instead,
+which costs 2 h. The measured results of the latency run are still run
+026's. Hold at FF keeps 3.0 ps, under the 4 to 6 ps that flat timing of
+a chip has read worse on this kit.
