@@ -397,7 +397,7 @@ CHECK_OPENROAD := openroad -no_splash -no_init -threads $(CHECK_THREADS) -exit
 CHECKS := check-four-state check-scan-shift check-vt-share check-utilization \
           check-clock-tree check-stall-reach check-models
 
-.PHONY: check-scripts $(CHECKS)
+.PHONY: check-scripts $(CHECKS) test-hold-classes
 
 check-scripts: $(CHECKS)
 
@@ -415,11 +415,22 @@ check-utilization:
 	HRD_ODB=$(FLOORPLAN_ODB) HRD_CONFIG="$(HRD_ROOT)/flow/config.mk $(HRD_ROOT)/flow/floorplan.mk" \
 	  $(CHECK_OPENROAD) scripts/check_floorplan.tcl
 
+# Hold and clock delay buffers by class, with the hold slack at FF of the
+# clock tree stage against the final database's
 check-clock-tree:
 	for corner in SS FF; do \
 	  HRD_ODB=$(FINAL_ODB) HRD_SDC=$(CHECK_SDC) HRD_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
 	    $(CHECK_OPENROAD) scripts/check_clock_tree.tcl || exit 1; \
 	done
+	HRD_ODB=$(FINAL_ODB) HRD_ODB_BEFORE=$(BUILD_DIR)/4_cts.odb HRD_SDC=$(CHECK_SDC) HRD_CORNER=FF \
+	  HRD_OUT=$(CHECK_DIR)/hold_classes FLOW_HOME=$(FLOW_HOME) $(CHECK_OPENROAD) scripts/hold_classes.tcl
+	HRD_ODB=$(FINAL_ODB) HRD_SDC=$(CHECK_SDC) HRD_CORNER=SS \
+	  HRD_OUT=$(CHECK_DIR)/hold_classes_ss FLOW_HOME=$(FLOW_HOME) $(CHECK_OPENROAD) scripts/hold_classes.tcl
+
+# The class table against a missing database and a cut hold buffer
+test-hold-classes:
+	FLOW_HOME=$(FLOW_HOME) tclsh tests/hold_classes.tcl -odb $(BUILD_DIR)/4_cts.odb \
+	  -out $(BUILD_DIR)/tests/hold_classes -threads $(CHECK_THREADS)
 
 check-stall-reach:
 	for corner in SS FF; do \
