@@ -35,7 +35,7 @@ R5     serious   Ring writes during an open commit mixed two          One commit
                  being read.                                          (specification 5.4, 5.5).
 R6     serious   Frames marked only by valid lost their framing for   ``ring_in_sop`` marks headers, and a node            ``ring``, ``ring_reset``
                  good after a reset between a header and its data.    resynchronizes on every header (specification 5.2).
-R7     serious   After a core reset in mid-pass every later pass was  ``tuser`` marks a pass's first beat. Lanes stop at    ``core_reset``, ``malformed``,
+R7     serious   After a core reset in mid-pass every later pass was  ``tuser`` marks a pass's first beat. Lanes stop at   ``core_reset``, ``malformed``,
                  out of step, and a far tile offset left a lane       their tile's length, and a tile that overruns it     ``truncated``
                  waiting for ever.                                    gives zeros and ``MALFORMED``.
 R8     serious   Readies held low only by the pin register let a      Each ready is held low by the last reset copy of     ``core_reset``, ``framing``

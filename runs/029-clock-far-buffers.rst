@@ -9,8 +9,8 @@ Run 029: far registers of slow clock leaves on buffers of their own
 1 Run
 =====
 
-The clone of run 027 and 028 (``/work`` checkout advanced by ``git pull``)
-at commit ``bf8bbc0`` (RTL ``754e30d``), with their build folder, which
+The checkout of runs 027 and 028, brought forward to commit ``bf8bbc0``
+(RTL ``754e30d``), with their build folder, which
 held run 026's stages up to the routed database (``6_final``); ``make``
 kept those by their input hashes, so the run is not one from an empty
 build folder. The commands were ``make eco-clock CLOCK_ECO=1
