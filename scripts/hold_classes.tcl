@@ -141,12 +141,16 @@ proc pin_name {iterm} {
 }
 
 # Kind of a load pin that is not a hold buffer: scan, sram, register, port,
-# logic (a combinational gate) or other.
+# logic (a combinational gate) or other. A lockup latch's input is a scan
+# hop.
 proc load_kind {iterm} {
   set master [[$iterm getInst] getMaster]
   set pin    [[$iterm getMTerm] getName]
   if {[$master isBlock]} {
     return sram
+  }
+  if {[string match scan_lockup_* [[$iterm getInst] getName]] && $pin eq "D"} {
+    return scan
   }
   if {[$master isSequential]} {
     switch -- $pin {
@@ -494,7 +498,7 @@ foreach pin [all_registers -data_pins] {
   set cell [get_cells -of_objects $pin]
   if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
     set kind sram
-  } elseif {$lib_pin eq "SI"} {
+  } elseif {$lib_pin eq "SI" || [string match scan_lockup_* [get_full_name $cell]]} {
     set kind scan
   } else {
     set kind register
@@ -760,6 +764,15 @@ foreach class $class_order {
     [expr {$modes eq "" ? "func" : $modes}] [llength $keys] $untimed [ps $hold] [ps $setup]]
 }
 lappend lines [format $format all [dict size $buffers] "" "" "" "" "" ""]
+lappend lines ""
+set latches 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match scan_lockup_* [$inst getName]]} {
+    incr latches
+  }
+}
+lappend lines "Lockup latches on scan hops: $latches. Hold buffers and lockup latches\
+  together: [expr {[dict size $buffers] + $latches}]."
 lappend lines ""
 
 lappend lines "Cells of the hold buffers by class."

@@ -101,6 +101,11 @@ reason = "the ring copies the status holding register only while the synchronize
 
 # ---------------------------------------------------------------- structure
 [[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "scan lockup latches, transparent while the clock is low, each on the launch branch of a shift hop whose capture branch arrives later, and each feeding one scan input only"
+
+[[allow]]
 what   = "unread_input"
 names  = ["s_base_tdata[120]", "s_base_tdata[121]", "s_base_tdata[122]", "s_base_tdata[123]",
           "s_base_tdata[124]", "s_base_tdata[125]", "s_base_tdata[126]", "s_base_tdata[127]"]

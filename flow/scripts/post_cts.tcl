@@ -107,12 +107,41 @@ hrd_skew_clock_leaves BUFx2_ASAP7_75t_L 25 10 4 {estimate_parasitics -placement}
 detailed_placement
 estimate_parasitics -placement
 
-# Setup and hold at both corners
-repair_timing_helper
+# Scan chains by clock branch
+# Placement stitched the chains before the tree existed, and in release 1.3
+# 9,019 of the 11,330 hold buffers sat on scan hops between gated branches.
+# Each chain is stitched again leaf by leaf once the leaves are final, and a
+# hop that would still need hold repair at FF takes a lockup latch.
+source $::env(HRD_FLOW_DIR)/scripts/scan_restitch.tcl
+hrd_restitch_scan_chains DLLx1_ASAP7_75t_L 0 $::env(HRD_CTS_HOLD_MARGIN) \
+  {estimate_parasitics -placement} $::env(REPORTS_DIR)/4_scan_chains.rpt
+detailed_placement
+estimate_parasitics -placement
+
+# Setup at both corners
+repair_timing_helper -setup
+detailed_placement
+estimate_parasitics -placement
+puts [format "post_cts: setup at SS %.1f ps" [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]]
+
+# Hold at both corners, with the kit's hold buffers
+# The platform's don't-use list (*xp*) hides HB1xp67 to HB4xp67, which give
+# more hold delay per cell and per area than a BUFx2. They are freed for
+# this repair alone, so no other repair sizes or buffers with them.
+set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
+                               HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+unset_dont_use $hold_cells
+set ::env(HOLD_SLACK_MARGIN) $::env(HRD_CTS_HOLD_MARGIN)
+repair_timing_helper -hold
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
+puts [format "post_cts: setup at SS %.1f ps" [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]]
 
 # Slack after repair
 estimate_parasitics -placement
 source $::env(HRD_FLOW_DIR)/scripts/corner_slack.tcl
 write_corner_slack $::env(REPORTS_DIR)/4_slack.rpt
+file delete $::env(REPORTS_DIR)/4_port_skew.rpt
+hrd_report_port_skew $::env(REPORTS_DIR)/4_port_skew.rpt
