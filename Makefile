@@ -53,13 +53,13 @@ CTS_INPUTS       := $(SETTINGS) $(TIMING) flow/cts.mk flow/scripts/pre_cts.tcl \
                     flow/scripts/corner_slack.tcl flow/scripts/balance_register_tree.tcl \
                     flow/scripts/split_clock_nets.tcl \
                     flow/scripts/balance_clock_leaves.tcl flow/scripts/port_registers.tcl \
-                    flow/scripts/post_cts.tcl
+                    flow/scripts/scan_restitch.tcl flow/scripts/post_cts.tcl
 GROUTE_INPUTS    := $(SETTINGS) $(TIMING) flow/route.mk flow/scripts/post_global_route.tcl \
                     flow/scripts/corner_slack.tcl
 ROUTE_INPUTS     := $(SETTINGS) flow/route.mk
 FINAL_INPUTS     := $(SETTINGS) $(TIMING) flow/final.mk flow/scripts/pre_final_report.tcl \
                     flow/scripts/final_corners.tcl flow/scripts/corner_slack.tcl
-ECO_INPUTS       := $(SETTINGS) $(TIMING) flow/final.mk flow/scripts/eco.tcl flow/scripts/eco_route.tcl \
+ECO_INPUTS       := $(SETTINGS) $(TIMING) flow/final.mk flow/scripts/eco_route.tcl \
                     flow/scripts/port_registers.tcl flow/scripts/corner_slack.tcl scripts/timing_session.tcl \
                     flow/scripts/pre_final_report.tcl flow/scripts/final_corners.tcl
 
@@ -79,7 +79,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts global-route route final eco ci-place check-floorplan region-density clean-flow
+.PHONY: synth floorplan place cts global-route route final ci-place check-floorplan region-density clean-flow
 
 synth:
 	$(call run_stage,synth,/dev/null,$(SYNTH_INPUTS),$(BUILD_DIR)/1_synth.odb, \
@@ -126,11 +126,10 @@ final: route
 
 # Sign-off, the check scripts, the views and the picture read the database
 # after the ECO stage, by default the threshold-voltage ECO (7_vt), which
-# keeps every wire. FINAL_STEM=7_eco takes the two rerouting ECO rounds
-# instead, and FINAL_STEM=6_final the routed database as it left the flow,
-# with no ECO stage run.
+# keeps every wire. FINAL_STEM=6_final takes the routed database as it left
+# the flow, with no ECO stage run.
 FINAL_STEM  ?= 7_vt
-FINAL_STAGE := $(if $(filter 7_eco,$(FINAL_STEM)),eco,$(if $(filter 7_vt,$(FINAL_STEM)),eco-vt,final))
+FINAL_STAGE := $(if $(filter 7_vt,$(FINAL_STEM)),eco-vt,final)
 
 # Layout picture for the documents: macros, cells coloured by unit, clock
 # tree and pins of one database. A missing database fails the target.
@@ -203,46 +202,19 @@ views: $(if $(filter $(BUILD_DIR)/$(FINAL_STEM),$(VIEWS_FROM)),$(FINAL_STAGE))
 release-views:
 	cp $(addprefix $(VIEWS_DIR)/,$(notdir $(RELEASED))) views/
 
-# The ECO repairs the routed database in two rounds, each in a flow variant
-# of its own, whose final report and GDS then run as in the base flow. The
-# first round starts from the flow's database, the second from the first's,
-# and each routes the whole block again. Each detailed route has a session
-# of its own, without the timer, since it needs as much memory as the
-# flow's own.
+# Each ECO stage runs in a flow variant of its own, whose final report and
+# GDS then run as in the base flow.
 ECO_RESULTS = $(WORK_DIR)/results/asap7/trembler_hrd/$(1)
-
-# Arguments: round, flow variant, database in, stem out
-define eco_round
-	$(ORFS) FLOW_VARIANT=$(2) HRD_ECO_ROUND=$(1) HRD_ECO_ODB=$(3) \
-	  RUN_SCRIPT=$(HRD_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_1_eco run && \
-	$(ORFS) FLOW_VARIANT=$(2) HRD_ECO_ROUND=$(1) \
-	  RUN_SCRIPT=$(HRD_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=7_2_eco_route run && \
-	cp $(call ECO_RESULTS,$(2))/6_1_fill.sdc $(call ECO_RESULTS,$(2))/6_final.sdc && \
-	$(ORFS) FLOW_VARIANT=$(2) do-6_report && \
-	$(ORFS) FLOW_VARIANT=$(2) do-gds && \
-	for view in odb gds v sdc spef def; do \
-	  cp $(call ECO_RESULTS,$(2))/6_final.$$view $(4).$$view || exit 1; \
-	done
-endef
-
-.PHONY: eco1
-eco1: final
-	$(call run_stage,eco1,$(BUILD_DIR)/final.sha256,$(ECO_INPUTS),$(BUILD_DIR)/7_eco1.gds, \
-	  $(call eco_round,1,eco1,$(BUILD_DIR)/6_final.odb,$(BUILD_DIR)/7_eco1))
-
-eco: eco1
-	$(call run_stage,eco,$(BUILD_DIR)/eco1.sha256,$(ECO_INPUTS) flow/scripts/balance_clock_leaves.tcl,$(BUILD_DIR)/7_eco.gds, \
-	  $(call eco_round,2,eco2,$(BUILD_DIR)/7_eco1.odb,$(BUILD_DIR)/7_eco))
 
 # Far registers of slow clock leaf nets on a clock buffer of their own
 # (eco_clock.tcl). A session at TT lists the register clock pins slower than
 # CLOCK_SLEW_SELECT ps (sign-off limit 60 ps at TT); those of one leaf net
 # within CLOCK_GROUP_SPAN um of each other get a CLOCK_BUFFER at their
 # centre, driven by the leaf net. Only the new buffers are placed. With
-# CLOCK_ROUTE=all the block is routed again from its global routes, with
-# touched only the leaf nets and the new nets (run 029: the kept wires then
-# left 3,515 violations after one iteration and 3,469 well into the second,
-# so all is the default). Its final report and GDS run as in the base flow,
+# CLOCK_ROUTE=touched, the default, only the leaf nets and the new nets are
+# routed and every other wire is kept (eco_route.tcl); with all the block is
+# routed again from its global routes (2 h in run 029). Its final report and
+# GDS run as in the base flow,
 # in the flow variant ecoclk, and the result is 6_clk. With CLOCK_ECO=1, the
 # default since run 029 (worst clock slew at TT 78.9 ps before, 43.3 ps
 # after, by the stage's own session), the threshold-voltage ECO starts from
@@ -252,7 +224,7 @@ eco: eco1
 CLOCK_SLEW_SELECT ?= 45
 CLOCK_GROUP_SPAN  ?= 15
 CLOCK_BUFFER      ?= BUFx4f_ASAP7_75t_L
-CLOCK_ROUTE       ?= all
+CLOCK_ROUTE       ?= touched
 CLOCK_ECO         ?= 1
 ECO_BASE          := $(if $(filter 1,$(CLOCK_ECO)),6_clk,6_final)
 ECO_BASE_STAGE    := $(if $(filter 1,$(CLOCK_ECO)),eco-clock,final)
@@ -286,9 +258,7 @@ eco-clock: final
 # In run 017 the choosing session's extraction rewrote the wires, and its
 # database failed routing and DRC; the swaps are now applied to the routed
 # database in a session of their own (eco_vt_apply.tcl), and so applied
-# they passed routing, drc, equiv and electrical in run 018. This is the
-# ECO stage that make signoff runs: the rerouting rounds (make eco) route
-# every net again from its guides (run 014) and lost setup in run 012.
+# they passed routing, drc, equiv and electrical in run 018.
 VT_SETUP_MARGIN ?= 5
 VT_SETUP_ROOM   ?= 30
 VT_HOLD_MARGIN  ?= 3
@@ -397,7 +367,7 @@ CHECK_OPENROAD := openroad -no_splash -no_init -threads $(CHECK_THREADS) -exit
 CHECKS := check-four-state check-scan-shift check-vt-share check-utilization \
           check-clock-tree check-stall-reach check-models
 
-.PHONY: check-scripts $(CHECKS) test-hold-classes
+.PHONY: check-scripts $(CHECKS) test-hold-classes test-reroute
 
 check-scripts: $(CHECKS)
 
@@ -426,6 +396,19 @@ check-clock-tree:
 	  HRD_OUT=$(CHECK_DIR)/hold_classes FLOW_HOME=$(FLOW_HOME) $(CHECK_OPENROAD) scripts/hold_classes.tcl
 	HRD_ODB=$(FINAL_ODB) HRD_SDC=$(CHECK_SDC) HRD_CORNER=SS \
 	  HRD_OUT=$(CHECK_DIR)/hold_classes_ss FLOW_HOME=$(FLOW_HOME) $(CHECK_OPENROAD) scripts/hold_classes.tcl
+
+# The routed database routed again by the ECO stages' incremental route with
+# nothing changed, which must leave no violation (about 45 min on six
+# threads). REROUTE_KEEP_RULES=1 keeps the clock tree's non-default rules
+# and shows the failure that the route avoids.
+REROUTE_ODB        ?= $(BUILD_DIR)/6_final.odb
+REROUTE_THREADS    ?= 6
+REROUTE_KEEP_RULES ?= 0
+
+test-reroute:
+	HRD_ODB=$(REROUTE_ODB) HRD_OUT=$(BUILD_DIR)/tests/reroute HRD_ITERATIONS=0 \
+	  HRD_KEEP_RULES=$(REROUTE_KEEP_RULES) FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_splash -no_init -threads $(REROUTE_THREADS) -exit tests/reroute_unchanged.tcl
 
 # The class table against a missing database and a cut hold buffer
 test-hold-classes:

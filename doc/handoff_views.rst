@@ -14,9 +14,8 @@ writes them into ``build/trembler_hrd/views/`` from the final database
 that ``FINAL_STEM`` names. By default that is the database after the
 threshold-voltage ECO stage (``7_vt``), which swaps cells for their twins
 of another threshold voltage and keeps every wire, and ``make views``
-makes that stage first. ``FINAL_STEM=7_eco`` takes the two rerouting ECO
-rounds instead, and ``FINAL_STEM=6_final`` the routed database as it left
-the flow. ``VIEWS_FROM`` names another database stem, and no stage is then
+makes that stage first. ``FINAL_STEM=6_final`` takes the routed database
+as it left the flow. ``VIEWS_FROM`` names another database stem, and no stage is then
 run. Every openroad process of the target runs on four threads, and each
 Liberty model is written by a process with its corner alone loaded. The
 abstract and the two models are also committed under ``views/``, copied

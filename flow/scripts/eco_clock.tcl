@@ -15,11 +15,9 @@
 # leaf net: the leaf wire then ends at one buffer input instead of several
 # clock pins, and the registers take their edge from a few um of wire.
 # Every other cell keeps its place. The leaf nets and the new nets lose
-# their wires and take new global routes; with HRD_CLOCK_ROUTE = all every
-# other wire goes too and the block is routed again from its global routes,
-# with touched only the other wires are kept. Where the router stops on
-# DRT-1231 (a pin without access point) at a net that was not touched, that
-# net loses its wire too and the route runs again.
+# their wires and take new global routes, and eco_route.tcl routes them
+# with every other wire kept (HRD_CLOCK_ROUTE = touched), or the whole
+# block again from its global routes (all).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 log_cmd read_db $::env(HRD_ECO_ODB)
@@ -205,31 +203,14 @@ log_cmd check_placement -verbose
 # Routing
 # ----------------------------------------------------------------------------
 
-proc destroy_wires {names} {
-  global block
-  set destroyed 0
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-  }
-  return $destroyed
-}
-
-puts "eco_clock: [destroy_wires $touched] of [llength $touched] touched nets lose their wires"
+source $::env(HRD_FLOW_DIR)/scripts/eco_route.tcl
+puts "eco_clock: [hrd_destroy_wires $block $touched] of [llength $touched] touched nets lose their wires"
 log_cmd global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/7_clock_congestion.rpt
 
-# With the other wires kept (run 029, first attempt), the router's first
-# iteration found 3,515 violations, 1,721 of them metal spacing on M1 and
-# 1,732 on M2, away from the touched nets, and its second still had 3,469
-# at 80%, when it was stopped: the
-# kept wires do not route as the flow's session left them (run 027's kept
-# route showed the same 1,721 on M1). With HRD_CLOCK_ROUTE = all every
-# other wire goes too and the block is routed again from its global routes,
-# as the ECO rounds do (runs 011 and 012 routed so without a violation).
+# With HRD_CLOCK_ROUTE = all every other wire goes too, and the block is
+# routed again from its global routes (2 h in run 029). With touched, the
+# default, only the touched nets are routed and every other wire is kept.
 if {$::env(HRD_CLOCK_ROUTE) eq "all"} {
   set others {}
   foreach net [$block getNets] {
@@ -237,68 +218,11 @@ if {$::env(HRD_CLOCK_ROUTE) eq "all"} {
       lappend others [$net getName]
     }
   }
-  puts "eco_clock: [destroy_wires $others] other nets lose their wires"
+  puts "eco_clock: [hrd_destroy_wires $block $others] other nets lose their wires"
 } elseif {$::env(HRD_CLOCK_ROUTE) ne "touched"} {
   error "eco_clock: HRD_CLOCK_ROUTE is '$::env(HRD_CLOCK_ROUTE)', not all or touched"
 }
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/7_clock_route_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/7_clock_maze.log -verbose 1]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-
-# The router's error carries only its code; the pin stands in the log, which
-# the flow writes through tee as the session runs.
-proc read_log_tail {} {
-  foreach variable {LOG_DIR RUN_LOG_NAME_STEM} {
-    if {![info exists ::env($variable)]} {
-      error "eco_clock: $variable is not set, the router's log cannot be read"
-    }
-  }
-  set path [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
-  set log [open $path r]
-  set text [read $log]
-  close $log
-  return [string range $text [expr {max(0, [string length $text] - 200000)}] end]
-}
-
-set attempt 1
-while {[catch {detailed_route {*}$route_args} message]} {
-  puts "eco_clock: detailed_route stopped: $message"
-  if {$attempt >= 4 || ![regexp {DRT-1231} $message]} {
-    error $message
-  }
-  set blocked {}
-  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} [read_log_tail]] {
-    set iterm [$block findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend blocked [[$iterm getNet] getName]
-    }
-  }
-  if {![llength $blocked]} {
-    error "eco_clock: DRT-1231 without a pin that can be read: $message"
-  }
-  puts "eco_clock: [destroy_wires $blocked] more nets lose their wires: $blocked"
-  incr attempt
-}
-
-for {set round 1} {$round <= 3} {incr round} {
-  if {![check_antennas -report_file $::env(REPORTS_DIR)/7_clock_antennas.log]} {
-    break
-  }
-  repair_antennas
-  detailed_route {*}$route_args
-}
-
-if {![design_is_routed]} {
-  error "eco_clock: the route left unrouted nets"
-}
-foreach name $touched {
-  if {[[$block findNet $name] getWire] eq "NULL"} {
-    error "eco_clock: $name has no wire after the route"
-  }
-}
+hrd_eco_route $touched 7_clock_route
 
 # ----------------------------------------------------------------------------
 # Fill and results

@@ -1,86 +1,111 @@
 # ============================================================================
-# eco_route.tcl : detailed route and fill of the ECO
+# eco_route.tcl : incremental detailed route of an ECO
 # ============================================================================
 
-source $::env(SCRIPTS_DIR)/load.tcl
-log_cmd read_db $::env(RESULTS_DIR)/7_eco_groute.odb
-set block [ord::get_db_block]
+# ----------------------------------------------------------------------------
+# Wires
+# ----------------------------------------------------------------------------
 
-# Every net keeps the guides of the flow's global route, and the touched
-# nets have new ones. Wires kept across an ECO's placement changes did not
-# route: untouched signal wires took the router's first pass to 1.1 to 1.2
-# million violations (runs 008 and 012), and untouched clock wires ended it
-# in DRT-0206 with clock pins left unconnected (run 012). Every wire is
-# therefore removed and the whole block routed again from its guides.
-proc destroy_wires {names} {
-  global block
-  set count 0
+proc hrd_destroy_wires {block names} {
+  set destroyed 0
   foreach name $names {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
-      incr count
+      incr destroyed
     }
   }
-  return $count
+  return $destroyed
 }
 
-set routed {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    lappend routed [$net getName]
-  }
-}
-puts "[destroy_wires $routed] nets lose their wires before the route"
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/7_eco_route_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/7_eco_maze.log -verbose 1]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-
-# The router can stop on DRT-1231 at a pin of a net that was not touched,
-# whose old wire blocks the access. Those nets lose their wires too, and the
-# route runs again.
-set attempt 1
-while {[catch {detailed_route {*}$route_args} message]} {
-  puts "detailed_route stopped: $message"
-  if {$attempt >= 3 || ![regexp {DRT-1231} $message]} {
-    error $message
-  }
-  set blocked {}
-  foreach {match pin} [regexp -all -inline {(\S+/\S+)} $message] {
-    set iterm [$block findITerm [string trim $pin {'"}]]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend blocked [[$iterm getNet] getName]
+# The router's error carries only its code, and the pin stands in the log,
+# which the flow writes through tee as the session runs.
+proc hrd_route_log_tail {} {
+  foreach variable {LOG_DIR RUN_LOG_NAME_STEM} {
+    if {![info exists ::env($variable)]} {
+      error "eco_route: $variable is not set, the router's log cannot be read"
     }
   }
-  if {![llength $blocked]} {
-    error $message
-  }
-  puts "[destroy_wires $blocked] more nets lose their wires: $blocked"
-  incr attempt
-}
-
-# Antennas on the new wires
-for {set round 1} {$round <= 3} {incr round} {
-  if {![check_antennas -report_file $::env(REPORTS_DIR)/7_eco_antennas.log]} {
-    break
-  }
-  repair_antennas
-  detailed_route {*}$route_args
-}
-
-if {![design_is_routed]} {
-  error "the ECO left unrouted nets"
+  set log [open [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log] r]
+  set text [read $log]
+  close $log
+  return [string range $text [expr {max(0, [string length $text] - 200000)}] end]
 }
 
 # ----------------------------------------------------------------------------
-# Fill and results
+# Route
 # ----------------------------------------------------------------------------
 
-log_cmd filler_placement $::env(FILL_CELLS)
-global_connect
-log_cmd check_placement -verbose
+# Routes the nets in touched, which have lost their wires and hold new
+# global routes, and keeps every other wire. Arguments: the touched nets,
+# the file name stem of the router's reports, and 1 to keep the clock
+# tree's non-default rules (for the test that shows why they go).
+#
+# The tree builder gives the clock nets non-default rules of double
+# spacing. Read back from a routed database, the router holds the clock
+# wires' pin vias to that spacing against the supply rails and the cells'
+# pins, which the route that made them had not done: run 026's routed
+# database, routed again with nothing changed, gave 1,721 metal-spacing
+# violations on M1 and 1,731 on M2 in the first iteration, all on clock
+# nets, and none with the rules taken off. The rules are therefore taken
+# off before the route. The kept clock wires keep their width and spacing.
+proc hrd_eco_route {touched stem {keep_rules 0}} {
+  set block [ord::get_db_block]
+  if {!$keep_rules} {
+    set cleared 0
+    foreach net [$block getNets] {
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr cleared
+      }
+    }
+    puts "eco_route: $cleared nets lose their non-default rule"
+  }
+  puts "eco_route: [hrd_destroy_wires $block $touched] of [llength $touched] touched nets lose their wires"
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  set route_args [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/${stem}_maze.log -verbose 1]
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+
+  # A pin without an access point (DRT-1231) on a net that was not touched
+  # means its old wire blocks the access: that net loses its wire too.
+  set attempt 1
+  while {[catch {detailed_route {*}$route_args} message]} {
+    puts "eco_route: detailed_route stopped: $message"
+    if {$attempt >= 4 || ![regexp {DRT-1231} $message]} {
+      error $message
+    }
+    set blocked {}
+    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} [hrd_route_log_tail]] {
+      set iterm [$block findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend blocked [[$iterm getNet] getName]
+      }
+    }
+    if {![llength $blocked]} {
+      error "eco_route: DRT-1231 without a pin that can be read: $message"
+    }
+    puts "eco_route: [hrd_destroy_wires $block $blocked] more nets lose their wires: $blocked"
+    incr attempt
+  }
+
+  for {set round 1} {$round <= 3} {incr round} {
+    if {![check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log]} {
+      break
+    }
+    repair_antennas
+    detailed_route {*}$route_args
+  }
+
+  if {![design_is_routed]} {
+    error "eco_route: the route left unrouted nets"
+  }
+  foreach name $touched {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
+      error "eco_route: $name has no wire after the route"
+    }
+  }
+}
