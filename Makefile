@@ -406,7 +406,7 @@ REROUTE_THREADS    ?= 6
 REROUTE_KEEP_RULES ?= 0
 
 test-reroute:
-	HRD_ODB=$(REROUTE_ODB) HRD_OUT=$(BUILD_DIR)/tests/reroute HRD_ITERATIONS=0 \
+	HRD_ODB=$(REROUTE_ODB) HRD_OUT=$(BUILD_DIR)/tests/reroute HRD_ITERATIONS=1 \
 	  HRD_KEEP_RULES=$(REROUTE_KEEP_RULES) FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_splash -no_init -threads $(REROUTE_THREADS) -exit tests/reroute_unchanged.tcl
 

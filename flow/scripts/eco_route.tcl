@@ -41,14 +41,13 @@ proc hrd_route_log_tail {} {
 # the file name stem of the router's reports, and 1 to keep the clock
 # tree's non-default rules (for the test that shows why they go).
 #
-# The tree builder gives the clock nets non-default rules of double
-# spacing. Read back from a routed database, the router holds the clock
-# wires' pin vias to that spacing against the supply rails and the cells'
-# pins, which the route that made them had not done: run 026's routed
-# database, routed again with nothing changed, gave 1,721 metal-spacing
-# violations on M1 and 1,731 on M2 in the first iteration, all on clock
-# nets, and none with the rules taken off. The rules are therefore taken
-# off before the route. The kept clock wires keep their width and spacing.
+# The tree builder gives the clock nets non-default rules of wider
+# spacing. Run 026's routed database, routed again with nothing changed,
+# gave 1,721 metal-spacing violations on M1 and 1,731 on M2 in the first
+# iteration, each between a clock wire and a supply rail or a cell's pin,
+# and the second iteration repaired none. With the rules taken off it gave
+# none, so they are taken off before the route. The kept clock wires keep
+# their width and spacing.
 proc hrd_eco_route {touched stem {keep_rules 0}} {
   set block [ord::get_db_block]
   if {!$keep_rules} {

@@ -34,6 +34,33 @@ global routes.
 
 **The block is signed off:** the sign-off command ends in `SIGNOFF PASS trembler_hrd: 29 passed; not applicable: frozen, antenna, levels, faults, record` on run 029's `7_vt`, with nothing pending, and the project's own scripts pass. The views were released from run 029's build (`make release-views`) before its sign-off command ran, so `rebuilt` compares the committed views with the ones built in the same run. `signoff run --release` on the same build then gave `SIGNOFF PASS trembler_hrd: 30 passed; not applicable: frozen, antenna, levels, faults`, with `record` comparing the figures just written.
 
+## Work after release 1.3
+
+The flow at the head of `main` has changed since release 1.3 and has not
+yet been run past global routing, so no routed or signed-off figure comes
+from it, and its views and `runs/signoff.csv` are still release 1.3's.
+Release 1.3 builds from its own commit, `17a69f7`. The changes, measured
+in run 030 (`runs/030-hold-by-class.rst`) on run 026's placement:
+
+* After the clock tree, every scan chain is stitched again leaf by leaf,
+  with a lockup latch (`scan_lockup_*`, an allowed latch) on each hop
+  between branches that would still need hold repair at FF.
+* Hold repair after the tree uses the kit's hold cells `HB1xp67` to
+  `HB4xp67`, freed for it alone, at a 16 ps margin taken from the measured
+  loss between the clock tree stage and routing.
+* The ECO stages route only the nets they touched
+  (`flow/scripts/eco_route.tcl`), with the clock tree's non-default rules
+  taken off, and the clock stage uses that route by default.
+
+| Figure after global routing | Run 026 | Run 030 | Goal |
+|---|---|---|---|
+| Hold buffers and lockup latches | 11,330 | 2,547 and 1,122 (3,669) | 4,500 or fewer |
+| Cells (fill, taps and end caps aside) | 102,494 | 94,741 | 96,000 or fewer |
+| Setup at SS (estimate) | -59.9 ps | -49.1 ps | no worse than release 1.3 once signed off |
+| `core_clk` skew at SS (estimate) | 148.8 ps | 135.4 ps | 100 ps or less, not met |
+| Port skew `core_clk` at SS, after the tree | 29.9 ps | 29.0 ps | 50 ps |
+| Clock tree and global route stages | 41 and 46 min (twelve threads) | 30 and 26 min (eight threads) | `make signoff` within 6 h |
+
 ## Targets and results
 
 Every figure is run 029's, from the sign-off command on `7_vt` or from
@@ -97,15 +124,23 @@ Open:
   final netlist, throughput, stalls) are run 026's; the final netlist of
   run 029 differs from it by four clock buffers, a full route and other
   threshold-voltage swaps, and the latency run was not repeated on it.
-* `make eco` still runs the two rerouting rounds (`eco1`, then `eco`), each
-  a full reroute of about 2 h 15 min whose setup repair did not survive its
-  reroute (runs 011, 012); `make signoff` takes `make eco-clock` and
-  `make eco-vt`, which swaps threshold voltages with every wire kept and
-  neither buffers nor moves.
-* The clock stage with the other wires kept (`CLOCK_ROUTE=touched`) does
-  not route: the router found 1,721 metal-spacing violations on M1 and
-  1,732 on M2 away from the touched nets (run 029, first attempt), for a
-  cause not found. The stage therefore routes the whole block again.
+* Release 1.4 is not built. The flow at the head of `main` has not been
+  run from an empty build folder, nor past global routing, so whether
+  `make signoff` fits in 6 h, and the routed hold, setup, clock slew and
+  power with the new chains, are not known.
+* `core_clk` skew at SS stays over the 100 ps goal (135.4 ps estimated
+  after global routing in run 030, 152.9 ps signed off in release 1.3).
+  Its latest tenth is the useful skew that setup at SS needs: limiting it
+  to two steps left setup at SS at -38.6 ps after the clock tree stage,
+  against -14.7 ps (run 030, first trial). A balance on global-route
+  parasitics was not tried.
+* Setup at SS after the clock tree stage is 12 ps worse with the new
+  chains (-27.6 ps against -15.2 ps), though 10.8 ps better after global
+  routing; whether the routed block and the threshold-voltage ECO recover
+  release 1.3's +3.8 ps is not known.
+* The clock stage's incremental route (`CLOCK_ROUTE=touched`) has been
+  shown on an unchanged routed database only (`make test-reroute`), not
+  yet on the clock stage's own buffers.
 * The flow's clock tree and global route stages read the SDC before any
   parasitics, so the register that their port budgets count from is
   chosen on pin loads; in run 023 that choice differed from the sign-off
@@ -144,11 +179,10 @@ runs, the mutants and the coverage. `make four-state` runs the four-state
 reset simulation, `make place` runs the flow to detailed placement in
 `build/trembler_hrd`, `make ci-place` stops after global placement with the
 flow's own checks, and `make early` adds the early sign-off run. `make cts`,
-`make route` and `make final` continue to GDS, `make eco` repairs the
-routed database in two rounds (`make eco1` runs the first alone), `make
+`make route` and `make final` continue to GDS, `make
 eco-clock` gives the registers at the far end of slow clock leaf nets a
-clock buffer of their own and routes the block again (on by default,
-`CLOCK_ECO=1`; run 029), `make eco-vt` swaps cells for their twins of
+clock buffer of their own and routes those nets with every other wire kept
+(on by default, `CLOCK_ECO=1`; run 029), `make eco-vt` swaps cells for their twins of
 another threshold voltage on the clock stage's database, on data paths,
 clock branches and the drivers of slow nets, with every wire kept (runs
 017, 018 and 024 to 029), `make views` writes the hand-off views, `make
@@ -169,7 +203,12 @@ netlists, SPEF and one SDC a mode) from the database after the ECO, and
 `make check-models` times the models against the flat block. `make picture`
 draws the layout of the final database, `7_vt.odb` (another database with
 `ODB=`), and
-`make cases` regenerates the bench cases from the model.
+`make cases` regenerates the bench cases from the model. `make
+check-clock-tree` also writes the hold buffers and lockup latches by class
+(`scripts/hold_classes.tcl`), and `make test-hold-classes` shows that table
+failing on a bad database. `make test-reroute` routes the routed database
+again with nothing changed and expects no violation (about 20 min on ten
+threads).
 
 ## Contents
 
