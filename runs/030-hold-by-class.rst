@@ -15,9 +15,9 @@ fixes that the class table points to on the clock tree and global route
 stages, and finds why a routed database does not route again with its
 wires kept. It starts from run 026's placed database (``3_place``, kept by
 input hash in a build folder of its own, RTL ``754e30d``) and ran ``make
-cts`` and ``make global-route`` on eight threads, at the commit that this
-record lands with. It is not a release run: no detailed route, ECO or
-sign-off command ran on it.
+cts`` and ``make global-route`` on eight threads and ``make route`` on
+twelve, with the flow of commit ``66bf731``. It is not a release run: no
+ECO or sign-off command ran on it.
 
 2 Hold buffers by class
 =======================
@@ -129,6 +129,9 @@ hold at FF (estimate)                 -9.8 ps      +13.4 ps
 port skew ``core_clk`` at SS          29.9 ps      29.0 ps
 ====================================  ===========  ===========
 
+``scan_shift_sim`` passed on every chain of the stage's database after
+global routing (8 chains, 10,649 cells, 1,434 cycles, no mismatch).
+
 The port skew is the project's own measure of the sign-off figure
 (``hrd_report_port_skew``), which read 36.6 ps on release 1.3's ``7_vt``
 as the sign-off command did.
@@ -163,7 +166,17 @@ deviation of 5.1 ps, so a balance
 after global routing would see the branches better than the clock tree
 stage does. That was not tried.
 
-6 Kept-wire route
+6 Detailed route
+================
+
+``make route`` on twelve threads then took 1 h 39 min 30 s (run 026:
+1 h 47 min) and ended with no violation and no antenna fault, with
+615,323 um of wire. The router's iterations left 29,680, 3,821, 2,627, 60,
+7, 7 and 0 violations (run 026: 32,221, 4,798, 3,575, 135, 4, 2, 1, 1 and
+0), at a peak of 36.6 GB. The HB cells and the lockup latches raised no
+pin access warning at global or detailed routing.
+
+7 Kept-wire route
 =================
 
 Runs 027 and 029 found 1,721 metal-spacing violations on M1 and 1,732 on
@@ -197,11 +210,14 @@ routed database with nothing changed and fails on any violation;
 ``REROUTE_KEEP_RULES=1`` keeps the rules, as the run by hand above did.
 The test itself, started on ten threads, stalled at 60% of the router's
 first iteration for 25 minutes with no violation found and was stopped;
-section 7 says what ran after. The two rerouting ECO rounds (``make eco``)
+section 8 says what ran after. The two rerouting ECO rounds (``make eco``)
 are removed.
 
-7 Not run
+8 Not run
 =========
 
-No detailed route, clock stage, threshold-voltage ECO or sign-off command
-ran on this run's database, so none of its figures is a routed one.
+No clock stage, threshold-voltage ECO, extraction or sign-off command ran
+on this run's routed database, so none of its timing, clock slew or
+power figures is a routed one. ``make test-reroute`` did not complete
+through the test script, in either mode: the route that it runs was run
+by hand with the rules kept (3,456 violations) and taken off (none).

@@ -36,9 +36,11 @@ global routes.
 
 ## Work after release 1.3
 
-The flow at the head of `main` has changed since release 1.3 and has not
-yet been run past global routing, so no routed or signed-off figure comes
-from it, and its views and `runs/signoff.csv` are still release 1.3's.
+The flow at the head of `main` has changed since release 1.3. It has run
+once through detailed routing (run 030, no router violation) but not
+through the ECO stages, extraction or the sign-off command, so no routed
+timing or signed-off figure comes from it, and its views and
+`runs/signoff.csv` are still release 1.3's.
 Release 1.3 builds from its own commit, `17a69f7`. The changes, measured
 in run 030 (`runs/030-hold-by-class.rst`) on run 026's placement:
 
@@ -60,6 +62,7 @@ in run 030 (`runs/030-hold-by-class.rst`) on run 026's placement:
 | `core_clk` skew at SS (estimate) | 148.8 ps | 135.4 ps | 100 ps or less, not met |
 | Port skew `core_clk` at SS, after the tree | 29.9 ps | 29.0 ps | 50 ps |
 | Clock tree and global route stages | 41 and 46 min (twelve threads) | 30 and 26 min (eight threads) | `make signoff` within 6 h |
+| Detailed route, twelve threads | 1 h 47 min, 0 violations | 1 h 40 min, 0 violations, 615,323 um | - |
 
 ## Targets and results
 
@@ -125,7 +128,7 @@ Open:
   run 029 differs from it by four clock buffers, a full route and other
   threshold-voltage swaps, and the latency run was not repeated on it.
 * Release 1.4 is not built. The flow at the head of `main` has not been
-  run from an empty build folder, nor past global routing, so whether
+  run from an empty build folder, nor past detailed routing, so whether
   `make signoff` fits in 6 h, and the routed hold, setup, clock slew and
   power with the new chains, are not known.
 * `core_clk` skew at SS stays over the 100 ps goal (135.4 ps estimated
@@ -139,8 +142,9 @@ Open:
   routing; whether the routed block and the threshold-voltage ECO recover
   release 1.3's +3.8 ps is not known.
 * The clock stage's incremental route (`CLOCK_ROUTE=touched`) has been
-  shown on an unchanged routed database only (`make test-reroute`), not
-  yet on the clock stage's own buffers.
+  shown only by hand on an unchanged routed database (run 030), not yet
+  on the clock stage's own buffers, and `make test-reroute` has not yet
+  completed: on ten threads it stalled for 25 minutes and was stopped.
 * The flow's clock tree and global route stages read the SDC before any
   parasitics, so the register that their port budgets count from is
   chosen on pin loads; in run 023 that choice differed from the sign-off
@@ -207,8 +211,8 @@ draws the layout of the final database, `7_vt.odb` (another database with
 check-clock-tree` also writes the hold buffers and lockup latches by class
 (`scripts/hold_classes.tcl`), and `make test-hold-classes` shows that table
 failing on a bad database. `make test-reroute` routes the routed database
-again with nothing changed and expects no violation (about 20 min on ten
-threads).
+again with nothing changed and expects no violation (about 20 min on six
+threads for the same route by hand).
 
 ## Contents
 
