@@ -176,6 +176,23 @@ stage does. That was not tried.
 0), at a peak of 36.6 GB. The HB cells and the lockup latches raised no
 pin access warning at global or detailed routing.
 
+``make final`` then gave the flow's extracted report (``6_slack.rpt``,
+mode ``flow``, each corner's SPEF read for it), before any ECO:
+
+====================  ==========  ==========
+Figure, ``6_final``   Run 026     Run 030
+====================  ==========  ==========
+setup at SS           -41.3 ps    -38.5 ps
+TNS at SS             -1.04 ns    -0.97 ns
+hold at SS            -1.6 ps     +13.8 ps
+setup at FF           +149.1 ps   +106.1 ps
+hold at FF            -6.2 ps     +4.1 ps
+====================  ==========  ==========
+
+Run 026's database reached +3.8 ps of setup at SS and +3.0 ps of hold at
+FF at sign-off after the clock stage and the threshold-voltage ECO (run
+029). Neither ran here.
+
 7 Kept-wire route
 =================
 
@@ -216,8 +233,8 @@ are removed.
 8 Not run
 =========
 
-No clock stage, threshold-voltage ECO, extraction or sign-off command ran
-on this run's routed database, so none of its timing, clock slew or
-power figures is a routed one. ``make test-reroute`` did not complete
+No clock stage, threshold-voltage ECO or sign-off command ran on this
+run's routed database. Its only routed timing is the flow's final report
+above; its clock slew at TT and its power were not measured. ``make test-reroute`` did not complete
 through the test script, in either mode: the route that it runs was run
 by hand with the rules kept (3,456 violations) and taken off (none).

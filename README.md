@@ -54,15 +54,16 @@ in run 030 (`runs/030-hold-by-class.rst`) on run 026's placement:
   (`flow/scripts/eco_route.tcl`), with the clock tree's non-default rules
   taken off, and the clock stage uses that route by default.
 
-| Figure after global routing | Run 026 | Run 030 | Goal |
+| Figure | Run 026 | Run 030 | Goal |
 |---|---|---|---|
-| Hold buffers and lockup latches | 11,330 | 2,547 and 1,122 (3,669) | 4,500 or fewer |
-| Cells (fill, taps and end caps aside) | 102,494 | 94,741 | 96,000 or fewer |
-| Setup at SS (estimate) | -59.9 ps | -49.1 ps | no worse than release 1.3 once signed off |
-| `core_clk` skew at SS (estimate) | 148.8 ps | 135.4 ps | 100 ps or less, not met |
+| Hold buffers and lockup latches, after global routing | 11,330 | 2,547 and 1,122 (3,669) | 4,500 or fewer |
+| Cells (fill, taps and end caps aside), after global routing | 102,494 | 94,741 | 96,000 or fewer |
+| Setup at SS, global route estimate | -59.9 ps | -49.1 ps | no worse than release 1.3 once signed off |
+| `core_clk` skew at SS, global route estimate | 148.8 ps | 135.4 ps | 100 ps or less, not met |
 | Port skew `core_clk` at SS, after the tree | 29.9 ps | 29.0 ps | 50 ps |
 | Clock tree and global route stages | 41 and 46 min (twelve threads) | 30 and 26 min (eight threads) | `make signoff` within 6 h |
 | Detailed route, twelve threads | 1 h 47 min, 0 violations | 1 h 40 min, 0 violations, 615,323 um | - |
+| Routed, before any ECO (flow's report): setup at SS, hold at FF | -41.3 ps, -6.2 ps | -38.5 ps, +4.1 ps | release 1.3 at sign-off: +3.8 ps, +3.0 ps |
 
 ## Targets and results
 
