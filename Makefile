@@ -213,7 +213,11 @@ ECO_RESULTS = $(WORK_DIR)/results/asap7/trembler_hrd/$(1)
 # centre, driven by the leaf net. Only the new buffers are placed. With
 # CLOCK_ROUTE=touched, the default, only the leaf nets and the new nets are
 # routed and every other wire is kept (eco_route.tcl); with all the block is
-# routed again from its global routes (2 h in run 029). Its final report and
+# routed again from its global routes (2 h in run 029). The same session
+# gives each long wire (over 35 ps at SS) of a setup path below 5 ps a
+# repeater at its middle, chosen on the routed block's extraction
+# (6_final.spef) with the SDC read after it (settings HRD_SETUP_WIRE_* in
+# the environment, defaults in eco_clock.tcl). Its final report and
 # GDS run as in the base flow,
 # in the flow variant ecoclk, and the result is 6_clk. With CLOCK_ECO=1, the
 # default since run 029 (worst clock slew at TT 78.9 ps before, 43.3 ps

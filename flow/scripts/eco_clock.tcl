@@ -14,12 +14,16 @@
 # each group gets a clock buffer at its registers' centre, driven by the
 # leaf net: the leaf wire then ends at one buffer input instead of several
 # clock pins, and the registers take their edge from a few um of wire.
-# Every other cell keeps its place. The leaf nets and the new nets lose
-# their wires and take new global routes, and eco_route.tcl routes them
-# with every other wire kept (HRD_CLOCK_ROUTE = touched), or the whole
-# block again from its global routes (all).
+# Every other cell keeps its place. The same session gives long wires of
+# failing setup paths a repeater at their middle, chosen on the routed
+# block before any cell changes. The leaf nets, the
+# wires cut and the new nets lose their wires and take new global routes,
+# and eco_route.tcl routes them with every other wire kept
+# (HRD_CLOCK_ROUTE = touched), or the whole block again from its global
+# routes (all).
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $::env(HRD_ECO_ODB)
 set block [ord::get_db_block]
 
@@ -33,6 +37,194 @@ if {$master eq "NULL"} {
   error "eco_clock: no master $::env(HRD_CLOCK_BUFFER)"
 }
 set span [ord::microns_to_dbu $::env(HRD_CLOCK_GROUP_SPAN)]
+
+# ----------------------------------------------------------------------------
+# Long wires of failing setup paths
+# ----------------------------------------------------------------------------
+
+# On run 030's routed block, timed as the sign-off command times it (the SDC
+# read after the extraction), the worst setup path at SS ran from the port
+# s_base_tvalid on the west edge to the enables of cloned clock gates 230
+# to 250 um east of it. One BUFx12f near the port drove 150 um of wire to
+# an AND3x4: 85.9 ps of wire and a 258 ps edge, which made the AND3x4 take
+# 72.8 ps. Threshold-voltage swaps cannot mend such a path, since its cells
+# are already the fastest twins.
+#
+# These procedures list, on the worst setup path of every endpoint below a
+# margin at SS, each net whose wire delay from its driver to a load on the
+# path exceeds a limit over a given distance, and give each such net one
+# repeater halfway between its driver and those loads. The loads move to
+# the repeater's output; every other load stays on the net. The caller
+# legalizes the repeaters and routes the touched nets (below).
+#
+# A wire's delay grows with the square of its length, so a repeater at its
+# middle leaves two quarters, half the delay, and adds its own: a BUFx12f
+# in SLVT takes about 17 ps at SS on such a load, so the repeater gains
+# only on wires slower than about 35 ps, and its sharper edge speeds the
+# cell after it as well.
+
+# Wire delay in ps from a net's driver pin to a load pin: arrivals at a load
+# differ from those at its driver by the wire alone, per transition.
+proc hrd_wire_delay {driver load} {
+  set delay 0.0
+  foreach edge {rise fall} {
+    set from [get_property $driver arrival_max_$edge]
+    set to   [get_property $load arrival_max_$edge]
+    if {[string is double -strict $from] && [string is double -strict $to] &&
+        abs($from) < 1e6 && abs($to) < 1e6} {
+      set delay [expr {max($delay, $to - $from)}]
+    }
+  }
+  return $delay
+}
+
+proc hrd_inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Arguments: scene, slack margin in ps, number of endpoints, wire delay
+# limit in ps and distance limit in um. Returns a list of
+# {net_name driver_iterm_name {load_iterm_names}}, in database names.
+proc hrd_setup_wire_nets {scene margin endpoints delay_limit distance_limit} {
+  set block    [ord::get_db_block]
+  set distance [ord::microns_to_dbu $distance_limit]
+  set paths [find_timing_paths -path_delay max -scenes $scene -group_path_count $endpoints \
+    -endpoint_path_count 1 -slack_max [sta::time_sta_ui [expr {$margin * 1e-12}]]]
+  # Pins of each path are read before any other timing query, since other
+  # queries can free the paths found (eco_vt.tcl).
+  set pin_lists {}
+  foreach path $paths {
+    lappend pin_lists [lreverse [[$path path] pins]]
+  }
+  set path_count [llength $paths]
+  unset paths
+
+  set chosen [dict create]
+  foreach pins $pin_lists {
+    # A path's pins run from the clock source through the launch clock
+    # path to the endpoint: its data part starts at the last register clock
+    # pin or port.
+    set first 0
+    for {set index 0} {$index < [llength $pins]} {incr index} {
+      set pin [lindex $pins $index]
+      if {[$pin is_top_level_port] || [get_property $pin is_register_clock]} {
+        set first $index
+      }
+    }
+    set previous ""
+    foreach pin [lrange $pins $first end] {
+      if {$previous ne "" && [$pin is_load] && ![$pin is_top_level_port] &&
+          ([$previous is_driver] || [$previous is_top_level_port])} {
+        set load_iterm [sta::sta_to_db_pin $pin]
+        if {$load_iterm ne "" && $load_iterm ne "NULL"} {
+          set net [$load_iterm getNet]
+          set driver_iterm ""
+          if {![$previous is_top_level_port]} {
+            set driver_iterm [sta::sta_to_db_pin $previous]
+          }
+          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && $driver_iterm ne "" &&
+              $driver_iterm ne "NULL"} {
+            set delay [hrd_wire_delay $previous $pin]
+            lassign [hrd_inst_centre [$driver_iterm getInst]] dx dy
+            lassign [hrd_inst_centre [$load_iterm getInst]] lx ly
+            set length [expr {abs($dx - $lx) + abs($dy - $ly)}]
+            if {$delay > $delay_limit && $length > $distance} {
+              set key [$net getName]
+              if {![dict exists $chosen $key]} {
+                dict set chosen $key [list [$driver_iterm getInst] {}]
+              }
+              set entry [dict get $chosen $key]
+              set loads [lindex $entry 1]
+              if {$load_iterm ni $loads} {
+                lappend loads $load_iterm
+                puts [format "eco_clock: %s, %.1f ps over %.1f um to %s" $key $delay \
+                  [ord::dbu_to_microns $length] [[$load_iterm getInst] getName]]
+              }
+              dict set chosen $key [list [lindex $entry 0] $loads]
+            }
+          }
+        }
+      }
+      set previous $pin
+    }
+  }
+  puts "eco_clock: $path_count endpoints below $margin ps at $scene, [dict size $chosen] nets chosen"
+  return $chosen
+}
+
+# Arguments: the nets chosen, the buffer master and a name prefix. Returns
+# {added_instance_names touched_net_names}.
+proc hrd_setup_repeaters {chosen master prefix} {
+  set block [ord::get_db_block]
+  set added   {}
+  set touched {}
+  set count   0
+  dict for {net_name entry} $chosen {
+    lassign $entry driver loads
+    set net [$block findNet $net_name]
+    # Halfway between the driver and the centre of the chosen loads
+    lassign [hrd_inst_centre $driver] dx dy
+    set x 0
+    set y 0
+    foreach iterm $loads {
+      lassign [hrd_inst_centre [$iterm getInst]] lx ly
+      incr x $lx
+      incr y $ly
+    }
+    set x [expr {($dx + $x / [llength $loads]) / 2 - [$master getWidth] / 2}]
+    set y [expr {($dy + $y / [llength $loads]) / 2 - [$master getHeight] / 2}]
+    set name "${prefix}_$count"
+    incr count
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set out [odb::dbNet_create $block "${name}_net"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $out
+    }
+    lappend added $name
+    lappend touched $net_name [$out getName]
+    puts [format "eco_clock: %s at (%.2f, %.2f) um on %s takes %d loads: %s" $name \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $net_name [llength $loads] \
+      [join [lmap iterm $loads {[$iterm getInst] getName}] ", "]]
+  }
+  return [list $added $touched]
+}
+
+# The routed block is timed from the extraction written beside it, with
+# the SDC read after the parasitics as the sign-off command reads it, and
+# the nets are chosen before any cell changes. Margin, endpoints, wire
+# delay and distance: HRD_SETUP_WIRE_MARGIN (ps, default 5, the
+# threshold-voltage ECO's setup margin), HRD_SETUP_WIRE_ENDPOINTS (500),
+# HRD_SETUP_WIRE_DELAY (ps, 35) and HRD_SETUP_WIRE_DISTANCE (um, 40).
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set spef [file rootname $::env(HRD_ECO_ODB)].spef
+if {![file readable $spef]} {
+  error "eco_clock: no extraction $spef beside $::env(HRD_ECO_ODB)"
+}
+foreach corner {slow fast} {
+  log_cmd read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(HRD_SDC_FILE)
+puts [format "eco_clock: setup at SS %.1f ps before the ECO" \
+  [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]]
+set wire_nets [hrd_setup_wire_nets slow [setting HRD_SETUP_WIRE_MARGIN 5] \
+  [setting HRD_SETUP_WIRE_ENDPOINTS 500] [setting HRD_SETUP_WIRE_DELAY 35] \
+  [setting HRD_SETUP_WIRE_DISTANCE 40]]
+set repeater [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+if {$repeater eq "NULL"} {
+  error "eco_clock: no master BUFx12f_ASAP7_75t_SL"
+}
 
 # Diodes from antenna repair and the new buffers need free sites: the fill
 # goes now and is placed again at the end.
@@ -170,6 +362,11 @@ dict for {net_name pin_names} $slow {
   lappend touched $net_name
 }
 puts "eco_clock: [llength $added] buffers on [dict size $slow] leaf nets"
+
+lassign [hrd_setup_repeaters $wire_nets $repeater setupwire] repeaters wire_touched
+lappend added {*}$repeaters
+lappend touched {*}$wire_touched
+puts "eco_clock: [llength $repeaters] repeaters on long wires of failing setup paths"
 
 # ----------------------------------------------------------------------------
 # Legalization: only the new buffers move
