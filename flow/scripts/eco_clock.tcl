@@ -15,8 +15,9 @@
 # leaf net: the leaf wire then ends at one buffer input instead of several
 # clock pins, and the registers take their edge from a few um of wire.
 # Every other cell keeps its place. The same session gives long wires of
-# failing setup paths a repeater at their middle, chosen on the routed
-# block before any cell changes. The leaf nets, the
+# failing setup paths a repeater at their middle, and the far loads of
+# signal nets with slow edges a buffer of their own, both chosen on the
+# routed block before any cell changes. The leaf nets, the
 # wires cut and the new nets lose their wires and take new global routes,
 # and eco_route.tcl routes them with every other wire kept
 # (HRD_CLOCK_ROUTE = touched), or the whole block again from its global
@@ -195,6 +196,115 @@ proc hrd_setup_repeaters {chosen master prefix} {
   return [list $added $touched]
 }
 
+# ----------------------------------------------------------------------------
+# Signal nets with slow edges
+# ----------------------------------------------------------------------------
+
+# Run 031's routed block had one signal net, net19769, whose BUFx24 driver
+# gave a 16 ps edge while 31 of its loads, at the far end of the net's
+# wire, saw up to 375 ps (the Liberty limit is 320 ps): a faster driver
+# cannot mend wire resistance. Each signal net with a load over
+# HRD_SLEW_SELECT ps (default 300) at either corner has its loads over
+# HRD_SLEW_SPLIT ps (default 200) cut into groups of at most
+# HRD_SLEW_GROUP_SPAN um (default 15), farthest from the driver first,
+# and each group takes a buffer at its loads' centre, driven by the net.
+
+proc hrd_slow_signal_nets {select split} {
+  set nets [dict create]
+  foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $select} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net] == 1} {
+        set db_net [sta::sta_to_db_net $net]
+        if {$db_net ne "NULL" && [$db_net getSigType] eq "SIGNAL"} {
+          dict set nets [$db_net getName] $net
+        }
+      }
+    }
+  }
+  # Loads over the split threshold, in database terms
+  set chosen [dict create]
+  dict for {name net} $nets {
+    set loads {}
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $split} {
+        lappend loads [sta::sta_to_db_pin $pin]
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+    dict set chosen $name $loads
+    puts [format "eco_clock: net %s, %d loads over %.0f ps, worst %.1f ps" $name [llength $loads] $split $worst]
+  }
+  return $chosen
+}
+
+# Arguments: nets and loads from hrd_slow_signal_nets, buffer master,
+# group span in dbu, name prefix. Returns {added_names touched_net_names}.
+proc hrd_split_slow_nets {chosen master span prefix} {
+  set block   [ord::get_db_block]
+  set added   {}
+  set touched {}
+  set count   0
+  dict for {net_name loads} $chosen {
+    set net [$block findNet $net_name]
+    set driver [hrd_inst_centre [[$net getFirstOutput] getInst]]
+    set entries {}
+    foreach iterm $loads {
+      lassign [hrd_inst_centre [$iterm getInst]] x y
+      lappend entries [list $iterm [expr {abs($x - [lindex $driver 0]) + abs($y - [lindex $driver 1])}]]
+    }
+    set groups {}
+    foreach entry [lsort -integer -decreasing -index 1 $entries] {
+      set iterm [lindex $entry 0]
+      lassign [hrd_inst_centre [$iterm getInst]] x y
+      set placed 0
+      for {set index 0} {$index < [llength $groups]} {incr index} {
+        lassign [hrd_inst_centre [[lindex $groups $index 0] getInst]] fx fy
+        if {abs($x - $fx) + abs($y - $fy) <= $span} {
+          lset groups $index end+1 $iterm
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend groups [list $iterm]
+      }
+    }
+    foreach group $groups {
+      set x 0
+      set y 0
+      foreach iterm $group {
+        lassign [hrd_inst_centre [$iterm getInst]] cx cy
+        incr x $cx
+        incr y $cy
+      }
+      set x [expr {$x / [llength $group] - [$master getWidth] / 2}]
+      set y [expr {$y / [llength $group] - [$master getHeight] / 2}]
+      set name "${prefix}_$count"
+      incr count
+      set buffer [odb::dbInst_create $block $master $name]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set out [odb::dbNet_create $block "${name}_net"]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $out
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $out
+      }
+      lappend added $name
+      lappend touched [$out getName]
+      puts [format "eco_clock: %s at (%.2f, %.2f) um takes %d loads of %s" $name \
+        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [llength $group] $net_name]
+    }
+    lappend touched $net_name
+  }
+  return [list $added $touched]
+}
+
 # The routed block is timed from the extraction written beside it, with
 # the SDC read after the parasitics as the sign-off command reads it, and
 # the nets are chosen before any cell changes. Margin, endpoints, wire
@@ -224,6 +334,17 @@ set wire_nets [hrd_setup_wire_nets slow [setting HRD_SETUP_WIRE_MARGIN 5] \
 set repeater [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 if {$repeater eq "NULL"} {
   error "eco_clock: no master BUFx12f_ASAP7_75t_SL"
+}
+set slow_nets [hrd_slow_signal_nets [setting HRD_SLEW_SELECT 300] [setting HRD_SLEW_SPLIT 200]]
+foreach name [dict keys $slow_nets] {
+  if {[dict exists $wire_nets $name]} {
+    puts "eco_clock: net $name keeps its repeater only"
+    dict unset slow_nets $name
+  }
+}
+set slew_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+if {$slew_buffer eq "NULL"} {
+  error "eco_clock: no master BUFx6f_ASAP7_75t_SL"
 }
 
 # Diodes from antenna repair and the new buffers need free sites: the fill
@@ -367,6 +488,12 @@ lassign [hrd_setup_repeaters $wire_nets $repeater setupwire] repeaters wire_touc
 lappend added {*}$repeaters
 lappend touched {*}$wire_touched
 puts "eco_clock: [llength $repeaters] repeaters on long wires of failing setup paths"
+
+lassign [hrd_split_slow_nets $slow_nets $slew_buffer \
+  [ord::microns_to_dbu [setting HRD_SLEW_GROUP_SPAN 15]] slewsplit] splitters slew_touched
+lappend added {*}$splitters
+lappend touched {*}$slew_touched
+puts "eco_clock: [llength $splitters] buffers on [dict size $slow_nets] signal nets with slow edges"
 
 # ----------------------------------------------------------------------------
 # Legalization: only the new buffers move
