@@ -143,19 +143,19 @@ No.    Severity  Failing case                                         Fix       
 C1     serious   The worst setup path at SS ends on a cloned clock    Gates fed from a port or ``stall_q`` keep their      port skew and setup at SS in the
                  gate's enable from ``s_base_tvalid``. Lifting early  arrival against the mean, with no buffer between     clock tree stage's reports (run 030:
                  sinks raises the mean of the port budgets, and a     gate and root. Setup at SS and port skew are         29.0 ps, run 026 29.9 ps); sign-off
-                 buffer after such a gate pulls its clock pin         reported after the clock tree stage.                 slack and clocks checks on the
-                 earlier.                                                                                                  release run (not yet run)
+                 buffer after such a gate pulls its clock pin         reported after the clock tree stage.                 slack and clocks checks of run 031:
+                 earlier.                                                                                                  setup at SS +5.0 ps, port skew 48.3 ps
 C2     serious   A lockup latch fails the structure check unless it   Lockup latches carry the prefix ``scan_lockup_``     ``scan_shift_sim`` on the restitched
                  is an allowed latch, and a latch after a             and are allowed latches. A synchronizer's stages     netlist (run 030 probe); sign-off
-                 synchronizer's first stage makes it feed two cells.  stay consecutive, and no latch follows a first       structure and crossings checks on
-                                                                      stage.                                               the release run (not yet run)
-C3     serious   Leaves built on M5 resistance route on M2 and M3,    The stage after routing stays, as an incremental     ``make test-reroute`` (run 030);
-                 and far pins reached 70 to 79 ps at TT.              route of the nets that it touched.                   sign-off clocks check on the
-                                                                                                                           release run (not yet run)
+                 synchronizer's first stage makes it feed two cells.  stay consecutive, and no latch follows a first       structure and crossings checks
+                                                                      stage.                                               passed in run 031 (1,122 latches)
+C3     serious   Leaves built on M5 resistance route on M2 and M3,    The stage after routing stays, as an incremental     ``make test-reroute`` (run 030, not
+                 and far pins reached 70 to 79 ps at TT.              route of the nets that it touched.                   completed); clocks check of run 031:
+                                                                                                                           43.2 ps at TT, 13 min route
 C4     serious   Hold repaired to the bare uncertainty on estimated   The clock tree stage's hold margin is 16 ps, the     class table of ``make
                  clock wires ends some 7 ps short once routed.        worst class's loss to routing in release 1.3         check-clock-tree`` (release 1.3:
-                                                                      (15.3 ps on scan).                                   worst loss 15.3 ps); sign-off slack
-                                                                                                                           check on the release run
+                                                                      (15.3 ps on scan).                                   worst loss 15.3 ps); slack check of
+                                                                                                                           run 031: hold at FF +4.1 ps
 C5     moderate  At 5,000 hold buffers the cell count stays over      Hold buffers and lockup latches together 4,500 or    class table (run 030 at global
                  96,000.                                              fewer.                                               route: 3,669)
 =====  ========  ===================================================  ===================================================  ====================================

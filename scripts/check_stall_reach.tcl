@@ -10,12 +10,17 @@ set readies    {s_base_tready s_bits_tready}
 # Registers that keep running through a stall: output and skid registers,
 # stall and reset copies, and hrd_config, which holds both handshakes and
 # the active configuration that a commit loads while the core is idle.
+# The scan chains' lockup latches hold no pipeline state: with scan_en low
+# the flop after each one takes its D input, and a latch sits on the clock
+# of the branch it hops from, which may be a configuration register's gate
+# (run 031: the 20 gates that the stall missed were all such latches).
 set exempt_patterns {
   u_pack.*
   stall_*_q*
   core_reset*
   *.reset_q*
   u_config.*
+  scan_lockup_*
 }
 
 proc finish {verdict reason} {

@@ -36,13 +36,21 @@ global routes.
 
 ## Work after release 1.3
 
-The flow at the head of `main` has changed since release 1.3. It has run
-once through detailed routing (run 030, no router violation) but not
-through the ECO stages, extraction or the sign-off command, so no routed
-timing or signed-off figure comes from it, and its views and
-`runs/signoff.csv` are still release 1.3's.
-Release 1.3 builds from its own commit, `17a69f7`. The changes, measured
-in run 030 (`runs/030-hold-by-class.rst`) on run 026's placement:
+The flow at the head of `main` has changed since release 1.3, and release
+1.4 is not made: run 031 (`runs/031-release-run.rst`), `make signoff` from
+an empty build folder on twelve threads, ended in `SIGNOFF FAIL
+trembler_hrd (not signed off): 27 passed; failed: rtl, rebuilt`.
+`rebuilt` failed because the committed views are release 1.3's; `rtl`
+failed its random item with 68 differences on write-data pins of
+`u_line_ram_3` in cycle 0, while `equiv` (final against synthesized
+netlist) and `gatesim` passed. The same check fails alike on the routed
+database before any ECO, so its cause lies in the clock tree stage or
+global routing; it is not found. `signoff run --release` on the same
+build, after its views were released there, failed on `rtl` alone (29
+passed). Release 1.3 stays
+the signed-off release and builds from its own commit, `17a69f7`; the
+views and `runs/signoff.csv` are still release 1.3's. The changes since,
+measured in runs 030 and 031:
 
 * After the clock tree, every scan chain is stitched again leaf by leaf,
   with a lockup latch (`scan_lockup_*`, an allowed latch) on each hop
@@ -50,20 +58,26 @@ in run 030 (`runs/030-hold-by-class.rst`) on run 026's placement:
 * Hold repair after the tree uses the kit's hold cells `HB1xp67` to
   `HB4xp67`, freed for it alone, at a 16 ps margin taken from the measured
   loss between the clock tree stage and routing.
-* The ECO stages route only the nets they touched
+* The clock stage after routing routes only the nets it touched
   (`flow/scripts/eco_route.tcl`), with the clock tree's non-default rules
-  taken off, and the clock stage uses that route by default.
+  taken off: 13 min on twelve threads in run 031, against 2 h for the
+  full reroute of release 1.3.
+* The same stage gives long wires of failing setup paths a repeater at
+  their middle (run 031: setup at SS from -48.8 ps to -38.8 ps before the
+  threshold-voltage ECO, which then reached +4.6 ps), and the far loads of
+  signal nets with slow edges a buffer of their own (run 031: a net at
+  375 ps against the 320 ps limit).
 
-| Figure | Run 026 | Run 030 | Goal |
+| Figure | Release 1.3 (run 029) | Run 031 | Goal |
 |---|---|---|---|
-| Hold buffers and lockup latches, after global routing | 11,330 | 2,547 and 1,122 (3,669) | 4,500 or fewer |
-| Cells (fill, taps and end caps aside), after global routing | 102,494 | 94,741 | 96,000 or fewer |
-| Setup at SS, global route estimate | -59.9 ps | -49.1 ps | no worse than release 1.3 once signed off |
-| `core_clk` skew at SS, global route estimate | 148.8 ps | 135.4 ps | 100 ps or less, not met |
-| Port skew `core_clk` at SS, after the tree | 29.9 ps | 29.0 ps | 50 ps |
-| Clock tree and global route stages | 41 and 46 min (twelve threads) | 30 and 26 min (eight threads) | `make signoff` within 6 h |
-| Detailed route, twelve threads | 1 h 47 min, 0 violations | 1 h 40 min, 0 violations, 615,323 um | - |
-| Routed, before any ECO (flow's report): setup at SS, hold at FF | -41.3 ps, -6.2 ps | -38.5 ps, +4.1 ps | release 1.3 at sign-off: +3.8 ps, +3.0 ps |
+| Hold buffers and lockup latches | 11,330 and 0 | 2,547 and 1,122 (3,669) | 4,500 or fewer |
+| Placed cells (sign-off command) | 102,489 | 94,750 | 96,000 or fewer |
+| Setup at SS / hold at FF, sign-off command | +3.8 ps / +3.0 ps | +5.0 ps / +4.1 ps | no worse than release 1.3 |
+| `core_clk` skew at SS, sign-off command | 152.9 ps | 156.2 ps | 100 ps or less: not met after three trials |
+| Port skew `core_clk` at SS | 36.6 ps | 48.3 ps | 50 ps |
+| Clock slew at TT | 43.5 ps, with a full reroute | 43.2 ps, touched nets only | 60 ps |
+| Power on `workload` at TT | 64.6 mW | 64.4 mW | reported |
+| `make signoff` from an empty build folder, twelve threads | about 7 h (not run) | 4 h 7 min of stage time with the scripts; 5 h 9 min of wall time with a stopped first pass of the ECO stages | 6 h |
 
 ## Targets and results
 
@@ -123,29 +137,31 @@ Open:
   the clock stage, the ECO, the views and the sign-off on them. No
   complete run from an empty build folder has been made at commit
   `bf8bbc0`; one takes about 7 h on twelve threads (run 026's 4 h 52 min
-  and the clock stage's 2 h).
+  and the clock stage's 2 h). The head's flow took 3 h 47 min of stage
+  time to the sign-off verdict from an empty build folder, 4 h 7 min with
+  the scripts (run 031).
 * The measured results (`doc/results.rst`: latency per beat class on the
   final netlist, throughput, stalls) are run 026's; the final netlist of
   run 029 differs from it by four clock buffers, a full route and other
   threshold-voltage swaps, and the latency run was not repeated on it.
-* Release 1.4 is not built. The flow at the head of `main` has not been
-  run from an empty build folder, nor past detailed routing, so whether
-  `make signoff` fits in 6 h, and the routed hold, setup, clock slew and
-  power with the new chains, are not known.
-* `core_clk` skew at SS stays over the 100 ps goal (135.4 ps estimated
-  after global routing in run 030, 152.9 ps signed off in release 1.3).
-  Its latest tenth is the useful skew that setup at SS needs: limiting it
-  to two steps left setup at SS at -38.6 ps after the clock tree stage,
-  against -14.7 ps (run 030, first trial). A balance on global-route
-  parasitics was not tried.
-* Setup at SS after the clock tree stage is 12 ps worse with the new
-  chains (-27.6 ps against -15.2 ps), though 10.8 ps better after global
-  routing; whether the routed block and the threshold-voltage ECO recover
-  release 1.3's +3.8 ps is not known.
-* The clock stage's incremental route (`CLOCK_ROUTE=touched`) has been
-  shown only by hand on an unchanged routed database (run 030), not yet
-  on the clock stage's own buffers, and `make test-reroute` has not yet
-  completed: on ten threads it stalled for 25 minutes and was stopped.
+* Release 1.4 is not made. Run 031, the head's flow from an empty build
+  folder, failed the sign-off command's `rtl` check (random item, 68
+  differences on `u_line_ram_3` write-data pins in cycle 0) with every
+  other check but `rebuilt` passing. The check fails alike on the first
+  pass's database and on `6_final` before any ECO; a bisection through
+  the clock tree stage and global routing is the next step.
+* `core_clk` skew at SS stays over the 100 ps goal (156.2 ps by the
+  sign-off command, 134.0 ps over register and SRAM clock pins in run
+  031). Without its useful-skew steps the tree spreads 78 ps, and the
+  lanes' setup paths take up to four steps of about 27 ps. Three trials
+  that limited the steps (runs 030 and 031) each left setup at SS worse
+  at the clock tree stage or at global routing, and were not kept.
+* Clock delay buffers are unchanged at 1,170 (735 from balancing, 435
+  from useful skew); a balance by measured arrival was not tried.
+* `make test-reroute` has not completed through its script; the
+  incremental route it tests ran in run 031's clock stage (twice, 13 min
+  each, no violation).
+* Port skew on `core_clk` reads 48.3 ps at SS against 50 ps in run 031.
 * The flow's clock tree and global route stages read the SDC before any
   parasitics, so the register that their port budgets count from is
   chosen on pin loads; in run 023 that choice differed from the sign-off
@@ -184,22 +200,24 @@ runs, the mutants and the coverage. `make four-state` runs the four-state
 reset simulation, `make place` runs the flow to detailed placement in
 `build/trembler_hrd`, `make ci-place` stops after global placement with the
 flow's own checks, and `make early` adds the early sign-off run. `make cts`,
-`make route` and `make final` continue to GDS, `make
-eco-clock` gives the registers at the far end of slow clock leaf nets a
-clock buffer of their own and routes those nets with every other wire kept
-(on by default, `CLOCK_ECO=1`; run 029), `make eco-vt` swaps cells for their twins of
+`make route` and `make final` continue to GDS, `make eco-clock` is the
+clock stage on the routed block (on by default, `CLOCK_ECO=1`): the
+registers at the far end of slow clock leaf nets get a clock buffer of
+their own, long wires of failing setup paths a repeater at their middle,
+and the far loads of signal nets with slow edges a buffer of their own,
+and only the nets it touched are routed, with every other wire kept
+(`flow/scripts/eco_route.tcl`). `make eco-vt` swaps cells for their twins of
 another threshold voltage on the clock stage's database, on data paths,
 clock branches and the drivers of slow nets, with every wire kept (runs
 017, 018 and 024 to 029), `make views` writes the hand-off views, `make
 check-scripts` runs the project's own sign-off scripts, and `make signoff`
 does all of it, with `make eco-clock` and `make eco-vt` as its ECO stages,
-and the complete sign-off run. From a clean checkout on twelve threads,
-`make signoff` took 4 h 52 min to `7_vt` and the sign-off in run 026
-(06:20 to 11:12), without the clock stage: 18 min to placement, 41 min for
-the clock tree, 46 min for global routing, 1 h 47 min for detailed routing,
-35 min for the final report and the ECO, 9 min for the views, 22 min for
-the sign-off command and 11 for the scripts. The clock stage adds 2 h
-(run 029: 1 h 50 min of it detailed routing). It ends with status 1 when
+and the complete sign-off run. Stage times on twelve threads from an empty
+build folder (run 031): 3 min for synthesis, 1 for the floorplan, 9 for
+placement, 26 for the clock tree, 20 for global routing, 1 h 29 min for
+detailed routing and 5 for the final report, then 24 for the clock
+stage, 26 for the threshold-voltage ECO, 8 for the views and 14 for the
+sign-off command, and 20 for the project's scripts. It ends with status 1 when
 the sign-off command fails or a script does.
 `make signoff SIGNOFF_FLAGS=--record` writes the run's figures to
 `runs/signoff.csv`, against which later runs are compared. `make views`
