@@ -157,7 +157,8 @@ C4     serious   Hold repaired to the bare uncertainty on estimated   The clock 
                                                                       (15.3 ps on scan).                                   worst loss 15.3 ps); slack check of
                                                                                                                            run 031: hold at FF +4.1 ps
 C5     moderate  At 5,000 hold buffers the cell count stays over      Hold buffers and lockup latches together 4,500 or    class table (run 030 at global
-                 96,000.                                              fewer.                                               route: 3,669)
+                 96,000.                                              fewer.                                               route: 3,669; run 031 routed: 3,669,
+                                                                                                                           94,750 cells)
 =====  ========  ===================================================  ===================================================  ====================================
 
 C3's estimate side is not changed. On release 1.3's clock tree database,

@@ -201,7 +201,7 @@ its clones, ``_154060_`` to ``_154072_``, the configuration's gates).
 The latches hold no pipeline state, so the script now exempts
 ``scan_lockup_*`` as it exempts the configuration's registers; run again
 on this ``7_vt`` it passed at SS (293 targets, no exception, setup 42.7 ps,
-hold 167.2 ps) @@STALLFF.
+hold 167.2 ps) and at FF (setup 236.4 ps, hold 71.1 ps).
 
 Release bars: after ``make release-views`` in the run's checkout,
 ``signoff run signoff/trembler_hrd.toml -D build=build/trembler_hrd -D
