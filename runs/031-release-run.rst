@@ -14,16 +14,18 @@ A clean clone of commit ``c07f78c`` with an empty build folder:
 started at 17:58. Before its clock stage began (20:33), the checkout was
 brought to commit ``3195ea6``, which changes the clock stage's script
 (``flow/scripts/eco_clock.tcl``: repeaters on long wires of failing
-setup paths, section 4) and comments of the ``Makefile``, and no file that
+setup paths, section 3) and comments of the ``Makefile``, and no file that
 an earlier stage reads; ``make`` had parsed the ``Makefile`` at the start,
-and its recipes are the same in both commits. Every stage's input hash
-therefore matches commit ``3195ea6``.
+and its recipes are the same in both commits. The first pass of the ECO
+stages was stopped, and ``make signoff`` ran again in the same folder
+from commit ``b4a7d7d``, which changes the clock stage's script once more
+(section 3). Every stage's input hash matches commit ``b4a7d7d``.
 
 The run ended in ``SIGNOFF FAIL`` on the ``rtl`` check (section 5), so
 release 1.4 is not made from it: release 1.3 (commit ``17a69f7``) stays
 the signed-off release, with its views and ``runs/signoff.csv``. Every
-other sign-off check passed, and every goal of section 6 but the skew was
-met.
+other sign-off check passed. Of the goals of section 6, the skew, the
+clean sign-off and the clock delay buffers are not met.
 
 2 Stages
 ========
@@ -42,7 +44,7 @@ clock tree          18:38        26 min      1,122 lockup latches, 1,523 hops be
                                              at SS -23.9 ps after repair, -27.6 ps
                                              after hold repair
 global route        18:58        20 min      setup at SS -49.1 ps (TNS -3.87 ns), hold
-                                             at FF +10.1 ps, 615,719 um
+                                             at FF +10.1 ps
 detailed route      20:28        1 h 29 min  0 violations, 615,323 um, peak 36.0 GB
 final report        20:33        5 min       setup at SS -38.5 ps (TNS -0.97 ns), hold
                                              at FF +4.1 ps
@@ -57,7 +59,8 @@ sign-off command    22:47        14 min      section 5
 
 Every figure up to the routed database equals run 030's (same placement
 inputs, same flow for those stages): the clock tree, the global route,
-the router's iterations (29,680, 3,821, 2,627, 60, 7, 7, 0) and its wire.
+the router's iterations (29,680, 3,821, 2,627, 60, 7, 7, 0) and its wire;
+the final report's TNS at SS reads -0.973 ns against -0.978 ns.
 The detailed route took 1 h 29 min here against 1 h 40 min in run 030,
 which shared the machine with other work.
 
@@ -87,9 +90,10 @@ antenna violation. The stage ran from 20:33 to 20:57.
 
 The threshold-voltage ECO (20:57 to 21:28) started from -38.8 ps at SS:
 the port path was mended, and the worst path was again in a lane. Eight
-setup rounds (1,260 cells faster in all) took it to -22.7 ps, two capture
-leaf buffers slower to -16.1 ps, and five clock branch swaps to +4.7 ps,
-with hold at FF +4.1 ps throughout and no hold round needed. Its signal
+setup rounds took it to -23.9 ps and four more after the hold check (no
+hold miss) to -22.7 ps, two capture leaf buffers slower to -16.1 ps, and
+five clock branch swaps to +4.7 ps, with hold at FF +4.1 ps throughout;
+1,260 cells swapped in all. Its signal
 slew step found three nets over 310 ps and gave two port buffers faster
 twins; the third, ``net19769``, it could not mend: a BUFx24 in SLVT
 (``place19770``) drove it with a 16 ps edge, while 31 of its 62 far
@@ -265,7 +269,7 @@ port skew ``core_clk`` within 50 ps                48.3 ps at SS                
 every sign-off check passing, nothing pending      ``rtl`` fails                         yes                    no
 power on ``workload`` at TT                        64.4 mW                               64.6 mW                reported
 clock delay buffers only where a branch needs one  1,170                                 1,170                  not tried
-``make signoff`` from an empty folder, 6 h         3 h 47 min (below)                    about 7 h              yes (below)
+``make signoff`` from an empty folder, 6 h         4 h 7 min (below)                     about 7 h              yes (below)
 =================================================  ====================================  =====================  ==============
 
 Time: the stages of one pass, from the empty folder to the sign-off
@@ -274,9 +278,8 @@ min for the threshold-voltage ECO, 8 min for the views and 14 min for the
 sign-off command, 3 h 47 min in all, and the project's scripts 20 min
 after it (4 h 7 min). ``make signoff`` ended at 23:07 with status 2.
 From the start at 17:58 to the sign-off command's verdict at 22:47 took
-4 h 49 min of wall time, the stopped first pass's 1 h 1 min of ECO stages
-included.
-
+4 h 49 min of wall time, and to the end of the scripts 5 h 9 min, the
+stopped first pass's 1 h 1 min of ECO stages included.
 
 7 Clock skew
 ============
@@ -333,11 +336,10 @@ figures as run 030):
    routing setup at SS read -62.8 ps (TNS -5.61 ns), hold at FF +10.0 ps.
    Not kept.
 
-All three trials end worse than this run's -49.1 ps at global route,
-where the flow's repair still has the routed stages and the ECO after it;
-the first two were judged at the stage where they failed, the third and
-the second at global route. The placement estimates of the clock tree
-stage rate the trials better than they are, since the paths that lose
+Each trial ended worse than the flow it would replace at the stage where
+it was judged: the first at the clock tree stage, the other two at global
+route (this run: -49.1 ps). The placement estimates of the clock tree
+stage rated the last two better than they were, since the paths that lose
 their steps miss only once the wires are global routes. The goal stays
 open at this run's figure (section 6), with its limit: the lanes'
 setup paths need up to four steps of about 27 ps on a tree that spreads
