@@ -155,12 +155,34 @@ cell that this run's clock tree stage or ECO added lies on them. The
 cause was not found. The same check alone (``--only
 rtl``, a folder of its own) on the first pass's ``7_vt``, which has no
 signal-net buffers, gave the same 68 differences on the same pins, so the
-second pass's buffers are not the cause. On ``6_final``, before any ECO,
-it gave the same again, so the cause lies in a stage before the clock
-stage. Run 031's placement inputs are run 026's, whose release (1.3)
-passed the check, which leaves the clock tree stage (scan chains stitched
-again with lockup latches, the kit's hold cells) or global routing. That
-bisection was not run.
+second pass's buffers are not the cause. The same check alone on other
+netlists of this run and of release 1.3 (23:15 to 23:30):
+
+=====================================================  ==================================
+Netlist                                                ``rtl``
+=====================================================  ==================================
+this run, ``1_synth`` (synthesis)                      fail, 44 differences, same pins
+this run, ``3_place`` (written from the database)      fail, 68 differences, same pins
+this run, ``4_cts`` (written from the database)        pass, 7 of 7
+this run, ``6_final``                                  fail, 68 differences, same pins
+this run, ``7_vt``, first and second pass              fail, 68 differences, same pins
+release 1.3 (run 029), ``1_synth``                     fail, 44 differences, same pins
+release 1.3 (run 029), ``7_vt``                        pass, 7 of 7
+=====================================================  ==================================
+
+This run's ``1_synth.v`` differs from release 1.3's only in the source
+paths of its ``src`` attributes (the checkout's folder name), and its
+cells and nets are the same; yet the check fails on it, and it passes on
+this run's ``4_cts``, which lies between two failing netlists of the same
+flow. The differences all sit on write-data pins of ``u_line_ram_3`` in
+the first cycle, which a register without reset
+(``u_base_unpack.pair_queue_q``) drives through inverters and buffers.
+Release 1.3's own synthesized netlist fails the same way, and ``equiv``
+proves each final netlist equal to the synthesized one with scan enable
+low, so the verdict of the random item changes between netlists of the
+same function. Whether the check or the design is at fault was not
+settled; no pending row was written for it, and it stays a listed
+failure.
 
 The command's lines are in ``runs/excerpts/031/signoff.txt``, the clock
 stage's choices in ``clock_stage.txt`` and the class table in

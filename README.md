@@ -44,9 +44,10 @@ trembler_hrd (not signed off): 27 passed; failed: rtl, rebuilt`.
 `rebuilt` failed because the committed views are release 1.3's; `rtl`
 failed its random item with 68 differences on write-data pins of
 `u_line_ram_3` in cycle 0, while `equiv` (final against synthesized
-netlist) and `gatesim` passed. The same check fails alike on the routed
-database before any ECO, so its cause lies in the clock tree stage or
-global routing; it is not found. `signoff run --release` on the same
+netlist) and `gatesim` passed. Run alone, the same check also fails on
+release 1.3's synthesized netlist and passes on this run's clock tree
+database (`runs/031-release-run.rst`, section 5); its cause is not
+found. `signoff run --release` on the same
 build, after its views were released there, failed on `rtl` alone (29
 passed). Of the project's scripts only the stall reach script failed,
 on the lockup latches' clock gates; it now exempts the latches, which
@@ -150,9 +151,13 @@ Open:
 * Release 1.4 is not made. Run 031, the head's flow from an empty build
   folder, failed the sign-off command's `rtl` check (random item, 68
   differences on `u_line_ram_3` write-data pins in cycle 0) with every
-  other check but `rebuilt` passing. The check fails alike on the first
-  pass's database and on `6_final` before any ECO; a bisection through
-  the clock tree stage and global routing is the next step.
+  other check but `rebuilt` passing. Run alone, the check fails alike
+  on this run's `1_synth`, `3_place`, `6_final` and both `7_vt`, and on
+  release 1.3's own `1_synth`, but passes on this run's `4_cts` and on
+  release 1.3's `7_vt`, though `equiv` proves the final netlists equal to
+  the synthesized ones: the random item's verdict changes between
+  netlists of one function. Whether the check or the design is at fault
+  is not settled, and no pending row is written for it.
 * `core_clk` skew at SS stays over the 100 ps goal (156.2 ps by the
   sign-off command, 134.0 ps over register and SRAM clock pins in run
   031). Without its useful-skew steps the tree spreads 78 ps, and the
