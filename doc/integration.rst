@@ -178,10 +178,11 @@ Reset           Clock       Effect
                             flags and pass count. Registered at the pin and passed through
                             two levels of copies, so both input readies and
                             ``m_out_tvalid`` are low from the third edge after the pin
-                            falls until the third edge after it rises. The ring keeps
+                            falls. ``s_base`` can take a beat from the fourth edge after
+                            the pin rises, and ``s_bits`` from the fifth. The ring keeps
                             running.
 ``ring_rst_n``  ring_clk    Clears the ring node, ``DROPPED`` and the ring side of both
-                            handshakes. ``ring_out_valid`` is low from the second edge
+                            handshakes. ``ring_out_valid`` is low from the third edge
                             after the pin falls, and the node takes ring words again from
                             the third edge after it rises. The core finishes its pass.
 ==============  ==========  ===============================================================
@@ -206,13 +207,15 @@ samples and residuals of one pass stay together.
    (commit request open) is 0.
 3. Commit by writing 1 to ``CONTROL``. The shadow registers keep their
    contents through a core reset, so only the commit is needed.
-4. Restart both streams at the first beat of a pass, marked by ``tuser``.
+4. Read ``CONTROL`` until it reads 0 again, which shows that the core has
+   taken the commit.
+5. Restart both streams at the first beat of a pass, marked by ``tuser``.
 
 A ring reset alone needs no stream action. A commit request that falls with
-the ring reset is taken only if the core had already seen it (Trembler-HRD
-interface, section 3). The core leaves idle when it takes a commit, so if
-``STATE`` shows the core idle and ``PASSES`` has not advanced, the commit
-was lost and the host commits again.
+a ring reset is taken only if the core takes it before the fall has passed
+its synchronizer. Otherwise it is never taken. The core leaves idle when it
+takes a commit, so if ``STATE`` shows the core idle and ``PASSES`` has not
+advanced, the commit was lost and the host commits again.
 
 6 Ring programming
 ==================
@@ -235,6 +238,9 @@ A pass is programmed in the steps below.
    that change, since the shadow registers hold their values.
 3. Write 1 to ``CONTROL``.
 4. Read ``DROPPED`` to confirm that no write of the burst was lost.
+
+After power-up or a core reset, the streams start only once ``CONTROL`` has
+read 0 after the commit.
 
 The commit for the next pass can be written while the current pass runs,
 once the previous commit's handshake has returned to idle. The core takes it

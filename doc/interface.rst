@@ -70,14 +70,14 @@ combinational path from an input ``tvalid`` to an output ``tready``.
 ---------------------------
 
 Each input ready is low while the reset copy that serves its port logic is
-asserted, and can rise in the cycle after it releases. ``core_rst_n`` passes
-three registers before that copy, so a ready is low from the third edge after
-``core_rst_n`` falls until the third edge after it rises. After the release
-the port discards beats until a commit is taken (specification, section 6.3).
-``m_out_tvalid`` is low from the third edge after ``core_rst_n`` falls until
-the first beat of the next pass is computed.
+asserted. ``core_rst_n`` passes three registers before that copy, so a ready
+is low from the third edge after ``core_rst_n`` falls. ``s_base`` can take a
+beat from the fourth edge after ``core_rst_n`` rises, and ``s_bits`` from the
+fifth. After the release the port discards beats until a commit is taken
+(specification, section 6.3). ``m_out_tvalid`` is low from the third edge
+after ``core_rst_n`` falls until the first beat of the next pass is computed.
 
-``ring_out_valid`` is low from the second edge of ``ring_clk`` after
+``ring_out_valid`` is low from the third edge of ``ring_clk`` after
 ``ring_rst_n`` falls until a frame is forwarded after it rises. The node takes
 ring words again from the third edge of ``ring_clk`` after ``ring_rst_n``
 rises, and drops a word offered before it.
@@ -119,9 +119,10 @@ Commit request open when the core      Taken when the pass ends, arming the next
 is running a pass
 Core reset while a commit request is   The request is acknowledged without arming, and the
 open                                   host commits again (specification, section 6.3).
-Ring reset while the request is high   The request falls. If the core had taken it, the
-                                       pass runs with that configuration. Otherwise it is
-                                       never taken.
+Ring reset while the request is high   The request falls. A commit request that falls
+                                       with a ring reset is taken only if the core takes
+                                       it before the fall has passed its synchronizer.
+                                       Otherwise it is never taken.
 Ring reset between a header and its    The header is forgotten. The node forwards nothing
 data word                              until the next header.
 Status read while the status           The read returns the last complete copy.

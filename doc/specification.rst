@@ -246,9 +246,11 @@ data beat of tile row ``H - 1``, or its last index beat when ``D`` is zero).
 When ``s_bits_tlast`` comes on an earlier beat, the stream is truncated.
 ``s_bits`` then accepts nothing more of the pass, and ``TRUNCATED`` is set.
 Every tile whose bits are not all received, and every tile of a tile row whose
-index was not received, gives zero residuals. The rest of the pass runs
-normally. A missing ``s_bits_tlast`` on the last beat sets ``BITS_FRAMING``,
-and the block ends the pass's stream there all the same.
+index was not received, gives zero residuals and does not set ``MALFORMED``. A
+tile of length 0 counts as received once every bit before its start has been
+received. The rest of the pass runs normally. A missing ``s_bits_tlast`` on
+the last beat sets ``BITS_FRAMING``, and the block ends the pass's stream
+there all the same.
 
 5 Register ring and configuration
 =================================
@@ -290,8 +292,10 @@ instances on the chip therefore need no strap, since the host addresses the
 first with ``hop`` 0 and the second with ``hop`` 1.
 
 A node resynchronizes on every header. A header followed by another header
-is dropped, and so is a data word with no header before it. While
-``ring_rst_n`` is low the node forwards nothing and forgets a pending header.
+is dropped, and so is a data word with no header before it. From the third
+edge of ``ring_clk`` after ``ring_rst_n`` falls until it rises, the node
+forwards nothing and forgets a pending header, and a frame that is leaving
+can be cut short.
 
 5.3 Registers
 -------------
@@ -338,7 +342,8 @@ one cycle, raises ``commit_acknowledge`` and arms one pass. The ring domain
 synchronizes the acknowledge and drops the request, and the core then drops
 the acknowledge. The core derives the canonical code values of section 4.4
 in the cycles after the copy. A pass starts only after its commit is taken,
-and one commit arms exactly one pass.
+and one commit arms exactly one pass. With the core idle, ``CONTROL`` reads 0
+again within 12 ring cycles of the commit's write.
 
 A shadow write, including a commit, is applied only while the request and the
 synchronized acknowledge are both low. Any other shadow write is dropped and
@@ -354,9 +359,10 @@ loads a holding register with the pass count, the error flags and the idle
 bit whenever its status request and the synchronized status acknowledge are
 both low, and then raises the request. The ring domain copies the holding
 register into ``PASSES``, ``ERRORS`` and ``STATE`` when it sees the request
-and acknowledges. The holding register and the status request have no reset,
-so a core reset never changes data that the ring domain may be copying, and
-the handshake resumes from whatever state it is in.
+and acknowledges. ``PASSES``, ``ERRORS`` and ``STATE`` show a change in the
+core within 12 ring cycles. The holding register and the status request have
+no reset, so a core reset never changes data that the ring domain may be
+copying, and the handshake resumes from whatever state it is in.
 
 The error flags are sticky and are cleared only by a core reset.
 
@@ -412,13 +418,15 @@ have no reset.
 A core reset clears the pipeline, lanes, buffer pointers, pass state, error
 flags and pass count. The ring domain keeps running, and a commit that is open
 at the reset is acknowledged without arming a pass (section 6.3). A ring reset
-clears the ring node, ``DROPPED`` and the ring side of both handshakes. The
-core finishes its pass with the active configuration, and a commit request
-that falls with the reset is never taken.
+clears the ring node, ``DROPPED`` and the ring side of both handshakes.
+``PASSES``, ``ERRORS`` and ``STATE`` bit 0 keep their last copy. The core
+finishes its pass with the active configuration. A commit request that falls
+with a ring reset is taken only if the core takes it before the fall has
+passed its synchronizer. Otherwise it is never taken.
 
 No port accepts a transfer while the logic behind it is in reset. Each input
 ready is held low by the last reset copy that serves its logic and can rise
-in the cycle after that copy releases.
+only after that copy releases.
 
 6.3 Pass sequence and input ports
 ---------------------------------
@@ -444,9 +452,9 @@ idle          low           entered after the pass's last beat. Left for wait
 After a core reset, every commit request that the core sees before it has seen
 the request low once is acknowledged without copying or arming. The host
 recovers from a core reset by stopping both streams, waiting until ``STATE``
-shows the core idle and no request open, committing, and restarting both
-streams at the first beat of a pass. Samples and residuals of one pass then
-stay together.
+shows the core idle and no request open, committing, waiting until ``CONTROL``
+reads 0 again, and restarting both streams at the first beat of a pass.
+Samples and residuals of one pass then stay together.
 
 ``s_bits`` runs ahead of ``s_base`` as far as the bitstream buffer and the
 residual slots allow. ``s_base`` accepts the fill rows 0 and 1 whenever a line
