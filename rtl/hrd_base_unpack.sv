@@ -168,14 +168,16 @@ module hrd_base_unpack (
 
   // A second input register for the vertical pass, which shifts the next
   // lower column pair into its low bits as each pair token moves to E1. The
-  // newest row then enters the multiply-add without a pair multiplexer.
-  logic [5:0][19:0] pair_queue_q;
+  // newest row then enters the multiply-add without a pair multiplexer. The
+  // top pair is never shifted, so it is read from sample_beat_q rather than
+  // held twice.
+  logic [4:0][19:0] pair_queue_q;
 
   always_ff @(posedge core_clk) begin
     if (run && take) begin
-      pair_queue_q <= s_base_tdata[119:0];
+      pair_queue_q <= s_base_tdata[99:0];
     end else if (run && pair_shift) begin
-      pair_queue_q[4:0] <= pair_queue_q[5:1];
+      pair_queue_q <= {sample_beat_q[119:100], pair_queue_q[4:1]};
     end
   end
 
