@@ -59,9 +59,17 @@ RANDOM_READY   = 1
 WAIT_FOR_VALID = 2
 REFUSALS       = 3
 HOLD           = 4
+HOLD_AT        = 5
 
 KEEP_POINTER = 0xFFFFFF
 NO_WINDOW    = 0xFFFFFFFF
+
+# further windows, with their name in bits 15:8 of the flags
+EXTRA_WINDOWS     = 2
+TARGET_SAMPLES    = 0x1
+TARGET_CODED      = 0x2
+WINDOW_ESCAPES    = 0x100
+WINDOW_TWO_THIRDS = 0x200
 
 
 # expected output beat flags
@@ -154,6 +162,33 @@ def no_escape_table():
                for index in range(table.total) if index != table.escape_index]
     table = make_table(entries, FILLER)
     assert table.escape_index >= table.total and table.escape_code() is None
+    return table
+
+
+def short_escape_table():
+    """Three words of one bit with the escape at index 2, whose word 2 has no
+    1-bit form. '0' and '1' decode as Q[0] and Q[1], and no peek gives the
+    escape."""
+    table = CodeTable([3] + [0] * 11, [100 + 7 * i for i in range(64)], 2)
+    assert table.escape_code() is None and not table.unmatched_peeks()
+    return table
+
+
+def full_count_table():
+    """Every count at 127, so only the words 0 and 1 of length 1 fit. The
+    escape at index 5 has the word 5 of length 1, which never matches."""
+    rng = random.Random(17)
+    symbols = [to_unsigned(value, 12)
+               for value in rng.sample(range(-2048, 2048), 64)]
+    table = CodeTable([127] * 12, symbols, 5)
+    assert table.code_word(5) == (5, 1) and table.escape_code() is None
+    return table
+
+
+def one_bit_table():
+    """Two words of one bit and no escape."""
+    table = CodeTable([2] + [0] * 11, FILLER, 63)
+    assert table.escape_code() is None
     return table
 
 
@@ -307,6 +342,25 @@ def escape_tile(rng, table, density=0.7, escape_rate=0.35):
     return coded_tile(rng, table, groups, (), escapes, rng.randint(0, 6))
 
 
+def one_bit_tile(table, codes):
+    """A tile of 1-bit codes. codes maps each coded group to its eight code
+    bits, and bit b decodes as Q[b]."""
+    bits = encode_tree(sorted(codes))
+    residuals = [0] * (TILE_GROUPS * GROUP_SAMPLES)
+    for group in sorted(codes):
+        bits += codes[group]
+        residuals[group * GROUP_SAMPLES:(group + 1) * GROUP_SAMPLES] = \
+            [table.value_of(bit) for bit in codes[group]]
+    return Tile(bits, len(bits), residuals, codes)
+
+
+def random_one_bit_tile(rng, table, group_count):
+    groups = rng.sample(range(TILE_GROUPS), group_count)
+    return one_bit_tile(table, {group: [rng.getrandbits(1)
+                                        for _ in range(GROUP_SAMPLES)]
+                                for group in groups})
+
+
 def tree_shapes():
     """Node counts of every presence tree with at most one coded group.
 
@@ -399,6 +453,7 @@ class Case:
         self.pass_count = 0
         self.coded = 0
         self.window = (NO_WINDOW, NO_WINDOW)
+        self.extra_windows = []
         self.frames = 0
         self.core_cycles = 0
 
@@ -426,7 +481,9 @@ class Case:
 
         # bitstream
         stream = []
+        bits_rows = []
         for tiles in tile_rows:
+            bits_rows.append(bits_start + len(stream))
             index_beats, data_beats = build_tile_row(
                 [tile.bits for tile in tiles], [tile.length for tile in tiles],
                 rng)
@@ -485,6 +542,7 @@ class Case:
             + 2 * config.width_beats
         info = {"base": base_start, "bits": bits_start, "out": out_start,
                 "base_end": len(self.base), "bits_end": len(self.bits),
+                "bits_rows": bits_rows,
                 "out_end": len(self.out), "coded_rows": coded_rows,
                 "errors": decoded.errors | base_errors,
                 "malformed": decoded.malformed_tiles}
@@ -611,10 +669,16 @@ class Case:
         dump("program.hex", ["%02x%06x%04x%04x%04x%04x" % item
                              for item in self.program])
         watchdog = 40000 + 4 * self.core_cycles + 400 * self.frames
+        extra = []
+        for k in range(EXTRA_WINDOWS):
+            if k < len(self.extra_windows):
+                extra.extend(self.extra_windows[k])
+            else:
+                extra.extend((NO_WINDOW, NO_WINDOW, 0, 0))
         dump("counts.hex", ["%08x" % value for value in
                             (len(self.base), len(self.bits), len(self.out),
                              len(self.program), self.coded, watchdog)
-                            + self.window])
+                            + self.window + tuple(extra)])
 
 
 def tile_rows_for(rng, config, maker):
@@ -658,6 +722,11 @@ def run_workload():
     return case
 
 
+# The two-thirds pass of the dense run is held to the targets of section 7.4
+# of the specification. With False it prints its figures and holds none.
+TWO_THIRDS_TARGETS = True
+
+
 def run_dense():
     case = Case("dense", 202)
     rng = case.rng
@@ -695,15 +764,56 @@ def run_dense():
         configs.append(small)
         infos.append(case.add_pass(small, small_rows, small_tiles))
 
+    # A pass of escapes alone, 3,103 bits a tile, and one with two thirds of
+    # the groups coded, where a lane's tree cycle weighs most. Each has its
+    # own window from row pair 2.
+    escapes = PassConfig(160, 8, KERNEL_SOFT, config.table)
+    escape_tiles = tile_rows_for(rng, escapes, lambda r, t: dense_tile(
+        rng, escapes.table, "escape"))
+    assert all(len(tile.bits) == MAX_TILE_BITS
+               for tiles in escape_tiles for tile in tiles)
+    configs.append(escapes)
+    infos.append(case.add_pass(escapes, image_rows(rng, escapes.width,
+                                                   escapes.height),
+                               escape_tiles))
+    two_thirds = PassConfig(160, 8, KERNEL_STANDARD, one_bit_table())
+    third_tiles = tile_rows_for(rng, two_thirds, lambda r, t: random_one_bit_tile(
+        rng, two_thirds.table, (11, 11, 10)[t % 3]))
+    configs.append(two_thirds)
+    infos.append(case.add_pass(two_thirds, image_rows(rng, two_thirds.width,
+                                                      two_thirds.height),
+                               third_tiles))
+    two_thirds_flags = WINDOW_TWO_THIRDS
+    if TWO_THIRDS_TARGETS:
+        two_thirds_flags |= TARGET_SAMPLES | TARGET_CODED
+    for number, flags in ((-2, WINDOW_ESCAPES | TARGET_CODED),
+                          (-1, two_thirds_flags)):
+        row_beats = 4 * configs[number].width_beats
+        case.extra_windows.append((infos[number]["out"] + 2 * row_beats,
+                                   infos[number]["out_end"] - 1,
+                                   sum(infos[number]["coded_rows"][2:]),
+                                   flags))
+
     case.sink(READY)
     start_pass(case, config)
     case.op(OP_BITS_CONTROL, 0, ALWAYS, 256)
     case.wait_core(300)
     case.op(OP_BASE_CONTROL, 0, ALWAYS, 256)
+    late = len(configs) - 1
     for number in range(1, len(configs)):
         case.configure(configs[number])
         case.commit()
+
+        # At two thirds coded the lanes are only about 1% slower than the
+        # output, so a lead that they gain while the fill rows arrive would
+        # last some 20 row pairs. s_bits therefore starts after the fill.
+        if number == late:
+            case.op(OP_BITS_CONTROL, KEEP_POINTER, ALWAYS, 256,
+                    infos[number]["bits"])
         case.wait_out(infos[number - 1]["out_end"])
+        if number == late:
+            case.wait_core(600)
+            case.op(OP_BITS_CONTROL, KEEP_POINTER, ALWAYS, 256)
         case.wait_commit()
     case.wait_out(infos[-1]["out_end"])
     case.pass_count = len(configs)
@@ -880,6 +990,38 @@ def run_core_reset():
         case.errors = DISCARDED
         case.wait_idle()
         case.wait_commit()
+        case.check_status()
+
+    # One-cycle resets during an output stall with an input port waiting for
+    # its next beat, first s_bits in mid-pass and then s_base with s_bits
+    # done. A source limit makes the port wait, the sink refuses the last
+    # beat that can be computed, and the source then offers a beat in every
+    # cycle until well after the reset.
+    width_beats = configs[2].width_beats
+    row_beats = 4 * width_beats
+    base_stop = 4 * width_beats + 5
+    last_beat = max(beat for beat in range(configs[2].height * row_beats)
+                    if needed_base_beat(width_beats, beat // row_beats,
+                                        beat % row_beats) < base_stop)
+    waits = [(2 * row_beats + 10, 0, third["bits_rows"][3]),
+             (last_beat, third["base"] + base_stop, 0)]
+    for hold_beat, base_limit, bits_limit in waits:
+        case.commit()
+        case.wait_commit()
+        case.op(OP_SINK_CONTROL, 0, HOLD_AT, third["out"] + hold_beat)
+        case.sources(ALWAYS, third["base"], third["bits"],
+                     base_limit=base_limit, bits_limit=bits_limit)
+        case.wait_out(third["out"] + hold_beat)
+        case.wait_core(4)
+        case.sources(ALWAYS)
+        case.wait_core(8)
+        case.core_reset(1, third["out"])
+        case.wait_core(10)
+        case.sink(READY)
+        case.wait_core(60)
+        case.sources(STOP)
+        case.errors = DISCARDED
+        case.wait_idle()
         case.check_status()
 
     # recovery
@@ -1092,9 +1234,28 @@ def run_malformed():
     clean = PassConfig(12, 4, KERNEL_SOFT, table)
     second = case.add_pass(clean, image_rows(rng, clean.width, clean.height),
                            typical_rows(rng, clean, density=0.5))
+
+    # Two tables whose escape word does not fit its length, so that no peek
+    # gives the escape. The first tile codes '0', '1', '1', '0', '1', '0',
+    # '0', '1' and is 17 bits long.
+    short = PassConfig(4, 2, KERNEL_STANDARD, short_escape_table())
+    first_tile = one_bit_tile(short.table, {0: [0, 1, 1, 0, 1, 0, 0, 1]})
+    assert first_tile.length == 17
+    assert first_tile.residuals[:8] == [100, 107, 107, 100, 107, 100, 100, 107]
+    empty = Tile([0], 1, [0] * (TILE_GROUPS * GROUP_SAMPLES))
+    short_info = case.add_pass(short, image_rows(rng, short.width, short.height),
+                               [[first_tile, empty], [empty, empty]])
+    full = PassConfig(4, 2, KERNEL_SOFT, full_count_table())
+    full_info = case.add_pass(full, image_rows(rng, full.width, full.height),
+                              tile_rows_for(rng, full, lambda r, t:
+                                            random_one_bit_tile(rng, full.table,
+                                                                rng.randint(1, 16))))
+    assert short_info["errors"] == 0 and full_info["errors"] == 0
+
     case.sink(READY)
     start_pass(case, config)
-    case.sources(ALWAYS, 0, 0)
+    case.sources(ALWAYS, 0, 0, base_limit=second["base_end"],
+                 bits_limit=second["bits_end"])
     case.configure(clean)
     case.commit()
     case.wait_out(first["out_end"])
@@ -1104,6 +1265,25 @@ def run_malformed():
     case.wait_commit()
     case.wait_out(second["out_end"])
     case.errors |= second["errors"]
+    case.pass_count = 2
+    case.check_status()
+
+    # a reset while idle clears MALFORMED before the two tables
+    case.configure(short)
+    case.wait_idle()
+    case.core_reset(3, short_info["out"])
+    case.wait_idle()
+    case.check_status()
+    case.commit()
+    case.wait_commit()
+    case.sources(ALWAYS, short_info["base"], short_info["bits"])
+    case.configure(full)
+    case.commit()
+    case.wait_out(short_info["out_end"])
+    case.pass_count = 1
+    case.check_status()
+    case.wait_commit()
+    case.wait_out(full_info["out_end"])
     case.pass_count = 2
     case.check_status()
     case.end()

@@ -378,6 +378,7 @@ module hrd_config (
   logic [6:0]   index_next;
   logic [5:0]   escape_offset;
   logic [12:0]  escape_word;
+  logic         escape_fits;
   logic         escape_here;
   logic         derive_last;
 
@@ -398,6 +399,7 @@ module hrd_config (
 
   assign escape_offset = active_escape_q - derive_index_q[5:0];
   assign escape_word   = derive_first_q + {7'd0, escape_offset};
+  assign escape_fits   = (escape_word >> derive_length_q) == 13'd0;
   assign escape_here   = ~escape_found_q
                        & ({1'b0, active_escape_q} >= derive_index_q)
                        & ({2'b0, active_escape_q} < index_sum);
@@ -446,14 +448,14 @@ module hrd_config (
   end
 
   // Length 0 marks a table without an escape, or one whose escape code word
-  // needs more than 12 bits and so can never match.
+  // does not fit its own length and so can never match.
   always_ff @(posedge core_clk) begin
     if (copy_q) begin
       escape_code_q   <= '0;
       escape_length_q <= '0;
     end else if (deriving_q && escape_here) begin
       escape_code_q   <= escape_word[11:0];
-      escape_length_q <= escape_word[12] ? 4'd0 : derive_length_q;
+      escape_length_q <= escape_fits ? derive_length_q : 4'd0;
     end
   end
 

@@ -85,18 +85,13 @@ module trembler_hrd #(
 
   assign stall_next = m_out_tvalid & ~m_out_tready;
 
+  // Each copy clears with its region's reset copy, so the stall holds until
+  // the units' own reset copies take over the readies and enables.
   always_ff @(posedge core_clk) begin
-    if (core_reset_q) begin
-      stall_west_q  <= 1'b0;
-      stall_north_q <= 1'b0;
-      stall_south_q <= 1'b0;
-      stall_east_q  <= 1'b0;
-    end else begin
-      stall_west_q  <= stall_next;
-      stall_north_q <= stall_next;
-      stall_south_q <= stall_next;
-      stall_east_q  <= stall_next;
-    end
+    stall_west_q  <= stall_next & ~core_reset_west_q;
+    stall_north_q <= stall_next & ~core_reset_north_q;
+    stall_south_q <= stall_next & ~core_reset_south_q;
+    stall_east_q  <= stall_next & ~core_reset_east_q;
   end
 
   // ==========================================================================

@@ -11,11 +11,12 @@ module hrd_tb;
   // ==========================================================================
 
   localparam int BASE_DEPTH    = 8192;
-  localparam int BITS_DEPTH    = 16384;
+  localparam int BITS_DEPTH    = 32768;
   localparam int OUT_DEPTH     = 32768;
   localparam int PROGRAM_DEPTH = 2048;
   localparam int ERROR_LIMIT   = 12;
   localparam int WAIT_LIMIT    = 200000;
+  localparam int EXTRA_WINDOWS = 2;
 
   // targets of the specification, section 7.4
   localparam int SAMPLES_PER_KCYCLE_MIN    = 5940;
@@ -53,8 +54,15 @@ module hrd_tb;
   localparam int WAIT_FOR_VALID = 2;
   localparam int REFUSALS       = 3;
   localparam int HOLD           = 4;
+  localparam int HOLD_AT        = 5;
 
   localparam int KEEP_POINTER = 24'hFFFFFF;
+
+  // further window flags, with the window's name in bits 15:8
+  localparam int TARGET_SAMPLES    = 0;
+  localparam int TARGET_CODED      = 1;
+  localparam int WINDOW_ESCAPES    = 1;
+  localparam int WINDOW_TWO_THIRDS = 2;
 
   // expected output beat flags
   localparam int FLAG_TLAST    = 0;
@@ -177,7 +185,7 @@ module hrd_tb;
   logic [131:0] bits_memory    [BITS_DEPTH];
   logic [151:0] out_memory     [OUT_DEPTH];
   logic [95:0]  program_memory [PROGRAM_DEPTH];
-  logic [31:0]  counts         [8];
+  logic [31:0]  counts         [8 + 4 * EXTRA_WINDOWS];
 
   int base_count;
   int bits_count;
@@ -187,6 +195,10 @@ module hrd_tb;
   int watchdog_limit;
   int window_first;
   int window_last;
+  int extra_first [EXTRA_WINDOWS];
+  int extra_last  [EXTRA_WINDOWS];
+  int extra_coded [EXTRA_WINDOWS];
+  int extra_flags [EXTRA_WINDOWS];
 
   // ==========================================================================
   // Error reporting
@@ -314,6 +326,7 @@ module hrd_tb;
   int sink_setting     = 256;
   int refusal_left     = 0;
   int acceptance_left  = 0;
+  bit sink_holding     = 1'b0;
 
   always @(posedge core_clk) begin
     case (sink_mode)
@@ -350,6 +363,19 @@ module hrd_tb;
           end
         end
       end
+      // Ready until beat sink_setting is offered, then held. The checker
+      // counts out_pointer at the same edge, so it is read a little later.
+      HOLD_AT: begin
+        fork
+          begin
+            #(core_skew / 2.0);
+            if (out_pointer >= sink_setting) begin
+              sink_holding = 1'b1;
+            end
+            m_out_tready <= #(core_skew / 2.0) !sink_holding;
+          end
+        join_none
+      end
       default: begin
         m_out_tready <= #(core_skew) 1'b0;
       end
@@ -367,6 +393,8 @@ module hrd_tb;
   int  latency_beats     = 0;
   int  window_start      = -1;
   int  window_cycles     = -1;
+  int  extra_start       [EXTRA_WINDOWS];
+  int  extra_cycles      [EXTRA_WINDOWS];
   int  last_end_cycle    = -1;
   int  commits_at_end    = 0;
   int  passes_seen       = 0;
@@ -423,6 +451,14 @@ module hrd_tb;
         end
         if (out_pointer == window_last && window_start >= 0) begin
           window_cycles = core_cycle - window_start + 1;
+        end
+        for (int k = 0; k < EXTRA_WINDOWS; k++) begin
+          if (out_pointer == extra_first[k]) begin
+            extra_start[k] = core_cycle;
+          end
+          if (out_pointer == extra_last[k] && extra_start[k] >= 0) begin
+            extra_cycles[k] = core_cycle - extra_start[k] + 1;
+          end
         end
 
         // gap before a pass
@@ -544,6 +580,12 @@ module hrd_tb;
         assert (m_out_tvalid && {m_out_tlast, m_out_tuser, m_out_tdata} == out_held_beat)
           else report("m_out dropped or changed a refused beat");
       end
+
+      // stall reaches both readies in the next cycle, reset or not
+      assert (!(out_held && s_base_tready))
+        else report("s_base_tready high in the cycle after a refused output beat");
+      assert (!(out_held && s_bits_tready))
+        else report("s_bits_tready high in the cycle after a refused output beat");
     end
     out_held      <= m_out_tvalid && !m_out_tready;
     out_held_beat <= {m_out_tlast, m_out_tuser, m_out_tdata};
@@ -878,6 +920,9 @@ module hrd_tb;
       if (first_bits_after_reset < 0 && bits_accepted != bits_before) begin
         first_bits_after_reset = i;
       end
+      if (i == 1 && sink_mode == HOLD_AT && !out_held) begin
+        report("no output beat was refused at the edge after the reset");
+      end
     end
     $display("[%0d] core reset of %0d cycles: first transfers after the release edge, s_base + %0d, s_bits + %0d (-1 for none)",
              core_cycle, cycles, first_base_after_reset < 0 ? -1 : first_base_after_reset - 1,
@@ -965,6 +1010,7 @@ module hrd_tb;
           sink_setting    = c;
           refusal_left    = 0;
           acceptance_left = 0;
+          sink_holding    = 1'b0;
         end
         OP_EXPECT_QUIET: begin
           repeat (a) begin
@@ -1005,6 +1051,41 @@ module hrd_tb;
   // Run
   // ==========================================================================
 
+  // Figures of a further window, printed as notes under the window's name
+  // and held to the targets that its flags select.
+  task automatic print_extra_window(input int k);
+    string name;
+    int    beats;
+    int    samples;
+    int    coded;
+
+    case (extra_flags[k] >> 8)
+      WINDOW_ESCAPES:    name = "escape_run";
+      WINDOW_TWO_THIRDS: name = "two_thirds";
+      default:           name = "window";
+    endcase
+    if (extra_cycles[k] <= 0) begin
+      report($sformatf("window %s was not complete", name));
+      return;
+    end
+    beats   = extra_last[k] - extra_first[k] + 1;
+    samples = (12 * beats * 1000) / extra_cycles[k];
+    coded   = int'((longint'(extra_coded[k]) * 1000)
+                   / (longint'(hrd_pkg::LANES) * extra_cycles[k]));
+    $display("note: %s_samples_per_kcycle %0d", name, samples);
+    $display("note: %s_coded_per_lane_kcycle %0d", name, coded);
+    $display("note: %s window, %0d coded residuals and %0d beats in %0d cycles from beat %0d to %0d",
+             name, extra_coded[k], beats, extra_cycles[k], extra_first[k], extra_last[k]);
+    if (extra_flags[k][TARGET_SAMPLES] && samples < SAMPLES_PER_KCYCLE_MIN) begin
+      report($sformatf("%s_samples_per_kcycle %0d is below its target of %0d",
+                       name, samples, SAMPLES_PER_KCYCLE_MIN));
+    end
+    if (extra_flags[k][TARGET_CODED] && coded < CODED_PER_LANE_KCYCLE_MIN) begin
+      report($sformatf("%s_coded_per_lane_kcycle %0d is below its target of %0d",
+                       name, coded, CODED_PER_LANE_KCYCLE_MIN));
+    end
+  endtask
+
   initial begin
     int samples_per_kcycle;
     int coded_per_lane_kcycle;
@@ -1020,7 +1101,10 @@ module hrd_tb;
       beat_latency[i] = -1;
     end
 
-    // case files
+    // case files, without further windows unless counts.hex gives them
+    for (int i = 0; i < 8 + 4 * EXTRA_WINDOWS; i++) begin
+      counts[i] = '1;
+    end
     $readmemh({case_folder, "/counts.hex"}, counts);
     base_count     = int'(counts[0]);
     bits_count     = int'(counts[1]);
@@ -1030,6 +1114,14 @@ module hrd_tb;
     watchdog_limit = int'(counts[5]);
     window_first   = int'(counts[6]);
     window_last    = int'(counts[7]);
+    for (int k = 0; k < EXTRA_WINDOWS; k++) begin
+      extra_first[k]  = int'(counts[8 + 4 * k]);
+      extra_last[k]   = int'(counts[9 + 4 * k]);
+      extra_coded[k]  = int'(counts[10 + 4 * k]);
+      extra_flags[k]  = int'(counts[11 + 4 * k]);
+      extra_start[k]  = -1;
+      extra_cycles[k] = -1;
+    end
     if (program_count == 0 || base_count > BASE_DEPTH || bits_count > BITS_DEPTH
         || out_count > OUT_DEPTH || program_count > PROGRAM_DEPTH) begin
       report($sformatf("case %s is missing or too large", case_folder));
@@ -1085,6 +1177,11 @@ module hrd_tb;
           report($sformatf("coded_per_lane_kcycle %0d is below its target of %0d",
                            coded_per_lane_kcycle, CODED_PER_LANE_KCYCLE_MIN));
         end
+      end
+    end
+    for (int k = 0; k < EXTRA_WINDOWS; k++) begin
+      if (extra_first[k] >= 0) begin
+        print_extra_window(k);
       end
     end
     if (test_name == "latency") begin
