@@ -100,9 +100,10 @@ every order.
 =====================================  ====================================================
 Case                                   Outcome
 =====================================  ====================================================
-Lane read and router write on one      The read goes first. The router holds the word and
-bitstream buffer bank in one cycle     lowers ``s_bits_tready`` while its holding register
-                                       is full. Outputs do not depend on the order.
+Lane read and router write on one      The write goes first. The lane keeps its request and
+bitstream buffer bank in one cycle     is granted in a later cycle. Words go to the banks
+                                       in turn, so a bank is written at most every other
+                                       cycle. Outputs do not depend on the order.
 Reads of two lanes on one bank         The order is free. Outputs do not depend on it.
 Raster read and lane group write on    The read goes first and the lane holds its group.
 one residual buffer bank               Outputs do not depend on the order.

@@ -558,10 +558,15 @@ pipeline has no spare edge, and no unit may add a stage to the path.
 Within a pass the block produces one half-beat per cycle, or six samples, as
 long as the source offers sample beats, the residuals are decoded and the
 sink is ready. The one exception is the history cycle at the start of each
-row (section 7.3), which costs 1 cycle in 1,281 at ``WB`` 160. A lane spends one cycle on a tile's presence tree and one cycle
-on each coded residual (an escape included), and skips groups that are not
-coded without a cycle of their own. A dense tile takes 129 cycles for 128
-residuals.
+row (section 7.3), which costs 1 cycle in 1,281 at ``WB`` 160. A lane spends
+one cycle on each coded residual (an escape included), and skips groups that
+are not coded without a cycle of their own. The presence tree of the lane's
+waiting tile is taken from the tile's first one or two words as they reach the
+lane's prefetch registers, and is decoded while the tile before it finishes.
+The tile's head then loads past its tree, so a dense tile takes 128 cycles. A
+tree takes one cycle of its own when its words have not arrived by the tile
+change (as at the first tile after the lane was idle), when it codes no group,
+or when it is longer than its tile.
 
 The bench measures the four figures below.
 

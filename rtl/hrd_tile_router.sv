@@ -116,7 +116,7 @@ module hrd_tile_router #(
   logic [3:0]   errors_q;
   logic         null_malformed;
 
-  // Port register, parsed beat and the beat held for its memory
+  // Port register, its spare, parsed beat and the beat held for its memory
   logic         input_valid_q;
   logic [127:0] input_data_q;
   logic         input_index_q;
@@ -124,6 +124,19 @@ module hrd_tile_router #(
   logic         input_tlast_q;
   logic [3:0]   input_number_q;
   logic [3:0]   input_mask_q;
+  logic         spare_valid_q;
+  logic [127:0] spare_data_q;
+  logic         spare_index_q;
+  logic         spare_row_end_q;
+  logic         spare_tlast_q;
+  logic [3:0]   spare_number_q;
+  logic [3:0]   spare_mask_q;
+  logic [127:0] feed_data;
+  logic         feed_index;
+  logic         feed_row_end;
+  logic         feed_tlast;
+  logic [3:0]   feed_number;
+  logic [3:0]   feed_mask;
   logic         beat_valid_q;
   logic [127:0] beat_data_q;
   logic         beat_index_q;
@@ -166,7 +179,7 @@ module hrd_tile_router #(
   logic [15:0]  parse_base;
   logic [15:0]  parse_lengths [4];
   logic [17:0]  parse_partial [4];
-  logic [15:0]  input_lengths [4];
+  logic [15:0]  feed_lengths  [4];
   logic [16:0]  beat_pair_q   [2];
   logic [2:0]   parse_count;
   logic         sum_valid_q;
@@ -194,7 +207,7 @@ module hrd_tile_router #(
   // Pairs of lengths are summed a stage earlier, as the beat moves up
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      input_lengths[j] = input_mask_q[j] ? input_data_q[32 * j +: 16] : 16'd0;
+      feed_lengths[j] = feed_mask[j] ? feed_data[32 * j +: 16] : 16'd0;
     end
   end
 
@@ -290,15 +303,18 @@ module hrd_tile_router #(
     end
   end
 
-  // Three beats of room keep the port at one beat per cycle with a
-  // registered ready
+  // A beat spends a cycle in each of the port, parsed and held registers, so
+  // a registered ready needs a fourth place, the spare, to keep the port at
+  // one beat per cycle. The spare holds a beat from the port register only
+  // while the parsed register cannot take it, and passes it on first.
   logic         input_leave;
+  logic         beat_free;
   logic         beat_leave;
   logic         hold_leave;
-  logic [1:0]   occupancy_next;
+  logic [2:0]   occupancy_next;
 
-  assign occupancy_next = 2'(input_valid_q) + 2'(beat_valid_q) + 2'(hold_valid_q)
-                        + 2'(accept && pass_beat) - 2'(hold_leave);
+  assign occupancy_next = 3'(spare_valid_q) + 3'(input_valid_q) + 3'(beat_valid_q) + 3'(hold_valid_q)
+                        + 3'(accept && pass_beat) - 3'(hold_leave);
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
@@ -311,7 +327,7 @@ module hrd_tile_router #(
           PORT_DISCARD: ready_q <= 1'b1;
           PORT_IDLE:    ready_q <= 1'b0;
           default: begin
-            ready_q <= !stream_end && (occupancy_next <= 2'd2)
+            ready_q <= !stream_end && (occupancy_next <= 3'd3)
                     && !(accept && pass_beat && beat_last_index)
                     && !(await_length_q && !length_known);
           end
@@ -349,6 +365,7 @@ module hrd_tile_router #(
   always_ff @(posedge clk) begin
     if (reset_q) begin
       input_valid_q <= 1'b0;
+      spare_valid_q <= 1'b0;
       beat_valid_q  <= 1'b0;
     end else if (!stall) begin
       if (accept && pass_beat) begin
@@ -356,10 +373,11 @@ module hrd_tile_router #(
       end else if (input_leave) begin
         input_valid_q <= 1'b0;
       end
-      if (input_leave) begin
-        beat_valid_q <= 1'b1;
-      end else if (beat_leave) begin
-        beat_valid_q <= 1'b0;
+      if (beat_free) begin
+        spare_valid_q <= spare_valid_q && input_valid_q;
+        beat_valid_q  <= spare_valid_q || input_valid_q;
+      end else begin
+        spare_valid_q <= spare_valid_q || input_valid_q;
       end
     end
   end
@@ -377,18 +395,41 @@ module hrd_tile_router #(
     end
   end
 
-  assign input_leave = input_valid_q && (!beat_valid_q || beat_leave) && !stall;
+  // The port register moves on whenever the spare is empty or leaves. A beat
+  // is taken only while at most three of the four places are held, so the
+  // port register is then always free or leaving.
+  assign beat_free   = !beat_valid_q || beat_leave;
+  assign input_leave = input_valid_q && (!spare_valid_q || beat_free) && !stall;
 
   always_ff @(posedge clk) begin
     if (input_leave) begin
-      beat_data_q    <= input_data_q;
-      beat_index_q   <= input_index_q;
-      beat_row_end_q <= input_row_end_q;
-      beat_tlast_q   <= input_tlast_q;
-      beat_number_q  <= input_number_q;
-      beat_mask_q    <= input_mask_q;
-      beat_pair_q[0] <= 17'(input_lengths[0]) + 17'(input_lengths[1]);
-      beat_pair_q[1] <= 17'(input_lengths[2]) + 17'(input_lengths[3]);
+      spare_data_q    <= input_data_q;
+      spare_index_q   <= input_index_q;
+      spare_row_end_q <= input_row_end_q;
+      spare_tlast_q   <= input_tlast_q;
+      spare_number_q  <= input_number_q;
+      spare_mask_q    <= input_mask_q;
+    end
+  end
+
+  // The parsed beat takes the spare's beat first
+  assign feed_data    = spare_valid_q ? spare_data_q : input_data_q;
+  assign feed_index   = spare_valid_q ? spare_index_q : input_index_q;
+  assign feed_row_end = spare_valid_q ? spare_row_end_q : input_row_end_q;
+  assign feed_tlast   = spare_valid_q ? spare_tlast_q : input_tlast_q;
+  assign feed_number  = spare_valid_q ? spare_number_q : input_number_q;
+  assign feed_mask    = spare_valid_q ? spare_mask_q : input_mask_q;
+
+  always_ff @(posedge clk) begin
+    if (!stall && beat_free && (spare_valid_q || input_valid_q)) begin
+      beat_data_q    <= feed_data;
+      beat_index_q   <= feed_index;
+      beat_row_end_q <= feed_row_end;
+      beat_tlast_q   <= feed_tlast;
+      beat_number_q  <= feed_number;
+      beat_mask_q    <= feed_mask;
+      beat_pair_q[0] <= 17'(feed_lengths[0]) + 17'(feed_lengths[1]);
+      beat_pair_q[1] <= 17'(feed_lengths[2]) + 17'(feed_lengths[3]);
     end
   end
 
@@ -460,7 +501,6 @@ module hrd_tile_router #(
   logic         index_write_want;
   logic         index_write;
   logic         index_room;
-  logic         bits_read_busy [2];
   logic         bits_room_q;
   logic         bits_write_want;
   logic         bits_write;
@@ -470,8 +510,7 @@ module hrd_tile_router #(
   assign index_room       = (rows_indexed_q - disp_row_q) < 11'd4;
   assign index_write_want = hold_valid_q && hold_index_q && !index_read_want && index_room;
   assign index_write      = !stall && index_write_want;
-  assign bits_write_want  = hold_valid_q && !hold_index_q && bits_room_q
-                         && !bits_read_busy[write_count_q[0]];
+  assign bits_write_want  = hold_valid_q && !hold_index_q && bits_room_q;
   assign bits_write       = !stall && bits_write_want;
   assign hold_count_left = hold_count_q - 3'd1;
   assign hold_leave      = index_write ? (hold_count_left == '0) : bits_write;
@@ -520,21 +559,27 @@ module hrd_tile_router #(
   // Lane reads
   // ==========================================================================
 
-  // Reads come before the writer, lowest lane first on each bank. Each
-  // bank takes its lowest requesting lane as a one-hot choice.
+  // The writer comes before the reads, and the lowest lane reads first on
+  // each bank. Words go to the banks in turn, so the writer takes each bank
+  // at most every other cycle. A lane that loses keeps its request, and its
+  // three prefetch words cover the wait.
+  logic             bank_write   [2];
   logic [LANES-1:0] bank_request [2];
   logic [LANES-1:0] bank_choice  [2];
   logic [LANES-1:0] read_choice;
 
   for (genvar b = 0; b < 2; b++) begin : g_read_bank
     logic [7:0] read_address;
+    logic       read_busy;
+
+    assign bank_write[b] = bits_write_want && (write_count_q[0] == 1'(b));
 
     for (genvar i = 0; i < LANES; i++) begin : g_request
-      assign bank_request[b][i] = fetch_request[i] && (fetch_address[i][0] == 1'(b));
+      assign bank_request[b][i] = fetch_request[i] && (fetch_address[i][0] == 1'(b)) && !bank_write[b];
     end
 
-    assign bank_choice[b]    = bank_request[b] & (~bank_request[b] + LANES'(1));
-    assign bits_read_busy[b] = |bank_request[b];
+    assign bank_choice[b] = bank_request[b] & (~bank_request[b] + LANES'(1));
+    assign read_busy      = |bank_request[b];
 
     always_comb begin
       read_address = '0;
@@ -545,9 +590,9 @@ module hrd_tile_router #(
       end
     end
 
-    assign bits_ram_enable[b]     = !stall && (bits_read_busy[b] || (bits_write_want && write_count_q[0] == 1'(b)));
-    assign bits_ram_write[b]      = !bits_read_busy[b];
-    assign bits_ram_address[b]    = bits_read_busy[b] ? read_address : write_count_q[8:1];
+    assign bits_ram_enable[b]     = !stall && (bank_write[b] || read_busy);
+    assign bits_ram_write[b]      = bank_write[b];
+    assign bits_ram_address[b]    = bank_write[b] ? write_count_q[8:1] : read_address;
     assign bits_ram_write_data[b] = hold_data_q;
   end
 
@@ -601,7 +646,7 @@ module hrd_tile_router #(
   logic         last_tile_of_row;
   logic         last_tile_of_pass;
 
-  assign stream_done  = stream_ended_q && !input_valid_q && !beat_valid_q && !hold_valid_q;
+  assign stream_done  = stream_ended_q && !spare_valid_q && !input_valid_q && !beat_valid_q && !hold_valid_q;
   assign row_indexed  = (rows_indexed_q != disp_row_q);
   assign index_read_want = (disp_phase_q == DISPATCH_READ) && row_indexed;
   assign index_read      = !stall && index_read_want;
