@@ -634,9 +634,10 @@ Unit                     Function
 8.2 Memories
 ------------
 
-All nine memories are single-port macros with one access per cycle. Reads
-have priority over writes on every memory, and a writer holds its word in a
-local register until its bank is free.
+All nine memories are single-port macros with one access per cycle. On the
+bitstream buffer the router's write goes first, and a lane's read waits for a
+later cycle. On every other memory reads have priority over writes, and a
+writer holds its word in a local register until its bank is free.
 
 ======================  =================  ===============================================
 Instance                Master             Use
@@ -653,9 +654,8 @@ The bitstream buffer's free pointer is the first word of the oldest tile that
 is not yet decoded, counting tiles not yet handed to a lane. A tile is handed
 to a lane only when all its words are in the buffer and its residual slot is
 free, so a lane never waits for a word that has not been written. A lane can
-still hold a decode step for a cycle while its prefetch reads a word, which
-the bench saw 33 times over four runs and which the dense figure includes. The
-longest tile spans 26 words. A group that is not coded is recorded only in its
+still hold a decode step for a cycle while its prefetch reads a word, and the
+dense figure includes these holds. The longest tile spans 26 words. A group that is not coded is recorded only in its
 slot's presence map. The raster read takes zeros for it and does not read the
 residual buffer. No word of a line, bitstream or residual buffer is read
 before it has been written since power-up. The tile index memory is not held
