@@ -26,8 +26,8 @@ The block has ``LANES`` entropy decoder lanes, a top-level parameter between
 4 and 8, set to 4. Each lane synthesizes to about 7,300 cells, and with four
 lanes the block already exceeds the planned 51,000 cells, so four comes
 nearest (run record 001). A pass whose groups are all coded then runs at four
-samples per cycle, and content with up to two thirds of its groups coded
-keeps six.
+samples per cycle, and content with up to 10.5 of every 16 groups coded keeps
+six (section 7.4).
 
 2 Numbers and arithmetic
 ========================
@@ -559,14 +559,14 @@ Within a pass the block produces one half-beat per cycle, or six samples, as
 long as the source offers sample beats, the residuals are decoded and the
 sink is ready. The one exception is the history cycle at the start of each
 row (section 7.3), which costs 1 cycle in 1,281 at ``WB`` 160. A lane spends
-one cycle on each coded residual (an escape included), and skips groups that
-are not coded without a cycle of their own. The presence tree of the lane's
-waiting tile is taken from the tile's first one or two words as they reach the
-lane's prefetch registers, and is decoded while the tile before it finishes.
-The tile's head then loads past its tree, so a dense tile takes 128 cycles. A
-tree takes one cycle of its own when its words have not arrived by the tile
-change (as at the first tile after the lane was idle), when it codes no group,
-or when it is longer than its tile.
+one cycle on a tile's presence tree and one cycle on each coded residual (an
+escape included), and skips groups that are not coded without a cycle of
+their own. A dense tile takes 129 cycles for 128 residuals. A row pair at ``WB`` 160
+holds 60 tiles, so four lanes keep six samples per cycle while the tiles code
+10.5 of their 16 groups or fewer on average. Above that the lanes bound the
+rate. At two thirds of the groups coded the bench measures 5,933 samples per
+kcycle, below the 5,940 of the table below, and with every group coded four
+samples per cycle.
 
 The bench measures the four figures below.
 
@@ -590,7 +590,8 @@ Figure                            Definition                                  Ta
 
 The lane figure's window starts at row pair 2 because the residual store can
 hold up to 32 decoded tiles when the output starts, and that lead is used up
-within the first two row pairs. With more than six lanes the output, not the
+within the first two row pairs. The lane figure is also taken, with the same
+target, over row pairs in which every residual is a 24-bit escape. With more than six lanes the output, not the
 lanes, bounds ``coded_per_lane_kcycle``.
 
 8 Units

@@ -73,15 +73,6 @@ module hrd_lane (
   logic [4:0]   next_words_q;
   logic [4:0]   next_slot_q;
 
-  // Waiting tile's tree, taken from its first words as they arrive
-  logic [61:0]  peek_pair_q;
-  logic         peek_load_first_q;
-  logic         peek_load_second_q;
-  logic [30:0]  peek_bits_q;
-  logic         peek_full_q;
-  logic         ahead_ready_q;
-  logic [4:0]   ahead_length_q;
-
   // Read side of the tile in decode
   logic         read_active_q;
   logic [1:0]   read_tag_q;
@@ -96,7 +87,6 @@ module hrd_lane (
   // Decode side
   logic [1:0]   state_q;
   logic         switch_q;
-  logic         tree_ahead_q;
   logic [31:0]  head_q;
   logic [4:0]   slot_q;
   logic [15:0]  map_q;
@@ -120,16 +110,13 @@ module hrd_lane (
   logic [8:0]   fetch_address_q;
   logic [4:0]   fetch_left_q;
   logic [1:0]   fetch_tag_q;
-  logic [1:0]   fetch_word_q;
   logic         capture_q;
   logic         capture_bank_q;
   logic [1:0]   capture_tag_q;
-  logic [1:0]   capture_word_q;
 
   // Symbol lookup stage
   logic         lookup_valid_q;
   logic         lookup_tree_q;
-  logic         lookup_start_q;
   logic         lookup_residual_q;
   logic         lookup_end_q;
   logic         lookup_miss_q;
@@ -175,79 +162,72 @@ module hrd_lane (
     end
   end
 
-  function automatic logic [4:0] tree_length_of(input logic [30:0] bits);
+  always_comb begin
     logic [1:0] level1_ones;
     logic [2:0] level2_ones [3];
     logic [3:0] level3_ones;
-    logic [4:0] length;
 
-    level1_ones    = 2'(bits[1]) + 2'(bits[2]);
+    level1_ones    = 2'(tree_bits[1]) + 2'(tree_bits[2]);
     level2_ones[0] = '0;
-    level2_ones[1] = 3'(bits[3]) + 3'(bits[4]);
-    level2_ones[2] = 3'(bits[3]) + 3'(bits[4]) + 3'(bits[5]) + 3'(bits[6]);
+    level2_ones[1] = 3'(tree_bits[3]) + 3'(tree_bits[4]);
+    level2_ones[2] = 3'(tree_bits[3]) + 3'(tree_bits[4]) + 3'(tree_bits[5]) + 3'(tree_bits[6]);
 
-    length = '0;
+    tree_length = '0;
     for (int k1 = 0; k1 <= 2; k1++) begin
       for (int k2 = 0; k2 <= 4; k2++) begin
         level3_ones = '0;
         for (int k = 0; k < 8; k++) begin
           if (k < 2 * k2) begin
-            level3_ones = level3_ones + 4'(bits[3 + 2 * k1 + k]);
+            level3_ones = level3_ones + 4'(tree_bits[3 + 2 * k1 + k]);
           end
         end
         if (k2 <= 2 * k1) begin
-          length = length
-                 | ({5{bits[0] && level1_ones == 2'(k1) && level2_ones[k1] == 3'(k2)}}
-                    & (5'(3 + 2 * (k1 + k2)) + {level3_ones, 1'b0}));
+          tree_length = tree_length
+                      | ({5{tree_bits[0] && level1_ones == 2'(k1) && level2_ones[k1] == 3'(k2)}}
+                         & (5'(3 + 2 * (k1 + k2)) + {level3_ones, 1'b0}));
         end
       end
     end
-    length = length | {4'b0, !bits[0]};
-    return length;
-  endfunction
+    tree_length = tree_length | {4'b0, !tree_bits[0]};
+  end
 
   // Whether any group is coded is found the same way, from the leaf bits
   // that follow each possible level-3 count.
-  function automatic logic tree_coded_of(input logic [30:0] bits);
+  always_comb begin
     logic [1:0] level1_ones;
     logic [2:0] level2_ones [3];
     logic [3:0] level3_ones;
     logic       leaf_one;
-    logic       coded;
 
-    level1_ones    = 2'(bits[1]) + 2'(bits[2]);
+    level1_ones    = 2'(tree_bits[1]) + 2'(tree_bits[2]);
     level2_ones[0] = '0;
-    level2_ones[1] = 3'(bits[3]) + 3'(bits[4]);
-    level2_ones[2] = 3'(bits[3]) + 3'(bits[4]) + 3'(bits[5]) + 3'(bits[6]);
+    level2_ones[1] = 3'(tree_bits[3]) + 3'(tree_bits[4]);
+    level2_ones[2] = 3'(tree_bits[3]) + 3'(tree_bits[4]) + 3'(tree_bits[5]) + 3'(tree_bits[6]);
 
-    coded = 1'b0;
+    tree_coded = 1'b0;
     for (int k1 = 0; k1 <= 2; k1++) begin
       for (int k2 = 0; k2 <= 4; k2++) begin
         level3_ones = '0;
         for (int k = 0; k < 8; k++) begin
           if (k < 2 * k2) begin
-            level3_ones = level3_ones + 4'(bits[3 + 2 * k1 + k]);
+            level3_ones = level3_ones + 4'(tree_bits[3 + 2 * k1 + k]);
           end
         end
         leaf_one = 1'b0;
         for (int k = 0; k < 16; k++) begin
           if (k < 4 * k2) begin
-            leaf_one = leaf_one || ((5'(k) < {level3_ones, 1'b0}) && bits[3 + 2 * k1 + 2 * k2 + k]);
+            leaf_one = leaf_one || ((5'(k) < {level3_ones, 1'b0}) && tree_bits[3 + 2 * k1 + 2 * k2 + k]);
           end
         end
         if (k2 <= 2 * k1) begin
-          coded = coded
-               || (bits[0] && level1_ones == 2'(k1) && level2_ones[k1] == 3'(k2) && leaf_one);
+          tree_coded = tree_coded
+                    || (tree_bits[0] && level1_ones == 2'(k1) && level2_ones[k1] == 3'(k2) && leaf_one);
         end
       end
     end
-    return coded;
-  endfunction
+  end
 
-  assign tree_length = tree_length_of(tree_bits);
-  assign tree_coded  = tree_coded_of(tree_bits);
-
-  // The map itself is decoded in the tile's first decode step, from the held
+  // The map itself is decoded in the cycle after the tree, from the held
   // tree bits, and is first needed at the end of the first group.
 
   always_comb begin
@@ -509,9 +489,6 @@ module hrd_lane (
   logic         offset_carry;
   logic [3:0]   group_current;
   logic         lookup_group_done;
-  logic         switch_taken;
-  logic [7:0]   start_offset;
-  logic [11:0]  start_length;
 
   // Head loads from the fresh bits when a tile starts
   assign head_load = (state_q == STATE_LOAD) || (state_q == STATE_DECODE && switch_q);
@@ -549,13 +526,6 @@ module hrd_lane (
 
   assign advance = !stall && !write_wait && !done_wait
                 && ((state_q == STATE_IDLE) || fresh_ready);
-
-  assign switch_taken = advance && switch_read;
-
-  // The waiting tile's reading starts past its tree when the tree was
-  // decoded ahead. Bit 7 of the offset counts its first word as passed.
-  assign start_offset = {1'b0, next_offset_q} + {3'b0, ahead_ready_q ? ahead_length_q : 5'd0};
-  assign start_length = next_length_q - {7'd0, ahead_ready_q ? ahead_length_q : 5'd0};
 
   // Read offset, and whether it lies past bit 96 so that the fresh bits need
   // the second word. Both are formed for every code length ahead of the
@@ -665,11 +635,11 @@ module hrd_lane (
     if (advance) begin
       if (switch_read) begin
         read_first_word_q <= next_word_q;
-        read_offset_q     <= start_offset[6:0];
-        read_high_q       <= (start_offset[6:0] > 7'd96);
-        read_index_q      <= 5'(start_offset[7]);
+        read_offset_q     <= next_offset_q;
+        read_high_q       <= (next_offset_q > 7'd96);
+        read_index_q      <= '0;
         read_words_q      <= next_words_q;
-        read_length_q     <= start_length;
+        read_length_q     <= next_length_q;
         read_slot_q       <= next_slot_q;
       end else begin
         read_offset_q <= offset_sum[6:0];
@@ -687,14 +657,10 @@ module hrd_lane (
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
-      state_q      <= STATE_IDLE;
-      switch_q     <= 1'b0;
-      tree_ahead_q <= 1'b0;
+      state_q  <= STATE_IDLE;
+      switch_q <= 1'b0;
     end else if (advance) begin
       switch_q <= switch_predict;
-      if (switch_read) begin
-        tree_ahead_q <= ahead_ready_q;
-      end
       case (state_q)
         STATE_IDLE: begin
           if (switch_read) begin
@@ -702,14 +668,14 @@ module hrd_lane (
           end
         end
         STATE_LOAD: begin
-          state_q <= tree_ahead_q ? STATE_DECODE : STATE_TREE;
+          state_q <= STATE_TREE;
         end
         STATE_TREE: begin
           state_q <= tree_coded ? STATE_DECODE : STATE_IDLE;
         end
         default: begin
           if (switch_q) begin
-            state_q <= tree_ahead_q ? STATE_DECODE : STATE_TREE;
+            state_q <= STATE_TREE;
           end else if (tile_last) begin
             state_q <= switch_read ? STATE_LOAD : STATE_IDLE;
           end
@@ -763,11 +729,6 @@ module hrd_lane (
           pending_rest_q <= pending_after;
           rest_empty_q   <= (pending_after == '0);
         end
-      end else if (state_q == STATE_LOAD) begin
-        residual_q <= '0;
-      end
-      if (switch_read && ahead_ready_q) begin
-        tree_held_q <= peek_bits_q;
       end
     end
   end
@@ -779,7 +740,7 @@ module hrd_lane (
       map_load_q  <= 1'b0;
       rest_load_q <= 1'b0;
     end else if (advance) begin
-      map_load_q  <= (state_q == STATE_TREE) || (head_load && tree_ahead_q);
+      map_load_q  <= (state_q == STATE_TREE);
       rest_load_q <= map_load_q;
     end
   end
@@ -835,7 +796,7 @@ module hrd_lane (
     end else if (!stall) begin
       word_head_q   <= word_place(word_head_q, pop_count);
       word_count_q  <= word_count_q - pop_count + 2'(capture_keep);
-      pop_pending_q <= advance && (switch_read ? start_offset[7] : offset_carry && need_head_word);
+      pop_pending_q <= advance && !switch_read && offset_carry && need_head_word;
     end
   end
 
@@ -882,7 +843,7 @@ module hrd_lane (
   // arrives, so a tile that starts past bit 96 finds both its first words at
   // the switch. The pop comes from the code match late in the cycle, so the
   // request is formed for both cases and the pop only selects.
-  assign fetch_pop_next = advance && (switch_read ? start_offset[7] : offset_carry && need_head_word);
+  assign fetch_pop_next = advance && !switch_read && offset_carry && need_head_word;
   assign fetch_more     = (fetch_restart || fetch_follow) ? (next_words_q != '0) : (fetch_left_next != '0);
   assign request_kept   = fetch_more && (fetch_occupancy < 3'd3);
   assign request_popped = fetch_more && (fetch_occupancy <= 3'd3);
@@ -910,134 +871,12 @@ module hrd_lane (
       if (fetch_taken) begin
         capture_bank_q <= fetch_address_q[0];
         capture_tag_q  <= fetch_tag_q;
-        capture_word_q <= fetch_word_q;
       end
       if (fetch_restart || fetch_follow) begin
         fetch_address_q <= next_word_q[8:0];
-        fetch_word_q    <= '0;
       end else if (fetch_taken) begin
         fetch_address_q <= fetch_address_q + 9'd1;
-        fetch_word_q    <= fetch_word_q + 2'(fetch_word_q != 2'd2);
       end
-    end
-  end
-
-  // ==========================================================================
-  // Tree ahead
-  // ==========================================================================
-
-  // The waiting tile's tree is taken from its first one or two words as they
-  // arrive and decoded ahead, so that its head loads past the tree and the
-  // tree takes no cycle of its own. A tree that codes no group or needs more
-  // bits than its tile, or one not complete at the switch, takes the tree
-  // state.
-  logic         peek_capture;
-  logic         peek_first;
-  logic         peek_second;
-  logic [61:0]  peek_pair;
-  logic [30:0]  peek_rotated;
-  logic [30:0]  peek_in_first;
-  logic [4:0]   ahead_tree_length;
-  logic         ahead_tree_coded;
-
-  assign peek_capture = capture_q && !stall && next_valid_q && (capture_tag_q == read_tag_q + 2'd1);
-  assign peek_first   = peek_capture && (capture_word_q == 2'd0);
-  assign peek_second  = peek_capture && (capture_word_q == 2'd1);
-
-  // The word is rotated by the tile's offset, so that the same 31 bits hold
-  // the tree bits of the first word up to its end and those of the second
-  // word past it. The 32-bit steps are taken from the buffer read data and
-  // the bit steps one cycle later, which keeps the read path short. Bits past
-  // the first word stay zero when the tile has no second word.
-  always_comb begin
-    logic [127:0] rotated;
-
-    rotated = capture_data;
-    if (next_offset_q[6]) begin
-      rotated = {rotated[63:0], rotated[127:64]};
-    end
-    if (next_offset_q[5]) begin
-      rotated = {rotated[95:0], rotated[127:96]};
-    end
-    peek_pair = rotated[127:66];
-  end
-
-  always_comb begin
-    logic [61:0] rotated;
-
-    rotated = peek_pair_q;
-    if (next_offset_q[4]) begin
-      rotated = {rotated[45:0], rotated[61:46]};
-    end
-    if (next_offset_q[3]) begin
-      rotated = {rotated[53:0], rotated[61:54]};
-    end
-    if (next_offset_q[2]) begin
-      rotated = {rotated[57:0], rotated[61:58]};
-    end
-    if (next_offset_q[1]) begin
-      rotated = {rotated[59:0], rotated[61:60]};
-    end
-    if (next_offset_q[0]) begin
-      rotated = {rotated[60:0], rotated[61]};
-    end
-    for (int k = 0; k < 31; k++) begin
-      peek_rotated[k]  = rotated[61 - k];
-      peek_in_first[k] = ({1'b0, next_offset_q} + 8'(k)) < 8'd128;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (peek_capture) begin
-      peek_pair_q <= peek_pair;
-    end
-  end
-
-  // A load whose word arrived in the cycle of a tile switch is dropped
-  always_ff @(posedge clk) begin
-    if (reset_q) begin
-      peek_load_first_q  <= 1'b0;
-      peek_load_second_q <= 1'b0;
-    end else if (!stall) begin
-      peek_load_first_q  <= peek_first && !switch_taken;
-      peek_load_second_q <= peek_second && !switch_taken;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 31; k++) begin
-      if (!stall && peek_load_first_q) begin
-        peek_bits_q[k] <= peek_in_first[k] && peek_rotated[k];
-      end else if (!stall && peek_load_second_q && !peek_in_first[k]) begin
-        peek_bits_q[k] <= peek_rotated[k];
-      end
-    end
-  end
-
-  assign ahead_tree_length = tree_length_of(peek_bits_q);
-  assign ahead_tree_coded  = tree_coded_of(peek_bits_q);
-
-  always_ff @(posedge clk) begin
-    if (reset_q) begin
-      peek_full_q   <= 1'b0;
-      ahead_ready_q <= 1'b0;
-    end else if (!stall) begin
-      if (switch_taken) begin
-        peek_full_q <= 1'b0;
-      end else if (peek_load_first_q) begin
-        // The longest tree, 31 bits, ends in the first word up to offset 97
-        peek_full_q <= (next_offset_q <= 7'd97) || (next_words_q == 5'd1);
-      end else if (peek_load_second_q) begin
-        peek_full_q <= 1'b1;
-      end
-      ahead_ready_q <= peek_full_q && !switch_taken && ahead_tree_coded
-                    && ({7'd0, ahead_tree_length} <= next_length_q);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      ahead_length_q <= ahead_tree_length;
     end
   end
 
@@ -1056,7 +895,6 @@ module hrd_lane (
   always_ff @(posedge clk) begin
     if (advance) begin
       lookup_tree_q      <= (state_q == STATE_TREE);
-      lookup_start_q     <= (state_q == STATE_TREE) || (decoding && map_load_q && tree_ahead_q);
       lookup_residual_q  <= decoding;
       lookup_end_q       <= tile_end || (decoding && switch_q) || (state_q == STATE_TREE && !tree_coded);
       lookup_miss_q      <= decoding && code_miss;
@@ -1089,11 +927,10 @@ module hrd_lane (
   end
 
   // Bits left in the tile are counted here, one cycle after the loop, so an
-  // overrun shows one cycle after its code. A tile's first entry counts from
-  // its length, which is taken less the tree when the tree was decoded ahead.
+  // overrun shows one cycle after its code.
   logic [11:0]  remaining_base;
 
-  assign remaining_base = lookup_start_q ? lookup_length_q : remaining_q;
+  assign remaining_base = lookup_tree_q ? lookup_length_q : remaining_q;
   assign entry_bad      = lookup_miss_q || ({7'b0, lookup_shift_q} > remaining_base);
   assign tile_bad       = tile_bad_q || entry_bad;
 
