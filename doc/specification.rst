@@ -671,10 +671,11 @@ The tile router writes each tile row's index into the tile index memory as
 start offsets, and its data words into the bitstream buffer. It hands tiles
 in order to lanes, each lane holding one tile in decode and one waiting. Tile
 number ``n`` of a pass (counted over all tile rows) uses residual slot
-``n mod 32``. A lane holds a 64-bit window fed from three 128-bit prefetch
-registers, one being drained while the others are filled, so that a run of
-escapes decodes at one residual per cycle and the next tile's first words
-wait ready at a tile change. The decoder loop peeks 24 bits and compares them
+``n mod 32``. A lane holds a 64-bit window fed from a ring of four 128-bit
+prefetch registers, one being drained while the others are filled, so that a
+run of escapes decodes at one residual per cycle and the next tile's first
+two words wait ready at a tile change, even while the tile before still
+reads its last two. The decoder loop peeks 24 bits and compares them
 with the ends of the 12 length ranges, registered when the pass starts, and
 with the escape, all in parallel. The match then picks one of the window
 contents shifted ahead by every possible code length, with or without the

@@ -65,11 +65,12 @@ KEEP_POINTER = 0xFFFFFF
 NO_WINDOW    = 0xFFFFFFFF
 
 # further windows, with their name in bits 15:8 of the flags
-EXTRA_WINDOWS     = 2
+EXTRA_WINDOWS     = 3
 TARGET_SAMPLES    = 0x1
 TARGET_CODED      = 0x2
 WINDOW_ESCAPES    = 0x100
 WINDOW_TWO_THIRDS = 0x200
+WINDOW_WORD_EDGE  = 0x300
 
 
 # expected output beat flags
@@ -414,6 +415,54 @@ def overrun_tile(rng, table, cut):
     if len(tile.bits) <= cut + 2:
         tile = coded_tile(rng, table, {0: [5] * 8, 7: [-4] * 8})
     return Tile(tile.bits, len(tile.bits) - cut, None)
+
+
+def sized_dense_tile(rng, table, code_bits, length):
+    """Every group coded, in code_bits bits and sent as length bits. The
+    short codes come first and escapes fill the rest, so the tile ends in
+    a run of escapes."""
+    values_by_length = {}
+    for index in range(table.total):
+        if index != table.escape_index:
+            word = table.code_word(index)
+            values_by_length.setdefault(word[1], []).append(table.value_of(index))
+    escape_bits = table.escape_code()[1] + 12
+    residuals = TILE_GROUPS * GROUP_SAMPLES
+    residual_bits = code_bits - 31
+    escape_count = (residual_bits - residuals) // (escape_bits - 1)
+    left = residual_bits - escape_bits * escape_count
+    lengths = []
+    for n in range(residuals - escape_count):
+        still = residuals - escape_count - n - 1
+        lengths.append(min(12, left - still))
+        left -= lengths[-1]
+    assert left == 0 and all(1 <= bits <= 12 for bits in lengths)
+    groups = {}
+    escapes = set()
+    for n in range(residuals):
+        group, position = divmod(n, GROUP_SAMPLES)
+        if n < len(lengths):
+            value = rng.choice(values_by_length[lengths[n]])
+        else:
+            value = rng.randint(-2048, 2047)
+            escapes.add((group, position))
+        groups.setdefault(group, []).append(value)
+    tile = coded_tile(rng, table, groups, (), escapes, length - code_bits)
+    assert len(tile.bits) == code_bits
+    return tile
+
+
+def word_edge_tile(rng, table, tile):
+    """Tile 0 of a row ends at bit 97 of a word, and every later tile takes
+    24 words, so each starts at bit 97. Its 31-bit tree then ends at the end
+    of its first word, which the lane passes as the head loads. The codes end
+    45 or 37 bits into the last word (37 for tiles 2 and 4 of every five),
+    so the next tile's second word can only be fetched a few cycles before
+    the tile change."""
+    if tile == 0:
+        return sized_dense_tile(rng, table, 2910, 22 * 128 + 97)
+    code_bits = 3012 if tile % 5 in (2, 4) else 3020
+    return sized_dense_tile(rng, table, code_bits, 24 * 128)
 
 
 def medium_tile(rng, table, target_bits):
@@ -784,11 +833,24 @@ def run_dense():
     infos.append(case.add_pass(two_thirds, image_rows(rng, two_thirds.width,
                                                       two_thirds.height),
                                third_tiles))
+    late = len(configs) - 1
+
+    # A pass whose tiles start at bit 97 of a word, so that every tile change
+    # needs the next tile's first two words at once. It has its own window
+    # from row pair 2.
+    edge = PassConfig(160, 8, KERNEL_SOFT, config.table)
+    edge_tiles = tile_rows_for(rng, edge, lambda r, t: word_edge_tile(
+        rng, edge.table, t))
+    configs.append(edge)
+    infos.append(case.add_pass(edge, image_rows(rng, edge.width, edge.height),
+                               edge_tiles))
+
     two_thirds_flags = WINDOW_TWO_THIRDS
     if TWO_THIRDS_TARGETS:
         two_thirds_flags |= TARGET_SAMPLES | TARGET_CODED
-    for number, flags in ((-2, WINDOW_ESCAPES | TARGET_CODED),
-                          (-1, two_thirds_flags)):
+    for number, flags in ((late - 1, WINDOW_ESCAPES | TARGET_CODED),
+                          (late, two_thirds_flags),
+                          (late + 1, WINDOW_WORD_EDGE | TARGET_CODED)):
         row_beats = 4 * configs[number].width_beats
         case.extra_windows.append((infos[number]["out"] + 2 * row_beats,
                                    infos[number]["out_end"] - 1,
@@ -800,7 +862,6 @@ def run_dense():
     case.op(OP_BITS_CONTROL, 0, ALWAYS, 256)
     case.wait_core(300)
     case.op(OP_BASE_CONTROL, 0, ALWAYS, 256)
-    late = len(configs) - 1
     for number in range(1, len(configs)):
         case.configure(configs[number])
         case.commit()

@@ -98,11 +98,11 @@ module hrd_lane (
   logic         rest_load_q;
   logic [2:0]   residual_q;
 
-  // Prefetch words, a ring of three from the oldest at word_head_q
-  logic [127:0] word_q       [3];
-  logic [1:0]   word_tag_q   [3];
+  // Prefetch words, a ring of four from the oldest at word_head_q
+  logic [127:0] word_q       [4];
+  logic [1:0]   word_tag_q   [4];
   logic [1:0]   word_head_q;
-  logic [1:0]   word_count_q;
+  logic [2:0]   word_count_q;
   logic         pop_pending_q;
 
   // Fetch
@@ -404,10 +404,7 @@ module hrd_lane (
 
   // Ring place of the word a given number of places after the head
   function automatic logic [1:0] word_place(input logic [1:0] head, input logic [1:0] step);
-    logic [2:0] place;
-
-    place = 3'(head) + 3'(step);
-    return (place >= 3'd3) ? 2'(place - 3'd3) : place[1:0];
+    return head + step;
   endfunction
 
   // Bits past the tile's last word read as zeros, so that no prefetch word
@@ -418,23 +415,20 @@ module hrd_lane (
   // A word passed by the loop leaves the prefetch words one cycle later, so
   // the loop drives only pop_pending_q. Until then the read starts one word
   // further on. The 32-bit chunk that holds the offset and the one after it
-  // are selected first, then the bit shift within them, which keeps the
-  // offset's fan-out low. Bits past the tile's words are masked last.
+  // are selected first, straight from the ring's places, then the bit shift
+  // within them, which keeps the offset's fan-out low. Bits past the tile's
+  // words are masked last.
   always_comb begin
-    logic [383:0] word_triple;
+    logic [543:0] word_ring;
     logic [63:0]  chunk_pair;
-    logic [2:0]   chunk;
+    logic [3:0]   chunk;
 
-    case (word_head_q)
-      2'd1:    word_triple = {word_q[1], word_q[2], word_q[0]};
-      2'd2:    word_triple = {word_q[2], word_q[0], word_q[1]};
-      default: word_triple = {word_q[0], word_q[1], word_q[2]};
-    endcase
-    chunk       = {pop_pending_q, read_offset_q[6:5]};
+    word_ring   = {word_q[0], word_q[1], word_q[2], word_q[3], word_q[0][127:96]};
+    chunk       = {word_place(word_head_q, 2'(pop_pending_q)), read_offset_q[6:5]};
     chunk_pair  = '0;
-    for (int k = 0; k < 8; k++) begin
-      if (chunk == 3'(k)) begin
-        chunk_pair = word_triple[383 - 32 * k -: 64];
+    for (int k = 0; k < 16; k++) begin
+      if (chunk == 4'(k)) begin
+        chunk_pair = word_ring[543 - 32 * k -: 64];
       end
     end
     fresh_window = chunk_pair[6'd63 - {1'b0, read_offset_q[4:0]} -: 32];
@@ -513,9 +507,9 @@ module hrd_lane (
   // Words the fresh bits need
   assign need_head_word   = head_in_tile;
   assign need_second_word = read_high_q && second_in_tile;
-  assign have_head_word   = (word_count_q > 2'(pop_pending_q))
+  assign have_head_word   = (word_count_q > 3'(pop_pending_q))
                          && (word_tag_q[word_place(word_head_q, 2'(pop_pending_q))] == read_tag_q);
-  assign have_second_word = (word_count_q >= 2'd2 + 2'(pop_pending_q))
+  assign have_second_word = (word_count_q >= 3'd2 + 3'(pop_pending_q))
                          && (word_tag_q[word_place(word_head_q, 2'(pop_pending_q) + 2'd1)] == read_tag_q);
   assign fresh_ready      = (!need_head_word || have_head_word) && (!need_second_word || have_second_word);
 
@@ -754,9 +748,9 @@ module hrd_lane (
   // Pops only move the head, and every capture is written at the tail,
   // which pops do not move, so the words themselves load from registers.
   logic [1:0]   read_tag_next;
-  logic [1:0]   old_words;
-  logic [1:0]   switch_pops;
-  logic [1:0]   pop_count;
+  logic [2:0]   old_words;
+  logic [2:0]   switch_pops;
+  logic [2:0]   pop_count;
   logic         capture_keep;
   logic [127:0] capture_data;
 
@@ -764,25 +758,23 @@ module hrd_lane (
 
   // Words of the old tile, from the first one the loop has not passed
   always_comb begin
-    logic [1:0] first;
-    logic [1:0] count;
+    logic [2:0] count;
+    logic       old;
 
-    first     = 2'(pop_pending_q);
-    count     = word_count_q - 2'(pop_pending_q);
+    count     = word_count_q - 3'(pop_pending_q);
+    old       = 1'b1;
     old_words = '0;
-    if (count != 2'd0 && word_tag_q[word_place(word_head_q, first)] == read_tag_q) begin
-      old_words = 2'd1;
-      if (count >= 2'd2 && word_tag_q[word_place(word_head_q, first + 2'd1)] == read_tag_q) begin
-        old_words = 2'd2;
-        if (count == 2'd3 && word_tag_q[word_place(word_head_q, 2'd2)] == read_tag_q) begin
-          old_words = 2'd3;
-        end
+    for (int k = 0; k < 4; k++) begin
+      old = old && (3'(k) < count)
+         && (word_tag_q[word_place(word_head_q, 2'(pop_pending_q) + 2'(k))] == read_tag_q);
+      if (old) begin
+        old_words = 3'(k + 1);
       end
     end
   end
 
-  assign switch_pops = (advance && switch_read) ? old_words : 2'd0;
-  assign pop_count   = 2'(pop_pending_q) + switch_pops;
+  assign switch_pops = (advance && switch_read) ? old_words : 3'd0;
+  assign pop_count   = 3'(pop_pending_q) + switch_pops;
 
   assign capture_keep = capture_q && !stall
                      && (capture_tag_q == read_tag_next || capture_tag_q == read_tag_next + 2'd1);
@@ -794,8 +786,8 @@ module hrd_lane (
       word_count_q  <= '0;
       pop_pending_q <= 1'b0;
     end else if (!stall) begin
-      word_head_q   <= word_place(word_head_q, pop_count);
-      word_count_q  <= word_count_q - pop_count + 2'(capture_keep);
+      word_head_q   <= word_place(word_head_q, pop_count[1:0]);
+      word_count_q  <= word_count_q - pop_count + 3'(capture_keep);
       pop_pending_q <= advance && !switch_read && offset_carry && need_head_word;
     end
   end
@@ -804,8 +796,8 @@ module hrd_lane (
   // every word in flight
   always_ff @(posedge clk) begin
     if (capture_q && !stall) begin
-      word_q[word_place(word_head_q, word_count_q)]     <= capture_data;
-      word_tag_q[word_place(word_head_q, word_count_q)] <= capture_tag_q;
+      word_q[word_place(word_head_q, word_count_q[1:0])]     <= capture_data;
+      word_tag_q[word_place(word_head_q, word_count_q[1:0])] <= capture_tag_q;
     end
   end
 
@@ -814,7 +806,7 @@ module hrd_lane (
   // ==========================================================================
 
   // Words are fetched in stream order, the tile in decode first and then the
-  // waiting tile, as far as the three prefetch words allow.
+  // waiting tile, as far as the four prefetch words allow.
   logic         fetch_taken;
   logic         fetch_restart;
   logic         fetch_follow;
@@ -836,7 +828,7 @@ module hrd_lane (
   assign fetch_left_next = fetch_left_q - 5'(fetch_taken);
 
   // Pops of this cycle are left out, so the count can only be high
-  assign fetch_occupancy = 3'(word_count_q) - 3'(pop_count)
+  assign fetch_occupancy = word_count_q - pop_count
                          + 3'(capture_keep) + 3'(fetch_taken);
 
   // A pop decided in this cycle frees its place before a word asked for now
@@ -845,8 +837,8 @@ module hrd_lane (
   // request is formed for both cases and the pop only selects.
   assign fetch_pop_next = advance && !switch_read && offset_carry && need_head_word;
   assign fetch_more     = (fetch_restart || fetch_follow) ? (next_words_q != '0) : (fetch_left_next != '0);
-  assign request_kept   = fetch_more && (fetch_occupancy < 3'd3);
-  assign request_popped = fetch_more && (fetch_occupancy <= 3'd3);
+  assign request_kept   = fetch_more && (fetch_occupancy < 3'd4);
+  assign request_popped = fetch_more && (fetch_occupancy <= 3'd4);
 
   always_ff @(posedge clk) begin
     if (reset_q) begin

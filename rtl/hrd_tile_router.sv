@@ -562,7 +562,7 @@ module hrd_tile_router #(
   // The writer comes before the reads, and the lowest lane reads first on
   // each bank. Words go to the banks in turn, so the writer takes each bank
   // at most every other cycle. A lane that loses keeps its request, and its
-  // three prefetch words cover the wait.
+  // four prefetch words cover the wait.
   logic             bank_write   [2];
   logic [LANES-1:0] bank_request [2];
   logic [LANES-1:0] bank_choice  [2];

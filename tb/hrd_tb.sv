@@ -16,7 +16,7 @@ module hrd_tb;
   localparam int PROGRAM_DEPTH = 2048;
   localparam int ERROR_LIMIT   = 12;
   localparam int WAIT_LIMIT    = 200000;
-  localparam int EXTRA_WINDOWS = 2;
+  localparam int EXTRA_WINDOWS = 3;
 
   // targets of the specification, section 7.4
   localparam int SAMPLES_PER_KCYCLE_MIN    = 5940;
@@ -63,6 +63,7 @@ module hrd_tb;
   localparam int TARGET_CODED      = 1;
   localparam int WINDOW_ESCAPES    = 1;
   localparam int WINDOW_TWO_THIRDS = 2;
+  localparam int WINDOW_WORD_EDGE  = 3;
 
   // expected output beat flags
   localparam int FLAG_TLAST    = 0;
@@ -1062,6 +1063,7 @@ module hrd_tb;
     case (extra_flags[k] >> 8)
       WINDOW_ESCAPES:    name = "escape_run";
       WINDOW_TWO_THIRDS: name = "two_thirds";
+      WINDOW_WORD_EDGE:  name = "word_edge";
       default:           name = "window";
     endcase
     if (extra_cycles[k] <= 0) begin
