@@ -415,20 +415,24 @@ module hrd_lane (
   // A word passed by the loop leaves the prefetch words one cycle later, so
   // the loop drives only pop_pending_q. Until then the read starts one word
   // further on. The 32-bit chunk that holds the offset and the one after it
-  // are selected first, straight from the ring's places, then the bit shift
-  // within them, which keeps the offset's fan-out low. Bits past the tile's
-  // words are masked last.
+  // are selected first, then the bit shift within them, which keeps the
+  // offset's fan-out low. Bits past the tile's words are masked last.
   always_comb begin
-    logic [543:0] word_ring;
+    logic [383:0] word_triple;
     logic [63:0]  chunk_pair;
-    logic [3:0]   chunk;
+    logic [2:0]   chunk;
 
-    word_ring   = {word_q[0], word_q[1], word_q[2], word_q[3], word_q[0][127:96]};
-    chunk       = {word_place(word_head_q, 2'(pop_pending_q)), read_offset_q[6:5]};
+    case (word_head_q)
+      2'd1:    word_triple = {word_q[1], word_q[2], word_q[3]};
+      2'd2:    word_triple = {word_q[2], word_q[3], word_q[0]};
+      2'd3:    word_triple = {word_q[3], word_q[0], word_q[1]};
+      default: word_triple = {word_q[0], word_q[1], word_q[2]};
+    endcase
+    chunk       = {pop_pending_q, read_offset_q[6:5]};
     chunk_pair  = '0;
-    for (int k = 0; k < 16; k++) begin
-      if (chunk == 4'(k)) begin
-        chunk_pair = word_ring[543 - 32 * k -: 64];
+    for (int k = 0; k < 8; k++) begin
+      if (chunk == 3'(k)) begin
+        chunk_pair = word_triple[383 - 32 * k -: 64];
       end
     end
     fresh_window = chunk_pair[6'd63 - {1'b0, read_offset_q[4:0]} -: 32];
@@ -812,10 +816,6 @@ module hrd_lane (
   logic         fetch_follow;
   logic [4:0]   fetch_left_next;
   logic [2:0]   fetch_occupancy;
-  logic         fetch_pop_next;
-  logic         fetch_more;
-  logic         request_kept;
-  logic         request_popped;
 
   assign fetch_request = fetch_request_q;
   assign fetch_address = fetch_address_q;
@@ -831,14 +831,6 @@ module hrd_lane (
   assign fetch_occupancy = word_count_q - pop_count
                          + 3'(capture_keep) + 3'(fetch_taken);
 
-  // A pop decided in this cycle frees its place before a word asked for now
-  // arrives, so a tile that starts past bit 96 finds both its first words at
-  // the switch. The pop comes from the code match late in the cycle, so the
-  // request is formed for both cases and the pop only selects.
-  assign fetch_pop_next = advance && !switch_read && offset_carry && need_head_word;
-  assign fetch_more     = (fetch_restart || fetch_follow) ? (next_words_q != '0) : (fetch_left_next != '0);
-  assign request_kept   = fetch_more && (fetch_occupancy < 3'd4);
-  assign request_popped = fetch_more && (fetch_occupancy <= 3'd4);
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
@@ -847,13 +839,14 @@ module hrd_lane (
       fetch_tag_q     <= '0;
       capture_q       <= 1'b0;
     end else if (!stall) begin
-      capture_q       <= fetch_taken;
-      fetch_request_q <= fetch_pop_next ? request_popped : request_kept;
+      capture_q <= fetch_taken;
       if (fetch_restart || fetch_follow) begin
-        fetch_left_q <= next_words_q;
-        fetch_tag_q  <= read_tag_q + 2'd1;
+        fetch_left_q    <= next_words_q;
+        fetch_tag_q     <= read_tag_q + 2'd1;
+        fetch_request_q <= (next_words_q != '0) && (fetch_occupancy < 3'd4);
       end else begin
-        fetch_left_q <= fetch_left_next;
+        fetch_left_q    <= fetch_left_next;
+        fetch_request_q <= (fetch_left_next != '0) && (fetch_occupancy < 3'd4);
       end
     end
   end
