@@ -36,25 +36,49 @@ global routes.
 
 ## Work after release 1.3
 
-The flow at the head of `main` has changed since release 1.3, and release
-1.4 is not made: run 031 (`runs/031-release-run.rst`, flow of commit
-`b4a7d7d`), `make signoff` from an empty build folder on twelve threads,
-ended in `SIGNOFF FAIL
-trembler_hrd (not signed off): 27 passed; failed: rtl, rebuilt`.
-`rebuilt` failed because the committed views are release 1.3's; `rtl`
-failed its random item with 68 differences on write-data pins of
-`u_line_ram_3` in cycle 0, while `equiv` (final against synthesized
-netlist) and `gatesim` passed. Run alone, the same check also fails on
-release 1.3's synthesized netlist and passes on this run's clock tree
-database (`runs/031-release-run.rst`, section 5); its cause is not
-found. `signoff run --release` on the same
-build, after its views were released there, failed on `rtl` alone (29
-passed). Of the project's scripts only the stall reach script failed,
-on the lockup latches' clock gates; it now exempts the latches, which
-hold no pipeline state, and passes on run 031's database at SS and FF.
-Release 1.3 stays the signed-off release and builds from its own commit, `17a69f7`; the
-views and `runs/signoff.csv` are still release 1.3's. The changes since,
-measured in runs 030 and 031:
+The head of `main` differs from release 1.3 in its RTL and in its flow,
+and release 1.4 is not made. RUN033_STATUS
+
+### RTL
+
+The RTL of commit `5e41bea` mends three defects of release 1.3's RTL
+(`754e30d`) and removes one register that synthesis merged with another.
+The table lists each change, the commit that made it, and the bench check
+or sign-off check that fails before it and passes after it. Figures are the
+bench's, run by `signoff run --only design,bench` on the RTL of the named
+commit.
+
+| Change | Commit | Check | Before | After |
+|---|---|---|---|---|
+| The escape is unreachable whenever its code word does not fit its length (`hrd_config`) | `59e17b0` | `malformed`: `COUNT1` 3 with `ESCAPE` 2, and every count 127 with `ESCAPE` 5 | zero residuals and `MALFORMED` | the model's residuals, no error |
+| Each stall copy clears with its region's reset copy, not the pin register (top) | `59e17b0` | every run: both input readies low in the cycle after a refused output beat; `core_reset`: a one-cycle reset during a stall, with `s_bits` and then `s_base` waiting | both readies high two edges after the reset | low |
+| The bitstream writer goes before lane reads, and a spare register keeps the `s_bits` port at one beat a cycle (`hrd_tile_router`) | `14932ab` | `dense`, every residual a 24-bit escape: `escape_run_coded_per_lane_kcycle` at least 990 | 772 | 992 |
+| The prefetch ring holds four words, so a tile that starts past bit 96 finds its first two words at the tile change (`hrd_lane`) | `4469b4a`, `5e41bea` | `dense`, every tile starting at bit 97: `word_edge_coded_per_lane_kcycle` at least 990 | 988 (commit `5282de9`) | 993 |
+| The pair queue reads its top pair from `sample_beat_q`, which held the same bits (`hrd_base_unpack`) | `c825c83` | sign-off command, `rtl` alone on the synthesized netlist | fails its random item (release 1.3's netlist) | passes |
+
+Synthesis merged the pair queue's top pair with `sample_beat_q[119:100]`,
+and the `rtl` check's random runs start the RTL's two copies from
+different states, so the merged register matched only one of them and
+the line buffer's write data differed in cycle 0. With one register in the
+RTL the check passes on the synthesized netlist. A build with `LANES` 8
+outside the bench, with every other tile of escapes, measured 5,996
+samples per kcycle on the RTL of commit `5e41bea`.
+
+At two thirds of the groups coded the lanes, not the output, bound the
+rate: the `dense` run measures 5,933 samples per kcycle and 988 coded
+residuals per lane per kcycle there, below 5,940 and 990, because each
+tile's presence tree takes a lane cycle of its own. Six samples per cycle
+hold up to 10.5 of every 16 groups coded (specification, sections 1 and
+7.4). A lane change that decoded the next tile's tree ahead measured 5,996
+and 999, but its 681 um2 of cells raised the floorplan's starting
+utilization to 54.1% against 52% within 1.5 points on the frozen die
+(run 032), so it was taken out. The bench prints these figures without
+holding them to a target.
+
+### Flow
+
+The flow has changed since release 1.3 as below, measured in runs 030
+and 031 on release 1.3's RTL.
 
 * After the clock tree, every scan chain is stitched again leaf by leaf,
   with a lockup latch (`scan_lockup_*`, an allowed latch) on each hop
@@ -72,16 +96,7 @@ measured in runs 030 and 031:
   signal nets with slow edges a buffer of their own (run 031: a net at
   375 ps against the 320 ps limit).
 
-| Figure | Release 1.3 (run 029) | Run 031 | Goal |
-|---|---|---|---|
-| Hold buffers and lockup latches | 11,330 and 0 | 2,547 and 1,122 (3,669) | 4,500 or fewer |
-| Placed cells (sign-off command) | 102,489 | 94,750 | 96,000 or fewer |
-| Setup at SS / hold at FF, sign-off command | +3.8 ps / +3.0 ps | +5.0 ps / +4.1 ps | no worse than release 1.3 |
-| `core_clk` skew at SS, sign-off command | 152.9 ps | 156.2 ps | 100 ps or less: not met after three trials |
-| Port skew `core_clk` at SS | 36.6 ps | 48.3 ps | 50 ps |
-| Clock slew at TT | 43.5 ps, with a full reroute | 43.2 ps, touched nets only | 60 ps |
-| Power on `workload` at TT | 64.6 mW | 64.4 mW | reported |
-| `make signoff` from an empty build folder, twelve threads | about 7 h (not run) | 4 h 7 min of stage time with the scripts; 5 h 9 min of wall time with a stopped first pass of the ECO stages | 6 h |
+RUN033_TABLE
 
 ## Targets and results
 
@@ -148,16 +163,16 @@ Open:
   final netlist, throughput, stalls) are run 026's; the final netlist of
   run 029 differs from it by four clock buffers, a full route and other
   threshold-voltage swaps, and the latency run was not repeated on it.
-* Release 1.4 is not made. Run 031, the head's flow from an empty build
-  folder, failed the sign-off command's `rtl` check (random item, 68
-  differences on `u_line_ram_3` write-data pins in cycle 0) with every
-  other check but `rebuilt` passing. Run alone, the check fails alike
-  on this run's `1_synth`, `3_place`, `6_final` and both `7_vt`, and on
-  release 1.3's own `1_synth`, but passes on this run's `4_cts` and on
-  release 1.3's `7_vt`, though `equiv` proves the final netlists equal to
-  the synthesized ones: the random item's verdict changes between
-  netlists of one function. Whether the check or the design is at fault
-  is not settled, and no pending row is written for it.
+* Release 1.4 is not made. RUN033_OPEN
+* Release 1.3's RTL (`754e30d`) has the three defects that the head's RTL
+  mends (section above): an escape word past its length taken as the
+  escape, both input readies free for a cycle when a core reset starts
+  during an output stall, and runs of escapes decoded at 772 coded
+  residuals per lane per kcycle against 990.
+* At two thirds of the groups coded the block gives 5,933 samples per
+  kcycle against 5,940, since each tile's presence tree takes a lane cycle
+  (section above). Six samples per cycle hold up to 10.5 of every 16 groups
+  coded.
 * `core_clk` skew at SS stays over the 100 ps goal (156.2 ps by the
   sign-off command, 134.0 ps over register and SRAM clock pins in run
   031). Without its useful-skew steps the tree spreads 78 ps, and the
@@ -184,10 +199,12 @@ Open:
 
 The block is flat, so there is no flat-timing script across levels.
 
-**RTL freeze.** The RTL is frozen at commit `754e30d`, on which run 006
-routed and first ran the sign-off command. A later RTL change needs a
-reason from a report, a review finding or a failing test, named in its
-commit.
+**RTL freeze.** The RTL was frozen at commit `754e30d` from run 006 to
+release 1.3 and run 031. Commits `c825c83`, `59e17b0`, `14932ab`,
+`5282de9`, `4469b4a` and `5e41bea` change it, each for a failing test or
+check named in its message, and the RTL is frozen again at `5e41bea`. A later RTL
+change needs a reason from a report, a review finding or a failing test,
+named in its commit.
 
 ## Tools
 
