@@ -37,7 +37,13 @@ global routes.
 ## Work after release 1.3
 
 The head of `main` differs from release 1.3 in its RTL and in its flow,
-and release 1.4 is not made. RUN033_STATUS
+and release 1.4 is not made. No layout of the head's RTL has reached the
+sign-off command yet: runs 032 and 033 were stopped in placement (their
+records give the causes), and run 034 (commit
+`5e41bea`, `make signoff` from an empty build folder on twelve threads) had
+not finished when these figures were written. Release 1.3 (commit
+`17a69f7`) stays the signed-off release, with its views and
+`runs/signoff.csv`.
 
 ### RTL
 
@@ -96,7 +102,22 @@ and 031 on release 1.3's RTL.
   signal nets with slow edges a buffer of their own (run 031: a net at
   375 ps against the 320 ps limit).
 
-RUN033_TABLE
+The new flow's figures of run 031, on release 1.3's RTL, are below.
+
+| Figure | Release 1.3 (run 029) | Run 031 | Goal |
+|---|---|---|---|
+| Hold buffers and lockup latches | 11,330 and 0 | 2,547 and 1,122 (3,669) | 4,500 or fewer |
+| Placed cells (sign-off command) | 102,489 | 94,750 | 96,000 or fewer |
+| Setup at SS / hold at FF, sign-off command | +3.8 ps / +3.0 ps | +5.0 ps / +4.1 ps | no worse than release 1.3 |
+| `core_clk` skew at SS, sign-off command | 152.9 ps | 156.2 ps | 100 ps or less: not met after three trials |
+| Port skew `core_clk` at SS | 36.6 ps | 48.3 ps | 50 ps |
+| Clock slew at TT | 43.5 ps, with a full reroute | 43.2 ps, touched nets only | 60 ps |
+| Power on `workload` at TT | 64.6 mW | 64.4 mW | reported |
+| `make signoff` from an empty build folder, twelve threads | about 7 h (not run) | 4 h 7 min of stage time with the scripts; 5 h 9 min of wall time with a stopped first pass of the ECO stages | 6 h |
+
+Run 031 ended in `SIGNOFF FAIL` on the `rtl` check alone (and `rebuilt`,
+since the committed views are release 1.3's). The check's random item
+failed on the register that the head's RTL removes (section above).
 
 ## Targets and results
 
@@ -163,7 +184,8 @@ Open:
   final netlist, throughput, stalls) are run 026's; the final netlist of
   run 029 differs from it by four clock buffers, a full route and other
   threshold-voltage swaps, and the latency run was not repeated on it.
-* Release 1.4 is not made. RUN033_OPEN
+* Release 1.4 is not made: no layout of the head's RTL has reached the
+  sign-off command (runs 032 to 034).
 * Release 1.3's RTL (`754e30d`) has the three defects that the head's RTL
   mends (section above): an escape word past its length taken as the
   escape, both input readies free for a cycle when a core reset starts
