@@ -6,8 +6,9 @@ upsamples one plane of the lower echelon by two in each direction with a
 separable four-tap filter, offsets every 2x2 block to the mean of its lower
 sample, and adds residuals decoded by four entropy decoder lanes from a
 canonical prefix-coded bitstream. It runs at 1.0 GHz on `core_clk` and
-produces six samples per cycle, and its kernel, code table and pass geometry
-load over a 16-bit register ring on the asynchronous 100 MHz `ring_clk`.
+produces six samples per cycle while at most 10.5 of every 16 residual
+groups are coded, and its kernel, code table and pass geometry load over a
+16-bit register ring on the asynchronous 100 MHz `ring_clk`.
 
 ![Layout of run 029, cells coloured by unit](doc/images/layout.png)
 
