@@ -10,46 +10,38 @@ Trembler-HRD measured results
 ==============
 
 The latency, throughput and stall figures below come from the self-checking
-testbench, run on the RTL and on the gate-level netlists of run 026, and
-from the stall reach script on run 026's final database. The testbench
-drives the ports only, compares every output beat with the reference model
-and prints the figures of section 7.4 of the Trembler-HRD block
-specification. From commit ``6974704`` it also prints the latency of each
+testbench, run on the RTL and on gate-level netlists, and from the stall
+reach script on a final database. The testbench drives the ports only,
+compares every output beat with the reference model and prints the figures
+of section 7.4 of the Trembler-HRD block specification, the latency of each
 beat class and the refused cycles of the ``stalls`` run.
 
-All three measurements ran in run 026's
-``make signoff NUM_CORES=12 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record`` from
-a clean checkout of flow commit ``a7e8268`` with an empty build folder,
-which built the block to its threshold-voltage ECO database ``7_vt``, ran
-the sign-off command with every check on it, and then the project's
-scripts. The table gives each measurement, the part of that run that made
-it, and what it ran on.
+The table gives each measurement, the run that made it, and what it ran on.
+A is the head's RTL. B and C ran on run 026's netlists and database, whose
+RTL is release 1.3's (commit ``754e30d``), and were not repeated on a
+layout of the head's RTL.
 
-Release 1.3 comes from run 029, which gave run 026's routed database four
-clock buffers, routed it again and ran the threshold-voltage ECO anew.
-Its sign-off command ran the bench on its final netlist (``gatesim``, 24
-of 24 runs passed) and the stall reach script ran on its ``7_vt``
-(last column of the stall table below); the per-class latency figures
-of this section were not read again from its netlist.
+=====  ==============================================  ==================================================
+Name   Run                                             Design and bench
+=====  ==============================================  ==================================================
+A      ``make test`` at commit ``5e41bea``, check      RTL and bench of commit ``5e41bea``, the twelve
+       ``bench`` of the sign-off command               runs once each
+B      run 026's ``make signoff``, check ``gatesim``   run 026's synthesized netlist and the netlist
+                                                       written from its ``7_vt.odb``, bench of commit
+                                                       ``6974704``
+C      run 026's ``make check-stall-reach``            run 026's ``7_vt.odb`` at SS and FF, script as
+                                                       of flow commit ``a7e8268``
+=====  ==============================================  ==================================================
 
-=====  ============================================  ==================================================
-Name   Part of run 026                               Design and bench
-=====  ============================================  ==================================================
-A      sign-off command, check ``bench``             RTL of commit ``754e30d``, bench of commit
-                                                     ``6974704``, the twelve runs once each
-B      sign-off command, check ``gatesim``           run 026's synthesized netlist and the netlist
-                                                     written from its ``7_vt.odb``, bench of commit
-                                                     ``6974704``
-C      ``make check-stall-reach``                    run 026's ``7_vt.odb`` at SS and FF, script as
-                                                     of flow commit ``a7e8268``
-=====  ============================================  ==================================================
-
-The gate-level check runs all twelve runs on both netlists from three
-random starts and from all ones, and in run 026 all 96 passed. Its cells
-have no delay and the SRAMs use the project's own models, so A and B
+Run 026 was ``make signoff NUM_CORES=12 SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record``
+from a clean checkout of flow commit ``a7e8268`` with an empty build
+folder. The gate-level check runs all twelve runs on both netlists from
+three random starts and from all ones, and in run 026 all 96 passed. Its
+cells have no delay and the SRAMs use the project's own models, so A and B
 compare cycle behaviour, and timing is left to the sign-off timing checks.
-The RTL is frozen at commit ``754e30d``, so A stands until the RTL or the
-bench changes.
+Release 1.3 comes from run 029, whose sign-off command ran the bench on its
+final netlist (``gatesim``, 24 of 24 runs passed) and whose stall reach
+script ran on its ``7_vt`` (last column of the stall table below).
 
 2 Latency
 =========
@@ -67,8 +59,8 @@ the two repeated bottom rows. In each row pair the row start is the first
 beat, the row end the beat with ``m_out_tlast``, and the interior every
 other beat.
 
-The table gives the latency of each class as A printed it in run 026. B
-gave the same range for every class, on both netlists and from every
+The table gives the latency of each class as A printed it. B gave the same
+range for every class on release 1.3's RTL, on both netlists and from every
 start, and so did runs 015 and 023.
 
 =======  ==============  ==========  =====  ======================
@@ -98,20 +90,31 @@ holds over whole passes at both widths. The bound leaves no spare cycle.
 =========================
 
 The table gives the figures that the testbench prints against their
-targets, as A printed them in run 026. All eight runs of each figure in B
-printed the same value.
+targets, as A printed them. The ``dense`` run also measures the lane figure
+over three further windows of row pairs 2 to 7 of a pass at ``WB`` 160:
+every residual a 24-bit escape, every tile starting at bit 97 of a word,
+and two thirds of the groups coded with 1-bit codes. The last is printed
+without a target, since the lanes' tree cycles bound the rate there.
 
-=========================  =============  ========  ====================================================
-Figure                     Target         Measured  Basis
-=========================  =============  ========  ====================================================
-``samples_per_kcycle``     5,940 or more  5,996     ``workload``, one pass at ``WB`` 160, 5,120 beats
-                                                    in 10,246 cycles
-``coded_per_lane_kcycle``  990 or more    995       ``dense``, 46,080 coded residuals over four lanes in
-                                                    11,570 cycles, output beats 1,280 to 5,119
-``pass_gap_cycles``        2,000 or less  344       ``passes``, five passes, each commit open before the
-                                                    pass ahead of it ends
-``latency_max_cycles``     12 or less     12        ``latency``, section 2
-=========================  =============  ========  ====================================================
+======================================  ===============  ========  ===============================================
+Figure                                  Target           Measured  Basis
+======================================  ===============  ========  ===============================================
+``samples_per_kcycle``                  5,940 or more    5,996     ``workload``, one pass at ``WB`` 160, 5,120
+                                                                   beats in 10,246 cycles
+``coded_per_lane_kcycle``               990 or more      996       ``dense``, 46,080 coded residuals over four
+                                                                   lanes in 11,566 cycles, beats 1,280 to 5,119
+``escape_run_coded_per_lane_kcycle``    990 or more      992       ``dense``, 46,080 escapes in 11,608 cycles
+``word_edge_coded_per_lane_kcycle``     990 or more      993       ``dense``, 46,080 coded residuals in 11,599
+                                                                   cycles
+``two_thirds_samples_per_kcycle``       5,940, missed    5,933     ``dense``, 3,840 beats in 7,766 cycles, 988
+                                                                   coded residuals per lane per kcycle
+``pass_gap_cycles``                     2,000 or less    344       ``passes``, five passes, each commit open
+                                                                   before the pass ahead of it ends
+``latency_max_cycles``                  12 or less       12        ``latency``, section 2
+======================================  ===============  ========  ===============================================
+
+B printed 5,996, 995, 344 and 12 for the first figures on release 1.3's
+RTL, whose bench had no further windows.
 
 4 Stalls
 ========
@@ -125,15 +128,17 @@ before it accepts, then refuses one or two cycles at a time, and finally
 refuses 1, 4, 16 or 39 cycles at a time. The sources offer beats at random
 in the first and last passes and always in the other two. Every beat is compared with the model, and the
 testbench checks in every cycle that a refused beat stays on ``m_out``
-unchanged. The table gives the outcome in run 026. A runs with the first
-seed.
-The starts of B reseed the testbench's random draws, so the refusals differ
-between starts, while the start of all ones keeps the first seed.
+unchanged, and that both input readies are low in the cycle after a
+refused beat. The table gives the outcome of A and of B in run 026. A runs
+with the first seed. The starts of B reseed the testbench's random draws,
+so the refusals differ between starts, while the start of all ones keeps
+the first seed. B ran release 1.3's RTL, on which the RTL itself also gave
+1,617 refused cycles.
 
 =========================  ======  ============  ===============  ======
 Design                     Start   Beats         Refused cycles   Result
 =========================  ======  ============  ===============  ======
-RTL (A)                    seed 1  1,028         1,617            pass
+RTL (A)                    seed 1  1,028         1,702            pass
 both netlists (B)          seed 1  1,028         1,617            pass
 both netlists (B)          seed 2  1,028         1,708            pass
 both netlists (B)          seed 3  1,028         1,331            pass
