@@ -142,6 +142,9 @@ the project's scripts in the same run, unless the row names another run.
 | Outline | about 2:1 | die 304.290 x 153.360 um (46,666 um2) | met |
 | Placed cells | about 51,000 (estimate) | 102,489 with `LANES` 4; 85,012 after synthesis | above the estimate |
 | Samples per kcycle / coded per lane per kcycle | 5,940 / 990 | 5,996 / 995 | met |
+| Samples per kcycle / coded per lane per kcycle, head's RTL | 5,940 / 990 | 5,996 / 996 (bench, `make test` at `5e41bea`) | met |
+| Coded per lane per kcycle, every residual an escape / every tile at bit 97, head's RTL | 990 | 992 / 993 (same bench run; release 1.3's RTL: 772 on escapes) | met |
+| Samples per kcycle at two thirds of the groups coded, head's RTL | 5,940 | 5,933 (same bench run): each tile's presence tree takes a lane cycle, so four lanes keep six samples per cycle only up to 10.5 of 16 groups coded | missed |
 | Latency / pass gap | 12 / 2,000 cycles | 12 / 344 | met |
 | Mutants caught, all / control | 85% / 70% | 100% / 95% | met |
 | Lines / branches covered | 90% / 90% | 99.0% / 99.1% | met |
