@@ -199,6 +199,13 @@ Open:
   kcycle against 5,940, since each tile's presence tree takes a lane cycle
   (section above). Six samples per cycle hold up to 10.5 of every 16 groups
   coded.
+* After `s_bits` pauses and resumes, the router's writer fills the
+  bitstream buffer at up to a word a cycle and takes bank cycles that the
+  lanes would read in. A side build of commit `4469b4a`, whose lanes read
+  as the head's do, measured 960 coded residuals per lane per kcycle over
+  such a stretch with every group coded. The bitstream port is the bound
+  there, so the 990 target does not apply, but the lanes lose more than
+  the pause alone.
 * `core_clk` skew at SS stays over the 100 ps goal (156.2 ps by the
   sign-off command, 134.0 ps over register and SRAM clock pins in run
   031). Without its useful-skew steps the tree spreads 78 ps, and the
