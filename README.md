@@ -201,8 +201,8 @@ Open:
   coded.
 * After `s_bits` pauses and resumes, the router's writer fills the
   bitstream buffer at up to a word a cycle and takes bank cycles that the
-  lanes would read in. A side build of commit `4469b4a`, whose lanes read
-  as the head's do, measured 960 coded residuals per lane per kcycle over
+  lanes would read in. A side build of commit `4469b4a`, whose lanes also
+  have four prefetch words, measured 960 coded residuals per lane per kcycle over
   such a stretch with every group coded. The bitstream port is the bound
   there, so the 990 target does not apply, but the lanes lose more than
   the pause alone.
