@@ -39,10 +39,14 @@ global routes.
 
 The head of `main` differs from release 1.3 in its RTL and in its flow,
 and release 1.4 is not made. No layout of the head's RTL has reached the
-sign-off command yet: runs 032 and 033 were stopped in placement (their
-records give the causes), and run 034 (commit
-`5e41bea`, `make signoff` from an empty build folder on twelve threads) had
-not finished when these figures were written. Release 1.3 (commit
+sign-off command: runs 032 and 033 were stopped in placement, and run 034
+(commit `5e41bea`, `make signoff` from an empty build folder on twelve
+threads) was stopped in global routing (`runs/034-mended-rtl.rst`). Run
+034's clock tree stage left setup at SS at -74.2 ps against run 031's
+-27.6 ps, on the enables of `u_base_unpack`'s clock gates from the
+`s_base` ports and on the lanes' `head_q` loop, whose fresh-bits selection
+the four-word ring lengthens. Release 1.3's RTL, taken through the same
+flow beside it, stood at -31.6 ps in the same stage. Release 1.3 (commit
 `17a69f7`) stays the signed-off release, with its views and
 `runs/signoff.csv`.
 
@@ -189,7 +193,10 @@ Open:
   run 029 differs from it by four clock buffers, a full route and other
   threshold-voltage swaps, and the latency run was not repeated on it.
 * Release 1.4 is not made: no layout of the head's RTL has reached the
-  sign-off command (runs 032 to 034).
+  sign-off command (runs 032 to 034). With the flow as it stands, the
+  head's RTL misses setup at SS by about 50 ps more than release 1.3's
+  after the clock tree (run 034), on the `s_base` ports' clock gate
+  enables in `u_base_unpack` and on the lanes' `head_q` loop.
 * Release 1.3's RTL (`754e30d`) has the three defects that the head's RTL
   mends (section above): an escape word past its length taken as the
   escape, both input readies free for a cycle when a core reset starts
