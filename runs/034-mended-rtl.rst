@@ -99,6 +99,13 @@ iterations the worst endpoint was a lane's ``head_q`` at -68.2 ps. At 11:37, aft
 with end-point TNS -9.0 ns, and had not ended; run 031 left -23.9 ps
 after this repair.
 
+The worst lane path, to ``g_lane[1].u_lane.head_q[28]`` (-46.5 ps),
+starts at ``word_head_q[0]``, which selects the 4:1 rotation of the ring.
+Its clock arrives at 526.7 ps and ``head_q``'s at 431.4 ps, since the
+useful-skew step delayed the leaf of ``word_head_q``, whose own input comes
+from the loop's pop count. The logic from clock to output takes 844 ps, so
+the path would meet setup with the two clocks equal.
+
 At placement the enable of ``_155992_`` arrived at 825.8 ps (ideal
 clocks) against 755.8 ps for the same gate on release 1.3's RTL. Its
 ``take`` net drives five loads against three, one of them the pair queue's
