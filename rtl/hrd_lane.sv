@@ -98,10 +98,14 @@ module hrd_lane (
   logic         rest_load_q;
   logic [2:0]   residual_q;
 
-  // Prefetch words, a ring of four from the oldest at word_head_q
+  // Prefetch words, a ring of four from the oldest at word_head_q. The
+  // read starts at read_word_q, which is always word_head_q plus
+  // pop_pending_q and is kept in a register of its own, so that the fresh
+  // bits are picked by registers alone.
   logic [127:0] word_q       [4];
   logic [1:0]   word_tag_q   [4];
   logic [1:0]   word_head_q;
+  logic [1:0]   read_word_q;
   logic [2:0]   word_count_q;
   logic         pop_pending_q;
 
@@ -414,25 +418,24 @@ module hrd_lane (
 
   // A word passed by the loop leaves the prefetch words one cycle later, so
   // the loop drives only pop_pending_q. Until then the read starts one word
-  // further on. The 32-bit chunk that holds the offset and the one after it
-  // are selected first, then the bit shift within them, which keeps the
-  // offset's fan-out low. Bits past the tile's words are masked last.
+  // further on, at read_word_q. The ring's sixteen 32-bit chunks are
+  // numbered from word 0's high bits; the chunk that holds the offset and
+  // the one after it are selected first, then the bit shift within them,
+  // which keeps the offset's fan-out low. Bits past the tile's words are
+  // masked last.
   always_comb begin
-    logic [383:0] word_triple;
-    logic [63:0]  chunk_pair;
-    logic [2:0]   chunk;
+    logic [31:0] ring_chunk [16];
+    logic [63:0] chunk_pair;
+    logic [3:0]  chunk;
 
-    case (word_head_q)
-      2'd1:    word_triple = {word_q[1], word_q[2], word_q[3]};
-      2'd2:    word_triple = {word_q[2], word_q[3], word_q[0]};
-      2'd3:    word_triple = {word_q[3], word_q[0], word_q[1]};
-      default: word_triple = {word_q[0], word_q[1], word_q[2]};
-    endcase
-    chunk       = {pop_pending_q, read_offset_q[6:5]};
-    chunk_pair  = '0;
-    for (int k = 0; k < 8; k++) begin
-      if (chunk == 3'(k)) begin
-        chunk_pair = word_triple[383 - 32 * k -: 64];
+    for (int n = 0; n < 16; n++) begin
+      ring_chunk[n] = word_q[n / 4][127 - 32 * (n % 4) -: 32];
+    end
+    chunk      = {read_word_q, read_offset_q[6:5]};
+    chunk_pair = '0;
+    for (int k = 0; k < 16; k++) begin
+      if (chunk == 4'(k)) begin
+        chunk_pair = {ring_chunk[k], ring_chunk[(k + 1) % 16]};
       end
     end
     fresh_window = chunk_pair[6'd63 - {1'b0, read_offset_q[4:0]} -: 32];
@@ -512,9 +515,9 @@ module hrd_lane (
   assign need_head_word   = head_in_tile;
   assign need_second_word = read_high_q && second_in_tile;
   assign have_head_word   = (word_count_q > 3'(pop_pending_q))
-                         && (word_tag_q[word_place(word_head_q, 2'(pop_pending_q))] == read_tag_q);
+                         && (word_tag_q[read_word_q] == read_tag_q);
   assign have_second_word = (word_count_q >= 3'd2 + 3'(pop_pending_q))
-                         && (word_tag_q[word_place(word_head_q, 2'(pop_pending_q) + 2'd1)] == read_tag_q);
+                         && (word_tag_q[word_place(read_word_q, 2'd1)] == read_tag_q);
   assign fresh_ready      = (!need_head_word || have_head_word) && (!need_second_word || have_second_word);
 
   // A full group or a finished tile waits for its register
@@ -755,6 +758,7 @@ module hrd_lane (
   logic [2:0]   old_words;
   logic [2:0]   switch_pops;
   logic [2:0]   pop_count;
+  logic         pop_next;
   logic         capture_keep;
   logic [127:0] capture_data;
 
@@ -770,7 +774,7 @@ module hrd_lane (
     old_words = '0;
     for (int k = 0; k < 4; k++) begin
       old = old && (3'(k) < count)
-         && (word_tag_q[word_place(word_head_q, 2'(pop_pending_q) + 2'(k))] == read_tag_q);
+         && (word_tag_q[word_place(read_word_q, 2'(k))] == read_tag_q);
       if (old) begin
         old_words = 3'(k + 1);
       end
@@ -779,6 +783,7 @@ module hrd_lane (
 
   assign switch_pops = (advance && switch_read) ? old_words : 3'd0;
   assign pop_count   = 3'(pop_pending_q) + switch_pops;
+  assign pop_next    = advance && !switch_read && offset_carry && need_head_word;
 
   assign capture_keep = capture_q && !stall
                      && (capture_tag_q == read_tag_next || capture_tag_q == read_tag_next + 2'd1);
@@ -787,12 +792,21 @@ module hrd_lane (
   always_ff @(posedge clk) begin
     if (reset_q) begin
       word_head_q   <= '0;
+      read_word_q   <= '0;
       word_count_q  <= '0;
       pop_pending_q <= 1'b0;
     end else if (!stall) begin
       word_head_q   <= word_place(word_head_q, pop_count[1:0]);
       word_count_q  <= word_count_q - pop_count + 3'(capture_keep);
-      pop_pending_q <= advance && !switch_read && offset_carry && need_head_word;
+      pop_pending_q <= pop_next;
+      // read_word_q already counts the pending pop. A switch adds the old
+      // tile's words and leaves no pending pop; otherwise the new pending
+      // pop is added.
+      if (advance && switch_read) begin
+        read_word_q <= word_place(read_word_q, old_words[1:0]);
+      end else begin
+        read_word_q <= word_place(read_word_q, 2'(pop_next));
+      end
     end
   end
 
