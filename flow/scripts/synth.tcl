@@ -56,6 +56,33 @@ opt -purge
 
 # Groups of fewer than four registers keep their enable multiplexers,
 # because a gate costs more than it saves there.
+#
+# A gate latches its enable while its clock is low, and it sits above the
+# leaf buffers, so its clock pin sees the edge some 200 ps before the
+# registers that it clocks. An input's delay counts from the port
+# registers' leaf clock, so an enable that comes from an input port through
+# logic alone loses that time at the gate (the s_base beat registers'
+# gates were the worst setup paths of runs 029, 031 and 034). Registers
+# whose enable comes from an input port that way keep their enable
+# multiplexers and are clocked at the leaves: their enables are unmapped
+# before the pass, which gates only whole modules.
+set stop_types {}
+foreach kind {DFF_ DFFE_ SDFF_ SDFFE_ SDFFCE_ DLATCH_ ALDFF_ ALDFFE_ DFFSR_ DFFSRE_} {
+  foreach suffix {N P NN NP PN PP NN0 NN1 NP0 NP1 PN0 PN1 PP0 PP1
+                  NN0N NN0P NN1N NN1P NP0N NP0P NP1N NP1P
+                  PN0N PN0P PN1N PN1P PP0N PP0P PP1N PP1P
+                  NNN NNP NPN NPP PNN PNP PPN PPP
+                  NNNN NNNP NNPN NNPP NPNN NPNP NPPN NPPP
+                  PNNN PNNP PNPN PNPP PPNN PPNP PPPN PPPP} {
+    lappend stop_types "-\$_${kind}${suffix}_"
+  }
+}
+lappend stop_types -ICGx1_ASAP7_75t_L -ICGx2_ASAP7_75t_L -fakeram_256x128 -fakeram7_256x32
+yosys select -set port_cone i:* %co*:[join $stop_types :]
+yosys select -set port_enabled @port_cone %co1:+\[E\] t:\$_*FF*E_* %i
+yosys select -assert-min 1 @port_enabled
+tee -o $::env(REPORTS_DIR)/synth_port_enables.txt select -list @port_enabled %co1:+\[Q\] w:* %i
+dffunmap -ce-only @port_enabled
 clockgate -pos $gate_cell ENA:CLK:GCLK -min_net_size 4
 
 # The inferred gates' SE pins join scan_en, so shift clocks every register.
