@@ -24,7 +24,7 @@ layout of the head's RTL.
 =====  ==============================================  ==================================================
 Name   Run                                             Design and bench
 =====  ==============================================  ==================================================
-A      ``make test`` at commit ``5e41bea``, check      RTL and bench of commit ``5e41bea``, the twelve
+A      ``make test`` at commit ``db2b07b``, check      RTL and bench of commit ``db2b07b``, the twelve
        ``bench`` of the sign-off command               runs once each
 B      run 026's ``make signoff``, check ``gatesim``   run 026's synthesized netlist and the netlist
                                                        written from its ``7_vt.odb``, bench of commit
