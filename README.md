@@ -38,21 +38,28 @@ global routes.
 ## Work after release 1.3
 
 The head of `main` differs from release 1.3 in its RTL and in its flow,
-and release 1.4 is not made. No layout of the head's RTL has reached the
-sign-off command: runs 032 and 033 were stopped in placement, and run 034
-(commit `5e41bea`, `make signoff` from an empty build folder on twelve
-threads) was stopped in global routing (`runs/034-mended-rtl.rst`). Run
-034's clock tree stage left setup at SS at -74.2 ps against run 031's
--27.6 ps, on the enables of `u_base_unpack`'s clock gates from the
-`s_base` ports and on the lanes' `head_q` loop, whose fresh-bits selection
-the four-word ring lengthens. Release 1.3's RTL, taken through the same
-flow beside it, stood at -31.6 ps in the same stage. Release 1.3 (commit
-`17a69f7`) stays the signed-off release, with its views and
-`runs/signoff.csv`.
+and release 1.4 is not made. Runs 032 and 033 were stopped in placement,
+and run 034 (commit `5e41bea`) in global routing, after its clock tree
+stage had left setup at SS at -74.2 ps on the enables of `u_base_unpack`'s
+clock gates from the `s_base` ports and on the lanes' `head_q` loop.
+Commits `6adca9e` (the lane's fresh bits picked by registers alone) and
+`db2b07b` (registers enabled from input ports kept off clock gates) answer
+those two paths. Run 035 (`runs/035-port-enables-ring-pick.rst`, `make
+signoff` from an empty build folder on twelve threads) left setup at SS at
+-3.2 ps after its clock tree stage, against run 034's -74.2 ps and run
+031's -27.6 ps, and `rtl` passes on its synthesized netlist. After
+global routing it read -66.4 ps at SS (run 031: -49.1 ps), on paths from
+`s_base_tvalid` to the `sample_beat_q` registers that a hold buffer on the
+port's net lengthens, and the repair there took 2 h 19 min. Its port skew
+after the tree was 108.4 ps against 50 ps, on one register behind a clock
+gate branch with five useful-skew steps. Run 035 was stopped in detailed
+routing, so no layout of the head's RTL has reached the sign-off command.
+Release 1.3 (commit `17a69f7`) stays the signed-off release, with its
+views and `runs/signoff.csv`.
 
 ### RTL
 
-The RTL of commit `5e41bea` mends three defects of release 1.3's RTL
+The RTL of commit `6adca9e` mends three defects of release 1.3's RTL
 (`754e30d`) and removes one register that synthesis merged with another.
 The table lists each change, the commit that made it, and the bench check
 or sign-off check that fails before it and passes after it. Figures are the
@@ -75,6 +82,14 @@ RTL the check passes on the synthesized netlist. A build with `LANES` 8
 outside the bench, with every other tile of escapes, measured 5,996
 samples per kcycle on the RTL of commit `5e41bea`.
 
+Commit `6adca9e` changes only how the lane picks its fresh bits: a
+register of its own, `read_word_q`, holds the ring place where the read
+starts, and the two 32-bit chunks come from a 16:1 pick of the ring's
+chunks by registers alone, in place of a 4:1 rotation of the ring by
+`word_head_q` ahead of an 8:1 pick. Run 034 had found that rotation on the
+worst lane path after the clock tree. The bench's figures are the same at
+both commits (`make test` at `db2b07b`).
+
 At two thirds of the groups coded the lanes, not the output, bound the
 rate: the `dense` run measures 5,933 samples per kcycle and 988 coded
 residuals per lane per kcycle there, below 5,940 and 990, because each
@@ -89,7 +104,7 @@ holding them to a target.
 ### Flow
 
 The flow has changed since release 1.3 as below, measured in runs 030
-and 031 on release 1.3's RTL.
+and 031 on release 1.3's RTL, and the last item in run 035 on the head's.
 
 * After the clock tree, every scan chain is stitched again leaf by leaf,
   with a lockup latch (`scan_lockup_*`, an allowed latch) on each hop
@@ -106,6 +121,13 @@ and 031 on release 1.3's RTL.
   threshold-voltage ECO, which then reached +4.6 ps), and the far loads of
   signal nets with slow edges a buffer of their own (run 031: a net at
   375 ps against the 320 ps limit).
+* Synthesis leaves registers whose enable comes from an input port through
+  logic alone off the clock gates, with their enable multiplexers
+  (`flow/scripts/synth.tcl`; 626 registers in a trial on run 034's RTL; their wires are listed in
+  `reports/synth_port_enables.txt` of each build). A gate's clock pin sees
+  the edge some 200 ps before the leaves, while an input's delay counts
+  from the port registers' leaf clock, so the `s_base` beat registers'
+  gate enables were the worst setup paths of runs 029, 031 and 034.
 
 The new flow's figures of run 031, on release 1.3's RTL, are below.
 
@@ -146,12 +168,12 @@ the project's scripts in the same run, unless the row names another run.
 | Outline | about 2:1 | die 304.290 x 153.360 um (46,666 um2) | met |
 | Placed cells | about 51,000 (estimate) | 102,489 with `LANES` 4; 85,012 after synthesis | above the estimate |
 | Samples per kcycle / coded per lane per kcycle | 5,940 / 990 | 5,996 / 995 | met |
-| Samples per kcycle / coded per lane per kcycle, head's RTL | 5,940 / 990 | 5,996 / 996 (bench, `make test` at `5e41bea`) | met |
+| Samples per kcycle / coded per lane per kcycle, head's RTL | 5,940 / 990 | 5,996 / 996 (bench, `make test` at `db2b07b`; the same at `5e41bea`) | met |
 | Coded per lane per kcycle, every residual an escape / every tile at bit 97, head's RTL | 990 | 992 / 993 (same bench run; release 1.3's RTL: 772 on escapes) | met |
 | Samples per kcycle at two thirds of the groups coded, head's RTL | 5,940 | 5,933 (same bench run): each tile's presence tree takes a lane cycle, so four lanes keep six samples per cycle only up to 10.5 of 16 groups coded | missed |
 | Latency / pass gap | 12 / 2,000 cycles | 12 / 344 | met |
-| Mutants caught, all / control | 85% / 70% | 100% / 95% | met |
-| Lines / branches covered | 90% / 90% | 99.0% / 99.1% | met |
+| Mutants caught, all / control | 85% / 70% | 100% / 95%; head's RTL 96.7% / 95% (`make test` at `db2b07b`) | met |
+| Lines / branches covered | 90% / 90% | 99.0% / 99.1%; head's RTL 98.9% / 99.0% (same run) | met |
 | Models against flat timing | 10 ps | worst 0.76 ps at SS, 0.75 ps at FF | met |
 
 Clock insertion (`make check-clock-tree`, run 029): `core_clk` 411.8 to 564.6 ps at SS (mean 455.7 ps) and 251.5 to 330.7 ps at FF (mean 278.2 ps); `ring_clk` 341.1 to 411.4 ps at SS and 195.0 to 236.9 ps at FF; 11,330 hold buffers, 1,170 clock delay buffers.
@@ -193,10 +215,15 @@ Open:
   run 029 differs from it by four clock buffers, a full route and other
   threshold-voltage swaps, and the latency run was not repeated on it.
 * Release 1.4 is not made: no layout of the head's RTL has reached the
-  sign-off command (runs 032 to 034). With the flow as it stands, the
-  head's RTL misses setup at SS by about 50 ps more than release 1.3's
-  after the clock tree (run 034), on the `s_base` ports' clock gate
-  enables in `u_base_unpack` and on the lanes' `head_q` loop.
+  sign-off command (runs 032 to 035). Run 035 (commit `db2b07b`) met
+  setup after the clock tree within 3.2 ps, but read -66.4 ps at SS after
+  global routing, on `s_base_tvalid` to `sample_beat_q` through a 106 ps
+  hold buffer on the port's net, and 108.4 ps of port skew after the tree
+  on `u_vfilter.older_carry_q[52]`. Its build folder holds every stage up
+  to global routing, from which `make signoff` resumes.
+* The repair on global routes took 2 h 19 min in run 035 (649 failing
+  endpoints, all repaired in turn), so `make signoff` from an empty
+  folder on the head's RTL exceeds its 6 h goal as the flow stands.
 * Release 1.3's RTL (`754e30d`) has the three defects that the head's RTL
   mends (section above): an escape word past its length taken as the
   escape, both input readies free for a cycle when a core reset starts
@@ -241,8 +268,9 @@ The block is flat, so there is no flat-timing script across levels.
 
 **RTL freeze.** The RTL was frozen at commit `754e30d` from run 006 to
 release 1.3 and run 031. Commits `c825c83`, `59e17b0`, `14932ab`,
-`5282de9`, `4469b4a` and `5e41bea` change it, each for a failing test or
-check named in its message, and the RTL is frozen again at `5e41bea`. A later RTL
+`5282de9`, `4469b4a`, `5e41bea` and `6adca9e` change it, each for a failing
+test, check or report named in its message, and the RTL is frozen again at
+`6adca9e`. A later RTL
 change needs a reason from a report, a review finding or a failing test,
 named in its commit.
 
