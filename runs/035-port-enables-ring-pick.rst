@@ -135,7 +135,13 @@ branch took four useful-skew steps and whose leaf took one more. Every
 other port register lay within -22.7 and +32.3 ps, and
 ``core_reset_q`` at +42.9 ps. The post-tree step allows a port register
 one useful-skew step, counting a gate's steps for every register behind
-it; why this register took five was not found.
+it. A session on ``4_cts.odb`` shows how this register took five: the leaf
+buffer ``clkbuf_1_1__f__150551__clone_1_gclk``, which took four steps,
+drives two registers (no port register among them), a lockup latch and
+three buffers, one of which (``clkskew_14823523``, the fifth step) feeds
+the split leaf ``clksplit_6422397`` with six registers, the port register
+among them. The step counts a leaf's own registers only, so the four
+steps of the leaf above passed the limit unseen.
 
 6 State at the end of this record
 =================================
@@ -160,7 +166,7 @@ What this run shows:
   from an empty folder past its 6 h goal.
 
 Not tried in this run: hold repair of the port's paths at their
-registers rather than on the port's net; finding why the port register
-above took five useful-skew steps; a lower share of failing endpoints for
+registers rather than on the port's net; counting, for a leaf's step,
+the registers of the split leaves behind it; a lower share of failing endpoints for
 the repair on global routes.
 
