@@ -76,6 +76,35 @@ proc hrd_clock_leaves {} {
   return $leaves
 }
 
+# For each leaf, the clock pins of its own registers and of every leaf
+# that it reaches through buffers and gates (split leaves among them),
+# whose registers its steps delay as well
+proc hrd_leaves_behind {leaves} {
+  set block  [ord::get_db_block]
+  set behind [dict create]
+  dict for {name pins} $leaves {
+    dict lappend behind $name {*}$pins
+  }
+  dict for {name pins} $leaves {
+    set inst [$block findInst $name]
+    for {set depth 0} {$depth < 64} {incr depth} {
+      set input [hrd_leaf_input $inst]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        break
+      }
+      set driver [hrd_leaf_driver [$input getNet]]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      if {[dict exists $leaves [$inst getName]]} {
+        dict lappend behind [$inst getName] {*}$pins
+      }
+    }
+  }
+  return $behind
+}
+
 # Database names carry some bus brackets escaped and some not, and the
 # timer reads either kind as a glob class, so every bracket is escaped once.
 proc hrd_sta_pin {name} {
@@ -287,6 +316,7 @@ proc hrd_pin_slack {pin} {
 proc hrd_skew_clock_leaves {cell step margin rounds refresh {fixed {}} {fixed_steps 0}} {
   set block  [ord::get_db_block]
   set leaves [hrd_clock_leaves]
+  set behind [hrd_leaves_behind $leaves]
   set dbu    [$block getDbUnitsPerMicron]
   set moved  [dict create]
   set inserted 0
@@ -303,14 +333,23 @@ proc hrd_skew_clock_leaves {cell step margin rounds refresh {fixed {}} {fixed_st
       set start 1e6
       foreach pin $pins {
         set inst [$block findInst [file dirname $pin]]
-        set register [file dirname $pin]
-        if {$inst eq "NULL" || [[$inst getMaster] isBlock] ||
-            ([dict exists $pinned $register] && [dict get $pinned $register] >= $fixed_steps)} {
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
           set start -1e6
           break
         }
         set end   [expr {min($end, [hrd_pin_slack [file dirname $pin]/D])}]
         set start [expr {min($start, [hrd_pin_slack [file dirname $pin]/QN])}]
+      }
+      # A bounded register that has used its steps stops every leaf above
+      # it, including a leaf that reaches it through a split leaf's buffer
+      # (run 035: a port register took four steps of the leaf above its
+      # split leaf and one of its own).
+      foreach pin [dict get $behind $name] {
+        set register [file dirname $pin]
+        if {[dict exists $pinned $register] && [dict get $pinned $register] >= $fixed_steps} {
+          set start -1e6
+          break
+        }
       }
       dict set ends   $name $end
       dict set starts $name $start
@@ -347,15 +386,19 @@ proc hrd_skew_clock_leaves {cell step margin rounds refresh {fixed {}} {fixed_st
     }
 
     # Steps taken by bounded registers: a gate's step counts for all the
-    # registers of its leaves
+    # registers of its leaves, and a leaf's for those of the split leaves
+    # behind it, once each
     foreach name $loads {
       set names [expr {[dict exists $gates $name] ? [dict get $gates $name] : [list $name]}]
+      set delayed [dict create]
       foreach leaf $names {
-        foreach pin [dict get $leaves $leaf] {
-          set register [file dirname $pin]
-          if {[dict exists $pinned $register]} {
-            dict incr pinned $register
-          }
+        foreach pin [dict get $behind $leaf] {
+          dict set delayed [file dirname $pin] 1
+        }
+      }
+      foreach register [dict keys $delayed] {
+        if {[dict exists $pinned $register]} {
+          dict incr pinned $register
         }
       }
     }

@@ -222,6 +222,11 @@ Open:
   hold buffer on the port's net, and 108.4 ps of port skew after the tree
   on `u_vfilter.older_carry_q[52]`. Its build folder holds every stage up
   to global routing, from which `make signoff` resumes.
+* The useful-skew step after the tree now counts, for a leaf, the port
+  registers of the split leaves behind it, so that a port register takes
+  one step at most (flow commit after run 035). No layout has run with it
+  yet; on run 035's `4_cts.odb` its map of leaves puts
+  `u_vfilter.older_carry_q[52]` behind the leaf that took four steps.
 * The repair on global routes took 2 h 19 min in run 035 (649 failing
   endpoints, all repaired in turn), so `make signoff` from an empty
   folder on the head's RTL exceeds its 6 h goal as the flow stands.
