@@ -224,7 +224,7 @@ Open:
   to global routing, from which `make signoff` resumes.
 * The useful-skew step after the tree now counts, for a leaf, the port
   registers of the split leaves behind it, so that a port register takes
-  one step at most (flow commit after run 035). No layout has run with it
+  one step at most (commit `4a324fd`). No layout has run with it
   yet; on run 035's `4_cts.odb` its map of leaves puts
   `u_vfilter.older_carry_q[52]` behind the leaf that took four steps.
 * The repair on global routes took 2 h 19 min in run 035 (649 failing
