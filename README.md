@@ -53,7 +53,7 @@ global routing it read -66.4 ps at SS (run 031: -49.1 ps), on paths from
 port's net lengthens, and the repair there took 2 h 19 min. Its port skew
 after the tree was 108.4 ps against 50 ps, on one register behind five
 useful-skew steps: four on a leaf above its split leaf, which the limit of
-one step for port registers does not count. Run 035 was stopped in detailed
+one step for port registers did not count before commit `4a324fd`. Run 035 was stopped in detailed
 routing, so no layout of the head's RTL has reached the sign-off command.
 Release 1.3 (commit `17a69f7`) stays the signed-off release, with its
 views and `runs/signoff.csv`.
