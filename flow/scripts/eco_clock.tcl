@@ -347,6 +347,132 @@ if {$slew_buffer eq "NULL"} {
   error "eco_clock: no master BUFx6f_ASAP7_75t_SL"
 }
 
+# ----------------------------------------------------------------------------
+# Hold buffers that setup cannot afford
+# ----------------------------------------------------------------------------
+
+# Run 035's global route left setup at SS -66.4 ps on paths from the port
+# s_base_tvalid to u_base_unpack.sample_beat_q, 106 ps of it in hold28052,
+# a BUFx2 in RVT that the global route's hold repair had put on the port's
+# net. Timed on that database with placement estimates, its two loads had
+# 83.2 and 99.4 ps of hold slack at FF through it, and the buffer took
+# 36.1 ps of the first path at FF; without it, on new global routes, the
+# first kept 32.5 ps. Hold did not need the buffer, and setup could not
+# afford it.
+#
+# A buffer of hold repair (named hold and a number) goes when the worst
+# setup slack through it at SS is below HRD_HOLD_UNDO_SETUP ps (default 5,
+# the setup margin above) and the worst hold slack through it at FF, less
+# its own delay on that path, is HRD_HOLD_UNDO_FLOOR ps (default 15) or
+# more. Its loads move to its input net, which is routed again. A buffer
+# on a net that the steps above change stays.
+proc hrd_path_slack_and_delay {pin scene kind inst_name} {
+  set ends [find_timing_paths -path_delay $kind -through $pin -scenes $scene]
+  if {![llength $ends]} {
+    return {}
+  }
+  set end [lindex $ends 0]
+  set in_arrival ""
+  set out_arrival ""
+  foreach point [get_property $end points] {
+    set name [get_full_name [get_property $point pin]]
+    if {$name eq "$inst_name/A"} {
+      set in_arrival [get_property $point arrival]
+    } elseif {$name eq "$inst_name/Y"} {
+      set out_arrival [get_property $point arrival]
+    }
+  }
+  if {$in_arrival eq "" || $out_arrival eq ""} {
+    error "eco_clock: the $kind path through $pin at $scene does not pass $inst_name/A and $inst_name/Y"
+  }
+  return [list [get_property $end slack] [expr {$out_arrival - $in_arrival}]]
+}
+
+proc hrd_spare_hold_buffers {setup_margin hold_floor kept_nets} {
+  set block [ord::get_db_block]
+  set chosen {}
+  set seen 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^hold[0-9]+$} $name] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr seen
+    set in  [$inst findITerm A]
+    set out [$inst findITerm Y]
+    if {$in eq "NULL" || $out eq "NULL" || [$in getNet] eq "NULL" || [$out getNet] eq "NULL"} {
+      error "eco_clock: hold buffer $name is not connected on A and Y"
+    }
+    set pin [get_pins $name/Y]
+    if {[get_property $pin slack_max] >= $setup_margin} {
+      continue
+    }
+    set setup [hrd_path_slack_and_delay $pin slow max $name]
+    set hold  [hrd_path_slack_and_delay $pin fast min $name]
+    if {![llength $setup] || ![llength $hold]} {
+      continue
+    }
+    lassign $setup setup_slack setup_delay
+    lassign $hold hold_slack hold_delay
+    set left [expr {$hold_slack - $hold_delay}]
+    if {$setup_slack >= $setup_margin || $left < $hold_floor} {
+      continue
+    }
+    set in_name  [[$in getNet] getName]
+    set out_name [[$out getNet] getName]
+    if {$in_name in $kept_nets || $out_name in $kept_nets} {
+      puts "eco_clock: hold buffer $name stays, since its nets are changed above"
+      continue
+    }
+    puts [format "eco_clock: hold buffer %s (%s) goes: setup at SS %.1f ps (its delay %.1f), hold at FF %.1f ps less its delay %.1f" \
+      $name [[$inst getMaster] getName] $setup_slack $setup_delay $hold_slack $hold_delay]
+    lappend chosen $name
+  }
+  puts "eco_clock: [llength $chosen] of $seen hold buffers go"
+  return $chosen
+}
+
+# Loads of each chosen buffer move to its input net; the buffer and its
+# output net go. Returns the input nets, which lose their wires.
+proc hrd_remove_hold_buffers {names} {
+  set block [ord::get_db_block]
+  set touched {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco_clock: hold buffer $name not in the database"
+    }
+    set in_net  [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength [$out_net getBTerms]]} {
+      error "eco_clock: hold buffer $name drives a port"
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+    [$inst findITerm A] disconnect
+    [$inst findITerm Y] disconnect
+    odb::dbInst_destroy $inst
+    if {[$out_net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$out_net getWire]
+    }
+    odb::dbNet_destroy $out_net
+    lappend touched [$in_net getName]
+  }
+  return $touched
+}
+
+set kept_nets [concat [dict keys $wire_nets] [dict keys $slow_nets]]
+set spare_holds [hrd_spare_hold_buffers [setting HRD_HOLD_UNDO_SETUP 5] \
+  [setting HRD_HOLD_UNDO_FLOOR 15] $kept_nets]
+
 # Diodes from antenna repair and the new buffers need free sites: the fill
 # goes now and is placed again at the end.
 log_cmd remove_fillers
@@ -483,6 +609,10 @@ dict for {net_name pin_names} $slow {
   lappend touched $net_name
 }
 puts "eco_clock: [llength $added] buffers on [dict size $slow] leaf nets"
+
+set hold_touched [hrd_remove_hold_buffers $spare_holds]
+lappend touched {*}$hold_touched
+puts "eco_clock: [llength $spare_holds] hold buffers removed, [llength $hold_touched] nets routed again"
 
 lassign [hrd_setup_repeaters $wire_nets $repeater setupwire] repeaters wire_touched
 lappend added {*}$repeaters
