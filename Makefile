@@ -54,7 +54,8 @@ CTS_INPUTS       := $(SETTINGS) $(TIMING) flow/cts.mk flow/scripts/pre_cts.tcl \
                     flow/scripts/split_clock_nets.tcl \
                     flow/scripts/balance_clock_leaves.tcl flow/scripts/port_registers.tcl \
                     flow/scripts/scan_restitch.tcl flow/scripts/post_cts.tcl
-GROUTE_INPUTS    := $(SETTINGS) $(TIMING) flow/route.mk flow/scripts/post_global_route.tcl \
+GROUTE_INPUTS    := $(SETTINGS) $(TIMING) flow/route.mk flow/scripts/pre_global_route.tcl \
+                    flow/scripts/post_global_route.tcl \
                     flow/scripts/corner_slack.tcl
 ROUTE_INPUTS     := $(SETTINGS) flow/route.mk
 FINAL_INPUTS     := $(SETTINGS) $(TIMING) flow/final.mk flow/scripts/pre_final_report.tcl \

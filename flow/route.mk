@@ -5,7 +5,12 @@
 # Signals stay on M2 to M7 (config.mk), and the clock tree takes M4 to M7.
 export MIN_CLK_ROUTING_LAYER        = M4
 
+export PRE_GLOBAL_ROUTE_TCL         = $(HRD_FLOW_DIR)/scripts/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL        = $(HRD_FLOW_DIR)/scripts/post_global_route.tcl
+
+# Share of failing endpoints for the repair on the global routes
+# (pre_global_route.tcl); the clock tree stage's repair keeps all.
+export HRD_GRT_TNS_END_PERCENT      = 20
 
 # The flow's repair on the global routes stays on. Without it the enables
 # of cloned clock gates kept long wires with 550 ps slew, and setup at SS
