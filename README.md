@@ -37,26 +37,48 @@ global routes.
 
 ## Work after release 1.3
 
-The head of `main` differs from release 1.3 in its RTL and in its flow,
-and release 1.4 is not made. Runs 032 and 033 were stopped in placement,
-and run 034 (commit `5e41bea`) in global routing, after its clock tree
-stage had left setup at SS at -74.2 ps on the enables of `u_base_unpack`'s
-clock gates from the `s_base` ports and on the lanes' `head_q` loop.
-Commits `6adca9e` (the lane's fresh bits picked by registers alone) and
-`db2b07b` (registers enabled from input ports kept off clock gates) answer
-those two paths. Run 035 (`runs/035-port-enables-ring-pick.rst`, `make
-signoff` from an empty build folder on twelve threads) left setup at SS at
--3.2 ps after its clock tree stage, against run 034's -74.2 ps and run
-031's -27.6 ps, and `rtl` passes on its synthesized netlist. After
-global routing it read -66.4 ps at SS (run 031: -49.1 ps), on paths from
-`s_base_tvalid` to the `sample_beat_q` registers that a hold buffer on the
-port's net lengthens, and the repair there took 2 h 19 min. Its port skew
-after the tree was 108.4 ps against 50 ps, on one register behind five
-useful-skew steps: four on a leaf above its split leaf, which the limit of
-one step for port registers did not count before commit `4a324fd`. Run 035 was stopped in detailed
-routing, so no layout of the head's RTL has reached the sign-off command.
-Release 1.3 (commit `17a69f7`) stays the signed-off release, with its
-views and `runs/signoff.csv`.
+The head of `main` differs from release 1.3 in its RTL and in its flow.
+Runs 032 and 033 were stopped in placement, and run 034 (commit
+`5e41bea`) in global routing, after its clock tree stage had left setup
+at SS at -74.2 ps on the enables of `u_base_unpack`'s clock gates from
+the `s_base` ports and on the lanes' `head_q` loop. Commits `6adca9e`
+(the lane's fresh bits picked by registers alone) and `db2b07b`
+(registers enabled from input ports kept off clock gates) answer those
+two paths. Run 035 (`runs/035-port-enables-ring-pick.rst`, `make
+signoff` from an empty build folder on twelve threads) left setup at SS
+at -3.2 ps after its clock tree stage, against run 034's -74.2 ps and
+run 031's -27.6 ps, and `rtl` passes on its synthesized netlist. After
+global routing it read -66.4 ps at SS, on paths from `s_base_tvalid` to
+the `sample_beat_q` registers through a hold buffer that the global
+route's own hold repair had put on the port's net, and 108.4 ps of port
+skew after the tree.
+
+Run 036 (`runs/036-routed-mended-rtl.rst`) continued run 035's build
+from detailed routing, with the clock stage of commit `543117b`: it
+removes each buffer of hold repair whose setup slack at SS is below 5 ps
+and whose hold slack at FF, less its own delay, stays at 15 ps or more.
+On the routed block, timed from its extraction with the SDC read after
+it, that rule chose one hold buffer, where a trial on run 035's global
+route with placement estimates had chosen 29; the stage's session read
+setup at SS -66.6 ps before its changes (the flow's final report: -54.3
+ps, hold at FF +2.0 ps). Detailed routing took 4 h 14 min on eleven
+threads (run 031: 1 h 29 min on twelve). Run 036 was stopped while its
+clock stage routed the nets it had touched, so it has no
+threshold-voltage ECO, views or sign-off command; its build folder
+holds every stage to `6_final` for commit `543117b`, from which `make
+signoff` resumes. No layout of the head's RTL has reached the sign-off
+command, so release 1.3 (commit `17a69f7`) stays the signed-off
+release, with its views and `runs/signoff.csv`.
+
+Run 037 (`runs/037-tree-port-steps-grt-share.rst`) built the clock tree
+of commit `4a324fd` (a port register takes one useful-skew step at most,
+counting the leaves above its split leaf) on run 035's placement, and the
+global route of commit `5444b03` (the repair works on the worst 20% of
+failing endpoints). Port skew after the tree read 53.4 ps at SS against
+run 035's 108.4 ps, and setup at SS after global routing -32.6 ps
+against -66.4 ps, with the repair on 122 of 614 failing endpoints. It
+was stopped after global routing; its build folder is that of the head
+of `main`.
 
 ### RTL
 
@@ -105,7 +127,8 @@ holding them to a target.
 ### Flow
 
 The flow has changed since release 1.3 as below, measured in runs 030
-and 031 on release 1.3's RTL, and the last item in run 035 on the head's.
+and 031 on release 1.3's RTL, and the last four items in runs 035 to 037
+on the head's.
 
 * After the clock tree, every scan chain is stitched again leaf by leaf,
   with a lockup latch (`scan_lockup_*`, an allowed latch) on each hop
@@ -129,6 +152,18 @@ and 031 on release 1.3's RTL, and the last item in run 035 on the head's.
   the edge some 200 ps before the leaves, while an input's delay counts
   from the port registers' leaf clock, so the `s_base` beat registers'
   gate enables were the worst setup paths of runs 029, 031 and 034.
+* The useful-skew step after the tree counts, for a leaf, the port
+  registers of the split leaves behind it, so that a port register takes
+  one step at most (commit `4a324fd`; run 037: port skew after the tree
+  53.4 ps at SS by the stage's report, against run 035's 108.4 ps).
+* The repair on the global routes works on the worst 20% of the
+  endpoints that fail setup (commit `5444b03`, `HRD_GRT_TNS_END_PERCENT`
+  in `flow/route.mk`; run 037: -32.6 ps at SS after the stage, against
+  run 035's -66.4 ps with all endpoints).
+* The clock stage removes each buffer of hold repair whose setup slack at
+  SS is below 5 ps and whose hold slack at FF, less its own delay, stays
+  at 15 ps or more (commit `543117b`). On run 036's routed block it chose
+  one of 3,197.
 
 The new flow's figures of run 031, on release 1.3's RTL, are below.
 
@@ -216,20 +251,33 @@ Open:
   run 029 differs from it by four clock buffers, a full route and other
   threshold-voltage swaps, and the latency run was not repeated on it.
 * Release 1.4 is not made: no layout of the head's RTL has reached the
-  sign-off command (runs 032 to 035). Run 035 (commit `db2b07b`) met
-  setup after the clock tree within 3.2 ps, but read -66.4 ps at SS after
-  global routing, on `s_base_tvalid` to `sample_beat_q` through a 106 ps
-  hold buffer on the port's net, and 108.4 ps of port skew after the tree
-  on `u_vfilter.older_carry_q[52]`. Its build folder holds every stage up
-  to global routing, from which `make signoff` resumes.
-* The useful-skew step after the tree now counts, for a leaf, the port
-  registers of the split leaves behind it, so that a port register takes
-  one step at most (commit `4a324fd`). No layout has run with it
-  yet; on run 035's `4_cts.odb` its map of leaves puts
-  `u_vfilter.older_carry_q[52]` behind the leaf that took four steps.
-* The repair on global routes took 2 h 19 min in run 035 (649 failing
-  endpoints, all repaired in turn), so `make signoff` from an empty
-  folder on the head's RTL exceeds its 6 h goal as the flow stands.
+  sign-off command (runs 032 to 037). Run 036 routed run 035's global
+  route with no violation and left setup at SS at -54.3 ps in the flow's
+  final report; it was stopped while its clock stage
+  routed, so it has no threshold-voltage ECO, views or
+  sign-off figures. Run 031's threshold-voltage ECO gained 43.6 ps from
+  -38.8 ps; run 036's setup before its clock stage was -66.6 ps by the
+  stage's own session.
+* Run 037 (the clock tree of `4a324fd` and the global route of
+  `5444b03`, from run 035's placement) ended global routing at -32.6 ps
+  at SS, and its port skew after the tree read 53.4 ps at SS by the
+  stage's own report, still 3.4 ps over 50 ps. Its build folder holds
+  every stage to global routing for the head of `main`, from which `make
+  signoff` resumes; no detailed route, ECO or sign-off has run on it.
+* Detailed routing of the head's RTL took 4 h 14 min on eleven threads
+  in run 036 (21,544 violations after the first iteration), against
+  1 h 29 min for release 1.3's RTL in run 031. With it, `make signoff`
+  from an empty folder exceeds its 6 h goal; the cause was not looked
+  into.
+* The clock stage's rule for removing hold buffers (commit `543117b`)
+  chose one buffer on run 036's routed block, where a trial on run
+  035's global route with placement estimates had chosen 29, among them
+  the 106 ps buffer on `s_base_tvalid`'s net. On the routed block that buffer
+  carries the hold of `u_base_unpack.state_q[1]` (+26.7 ps at FF
+  through it, 28.3 ps of it the buffer's, by a timing session on run
+  036's `6_final` with its extraction) and lengthens the setup paths
+  through it (-66.6 ps at SS). Moving the hold delay to that
+  register's input was not tried.
 * Release 1.3's RTL (`754e30d`) has the three defects that the head's RTL
   mends (section above): an escape word past its length taken as the
   escape, both input readies free for a cycle when a core reset starts
