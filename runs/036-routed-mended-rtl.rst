@@ -84,8 +84,9 @@ and off the loads that do not need it, was not tried.
 =================================
 
 The clock stage's route of the touched nets began at 23:36; its first
-iteration left 248 violations after 13 min, and the run was stopped
-while it routed, before the threshold-voltage ECO, the views and the
+iteration ended with 403 violations after 14 min (peak 36.3 GB), its
+second had 190 left at 60% at 00:00, and the run was stopped while it
+routed, before the threshold-voltage ECO, the views and the
 sign-off command. The build folder holds every stage up to ``6_final``
 with its input hash, for the branch ``run036`` at ``543117b``, so ``make
 signoff`` in a checkout of that commit in the same folder resumes at the

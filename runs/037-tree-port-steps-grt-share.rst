@@ -2,9 +2,9 @@
 .. 037-tree-port-steps-grt-share.rst : clock tree and global route trial
 .. ============================================================================
 
-=====================================================================
+=======================================================================
 Run 037: port registers' steps counted above split leaves, repair share
-=====================================================================
+=======================================================================
 
 1 Run
 =====
