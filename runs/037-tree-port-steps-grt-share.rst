@@ -94,5 +94,7 @@ Both changes are kept. The port registers' steps no longer set the port
 skew after the tree, and the global route ends 33.8 ps closer to timing
 than run 035, with 16,133 s of CPU time for the whole stage against run
 035's 31,971 s (the flow's logs). The stage still took 1 h 43 min on four
-threads, so its wall time on twelve threads is not measured. Detailed routing, the ECO stages and the
+threads, so its wall time on twelve threads is not measured, and the
+global route's gain is not split between the two changes, which this
+run carries together. Detailed routing, the ECO stages and the
 sign-off command were not run on this run's global route.

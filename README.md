@@ -158,8 +158,9 @@ on the head's.
   53.4 ps at SS by the stage's report, against run 035's 108.4 ps).
 * The repair on the global routes works on the worst 20% of the
   endpoints that fail setup (commit `5444b03`, `HRD_GRT_TNS_END_PERCENT`
-  in `flow/route.mk`; run 037: -32.6 ps at SS after the stage, against
-  run 035's -66.4 ps with all endpoints).
+  in `flow/route.mk`; run 037, which also carries the clock tree of
+  `4a324fd`: -32.6 ps at SS after the stage, against run 035's -66.4 ps
+  with all endpoints, so the two changes' shares are not separated).
 * The clock stage removes each buffer of hold repair whose setup slack at
   SS is below 5 ps and whose hold slack at FF, less its own delay, stays
   at 15 ps or more (commit `543117b`). On run 036's routed block it chose
