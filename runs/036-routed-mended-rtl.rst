@@ -45,9 +45,13 @@ detailed route      23:10        4 h 14 min  0 violations after 7 iterations (21
                                              35.9 GB (run 031: 1 h 29 min, 615,323 um)
 final report        23:19        9 min       setup at SS -54.3 ps (TNS -1.69 ns), hold at
                                              FF +2.0 ps (run 031: -38.5 ps)
-clock stage         not ended    -           1 hold buffer removed, 4 repeaters, 8 slow-net
-                                             buffers, 5 clock leaf nets split; started
-                                             23:20, stopped while it routed (section 4)
+clock stage         00:17        57 min      1 hold buffer removed, 4 repeaters, 8 slow-net
+                                             buffers, 5 clock leaf nets split; route 0
+                                             violations; setup at SS -56.8 ps (TNS -1.85
+                                             ns), hold at FF -4.0 ps (flow's report)
+Vt ECO              not ended    -           started 00:17 from setup at SS -69.1 ps
+                                             (TNS -3.47 ns), hold at FF +4.0 ps by its
+                                             own session; stopped (section 4)
 ==================  ===========  ==========  ============================================
 
 The detailed route took 2.9 times run 031's time on about the same
@@ -84,13 +88,18 @@ and off the loads that do not need it, was not tried.
 =================================
 
 The clock stage's route of the touched nets began at 23:36; its first
-iteration ended with 403 violations after 14 min (peak 36.3 GB), its
-second had 190 left at 60% at 00:00, and the run was stopped while it
-routed, before the threshold-voltage ECO, the views and the
-sign-off command. The build folder holds every stage up to ``6_final``
-with its input hash, for the branch ``run036`` at ``543117b``, so ``make
+iteration ended with 403 violations after 14 min (peak 36.3 GB), and the
+route ended with none at 00:12, 36 min in all (run 031: 13 min). The
+stage's final report read setup at SS -56.8 ps and hold at FF -4.0 ps.
+The threshold-voltage ECO started at 00:17; its own session (the
+extraction, the SDC read after it, as the sign-off command reads it)
+read setup at SS -69.1 ps (TNS -3.47 ns) and hold at FF +4.0 ps at its
+start, against run 031's -38.8 ps, from which that ECO gained 43.6 ps.
+The run was stopped during the ECO, before the views and the sign-off
+command. The build folder holds every stage up to ``6_clk`` with its
+input hash, for the branch ``run036`` at ``543117b``, so ``make
 signoff`` in a checkout of that commit in the same folder resumes at the
-clock stage.
+threshold-voltage ECO.
 
 What this run shows:
 
@@ -98,6 +107,10 @@ What this run shows:
   and the flow's final report reads setup at SS -54.3 ps and hold at FF
   +2.0 ps, against run 031's -38.5 ps before its ECO stages.
 * Detailed routing took 4 h 14 min, 2.9 times run 031's.
+* The clock stage left setup at SS 2.5 ps worse by the flow's report and
+  hold at FF at -4.0 ps, and the threshold-voltage ECO starts 30.3 ps
+  further from timing than run 031's did, so its usual gain would not
+  close setup.
 * The hold buffer on ``s_base_tvalid``'s net carries hold at FF on the
   routed block, so removing it whole, as the rule of ``543117b`` would,
   does not serve; its loads that do not need it would.

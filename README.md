@@ -62,10 +62,12 @@ it, that rule chose one hold buffer, where a trial on run 035's global
 route with placement estimates had chosen 29; the stage's session read
 setup at SS -66.6 ps before its changes (the flow's final report: -54.3
 ps, hold at FF +2.0 ps). Detailed routing took 4 h 14 min on eleven
-threads (run 031: 1 h 29 min on twelve). Run 036 was stopped while its
-clock stage routed the nets it had touched, so it has no
-threshold-voltage ECO, views or sign-off command; its build folder
-holds every stage to `6_final` for commit `543117b`, from which `make
+threads (run 031: 1 h 29 min on twelve). After the clock stage the
+flow's report read -56.8 ps at SS and -4.0 ps of hold at FF, and the
+threshold-voltage ECO started from -69.1 ps at SS by its own session
+(run 031: -38.8 ps, from which it gained 43.6 ps). Run 036 was stopped
+in that ECO, so it has no views or sign-off command; its build folder
+holds every stage to `6_clk` for commit `543117b`, from which `make
 signoff` resumes. No layout of the head's RTL has reached the sign-off
 command, so release 1.3 (commit `17a69f7`) stays the signed-off
 release, with its views and `runs/signoff.csv`.
@@ -254,11 +256,11 @@ Open:
 * Release 1.4 is not made: no layout of the head's RTL has reached the
   sign-off command (runs 032 to 037). Run 036 routed run 035's global
   route with no violation and left setup at SS at -54.3 ps in the flow's
-  final report; it was stopped while its clock stage
-  routed, so it has no threshold-voltage ECO, views or
-  sign-off figures. Run 031's threshold-voltage ECO gained 43.6 ps from
-  -38.8 ps; run 036's setup before its clock stage was -66.6 ps by the
-  stage's own session.
+  final report, -56.8 ps after its clock stage (hold at FF -4.0 ps);
+  its threshold-voltage ECO started from -69.1 ps at SS by its own
+  session, against run 031's -38.8 ps, from which that ECO gained 43.6
+  ps. It was stopped in that ECO, so it has no views or sign-off
+  figures.
 * Run 037 (the clock tree of `4a324fd` and the global route of
   `5444b03`, from run 035's placement) ended global routing at -32.6 ps
   at SS, and its port skew after the tree read 53.4 ps at SS by the
