@@ -246,9 +246,9 @@ Open:
   the clock stage, the ECO, the views and the sign-off on them. No
   complete run from an empty build folder has been made at commit
   `bf8bbc0`; one takes about 7 h on twelve threads (run 026's 4 h 52 min
-  and the clock stage's 2 h). The head's flow took 3 h 47 min of stage
+  and the clock stage's 2 h). Run 031's flow took 3 h 47 min of stage
   time to the sign-off verdict from an empty build folder, 4 h 7 min with
-  the scripts (run 031).
+  the scripts, on release 1.3's RTL.
 * The measured results (`doc/results.rst`: latency per beat class on the
   final netlist, throughput, stalls) are run 026's; the final netlist of
   run 029 differs from it by four clock buffers, a full route and other
