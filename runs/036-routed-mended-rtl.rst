@@ -51,7 +51,8 @@ clock stage         00:17        57 min      1 hold buffer removed, 4 repeaters,
                                              ns), hold at FF -4.0 ps (flow's report)
 Vt ECO              not ended    -           started 00:17 from setup at SS -69.1 ps
                                              (TNS -3.47 ns), hold at FF +4.0 ps by its
-                                             own session; stopped (section 4)
+                                             own session; -17.6 ps and +0.3 ps after
+                                             four rounds; stopped (section 4)
 ==================  ===========  ==========  ============================================
 
 The detailed route took 2.9 times run 031's time on about the same
@@ -95,11 +96,25 @@ The threshold-voltage ECO started at 00:17; its own session (the
 extraction, the SDC read after it, as the sign-off command reads it)
 read setup at SS -69.1 ps (TNS -3.47 ns) and hold at FF +4.0 ps at its
 start, against run 031's -38.8 ps, from which that ECO gained 43.6 ps.
-The run was stopped during the ECO, before the views and the sign-off
-command. The build folder holds every stage up to ``6_clk`` with its
+Its rounds read, by the same session:
+
+.. code-block:: text
+
+   vt_eco: setup round 1, 376 paths, 923 cells faster
+   vt_eco: setup at SS -19.4 ps, hold at FF 0.3 ps
+   vt_eco: setup round 2, 47 paths, 56 cells faster
+   vt_eco: setup at SS -19.0 ps, hold at FF 0.3 ps
+   vt_eco: setup round 3, 21 paths, 11 cells faster
+   vt_eco: setup at SS -17.6 ps, hold at FF 0.3 ps
+   vt_eco: setup round 4, 21 paths, 6 cells faster
+   vt_eco: setup at SS -17.6 ps, hold at FF 0.3 ps
+
+The run was stopped at 00:32 in its fifth round, before the views and
+the sign-off command, since the swaps had stopped gaining and setup
+stood 17.6 ps short. The build folder holds every stage up to ``6_clk`` with its
 input hash, for the branch ``run036`` at ``543117b``, so ``make
-signoff`` in a checkout of that commit in the same folder resumes at the
-threshold-voltage ECO.
+signoff`` in a checkout of that commit in the same folder runs the
+threshold-voltage ECO again from its start.
 
 What this run shows:
 
@@ -109,8 +124,9 @@ What this run shows:
 * Detailed routing took 4 h 14 min, 2.9 times run 031's.
 * The clock stage left setup at SS 2.5 ps worse by the flow's report and
   hold at FF at -4.0 ps, and the threshold-voltage ECO starts 30.3 ps
-  further from timing than run 031's did, so its usual gain would not
-  close setup.
+  further from timing than run 031's did. It gained 51.5 ps in four
+  rounds and stood at -17.6 ps, the last two rounds gaining nothing, so
+  threshold-voltage swaps alone do not close this layout.
 * The hold buffer on ``s_base_tvalid``'s net carries hold at FF on the
   routed block, so removing it whole, as the rule of ``543117b`` would,
   does not serve; its loads that do not need it would.

@@ -65,7 +65,8 @@ ps, hold at FF +2.0 ps). Detailed routing took 4 h 14 min on eleven
 threads (run 031: 1 h 29 min on twelve). After the clock stage the
 flow's report read -56.8 ps at SS and -4.0 ps of hold at FF, and the
 threshold-voltage ECO started from -69.1 ps at SS by its own session
-(run 031: -38.8 ps, from which it gained 43.6 ps). Run 036 was stopped
+(run 031: -38.8 ps, from which it gained 43.6 ps) and stood at -17.6
+ps after four rounds, the last two gaining nothing. Run 036 was stopped
 in that ECO, so it has no views or sign-off command; its build folder
 holds every stage to `6_clk` for commit `543117b`, from which `make
 signoff` resumes. No layout of the head's RTL has reached the sign-off
@@ -259,8 +260,9 @@ Open:
   final report, -56.8 ps after its clock stage (hold at FF -4.0 ps);
   its threshold-voltage ECO started from -69.1 ps at SS by its own
   session, against run 031's -38.8 ps, from which that ECO gained 43.6
-  ps. It was stopped in that ECO, so it has no views or sign-off
-  figures.
+  ps, and stood at -17.6 ps (hold at FF +0.3 ps) after four rounds, the
+  last two gaining nothing. It was stopped in that ECO, so it has no
+  views or sign-off figures.
 * Run 037 (the clock tree of `4a324fd` and the global route of
   `5444b03`, from run 035's placement) ended global routing at -32.6 ps
   at SS, and its port skew after the tree read 53.4 ps at SS by the
