@@ -473,6 +473,295 @@ set kept_nets [concat [dict keys $wire_nets] [dict keys $slow_nets]]
 set spare_holds [hrd_spare_hold_buffers [setting HRD_HOLD_UNDO_SETUP 5] \
   [setting HRD_HOLD_UNDO_FLOOR 15] $kept_nets]
 
+# ----------------------------------------------------------------------------
+# Hold delay moved from a shared net to the registers that need it
+# ----------------------------------------------------------------------------
+
+# On run 036's routed block the rule above kept hold28052, a BUFx2 in RVT on
+# the net of the port s_base_tvalid: setup through it at SS was -66.6 ps,
+# 85.3 ps of it the buffer's own delay, and hold through it at FF +26.7 ps,
+# 28.3 ps of it the buffer's own, on its worst path, to
+# u_base_unpack.state_q[1]. Its delay was needed by two registers
+# (state_q[1] and state_q[3]) and paid by every setup path through the
+# port's net.
+#
+# A hold buffer that the rule above keeps, whose worst setup slack at SS is
+# below HRD_HOLD_UNDO_SETUP, is tried here. Every endpoint whose hold
+# through it, less its own delay on that path, falls below
+# HRD_HOLD_UNDO_FLOOR at FF or at SS needs hold delay of its own. With at
+# most HRD_HOLD_MOVE_ENDPOINTS (default 8) such endpoints, each a register
+# input other than its clock, on a net that no step above changes, each
+# gets a hold cell (HB1xp67 to HB4xp67 in RVT, the smallest that serves) at
+# its own pin. The buffer goes only if, timed with the new cells in place,
+# each such endpoint keeps setup at SS of HRD_HOLD_UNDO_SETUP or more and
+# hold through the buffer, less its delay, of HRD_HOLD_UNDO_FLOOR or more
+# at FF and at SS; otherwise the new cells go again and the buffer stays.
+# The new cells' nets have no extraction until the stage routes them, so
+# the timer reads their pin loads only; the stage's final report times the
+# routed result.
+
+# Endpoints through a hold buffer whose hold at the scene, less the
+# buffer's delay on their path, falls below the floor. Returns a dict
+# endpoint pin name -> pin, or "many" past the limit.
+proc hrd_hold_needs {name scene floor limit} {
+  set paths [find_timing_paths -path_delay min -through [get_pins $name/Y] -scenes $scene \
+    -group_path_count 1000 -endpoint_path_count 1 -slack_max [expr {$floor + 250}]]
+  set needs [dict create]
+  foreach end $paths {
+    set in_arrival ""
+    set out_arrival ""
+    foreach point [get_property $end points] {
+      set pin_name [get_full_name [get_property $point pin]]
+      if {$pin_name eq "$name/A"} {
+        set in_arrival [get_property $point arrival]
+      } elseif {$pin_name eq "$name/Y"} {
+        set out_arrival [get_property $point arrival]
+      }
+    }
+    if {$in_arrival eq "" || $out_arrival eq ""} {
+      error "eco_clock: a hold path through $name/Y at $scene does not pass $name/A and $name/Y"
+    }
+    set slack [get_property $end slack]
+    set delay [expr {$out_arrival - $in_arrival}]
+    if {$slack - $delay < $floor} {
+      set pin [get_property $end endpoint]
+      dict set needs [get_full_name $pin] $pin
+      if {[dict size $needs] > $limit} {
+        return many
+      }
+    }
+  }
+  if {[llength $paths] >= 1000} {
+    return many
+  }
+  return $needs
+}
+
+# Endpoint pins through the buffer that need hold delay, at FF and SS, as
+# a dict name -> pin
+proc hrd_hold_need_pins {name floor limit} {
+  set pins [dict create]
+  foreach scene {fast slow} {
+    set needs [hrd_hold_needs $name $scene $floor $limit]
+    if {$needs eq "many"} {
+      return many
+    }
+    set pins [dict merge $pins $needs]
+  }
+  if {[dict size $pins] > $limit} {
+    return many
+  }
+  return $pins
+}
+
+# Database pin of a timer pin's full name (instance/pin). The database
+# keeps the backslashes of the netlist's escaped names before brackets,
+# which the timer's names leave out.
+proc hrd_db_pin {pin_name} {
+  set cut [string last / $pin_name]
+  if {$cut < 0} {
+    return NULL
+  }
+  set inst_name [string range $pin_name 0 [expr {$cut - 1}]]
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  return [$inst findITerm [string range $pin_name [expr {$cut + 1}] end]]
+}
+
+# Why a pin cannot take a hold cell, or "" if it can
+proc hrd_hold_pin_refusal {pin_name kept_nets} {
+  set iterm [hrd_db_pin $pin_name]
+  if {$iterm eq "NULL"} {
+    return "$pin_name is no instance pin"
+  }
+  set inst [$iterm getInst]
+  if {![regexp {^(SDF|DFF|DHL|DLL)} [[$inst getMaster] getName]]} {
+    return "$pin_name is on [[$inst getMaster] getName], no register"
+  }
+  if {[[$iterm getMTerm] getName] eq "CLK" || [$iterm getNet] eq "NULL"} {
+    return "$pin_name is a clock pin or unconnected"
+  }
+  if {[[$iterm getNet] getName] in $kept_nets} {
+    return "the net of $pin_name is changed above"
+  }
+  return ""
+}
+
+# Inserts a hold cell in front of a pin; returns its instance
+proc hrd_hold_cell_insert {pin_name master name} {
+  set block [ord::get_db_block]
+  set iterm [hrd_db_pin $pin_name]
+  set net [$iterm getNet]
+  lassign [hrd_inst_centre [$iterm getInst]] x y
+  set cell [odb::dbInst_create $block $master $name]
+  $cell setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $cell setPlacementStatus PLACED
+  set out [odb::dbNet_create $block "${name}_net"]
+  [$cell findITerm A] connect $net
+  [$cell findITerm Y] connect $out
+  $iterm disconnect
+  $iterm connect $out
+  return $cell
+}
+
+# Takes a hold cell out again: its pin returns to the cell's input net
+proc hrd_hold_cell_remove {cell} {
+  set in_net  [[$cell findITerm A] getNet]
+  set out_net [[$cell findITerm Y] getNet]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] ne $cell} {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+  }
+  [$cell findITerm A] disconnect
+  [$cell findITerm Y] disconnect
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $out_net
+}
+
+# Hold slack at a pin through a buffer, less the buffer's delay on that
+# path, worst of FF and SS; a large value if no path passes both.
+proc hrd_hold_left {name pin} {
+  set left 1e9
+  foreach scene {fast slow} {
+    set paths [find_timing_paths -path_delay min -through [get_pins $name/Y] \
+      -to $pin -scenes $scene]
+    foreach end $paths {
+      set in_arrival ""
+      set out_arrival ""
+      foreach point [get_property $end points] {
+        set point_name [get_full_name [get_property $point pin]]
+        if {$point_name eq "$name/A"} {
+          set in_arrival [get_property $point arrival]
+        } elseif {$point_name eq "$name/Y"} {
+          set out_arrival [get_property $point arrival]
+        }
+      }
+      if {$in_arrival eq "" || $out_arrival eq ""} {
+        error "eco_clock: a hold path through $name/Y at $scene does not pass $name/A and $name/Y"
+      }
+      set value [expr {[get_property $end slack] - ($out_arrival - $in_arrival)}]
+      set left [expr {min($left, $value)}]
+    }
+  }
+  return $left
+}
+
+# Arguments: setup margin and hold floor in ps, endpoint limit, nets changed
+# above, buffers already going. Returns {removed_buffers added_cells
+# touched_nets}.
+proc hrd_move_hold_buffers {setup_margin hold_floor limit kept_nets spared} {
+  set block [ord::get_db_block]
+  set masters {}
+  foreach size {1 2 3 4} {
+    set master [[ord::get_db] findMaster HB${size}xp67_ASAP7_75t_R]
+    if {$master eq "NULL"} {
+      error "eco_clock: no master HB${size}xp67_ASAP7_75t_R"
+    }
+    lappend masters $master
+  }
+  set removed {}
+  set added   {}
+  set touched {}
+  set tried   0
+  set count   0
+  set names {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^hold[0-9]+$} $name] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]] &&
+        $name ni $spared} {
+      lappend names $name
+    }
+  }
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {[get_property [get_pins $name/Y] slack_max] >= $setup_margin} {
+      continue
+    }
+    set in_name  [[[$inst findITerm A] getNet] getName]
+    set out_name [[[$inst findITerm Y] getNet] getName]
+    if {$in_name in $kept_nets || $out_name in $kept_nets} {
+      continue
+    }
+    set setup [hrd_path_slack_and_delay [get_pins $name/Y] slow max $name]
+    if {![llength $setup] || [lindex $setup 0] >= $setup_margin} {
+      continue
+    }
+    incr tried
+    set pins [hrd_hold_need_pins $name $hold_floor $limit]
+    if {$pins eq "many"} {
+      puts "eco_clock: hold buffer $name stays: more than $limit endpoints need its delay"
+      continue
+    }
+    set refusals {}
+    foreach pin_name [dict keys $pins] {
+      set refusal [hrd_hold_pin_refusal $pin_name $kept_nets]
+      if {$refusal ne ""} {
+        lappend refusals $refusal
+      }
+    }
+    if {[llength $refusals]} {
+      puts "eco_clock: hold buffer $name stays: [join $refusals {; }]"
+      continue
+    }
+    # Each pin takes the smallest hold cell that leaves the floor
+    set cells {}
+    set refusal ""
+    foreach pin_name [dict keys $pins] {
+      set pin [dict get $pins $pin_name]
+      set cell [hrd_hold_cell_insert $pin_name [lindex $masters 0] "holdmove_$count"]
+      incr count
+      lappend cells $cell
+      foreach master $masters {
+        $cell swapMaster $master
+        set left [hrd_hold_left $name $pin]
+        if {$left >= $hold_floor} {
+          break
+        }
+      }
+      set setup_here [get_property $pin slack_max]
+      if {$left < $hold_floor} {
+        set refusal [format "%s keeps %.1f ps of hold without it, with a %s" $pin_name $left [[$cell getMaster] getName]]
+      } elseif {$setup_here < $setup_margin} {
+        set refusal [format "%s would have %.1f ps of setup with a %s" $pin_name $setup_here [[$cell getMaster] getName]]
+      }
+      if {$refusal ne ""} {
+        break
+      }
+    }
+    if {$refusal ne ""} {
+      foreach cell $cells {
+        hrd_hold_cell_remove $cell
+      }
+      puts "eco_clock: hold buffer $name stays: $refusal"
+      continue
+    }
+    set report {}
+    foreach pin_name [dict keys $pins] cell $cells {
+      set pin [dict get $pins $pin_name]
+      lappend report [format "%s %s (hold %.1f ps without the buffer, setup %.1f ps)" $pin_name \
+        [[$cell getMaster] getName] [hrd_hold_left $name $pin] [get_property $pin slack_max]]
+      lappend added [$cell getName]
+      lappend touched [[[$cell findITerm A] getNet] getName] [[[$cell findITerm Y] getNet] getName]
+    }
+    lassign $setup setup_slack setup_delay
+    puts [format "eco_clock: hold buffer %s (%s) goes: setup at SS %.1f ps (its delay %.1f); hold cells at %s" \
+      $name [[$inst getMaster] getName] $setup_slack $setup_delay \
+      [expr {[llength $report] ? [join $report {, }] : "no pin"}]]
+    lappend touched {*}[hrd_remove_hold_buffers [list $name]]
+    lappend removed $name
+  }
+  puts "eco_clock: [llength $removed] of $tried hold buffers on failing setup paths moved to [llength $added] hold cells at their endpoints"
+  return [list $removed $added $touched]
+}
+
 # Diodes from antenna repair and the new buffers need free sites: the fill
 # goes now and is placed again at the end.
 log_cmd remove_fillers
@@ -535,6 +824,13 @@ foreach inst [$block getInsts] {
 
 set touched {}
 set added   {}
+
+# Hold buffers moved first, while every net still has its extraction
+lassign [hrd_move_hold_buffers [setting HRD_HOLD_UNDO_SETUP 5] [setting HRD_HOLD_UNDO_FLOOR 15] \
+  [setting HRD_HOLD_MOVE_ENDPOINTS 8] $kept_nets $spare_holds] moved_holds hold_cells move_touched
+lappend added {*}$hold_cells
+lappend touched {*}$move_touched
+
 set count   0
 dict for {net_name pin_names} $slow {
   set net [$block findNet $net_name]
