@@ -10,9 +10,9 @@ produces six samples per cycle while at most 10.5 of every 16 residual
 groups are coded, and its kernel, code table and pass geometry load over a
 16-bit register ring on the asynchronous 100 MHz `ring_clk`.
 
-![Layout of run 029, cells coloured by unit](doc/images/layout.png)
+![Layout of run 038, cells coloured by unit](doc/images/layout.png)
 
-*Layout of run 029 (flow commit `bf8bbc0`, RTL commit `754e30d`), drawn
+*Layout of run 038 (flow commit `8c410e1`, RTL commit `6adca9e`), drawn
 from its `7_vt.odb`: the nine SRAM macros outlined, registers solid in
 the colour of their unit, other logic pale in the colour of the registers
 it connects to, clock buffers and gates black, signal pins red on the die
@@ -80,8 +80,17 @@ global route of commit `5444b03` (the repair works on the worst 20% of
 failing endpoints). Port skew after the tree read 53.4 ps at SS against
 run 035's 108.4 ps, and setup at SS after global routing -32.6 ps
 against -66.4 ps, with the repair on 122 of 614 failing endpoints. It
-was stopped after global routing; its build folder is that of the head
-of `main`.
+was stopped after global routing.
+
+Run 038 (`runs/038-mended-rtl-signoff.rst`) took run 037's build through
+detailed routing, the clock stage of commit `8c410e1` and the
+threshold-voltage ECO (`make signoff` on fourteen threads, from commit
+`503f2b0`). Detailed routing took 3 h 32 min with no violation; the
+flow's final report read setup at SS -47.7 ps and hold at FF -0.1 ps,
+and -41.6 ps and +0.1 ps after the clock stage, which moved one hold
+buffer to two hold cells at its registers. The ECO's data-path swaps
+stopped at -14.3 ps, and its clock-branch swaps took setup at SS to
++5.1 ps, with hold at FF +3.6 ps, by its own session. The views were released from run 038 and the sign-off command ran on its `7_vt` with `--record` (section 5 of the run record).
 
 ### RTL
 
@@ -168,6 +177,16 @@ on the head's.
   SS is below 5 ps and whose hold slack at FF, less its own delay, stays
   at 15 ps or more (commit `543117b`). On run 036's routed block it chose
   one of 3,197.
+* The clock stage moves a hold buffer that the rule above keeps, on a
+  path below 5 ps of setup at SS, to the registers that need its delay
+  (commit `8c410e1`): each endpoint whose hold through the buffer, less
+  its delay, would fall below 15 ps at FF or at SS (at most eight, each a
+  register input) takes a hold cell `HB1xp67` to `HB4xp67` of its own, and
+  the buffer goes only if every such endpoint then keeps 5 ps of setup
+  and 15 ps of hold by the stage's session. A trial on run 036's
+  `6_final` moved one of eight buffers tried (`hold28093`, setup -35.0
+  ps through it) to five `HB1xp67`; the buffer on `s_base_tvalid`'s net
+  stayed, since its two registers lack the setup for a hold cell.
 
 The new flow's figures of run 031, on release 1.3's RTL, are below.
 
@@ -238,7 +257,7 @@ every sign-off check, `SIGNOFF PASS` on run 029 with nothing pending
 did not close it: runs 011, 015, 019 and 028); the hand-off views
 (`make views`: abstract, models at SS and FF, netlists, SPEF, one SDC a
 mode), released from run 029; the integration notes, with run 029's
-figures; the layout picture (run 029).
+figures; the layout picture (run 038).
 
 Open:
 
@@ -254,35 +273,21 @@ Open:
   final netlist, throughput, stalls) are run 026's; the final netlist of
   run 029 differs from it by four clock buffers, a full route and other
   threshold-voltage swaps, and the latency run was not repeated on it.
-* Release 1.4 is not made: no layout of the head's RTL has reached the
-  sign-off command (runs 032 to 037). Run 036 routed run 035's global
-  route with no violation and left setup at SS at -54.3 ps in the flow's
-  final report, -56.8 ps after its clock stage (hold at FF -4.0 ps);
-  its threshold-voltage ECO started from -69.1 ps at SS by its own
-  session, against run 031's -38.8 ps, from which that ECO gained 43.6
-  ps, and stood at -17.6 ps (hold at FF +0.3 ps) after four rounds, the
-  last two gaining nothing. It was stopped in that ECO, so it has no
-  views or sign-off figures.
-* Run 037 (the clock tree of `4a324fd` and the global route of
-  `5444b03`, from run 035's placement) ended global routing at -32.6 ps
-  at SS, and its port skew after the tree read 53.4 ps at SS by the
-  stage's own report, still 3.4 ps over 50 ps. Its build folder holds
-  every stage to global routing for the head of `main`, from which `make
-  signoff` resumes; no detailed route, ECO or sign-off has run on it.
-* Detailed routing of the head's RTL took 4 h 14 min on eleven threads
-  in run 036 (21,544 violations after the first iteration), against
-  1 h 29 min for release 1.3's RTL in run 031. With it, `make signoff`
-  from an empty folder exceeds its 6 h goal; the cause was not looked
-  into.
-* The clock stage's rule for removing hold buffers (commit `543117b`)
-  chose one buffer on run 036's routed block, where a trial on run
-  035's global route with placement estimates had chosen 29, among them
-  the 106 ps buffer on `s_base_tvalid`'s net. On the routed block that buffer
-  carries the hold of `u_base_unpack.state_q[1]` (+26.7 ps at FF
-  through it, 28.3 ps of it the buffer's, by a timing session on run
-  036's `6_final` with its extraction) and lengthens the setup paths
-  through it (-66.6 ps at SS). Moving the hold delay to that
-  register's input was not tried.
+* Release 1.4 is not made: run 038's sign-off command (section 5 of its
+  record) is the first on the head's RTL, and `signoff run --release`
+  has not run on it. Release 1.3 (commit `17a69f7`) stays the last
+  release; the committed views are run 038's.
+* Detailed routing of the head's RTL took 3 h 32 min on fourteen threads
+  in run 038 (45.2 h of CPU time) and 4 h 14 min on eleven in run 036,
+  against 1 h 29 min for release 1.3's RTL on twelve in run 031, with
+  about the same violations after each iteration. With it, `make
+  signoff` from an empty folder exceeds its 6 h goal; the cause was not
+  looked into.
+* The clock stage's rules for hold buffers (commits `543117b` and
+  `8c410e1`) took one buffer each on run 038's routed block. The buffer
+  on `s_base_tvalid`'s net stays where its registers
+  (`u_base_unpack.state_q[1]` and `state_q[3]`) lack the setup for a hold
+  cell, as in the trial on run 036's routed block.
 * Release 1.3's RTL (`754e30d`) has the three defects that the head's RTL
   mends (section above): an escape word past its length taken as the
   escape, both input readies free for a cycle when a core reset starts
