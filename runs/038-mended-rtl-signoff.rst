@@ -115,9 +115,22 @@ the views; the views were released (``make release-views``: both models
 changed, the abstract did not) and ``signoff run signoff/trembler_hrd.toml
 -D build=build/trembler_hrd -D final=7_vt --out build/signoff/trembler_hrd
 -j 12 --record`` ran at 06:45, beside ``make -k check-scripts``.
-Every check that had ended by 07:00 passed: lock, rebuilt, design,
-bench, size, placement, structure, coverage, grid, crossings, macros,
-parasitics, electrical, slack (36 items), corners, lvs and equiv.
+By 07:14 every check that had ended passed but ``clocks``: lock,
+rebuilt, design, bench, size, placement, structure, coverage, grid,
+crossings, macros, parasitics, electrical, slack (36 items), corners,
+lvs, equiv, gatesim, power, ir, mutants, drc, routing, exceptions,
+constrained and sdc. ``clocks`` failed two items:
+
+.. code-block:: text
+
+   fail port_skew/func/SS/core_clk: 0.064211 ns (at most 0.05), core_reset_q$_DFF_P_/CLK at 0.5021, mean 0.4379; 11 of 711 port registers over
+   fail port_skew/func/TT/core_clk: 0.052648 ns (at most 0.05), core_reset_q$_DFF_P_/CLK at 0.3787, mean 0.3261; 1 of 711 port registers over
+
+``rtl`` and ``record`` had not ended when this record was written, so
+the run has no verdict line here, and the views built by it were not
+committed. The flow's report after the clock tree had read 53.4 ps of
+port skew at SS (run 037's record); the clock-branch swaps of the ECO
+and the routed wires left 64.2 ps.
 
 Excerpts: ``runs/excerpts/038/`` (the flow's slack reports after each
 stage, the ECO stages' own lines, the sign-off command's verdict).

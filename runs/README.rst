@@ -49,7 +49,7 @@ Run    RTL commit   Stage         WNS (ps)    TNS (ns)  Hold (ps)  Overflow   DR
 035    ``6adca9e``  global route  -66.4       -6.7      +9.9       0          -         -           tree met, port paths short
 036    ``6adca9e``  clock stage   -56.8       -1.8      -4.0       0          -         -           Vt ECO to -17.6, stopped
 037    ``6adca9e``  global route  -32.6       -1.3      +8.8       0          -         -           port steps, repair share kept
-038    ``6adca9e``  Vt ECO        +5.1        0.0       +3.6       0          0         -           hold move, sign-off on 7_vt
+038    ``6adca9e``  Vt ECO        +5.1        0.0       +3.6       0          0         -           port skew fails sign-off
 =====  ===========  ============  ==========  ========  =========  =========  ========  ==========  ============================
 
 Area is the Yosys area of cells and macros at synthesis, and the standard

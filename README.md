@@ -90,7 +90,7 @@ flow's final report read setup at SS -47.7 ps and hold at FF -0.1 ps,
 and -41.6 ps and +0.1 ps after the clock stage, which moved one hold
 buffer to two hold cells at its registers. The ECO's data-path swaps
 stopped at -14.3 ps, and its clock-branch swaps took setup at SS to
-+5.1 ps, with hold at FF +3.6 ps, by its own session. The views were released from run 038 and the sign-off command ran on its `7_vt` with `--record` (section 5 of the run record).
++5.1 ps, with hold at FF +3.6 ps, by its own session. The sign-off command on its `7_vt` fails `clocks` alone among the checks that had ended: port skew on `core_clk` is 64.2 ps at SS (11 of 711 port registers over, the worst `core_reset_q` at 64 ps after the mean) and 52.6 ps at TT, against 50 ps. Slack (36 items), corners, equiv, gatesim, drc, lvs, routing, electrical, power and ir passed; `rtl` and `record` had not ended when this was written (section 5 of the run record).
 
 ### RTL
 
@@ -273,10 +273,11 @@ Open:
   final netlist, throughput, stalls) are run 026's; the final netlist of
   run 029 differs from it by four clock buffers, a full route and other
   threshold-voltage swaps, and the latency run was not repeated on it.
-* Release 1.4 is not made: run 038's sign-off command (section 5 of its
-  record) is the first on the head's RTL, and `signoff run --release`
-  has not run on it. Release 1.3 (commit `17a69f7`) stays the last
-  release; the committed views are run 038's.
+* Release 1.4 is not made: run 038's sign-off command, the first on the
+  head's RTL, fails port skew on `core_clk` (64.2 ps at SS, 52.6 ps at
+  TT, limit 50 ps; the worst register `core_reset_q`). Release 1.3
+  (commit `17a69f7`) stays the signed-off release, with its views and
+  `runs/signoff.csv`.
 * Detailed routing of the head's RTL took 3 h 32 min on fourteen threads
   in run 038 (45.2 h of CPU time) and 4 h 14 min on eleven in run 036,
   against 1 h 29 min for release 1.3's RTL on twelve in run 031, with
