@@ -55,11 +55,12 @@ CTS_INPUTS       := $(SETTINGS) $(TIMING) flow/cts.mk flow/scripts/pre_cts.tcl \
                     flow/scripts/balance_clock_leaves.tcl flow/scripts/port_registers.tcl \
                     flow/scripts/scan_restitch.tcl flow/scripts/post_cts.tcl
 GROUTE_INPUTS    := $(SETTINGS) $(TIMING) flow/route.mk flow/scripts/pre_global_route.tcl \
-                    flow/scripts/post_global_route.tcl \
+                    flow/scripts/post_global_route.tcl flow/scripts/port_skew.tcl \
+                    flow/scripts/port_registers.tcl flow/scripts/balance_clock_leaves.tcl \
                     flow/scripts/corner_slack.tcl
 ROUTE_INPUTS     := $(SETTINGS) flow/route.mk
 FINAL_INPUTS     := $(SETTINGS) $(TIMING) flow/final.mk flow/scripts/pre_final_report.tcl \
-                    flow/scripts/final_corners.tcl flow/scripts/corner_slack.tcl
+                    flow/scripts/final_corners.tcl flow/scripts/corner_slack.tcl flow/scripts/port_registers.tcl
 ECO_INPUTS       := $(SETTINGS) $(TIMING) flow/final.mk flow/scripts/eco_route.tcl \
                     flow/scripts/port_registers.tcl flow/scripts/corner_slack.tcl scripts/timing_session.tcl \
                     flow/scripts/pre_final_report.tcl flow/scripts/final_corners.tcl

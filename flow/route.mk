@@ -20,3 +20,9 @@ export SKIP_INCREMENTAL_REPAIR      = 0
 # Antenna repair
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Port registers beyond this many ps of their clock's mean arrival at SS or
+# FF, on placement estimates, move before global routing (port_skew.tcl;
+# the sign-off limit is 50 ps), to a leaf net within the reach in um.
+export HRD_PORT_SKEW_GUARD          = 30
+export HRD_PORT_SKEW_REACH          = 30

@@ -539,6 +539,9 @@ proc branch_slacks {cells} {
 # clock arrival over the corners, in seconds
 proc port_offsets {cells means} {
   global port_names
+  # The arrivals are read from the timer's paths, which only a timing
+  # update brings up to date after a swap
+  sta::worst_slack_cmd max
   set offsets [dict create]
   foreach cell $cells {
     if {![dict exists $port_names [$cell getName]]} {
@@ -894,6 +897,142 @@ for {set round 1} {$round <= 3} {incr round} {
   puts [format "vt_eco: setup at SS %.1f ps, hold at FF %.1f ps" \
     [expr {1e12 * [sta::worst_slack_scene $slow max]}] \
     [expr {1e12 * [sta::worst_slack_scene $fast min]}]]
+}
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# A port register of core_clk still beyond the guard on the extracted wires
+# walks its clock chain, nearest buffer first: a late register's buffers
+# take their faster twin and an early one's their slower twin, one step
+# each, until it is within the guard. A swap is kept only if the register
+# comes nearer the mean, no port register of the branch leaves the guard,
+# and every other pin of the branch keeps the slacks that the branch rounds
+# ask for. Branches that clock the port budgets' reference are left alone.
+# Run 038's sign-off read core_reset_q 64.2 ps after the mean at SS, where
+# port skew after the tree had read 53.4 ps on placement estimates.
+proc try_port_swap {cell step name means} {
+  global hold_margin swapped branch_setup_floor
+  set other [twin [$cell getMaster] $step]
+  if {$other eq "NULL"} {
+    return 0
+  }
+  set sinks [clock_sinks $cell]
+  if {![llength $sinks]} {
+    return 0
+  }
+  foreach reference $::reference_cells {
+    if {[lsearch -exact $sinks $reference] >= 0} {
+      puts "vt_eco: [$cell getName] kept for port register $name: it clocks the port budgets' reference"
+      return 0
+    }
+  }
+  sta::worst_slack_cmd max
+  set before [branch_slacks $sinks]
+  set offsets_before [port_offsets $sinks $means]
+  set master [$cell getMaster]
+  set record [expr {[dict exists $swapped [$cell getName]] ? [dict get $swapped [$cell getName]] : ""}]
+  $cell swapMaster $other
+  set offsets_after [port_offsets $sinks $means]
+  set keep [expr {[dict get $offsets_after $name] < [dict get $offsets_before $name] - 0.3e-12}]
+  set reason [format "the register goes from %.1f to %.1f ps" [expr {1e12 * [dict get $offsets_before $name]}] \
+    [expr {1e12 * [dict get $offsets_after $name]}]]
+  if {$keep && ![port_offsets_ok $offsets_before $offsets_after]} {
+    set keep 0
+    set reason "another port register would leave the port skew guard"
+  }
+  if {$keep} {
+    dict for {pin values} [branch_slacks $sinks] {
+      if {![dict exists $before $pin]} {
+        continue
+      }
+      lassign [dict get $before $pin] setup hold
+      lassign $values new_setup new_hold
+      if {$setup ne "" && $new_setup ne "" && $new_setup < min($setup, $branch_setup_floor) - 0.1e-12} {
+        set keep 0
+        set reason [format "setup at %s goes from %.1f to %.1f ps" $pin [expr {1e12 * $setup}] [expr {1e12 * $new_setup}]]
+        break
+      }
+      if {$hold ne "" && $new_hold ne "" && $new_hold < min($hold, $hold_margin) - 0.1e-12} {
+        set keep 0
+        set reason [format "hold at %s goes from %.1f to %.1f ps" $pin [expr {1e12 * $hold}] [expr {1e12 * $new_hold}]]
+        break
+      }
+    }
+  }
+  if {!$keep} {
+    $cell swapMaster $master
+    puts "vt_eco: [$cell getName] kept for port register $name: $reason"
+    return 0
+  }
+  set from [expr {$record eq "" ? [$master getName] : [lindex $record 0]}]
+  if {$from eq [$other getName]} {
+    dict unset swapped [$cell getName]
+  } else {
+    dict set swapped [$cell getName] [list $from [$other getName]]
+  }
+  puts [format "vt_eco: %s %s to %s for port register %s, %.1f to %.1f ps from the mean" [$cell getName] \
+    [$master getName] [$other getName] $name [expr {1e12 * [dict get $offsets_before $name]}] \
+    [expr {1e12 * [dict get $offsets_after $name]}]]
+  return 1
+}
+
+# Signed offset of a port register from the mean at its farthest corner
+proc port_signed_offset {cell means} {
+  sta::worst_slack_cmd max
+  set pin [get_pins -of_objects [sta_cell $cell] -filter "lib_pin_name == CLK"]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  set worst 0.0
+  dict for {corner time} [dict get $arrivals core_clk] {
+    if {[dict exists $means $corner] && abs($time - [dict get $means $corner]) > abs($worst)} {
+      set worst [expr {$time - [dict get $means $corner]}]
+    }
+  }
+  return $worst
+}
+
+set port_means [lindex [::clock_arrival::measure core_clk] 2]
+set port_cells {}
+foreach name [dict keys $port_names] {
+  set cell [$block findInst $name]
+  if {$cell ne "NULL" && ![string match ICG* [[$cell getMaster] getName]]} {
+    lappend port_cells $cell
+  }
+}
+set offsets [port_offsets $port_cells $port_means]
+set worst_port 0.0
+set far_ports {}
+dict for {name offset} $offsets {
+  set worst_port [expr {max($worst_port, $offset)}]
+  if {$offset > $port_skew_guard} {
+    lappend far_ports $name
+  }
+}
+puts [format "vt_eco: port skew of core_clk %.1f ps over %d port registers, %d beyond the guard of %.1f ps" \
+  [expr {1e12 * $worst_port}] [dict size $offsets] [llength $far_ports] [expr {1e12 * $port_skew_guard}]]
+set count 0
+foreach name $far_ports {
+  set cell [$block findInst $name]
+  foreach buffer [clock_chain $cell] {
+    if {[dict get [port_offsets [list $cell] $port_means] $name] <= $port_skew_guard} {
+      break
+    }
+    set step [expr {[port_signed_offset $cell $port_means] > 0 ? 1 : -1}]
+    incr count [try_port_swap $buffer $step $name $port_means]
+  }
+  puts [format "vt_eco: port register %s ends %.1f ps from the mean" $name \
+    [expr {1e12 * [dict get [port_offsets [list $cell] $port_means] $name]}]]
+}
+puts "vt_eco: port registers, [llength $far_ports] beyond the guard, $count swaps"
+if {$count} {
+  extract_again
+  set offsets [port_offsets $port_cells [lindex [::clock_arrival::measure core_clk] 2]]
+  set worst_port 0.0
+  dict for {name offset} $offsets {
+    set worst_port [expr {max($worst_port, $offset)}]
+  }
+  puts [format "vt_eco: port skew of core_clk %.1f ps after the port swaps" [expr {1e12 * $worst_port}]]
 }
 
 # ----------------------------------------------------------------------------

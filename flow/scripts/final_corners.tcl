@@ -1,5 +1,5 @@
 # ============================================================================
-# final_corners.tcl : extracted timing per corner, tree and Vt mix
+# final_corners.tcl : extracted timing per corner, tree, port skew, Vt mix
 # ============================================================================
 
 # The stock report reads the SPEF once for every corner, which leaves the
@@ -18,6 +18,16 @@ foreach corner {slow fast} {
   report_clock_skew -hold -scenes $corner >> $report
   report_clock_latency -scenes $corner >> $report
 }
+
+# Port skew on the extracted wires, as the sign-off clocks check measures it
+# at SS and FF (port_registers.tcl)
+source $::env(HRD_FLOW_DIR)/scripts/port_registers.tcl
+if {[info commands ::clock_arrival::measure] eq ""} {
+  source /opt/signoff/sdc.tcl
+}
+set ::clock_tree_built 1
+file delete $::env(REPORTS_DIR)/6_port_skew.rpt
+hrd_report_port_skew $::env(REPORTS_DIR)/6_port_skew.rpt
 
 # ----------------------------------------------------------------------------
 # Vt mix
