@@ -992,6 +992,93 @@ proc port_signed_offset {cell means} {
   return $worst
 }
 
+# A branch moves earlier only as far as the setup of its registers allows.
+# Before the late register's chain is walked, the worst paths into every
+# data pin of its leaf's cells take faster twins, as in the setup rounds,
+# until each pin has the register's distance beyond the guard, 2 ps and the
+# branch floor to spare (at most 25 ps), or no cell is left to swap. On run
+# 039's 6_final the 18 registers of clknet_leaf_34_core_clk_regs
+# (u_base_unpack's state, write mask and row index, from the s_base ports)
+# sat 54.4 ps after the mean at SS and 56.8 ps at FF, behind a 65 um branch
+# wire that read 60 ps at SS, with setup slack at SS of -0.8 to 13.5 ps at
+# six of their data pins.
+proc port_room_rounds {cells goal rounds} {
+  global hold_guard hold_margin swapped
+  set pins {}
+  foreach cell $cells {
+    foreach pin [get_pins -of_objects [sta_cell $cell] -filter "direction == input"] {
+      if {![get_property $pin is_register_clock] && [get_property $pin lib_pin_name] ni {CLK clk}} {
+        lappend pins $pin
+      }
+    }
+  }
+  if {![llength $pins]} {
+    return 0
+  }
+  set total 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set paths [find_timing_paths -to $pins -path_delay max -scenes slow -group_path_count 500 \
+      -endpoint_path_count 5 -unique_paths_to_endpoint -slack_max [sta::time_sta_ui $goal]]
+    set candidates [dict create]
+    foreach path $paths {
+      foreach sta_inst [path_insts $path] {
+        dict set candidates [get_full_name $sta_inst] $sta_inst
+      }
+    }
+    set path_count [llength $paths]
+    unset paths
+    set count 0
+    set holds [dict create]
+    dict for {name sta_inst} $candidates {
+      set inst [sta::sta_to_db_inst $sta_inst]
+      if {$inst eq "NULL" || $inst eq ""} {
+        continue
+      }
+      set hold [hold_slack $sta_inst]
+      if {([swappable $inst] || [swappable_register $inst]) && $hold > $hold_guard} {
+        dict set holds $name [list $inst $sta_inst $hold]
+      }
+    }
+    dict for {name entry} $holds {
+      if {[swap [lindex $entry 0] 1]} {
+        incr count
+      } else {
+        dict unset holds $name
+      }
+    }
+    if {$count == 0} {
+      puts [format "vt_eco: port room round %d, %d paths below %.1f ps, no cell to swap" $round $path_count \
+        [expr {1e12 * $goal}]]
+      break
+    }
+    extract_again
+    # These rounds run after the hold rounds, so a swap that takes hold at
+    # FF at its cell below its old slack or the hold margin goes back.
+    set back 0
+    dict for {name entry} $holds {
+      lassign $entry inst sta_inst hold
+      if {[hold_slack $sta_inst] < min($hold, $hold_margin) - 0.1e-12} {
+        swap $inst -1
+        set record [dict get $swapped [$inst getName]]
+        if {[lindex $record 0] eq [lindex $record 1]} {
+          dict unset swapped [$inst getName]
+        }
+        incr back
+      }
+    }
+    if {$back} {
+      extract_again
+    }
+    puts [format "vt_eco: port room round %d, %d paths below %.1f ps, %d cells faster, %d back for hold" \
+      $round $path_count [expr {1e12 * $goal}] $count $back]
+    incr total [expr {$count - $back}]
+    if {$count == $back} {
+      break
+    }
+  }
+  return $total
+}
+
 set port_means [lindex [::clock_arrival::measure core_clk] 2]
 set port_cells {}
 foreach name [dict keys $port_names] {
@@ -1012,9 +1099,25 @@ dict for {name offset} $offsets {
 puts [format "vt_eco: port skew of core_clk %.1f ps over %d port registers, %d beyond the guard of %.1f ps" \
   [expr {1e12 * $worst_port}] [dict size $offsets] [llength $far_ports] [expr {1e12 * $port_skew_guard}]]
 set count 0
+set roomed [dict create]
 foreach name $far_ports {
   set cell [$block findInst $name]
-  foreach buffer [clock_chain $cell] {
+  set offset [dict get [port_offsets [list $cell] $port_means] $name]
+  if {$offset <= $port_skew_guard} {
+    puts [format "vt_eco: port register %s now %.1f ps from the mean" $name [expr {1e12 * $offset}]]
+    continue
+  }
+  set chain [clock_chain $cell]
+  if {[port_signed_offset $cell $port_means] > 0 && [llength $chain] &&
+      ![dict exists $roomed [[lindex $chain 0] getName]]} {
+    dict set roomed [[lindex $chain 0] getName] 1
+    set goal [expr {$branch_setup_floor + min($offset - $port_skew_guard + 2e-12, 25e-12)}]
+    set room [port_room_rounds [clock_sinks [lindex $chain 0]] $goal 4]
+    if {$room} {
+      set port_means [lindex [::clock_arrival::measure core_clk] 2]
+    }
+  }
+  foreach buffer $chain {
     if {[dict get [port_offsets [list $cell] $port_means] $name] <= $port_skew_guard} {
       break
     }
