@@ -32,6 +32,39 @@ proc hrd_route_log_tail {} {
   return [string range $text [expr {max(0, [string length $text] - 200000)}] end]
 }
 
+# Violations in the router's report, and the signal nets that they name
+# (database names, which keep their backslashes)
+proc hrd_route_violation_count {report} {
+  if {![file readable $report]} {
+    error "eco_route: no router report $report"
+  }
+  set input [open $report r]
+  set count [regexp -all {violation type:} [read $input]]
+  close $input
+  return $count
+}
+
+proc hrd_route_violation_nets {report} {
+  set block [ord::get_db_block]
+  set input [open $report r]
+  set text [read $input]
+  close $input
+  set names [dict create]
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "eco_route: net $name of the router's report not in the database"
+    }
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set names [$net getName] 1
+    }
+  }
+  return [dict keys $names]
+}
+
 # ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
@@ -88,6 +121,26 @@ proc hrd_eco_route {touched stem {keep_rules 0}} {
     }
     puts "eco_route: [hrd_destroy_wires $block $blocked] more nets lose their wires: $blocked"
     incr attempt
+  }
+
+  # Violations that the router's iterations leave, between a touched net
+  # and a kept wire, mean the kept wire blocks the new one: every signal
+  # net that the router's report names loses its wire, and they are routed
+  # again, up to three times. In run 039's clock stage the router stood at
+  # 179 violations from its 4th iteration to its 64th (112 shorts, 27
+  # spacing, 27 end-of-line keep-out), between touched nets and kept wires,
+  # supply rails among them.
+  for {set round 1} {$round <= 3} {incr round} {
+    set named [hrd_route_violation_nets $::env(REPORTS_DIR)/${stem}_drc.rpt]
+    if {![llength $named]} {
+      break
+    }
+    puts "eco_route: round $round, [hrd_destroy_wires $block $named] of [llength $named] nets named by [hrd_route_violation_count $::env(REPORTS_DIR)/${stem}_drc.rpt] violations lose their wires"
+    detailed_route {*}$route_args
+  }
+  set left [hrd_route_violation_count $::env(REPORTS_DIR)/${stem}_drc.rpt]
+  if {$left} {
+    error "eco_route: $left violations left after the route"
   }
 
   for {set round 1} {$round <= 3} {incr round} {
