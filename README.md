@@ -18,79 +18,58 @@ the colour of their unit, other logic pale in the colour of the registers
 it connects to, clock buffers and gates black, signal pins red on the die
 edge. Made by `make picture ODB=build/trembler_hrd/7_vt.odb`.*
 
-## Release 1.3
+## Status
 
-Release 1.3 is the flow of commit `bf8bbc0` on the RTL of commit
-`754e30d`, built by run 029 (`runs/029-clock-far-buffers.rst`): the clock
-stage (`make eco-clock`), the threshold-voltage ECO (`7_vt`), the hand-off
-views, the sign-off command with `--record` and the project's own scripts,
-from a clean checkout on twelve threads. Its build folder held run 026's
-stages up to the routed database (`6_final`), which `make` kept since none
-of their inputs changed; run 026 built them from an empty build folder
-(commit `a7e8268`), so run 029 is not itself a run from an empty build
-folder. Release 1.3 differs from 1.2 in the clock stage, now on by default
-(`CLOCK_ECO=1`): the registers at the far end of slow clock leaf nets get
-a clock buffer of their own, and the block is routed again from its
-global routes.
+**Release 1.3 (commit `17a69f7`) is the signed-off release, and the
+last layout that finished sign-off.** It is the flow of commit
+`bf8bbc0` on the RTL of commit `754e30d`, built by run 029
+(`runs/029-clock-far-buffers.rst`): the clock stage (`make eco-clock`),
+the threshold-voltage ECO (`7_vt`), the hand-off views, the sign-off
+command with `--record` and the project's own scripts, on run 026's
+routed stages up to `6_final`, which `make` kept since none of their
+inputs had changed (run 026 built them from an empty build folder at
+commit `a7e8268`). The sign-off command ends in `SIGNOFF PASS
+trembler_hrd: 29 passed; not applicable: frozen, antenna, levels,
+faults, record` on run 029's `7_vt`, with nothing pending, and the
+project's own scripts pass. The views were released from run 029's build
+(`make release-views`) before its sign-off command ran, so `rebuilt`
+compares the committed views with the ones built in the same run.
+`signoff run --release` on the same build then gave `SIGNOFF PASS
+trembler_hrd: 30 passed; not applicable: frozen, antenna, levels,
+faults`. The views in `views/` and the figures in `runs/signoff.csv` are
+release 1.3's.
 
-**The block is signed off:** the sign-off command ends in `SIGNOFF PASS trembler_hrd: 29 passed; not applicable: frozen, antenna, levels, faults, record` on run 029's `7_vt`, with nothing pending, and the project's own scripts pass. The views were released from run 029's build (`make release-views`) before its sign-off command ran, so `rebuilt` compares the committed views with the ones built in the same run. `signoff run --release` on the same build then gave `SIGNOFF PASS trembler_hrd: 30 passed; not applicable: frozen, antenna, levels, faults`, with `record` comparing the figures just written.
+**Release 1.3's RTL has three defects** that the head's RTL mends (table
+below): a run of escapes decodes at 772 coded residuals per lane per
+kcycle against 990, an escape index whose code word does not fit its
+length is taken as the escape, and both input readies are free for a
+cycle when a core reset starts during an output stall.
 
-## Work after release 1.3
+**The head of `main` is not signed off.** Its RTL is that of commit
+`6adca9e`. No layout of it has passed the sign-off command: the only one
+to reach it, run 038's `7_vt` (`runs/038-mended-rtl-signoff.rst`),
+fails port skew on `core_clk`, 64.2 ps at SS and 52.6 ps at TT against
+50 ps, the row on `signoff/pending`; its `rtl` and `record` checks had
+not ended. The flow of commit `f3711ba` moves the port registers of
+`core_clk` that lie beyond 30 ps of the mean before global routing, and
+its threshold-voltage ECO swaps the clock buffers above any that lie
+beyond 45 ps once routed. Run 039 (`runs/039-port-registers-moved.rst`),
+that flow from an empty build folder, routed the block with no violation
+in 1 h 19 min. Its move before global routing took port skew after the
+tree from 53.4 ps to 22.6 ps at SS on placement estimates, but once
+routed one leaf of `u_base_unpack` sat 54.4 ps after the mean at SS and
+56.8 ps at FF, behind a 65 um branch wire that reads 60 ps extracted.
+The first pass of its clock stage left 179 routing violations, which the
+stage's route now reroutes (commit `f324314`); the ECO on that database
+(commit `ec94844`) read port skew 28.0 ps at SS and 45.5 ps at FF, setup
+at SS +3.6 ps and hold at FF +3.6 ps by the flow's report, and no views
+or sign-off command were run on it. The second pass of its clock stage,
+with that mend, was running when this was written.
 
-The head of `main` differs from release 1.3 in its RTL and in its flow.
-Runs 032 and 033 were stopped in placement, and run 034 (commit
-`5e41bea`) in global routing, after its clock tree stage had left setup
-at SS at -74.2 ps on the enables of `u_base_unpack`'s clock gates from
-the `s_base` ports and on the lanes' `head_q` loop. Commits `6adca9e`
-(the lane's fresh bits picked by registers alone) and `db2b07b`
-(registers enabled from input ports kept off clock gates) answer those
-two paths. Run 035 (`runs/035-port-enables-ring-pick.rst`, `make
-signoff` from an empty build folder on twelve threads) left setup at SS
-at -3.2 ps after its clock tree stage, against run 034's -74.2 ps and
-run 031's -27.6 ps, and `rtl` passes on its synthesized netlist. After
-global routing it read -66.4 ps at SS, on paths from `s_base_tvalid` to
-the `sample_beat_q` registers through a hold buffer that the global
-route's own hold repair had put on the port's net, and 108.4 ps of port
-skew after the tree.
+Runs 032 to 039 lay out the head's RTL; `runs/README.rst` lists every
+run with its record.
 
-Run 036 (`runs/036-routed-mended-rtl.rst`) continued run 035's build
-from detailed routing, with the clock stage of commit `543117b`: it
-removes each buffer of hold repair whose setup slack at SS is below 5 ps
-and whose hold slack at FF, less its own delay, stays at 15 ps or more.
-On the routed block, timed from its extraction with the SDC read after
-it, that rule chose one hold buffer, where a trial on run 035's global
-route with placement estimates had chosen 29; the stage's session read
-setup at SS -66.6 ps before its changes (the flow's final report: -54.3
-ps, hold at FF +2.0 ps). Detailed routing took 4 h 14 min on eleven
-threads (run 031: 1 h 29 min on twelve). After the clock stage the
-flow's report read -56.8 ps at SS and -4.0 ps of hold at FF, and the
-threshold-voltage ECO started from -69.1 ps at SS by its own session
-(run 031: -38.8 ps, from which it gained 43.6 ps) and stood at -17.6
-ps after four rounds, the last two gaining nothing. Run 036 was stopped
-in that ECO, so it has no views or sign-off command; its build folder
-holds every stage to `6_clk` for commit `543117b`, from which `make
-signoff` resumes. No layout of the head's RTL has reached the sign-off
-command, so release 1.3 (commit `17a69f7`) stays the signed-off
-release, with its views and `runs/signoff.csv`.
-
-Run 037 (`runs/037-tree-port-steps-grt-share.rst`) built the clock tree
-of commit `4a324fd` (a port register takes one useful-skew step at most,
-counting the leaves above its split leaf) on run 035's placement, and the
-global route of commit `5444b03` (the repair works on the worst 20% of
-failing endpoints). Port skew after the tree read 53.4 ps at SS against
-run 035's 108.4 ps, and setup at SS after global routing -32.6 ps
-against -66.4 ps, with the repair on 122 of 614 failing endpoints. It
-was stopped after global routing.
-
-Run 038 (`runs/038-mended-rtl-signoff.rst`) took run 037's build through
-detailed routing, the clock stage of commit `8c410e1` and the
-threshold-voltage ECO (`make signoff` on fourteen threads, from commit
-`503f2b0`). Detailed routing took 3 h 32 min with no violation; the
-flow's final report read setup at SS -47.7 ps and hold at FF -0.1 ps,
-and -41.6 ps and +0.1 ps after the clock stage, which moved one hold
-buffer to two hold cells at its registers. The ECO's data-path swaps
-stopped at -14.3 ps, and its clock-branch swaps took setup at SS to
-+5.1 ps, with hold at FF +3.6 ps, by its own session. The sign-off command on its `7_vt` fails `clocks` alone among the checks that had ended: port skew on `core_clk` is 64.2 ps at SS (11 of 711 port registers over, the worst `core_reset_q` at 64 ps after the mean) and 52.6 ps at TT, against 50 ps. Slack (36 items), corners, equiv, gatesim, drc, lvs, routing, electrical, power and ir passed; `rtl` and `record` had not ended when this was written (section 5 of the run record).
+## The head of `main`
 
 ### RTL
 
@@ -139,7 +118,7 @@ holding them to a target.
 ### Flow
 
 The flow has changed since release 1.3 as below, measured in runs 030
-and 031 on release 1.3's RTL, and the last four items in runs 035 to 037
+and 031 on release 1.3's RTL, and the last five items in runs 035 to 039
 on the head's.
 
 * After the clock tree, every scan chain is stitched again leaf by leaf,
@@ -187,6 +166,31 @@ on the head's.
   `6_final` moved one of eight buffers tried (`hold28093`, setup -35.0
   ps through it) to five `HB1xp67`; the buffer on `s_base_tvalid`'s net
   stayed, since its two registers lack the setup for a hold cell.
+* Before global routing, each port register of `core_clk` more than
+  30 ps from the mean clock arrival at SS or FF, on placement estimates,
+  moves its clock pin to the leaf net of its own clock gate (or of the
+  ungated tree of its clock port) within 30 um, or to a net up its own
+  clock chain, whichever timing brings nearest the mean; an early one
+  with no such net takes a delay buffer (commit `f3711ba`,
+  `flow/scripts/port_skew.tcl`, `HRD_PORT_SKEW_GUARD` and
+  `HRD_PORT_SKEW_REACH` in `flow/route.mk`). In run 039 it moved 11
+  registers, the same 11 that run 038's sign-off command found over 50
+  ps, and took port skew at SS from 53.4 ps to 22.6 ps on placement
+  estimates. Every final report gives port skew (`6_port_skew.rpt`),
+  and the threshold-voltage ECO swaps the clock buffers above a port
+  register still beyond 45 ps once routed, toward the mean, under the
+  slack rules of its clock-branch rounds. Before it walks a late
+  register's chain, the worst paths into its leaf's data pins take faster
+  twins until they have the room that the move needs, and a swap that
+  takes hold at FF below its old slack or the hold margin goes back
+  (commit `ec94844`). In the first pass of run 039's ECO it took port
+  skew from 51.6 ps to 45.5 ps by the ECO's session, with setup at SS and
+  hold at FF +3.6 ps.
+* The clock stage's route reads the router's report: every signal net
+  that it names loses its wire and the route runs again, up to three
+  times, and a violation left stops the stage (commit `f324314`). The
+  first pass of run 039's clock stage, without it, left 179 violations
+  between touched nets and kept wires.
 
 The new flow's figures of run 031, on release 1.3's RTL, are below.
 
@@ -273,17 +277,28 @@ Open:
   final netlist, throughput, stalls) are run 026's; the final netlist of
   run 029 differs from it by four clock buffers, a full route and other
   threshold-voltage swaps, and the latency run was not repeated on it.
-* Release 1.4 is not made: run 038's sign-off command, the first on the
-  head's RTL, fails port skew on `core_clk` (64.2 ps at SS, 52.6 ps at
-  TT, limit 50 ps; the worst register `core_reset_q`). Release 1.3
-  (commit `17a69f7`) stays the signed-off release, with its views and
-  `runs/signoff.csv`.
-* Detailed routing of the head's RTL took 3 h 32 min on fourteen threads
-  in run 038 (45.2 h of CPU time) and 4 h 14 min on eleven in run 036,
-  against 1 h 29 min for release 1.3's RTL on twelve in run 031, with
-  about the same violations after each iteration. With it, `make
-  signoff` from an empty folder exceeds its 6 h goal; the cause was not
-  looked into.
+* The head's RTL is not signed off, and no release is made from it
+  (section Status). Port skew on `core_clk` stands on `signoff/pending`
+  with run 038's figures until a layout with the port register move of
+  commit `f3711ba` reaches the sign-off command. Release 1.3 (commit
+  `17a69f7`, RTL `754e30d`) stays the signed-off release, with its views
+  and `runs/signoff.csv`, and keeps the three defects.
+* The port register move before global routing judges arrivals on
+  placement estimates, which in run 039 read the branch wire above
+  `clknet_leaf_34_core_clk_regs` some 40 ps faster than it routed (a 65
+  um wire from `clkbuf_3_1_0_core_clk_regs` to a split buffer placed
+  among its loads), so that leaf reached 56.8 ps at FF once routed and
+  only the ECO's clock swaps brought it to 45.5 ps. A move on
+  global-route parasitics, or a repeater on slow branch wires, was not
+  tried. The comment in `flow/scripts/port_skew.tcl` gives a trial
+  tree's figure for `core_reset_q` (44.5 ps), where run 039's tree read
+  42.9 ps.
+* Detailed routing of the head's RTL took 1 h 19 min on fourteen threads
+  in run 039 (16.4 h of CPU time), 3 h 32 min in run 038 (45.2 h of CPU
+  time) and 4 h 14 min on eleven in run 036, with about the same
+  violations after each iteration, so its time follows the machine the
+  run had; run 039's stages from an empty folder to the clock stage took
+  about 4 h.
 * The clock stage's rules for hold buffers (commits `543117b` and
   `8c410e1`) took one buffer each on run 038's routed block. The buffer
   on `s_base_tvalid`'s net stays where its registers
@@ -316,7 +331,6 @@ Open:
 * `make test-reroute` has not completed through its script; the
   incremental route it tests ran in run 031's clock stage (twice, 13 min
   each, no violation).
-* Port skew on `core_clk` reads 48.3 ps at SS against 50 ps in run 031.
 * The flow's clock tree and global route stages read the SDC before any
   parasitics, so the register that their port budgets count from is
   chosen on pin loads; in run 023 that choice differed from the sign-off
@@ -370,12 +384,14 @@ clock branches and the drivers of slow nets, with every wire kept (runs
 017, 018 and 024 to 029), `make views` writes the hand-off views, `make
 check-scripts` runs the project's own sign-off scripts, and `make signoff`
 does all of it, with `make eco-clock` and `make eco-vt` as its ECO stages,
-and the complete sign-off run. Stage times on twelve threads from an empty
-build folder (run 031): 3 min for synthesis, 1 for the floorplan, 9 for
-placement, 26 for the clock tree, 20 for global routing, 1 h 29 min for
-detailed routing and 5 for the final report, then 24 for the clock
-stage, 26 for the threshold-voltage ECO, 8 for the views and 14 for the
-sign-off command, and 20 for the project's scripts. It ends with status 1 when
+and the complete sign-off run. Stage times on fourteen threads from an
+empty build folder, on the head's RTL (run 039): 6 min for synthesis, 2
+for the floorplan, 14 for placement, 39 for the clock tree, 1 h 7 min for
+global routing (30 min of it the port register move), 1 h 19 min for
+detailed routing and 5 for the final report, then 28 for the clock stage
+and 24 for the threshold-voltage ECO. Run 031, on release 1.3's RTL and
+twelve threads, took 8 min for the views, 14 for the sign-off command
+and 20 for the project's scripts. It ends with status 1 when
 the sign-off command fails or a script does.
 `make signoff SIGNOFF_FLAGS=--record` writes the run's figures to
 `runs/signoff.csv`, against which later runs are compared. `make views`
