@@ -75,7 +75,9 @@ clock stage (1st)   18:27        28 min      11 clock leaf buffers, 10 repeaters
 Vt ECO (1st)        18:52        24 min      setup at SS +3.6 ps, hold at FF +3.6 ps,
                                              port skew of core_clk 28.0 ps at SS and 45.5
                                              ps at FF (section 7); not kept
-clock stage (2nd)   running      -           commit ``f324314``, from 18:53 (section 8)
+clock stage (2nd)   stopped      42 min      commit ``f324314``, 18:53 to 19:35: 179
+                                             violations again after each rerouting round
+                                             (section 8)
 ==================  ===========  ==========  ============================================
 
 The clock tree stage took 39 min against run 037's 1 h 41 min on four
@@ -247,3 +249,41 @@ first pass's report gives 179 violations, the clean report of this run's
 detailed route 0, and a missing report stops with an error. ``make eco-vt
 NUM_CORES=14`` ran again from 18:53 on the same build, keeping every
 stage to ``6_final``.
+
+Its session made the same changes as the first pass, and its route went
+as before: DRT-1231 on ``net22067``, then 452, 198, 183 and 179
+violations, and 179 to the 64th iteration. The first round of the new
+step took the wires off the 99 signal nets that the router's report
+named; their route read 809 violations after its first iteration and
+179 again at its 64th, with the same 99 nets named. The stage was
+stopped by hand at 19:35 in the second round, since the rounds did not
+converge and the step would have stopped it with an error after the
+third. The build folder holds every stage to ``6_final`` with its input
+hash and the first pass's ``6_clk``, whose stage hash was removed when
+the second pass started, so ``make`` runs the clock stage again.
+
+Of the first pass's 179 violations, 56 lie on M3, 48 on M6, 32 on M4 and
+22 on M2; the nets most often named are the new wires of the stage's
+setup repeaters and the nets they cut (``net14783`` with ``net15944``
+13 times, ``net17613`` with VSS 10 times and with VDD 7 times,
+``net4555``, ``net17152``, ``net17893``, ``setupwire_7_net``), and the
+nearest new cells are the setup repeaters and the moved hold cells. In
+run 038 the same stage (7 repeaters, one moved hold buffer) routed with
+no violation. Whether the router's second call in the session after
+DRT-1231 keeps stale pin access, or the new cells' pins are the cause,
+was not settled here: a session of its own on the first pass's
+``6_clk`` (fillers removed, the 99 nets' wires taken off,
+``detailed_route -droute_end_iter 12`` on fourteen threads) was started
+at 19:34, and read 630 violations after its first iteration.
+
+9 Where the run stands
+======================
+
+No ``6_clk`` without routing violations, so no ``7_vt``, views or
+sign-off command, for the head's RTL. Release 1.3 (commit ``17a69f7``,
+RTL ``754e30d``) stays the signed-off release. Next: find why the clock
+stage's route does not converge on run 039's block (the repeaters and
+hold cells of the first pass one kind at a time, or the route in a
+session of its own after DRT-1231), then the clock stage, the ECO, the
+views released before the sign-off command with ``--record``, the
+project's scripts and ``--release``.

@@ -64,7 +64,10 @@ stage's route now reroutes (commit `f324314`); the ECO on that database
 (commit `ec94844`) read port skew 28.0 ps at SS and 45.5 ps at FF, setup
 at SS +3.6 ps and hold at FF +3.6 ps by the flow's report, and no views
 or sign-off command were run on it. The second pass of its clock stage,
-with that mend, was running when this was written.
+with that mend, met the same 179 violations after each round of
+rerouting the 99 nets they name, and was stopped; why the route does not
+converge on this block (run 038's converged) is open. No layout of the
+head's RTL without routing violations has passed its clock stage.
 
 Runs 032 to 039 lay out the head's RTL; `runs/README.rst` lists every
 run with its record.
@@ -190,7 +193,8 @@ on the head's.
   that it names loses its wire and the route runs again, up to three
   times, and a violation left stops the stage (commit `f324314`). The
   first pass of run 039's clock stage, without it, left 179 violations
-  between touched nets and kept wires.
+  between touched nets and kept wires; with it, each round ended at the
+  same 179, so the step now stops that stage.
 
 The new flow's figures of run 031, on release 1.3's RTL, are below.
 
@@ -283,6 +287,12 @@ Open:
   commit `f3711ba` reaches the sign-off command. Release 1.3 (commit
   `17a69f7`, RTL `754e30d`) stays the signed-off release, with its views
   and `runs/signoff.csv`, and keeps the three defects.
+* The clock stage does not route clean on run 039's block: 179
+  violations, most of them shorts and spacing between the new wires of
+  its setup repeaters or moved hold cells and kept wires or supply rails,
+  stay after every round of rerouting the nets they name (run 039,
+  sections 6 and 8). Until that is mended no `6_clk`, `7_vt`, views or
+  sign-off verdict exists for the head's RTL.
 * The port register move before global routing judges arrivals on
   placement estimates, which in run 039 read the branch wire above
   `clknet_leaf_34_core_clk_regs` some 40 ps faster than it routed (a 65
