@@ -271,19 +271,23 @@ nearest new cells are the setup repeaters and the moved hold cells. In
 run 038 the same stage (7 repeaters, one moved hold buffer) routed with
 no violation. Whether the router's second call in the session after
 DRT-1231 keeps stale pin access, or the new cells' pins are the cause,
-was not settled here: a session of its own on the first pass's
-``6_clk`` (fillers removed, the 99 nets' wires taken off,
-``detailed_route -droute_end_iter 12`` on fourteen threads) was started
-at 19:34, and read 630 violations after its first iteration.
+was settled by a session of its own on the first pass's ``6_clk``
+(fillers removed, the 99 nets' wires taken off, ``detailed_route
+-droute_end_iter 12`` on fourteen threads, from 19:34): its route read
+630, 23, 6 and 0 violations after its first four iterations and ended
+with none in about 16 min, with no DRT-1231. The same nets routed clean
+in a new session and not in the clock stage's, whose router had stopped
+once on DRT-1231 and was called again in the same session. That trial's
+database was not carried on: it has no fill and no final report, and
+the clock stage must route clean by itself.
 
 9 Where the run stands
 ======================
 
 No ``6_clk`` without routing violations, so no ``7_vt``, views or
 sign-off command, for the head's RTL. Release 1.3 (commit ``17a69f7``,
-RTL ``754e30d``) stays the signed-off release. Next: find why the clock
-stage's route does not converge on run 039's block (the repeaters and
-hold cells of the first pass one kind at a time, or the route in a
-session of its own after DRT-1231), then the clock stage, the ECO, the
-views released before the sign-off command with ``--record``, the
-project's scripts and ``--release``.
+RTL ``754e30d``) stays the signed-off release. Next: the clock stage's
+route in a session of its own once the router has stopped on DRT-1231
+(the trial above), then the clock stage, the ECO, the views released
+before the sign-off command with ``--record``, the project's scripts and
+``--release``.

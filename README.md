@@ -59,15 +59,18 @@ in 1 h 19 min. Its move before global routing took port skew after the
 tree from 53.4 ps to 22.6 ps at SS on placement estimates, but once
 routed one leaf of `u_base_unpack` sat 54.4 ps after the mean at SS and
 56.8 ps at FF, behind a 65 um branch wire that reads 60 ps extracted.
-The first pass of its clock stage left 179 routing violations, which the
-stage's route now reroutes (commit `f324314`); the ECO on that database
+The first pass of its clock stage left 179 routing violations, and the
+stage now stops on any that its rerouting rounds leave (commit
+`f324314`); the ECO on that first pass's database
 (commit `ec94844`) read port skew 28.0 ps at SS and 45.5 ps at FF, setup
 at SS +3.6 ps and hold at FF +3.6 ps by the flow's report, and no views
 or sign-off command were run on it. The second pass of its clock stage,
 with that mend, met the same 179 violations after each round of
-rerouting the 99 nets they name, and was stopped; why the route does not
-converge on this block (run 038's converged) is open. No layout of the
-head's RTL without routing violations has passed its clock stage.
+rerouting the 99 nets they name, and was stopped. The same nets routed
+with no violation in a session of their own (run 039, section 8), which
+points at the stage's router being called again in its session after it
+had stopped once on DRT-1231. No layout of the head's RTL has passed its
+clock stage without routing violations.
 
 Runs 032 to 039 lay out the head's RTL; `runs/README.rst` lists every
 run with its record.
@@ -291,7 +294,10 @@ Open:
   violations, most of them shorts and spacing between the new wires of
   its setup repeaters or moved hold cells and kept wires or supply rails,
   stay after every round of rerouting the nets they name (run 039,
-  sections 6 and 8). Until that is mended no `6_clk`, `7_vt`, views or
+  sections 6 and 8), in a session whose router had stopped once on
+  DRT-1231 and was called again. The same 99 nets routed with no
+  violation in about 16 min in a session of their own. Until the stage
+  routes in a new session after DRT-1231, no `6_clk`, `7_vt`, views or
   sign-off verdict exists for the head's RTL.
 * The port register move before global routing judges arrivals on
   placement estimates, which in run 039 read the branch wire above
