@@ -124,7 +124,7 @@ holding them to a target.
 ### Flow
 
 The flow has changed since release 1.3 as below, measured in runs 030
-and 031 on release 1.3's RTL, and the last five items in runs 035 to 039
+and 031 on release 1.3's RTL, and the last seven items in runs 035 to 039
 on the head's.
 
 * After the clock tree, every scan chain is stitched again leaf by leaf,
