@@ -235,7 +235,28 @@ CLOCK_ECO         ?= 1
 ECO_BASE          := $(if $(filter 1,$(CLOCK_ECO)),6_clk,6_final)
 ECO_BASE_STAGE    := $(if $(filter 1,$(CLOCK_ECO)),eco-clock,final)
 ECO_BASE_STAMP    := $(if $(filter 1,$(CLOCK_ECO)),eco_clock,final)
-ECO_CLOCK_INPUTS  := $(ECO_INPUTS) flow/scripts/eco_clock_nets.tcl flow/scripts/eco_clock.tcl
+ECO_CLOCK_INPUTS  := $(ECO_INPUTS) flow/scripts/eco_clock_nets.tcl flow/scripts/eco_clock.tcl \
+                     flow/scripts/eco_route_session.tcl
+
+# An ECO stage's route goes on in new sessions (eco_route_session.tcl)
+# while <prefix>.state in its results folder says again: the router is
+# called once per session for the nets to route, since in run 039 a second
+# call in the clock stage's session never cleared the violations that a
+# new session cleared. ECO_ROUTE_SESSIONS counts the stage's own session.
+# Arguments: flow variant, file name prefix of the route.
+ECO_ROUTE_SESSIONS ?= 4
+define eco_route_sessions
+{ state=$(call ECO_RESULTS,$(1))/$(2).state; pass=1; \
+  while [ "$$(cat $$state 2>/dev/null)" = again ]; do \
+    pass=$$((pass + 1)); \
+    if [ $$pass -gt $(ECO_ROUTE_SESSIONS) ]; then \
+      echo "$(2): the route is not clean after $(ECO_ROUTE_SESSIONS) sessions"; exit 1; \
+    fi; \
+    $(ORFS) FLOW_VARIANT=$(1) HRD_ROUTE_PREFIX=$(2) HRD_ROUTE_PASS=$$pass \
+      RUN_SCRIPT=$(HRD_ROOT)/flow/scripts/eco_route_session.tcl RUN_LOG_NAME_STEM=$(2)_$$pass run || exit 1; \
+  done; \
+  [ "$$(cat $$state 2>/dev/null)" = done ] || { echo "$(2): no route state in $$state"; exit 1; }; }
+endef
 
 .PHONY: eco-clock
 eco-clock: final
@@ -248,13 +269,14 @@ eco-clock: final
 	  $(ORFS) FLOW_VARIANT=ecoclk HRD_ECO_ODB=$(BUILD_DIR)/6_final.odb HRD_CLOCK_PINS=$(BUILD_DIR)/6_clk_nets.txt \
 	    HRD_CLOCK_BUFFER=$(CLOCK_BUFFER) HRD_CLOCK_GROUP_SPAN=$(CLOCK_GROUP_SPAN) HRD_CLOCK_ROUTE=$(CLOCK_ROUTE) \
 	    RUN_SCRIPT=$(HRD_ROOT)/flow/scripts/eco_clock.tcl RUN_LOG_NAME_STEM=7_0_clock_eco run && \
+	  $(call eco_route_sessions,ecoclk,7_clock_route) && \
 	  cp $(BUILD_DIR)/6_final.sdc $(call ECO_RESULTS,ecoclk)/6_1_fill.sdc && \
 	  cp $(BUILD_DIR)/6_final.sdc $(call ECO_RESULTS,ecoclk)/6_final.sdc && \
 	  $(ORFS) FLOW_VARIANT=ecoclk do-6_report && \
 	  $(ORFS) FLOW_VARIANT=ecoclk do-gds && \
 	  for view in odb gds v sdc spef def; do \
 	    cp $(call ECO_RESULTS,ecoclk)/6_final.$$view $(BUILD_DIR)/6_clk.$$view || exit 1; \
-	  done,CLOCK_SLEW_SELECT=$(CLOCK_SLEW_SELECT) CLOCK_GROUP_SPAN=$(CLOCK_GROUP_SPAN) CLOCK_BUFFER=$(CLOCK_BUFFER) CLOCK_ROUTE=$(CLOCK_ROUTE))
+	  done,CLOCK_SLEW_SELECT=$(CLOCK_SLEW_SELECT) CLOCK_GROUP_SPAN=$(CLOCK_GROUP_SPAN) CLOCK_BUFFER=$(CLOCK_BUFFER) CLOCK_ROUTE=$(CLOCK_ROUTE) ECO_ROUTE_SESSIONS=$(ECO_ROUTE_SESSIONS))
 
 # Threshold-voltage swaps on the routed database (eco_vt.tcl): no cell
 # moves and no wire changes, so only the final report and the GDS are made

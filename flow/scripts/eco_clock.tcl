@@ -972,14 +972,8 @@ if {$::env(HRD_CLOCK_ROUTE) eq "all"} {
 } elseif {$::env(HRD_CLOCK_ROUTE) ne "touched"} {
   error "eco_clock: HRD_CLOCK_ROUTE is '$::env(HRD_CLOCK_ROUTE)', not all or touched"
 }
-hrd_eco_route $touched 7_clock_route
 
-# ----------------------------------------------------------------------------
-# Fill and results
-# ----------------------------------------------------------------------------
-
-log_cmd filler_placement $::env(FILL_CELLS)
-global_connect
-log_cmd check_placement -verbose
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# The first route session; the stage's recipe starts the next ones
+# (eco_route_session.tcl) while the route is not clean. A clean route
+# places the fill and writes 6_1_fill.odb.
+hrd_eco_route_session $touched 7_clock_route 1

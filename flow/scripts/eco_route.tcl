@@ -72,7 +72,15 @@ proc hrd_route_violation_nets {report} {
 # Routes the nets in touched, which have lost their wires and hold new
 # global routes, and keeps every other wire. Arguments: the touched nets,
 # the file name stem of the router's reports, and 1 to keep the clock
-# tree's non-default rules (for the test that shows why they go).
+# tree's non-default rules (for the test that shows why they go). Returns
+# 1 when the route is clean and 0 when the database must be written and
+# routed again in a new session (the nets to route have lost their wires).
+#
+# The router is called once per session for the nets: a second call in
+# one session, after the router had stopped on DRT-1231, left 179
+# violations through all 64 iterations of each call, where a new session
+# on the same database, with the same nets unrouted, routed them clean
+# (630, 23, 6, 0 in run 039, section 7 of its record).
 #
 # The tree builder gives the clock nets non-default rules of wider
 # spacing. Run 026's routed database, routed again with nothing changed,
@@ -95,18 +103,21 @@ proc hrd_eco_route {touched stem {keep_rules 0}} {
   }
   puts "eco_route: [hrd_destroy_wires $block $touched] of [llength $touched] touched nets lose their wires"
 
-  set route_args [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt \
+  set report $::env(REPORTS_DIR)/${stem}_drc.rpt
+  file delete $report
+  set route_args [list -output_drc $report \
     -output_maze $::env(RESULTS_DIR)/${stem}_maze.log -verbose 1]
   append_env_var route_args dbProcessNode -db_process_node 1
   append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
   append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
   # A pin without an access point (DRT-1231) on a net that was not touched
-  # means its old wire blocks the access: that net loses its wire too.
-  set attempt 1
-  while {[catch {detailed_route {*}$route_args} message]} {
+  # means its old wire blocks the access: that net loses its wire too, and
+  # the route goes to a new session.
+  if {[catch {detailed_route {*}$route_args} message]} {
     puts "eco_route: detailed_route stopped: $message"
-    if {$attempt >= 4 || ![regexp {DRT-1231} $message]} {
+    if {![regexp {DRT-1231} $message]} {
       error $message
     }
     set blocked {}
@@ -120,27 +131,22 @@ proc hrd_eco_route {touched stem {keep_rules 0}} {
       error "eco_route: DRT-1231 without a pin that can be read: $message"
     }
     puts "eco_route: [hrd_destroy_wires $block $blocked] more nets lose their wires: $blocked"
-    incr attempt
+    return 0
   }
 
-  # Violations that the router's iterations leave, between a touched net
+  # Violations that the router's iterations leave, between a routed net
   # and a kept wire, mean the kept wire blocks the new one: every signal
   # net that the router's report names loses its wire, and they are routed
-  # again, up to three times. In run 039's clock stage the router stood at
-  # 179 violations from its 4th iteration to its 64th (112 shorts, 27
-  # spacing, 27 end-of-line keep-out), between touched nets and kept wires,
-  # supply rails among them.
-  for {set round 1} {$round <= 3} {incr round} {
-    set named [hrd_route_violation_nets $::env(REPORTS_DIR)/${stem}_drc.rpt]
-    if {![llength $named]} {
-      break
-    }
-    puts "eco_route: round $round, [hrd_destroy_wires $block $named] of [llength $named] nets named by [hrd_route_violation_count $::env(REPORTS_DIR)/${stem}_drc.rpt] violations lose their wires"
-    detailed_route {*}$route_args
-  }
-  set left [hrd_route_violation_count $::env(REPORTS_DIR)/${stem}_drc.rpt]
+  # in a new session. A violation on supply nets alone cannot be mended so
+  # and stops the stage.
+  set left [hrd_route_violation_count $report]
   if {$left} {
-    error "eco_route: $left violations left after the route"
+    set named [hrd_route_violation_nets $report]
+    if {![llength $named]} {
+      error "eco_route: $left violations left after the route, on no signal net"
+    }
+    puts "eco_route: [hrd_destroy_wires $block $named] of [llength $named] nets named by $left violations lose their wires"
+    return 0
   }
 
   for {set round 1} {$round <= 3} {incr round} {
@@ -149,6 +155,15 @@ proc hrd_eco_route {touched stem {keep_rules 0}} {
     }
     repair_antennas
     detailed_route {*}$route_args
+  }
+  set left [hrd_route_violation_count $report]
+  if {$left} {
+    set named [hrd_route_violation_nets $report]
+    if {![llength $named]} {
+      error "eco_route: $left violations left after the antenna repair, on no signal net"
+    }
+    puts "eco_route: [hrd_destroy_wires $block $named] of [llength $named] nets named by $left violations after the antenna repair lose their wires"
+    return 0
   }
 
   if {![design_is_routed]} {
@@ -160,4 +175,30 @@ proc hrd_eco_route {touched stem {keep_rules 0}} {
       error "eco_route: $name has no wire after the route"
     }
   }
+  return 1
+}
+
+# One route session of an ECO stage. On a clean route the fill is placed
+# and 6_1_fill.odb written; otherwise the database goes to
+# <prefix>_<pass + 1>.odb for the next session (eco_route_session.tcl).
+# <prefix>.state in the results folder says which: done or again.
+# Arguments: the touched nets, the file name prefix of the route's
+# reports and databases, and the number of this session.
+proc hrd_eco_route_session {touched prefix pass} {
+  set state [file join $::env(RESULTS_DIR) $prefix.state]
+  file delete $state
+  if {[hrd_eco_route $touched ${prefix}_$pass]} {
+    log_cmd filler_placement $::env(FILL_CELLS)
+    global_connect
+    log_cmd check_placement -verbose
+    orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    set result done
+  } else {
+    orfs_write_db [file join $::env(RESULTS_DIR) ${prefix}_[expr {$pass + 1}].odb]
+    set result again
+  }
+  set output [open $state w]
+  puts $output $result
+  close $output
+  puts "eco_route: session $pass of $prefix: $result"
 }
