@@ -243,19 +243,20 @@ ECO_CLOCK_INPUTS  := $(ECO_INPUTS) flow/scripts/eco_clock_nets.tcl flow/scripts/
 # called once per session for the nets to route, since in run 039 a second
 # call in the clock stage's session never cleared the violations that a
 # new session cleared. ECO_ROUTE_SESSIONS counts the stage's own session.
-# Arguments: flow variant, file name prefix of the route.
+# Arguments: the flow command with its variant, the variant's results
+# folder, the file name prefix of the route.
 ECO_ROUTE_SESSIONS ?= 4
 define eco_route_sessions
-{ state=$(call ECO_RESULTS,$(1))/$(2).state; pass=1; \
+{ state=$(2)/$(3).state; pass=1; \
   while [ "$$(cat $$state 2>/dev/null)" = again ]; do \
     pass=$$((pass + 1)); \
     if [ $$pass -gt $(ECO_ROUTE_SESSIONS) ]; then \
-      echo "$(2): the route is not clean after $(ECO_ROUTE_SESSIONS) sessions"; exit 1; \
+      echo "$(3): the route is not clean after the last of ECO_ROUTE_SESSIONS=$(ECO_ROUTE_SESSIONS) sessions"; exit 1; \
     fi; \
-    $(ORFS) FLOW_VARIANT=$(1) HRD_ROUTE_PREFIX=$(2) HRD_ROUTE_PASS=$$pass \
-      RUN_SCRIPT=$(HRD_ROOT)/flow/scripts/eco_route_session.tcl RUN_LOG_NAME_STEM=$(2)_$$pass run || exit 1; \
+    $(1) HRD_ROUTE_PREFIX=$(3) HRD_ROUTE_PASS=$$pass \
+      RUN_SCRIPT=$(HRD_ROOT)/flow/scripts/eco_route_session.tcl RUN_LOG_NAME_STEM=$(3)_$$pass run || exit 1; \
   done; \
-  [ "$$(cat $$state 2>/dev/null)" = done ] || { echo "$(2): no route state in $$state"; exit 1; }; }
+  [ "$$(cat $$state 2>/dev/null)" = done ] || { echo "$(3): no route state in $$state"; exit 1; }; }
 endef
 
 .PHONY: eco-clock
@@ -269,7 +270,7 @@ eco-clock: final
 	  $(ORFS) FLOW_VARIANT=ecoclk HRD_ECO_ODB=$(BUILD_DIR)/6_final.odb HRD_CLOCK_PINS=$(BUILD_DIR)/6_clk_nets.txt \
 	    HRD_CLOCK_BUFFER=$(CLOCK_BUFFER) HRD_CLOCK_GROUP_SPAN=$(CLOCK_GROUP_SPAN) HRD_CLOCK_ROUTE=$(CLOCK_ROUTE) \
 	    RUN_SCRIPT=$(HRD_ROOT)/flow/scripts/eco_clock.tcl RUN_LOG_NAME_STEM=7_0_clock_eco run && \
-	  $(call eco_route_sessions,ecoclk,7_clock_route) && \
+	  $(call eco_route_sessions,$(ORFS) FLOW_VARIANT=ecoclk,$(call ECO_RESULTS,ecoclk),7_clock_route) && \
 	  cp $(BUILD_DIR)/6_final.sdc $(call ECO_RESULTS,ecoclk)/6_1_fill.sdc && \
 	  cp $(BUILD_DIR)/6_final.sdc $(call ECO_RESULTS,ecoclk)/6_final.sdc && \
 	  $(ORFS) FLOW_VARIANT=ecoclk do-6_report && \
@@ -395,7 +396,7 @@ CHECK_OPENROAD := openroad -no_splash -no_init -threads $(CHECK_THREADS) -exit
 CHECKS := check-four-state check-scan-shift check-vt-share check-utilization \
           check-clock-tree check-stall-reach check-models
 
-.PHONY: check-scripts $(CHECKS) test-hold-classes test-reroute
+.PHONY: check-scripts $(CHECKS) test-hold-classes test-reroute test-route-sessions
 
 check-scripts: $(CHECKS)
 
@@ -437,6 +438,33 @@ test-reroute:
 	HRD_ODB=$(REROUTE_ODB) HRD_OUT=$(BUILD_DIR)/tests/reroute HRD_ITERATIONS=1 \
 	  HRD_KEEP_RULES=$(REROUTE_KEEP_RULES) FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_splash -no_init -threads $(REROUTE_THREADS) -exit tests/reroute_unchanged.tcl
+
+# The ECO route's sessions on the flow's own gcd design for asap7, laid out
+# to GDS in a folder of the test's (about 3 min on two threads): the first
+# session takes the wires off 40 nets and stops the router after its first
+# iteration, which leaves violations, and the sessions that the clock
+# stage runs must then route the block clean. With ECO_ROUTE_SESSIONS=1
+# the test must fail.
+ROUTE_TEST_DIR     := $(BUILD_DIR)/tests/route_sessions
+ROUTE_TEST_RESULTS := $(ROUTE_TEST_DIR)/results/asap7/gcd
+ROUTE_TEST_ORFS    := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+                      DESIGN_CONFIG=$(FLOW_HOME)/designs/asap7/gcd/config.mk WORK_HOME=$(ROUTE_TEST_DIR) \
+                      NUM_CORES=2 HRD_FLOW_DIR=$(HRD_ROOT)/flow
+
+test-route-sessions:
+	mkdir -p $(ROUTE_TEST_DIR)
+	test -f $(ROUTE_TEST_RESULTS)/base/6_final.odb || \
+	  $(ROUTE_TEST_ORFS) finish > $(ROUTE_TEST_DIR)/gcd.log 2>&1 || { tail -5 $(ROUTE_TEST_DIR)/gcd.log; exit 1; }
+	rm -rf $(ROUTE_TEST_RESULTS)/ecotest && mkdir -p $(ROUTE_TEST_RESULTS)/ecotest
+	$(ROUTE_TEST_ORFS) FLOW_VARIANT=ecotest HRD_ECO_ODB=$(ROUTE_TEST_RESULTS)/base/6_final.odb \
+	  RUN_SCRIPT=$(HRD_ROOT)/tests/route_sessions.tcl RUN_LOG_NAME_STEM=7_test_route_1 run \
+	  > $(ROUTE_TEST_DIR)/session_1.log 2>&1 || { tail -5 $(ROUTE_TEST_DIR)/session_1.log; exit 1; }
+	grep '^route_sessions:' $(ROUTE_TEST_DIR)/session_1.log
+	$(call eco_route_sessions,$(ROUTE_TEST_ORFS) FLOW_VARIANT=ecotest,$(ROUTE_TEST_RESULTS)/ecotest,7_test_route) \
+	  > $(ROUTE_TEST_DIR)/sessions.log 2>&1 || { tail -5 $(ROUTE_TEST_DIR)/sessions.log; exit 1; }
+	grep '^eco_route: session' $(ROUTE_TEST_DIR)/sessions.log
+	test -f $(ROUTE_TEST_RESULTS)/ecotest/6_1_fill.odb
+	@echo "test-route-sessions: PASS"
 
 # The class table against a missing database and a cut hold buffer
 test-hold-classes:
