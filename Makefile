@@ -377,7 +377,7 @@ early: ci-place
 	$(SIGNOFF) --early $(BUILD_DIR)/3_3_place_gp.odb --out build/signoff/early -j $(SIGNOFF_JOBS)
 
 # Everything that continuous integration runs
-ci: test four-state early
+ci: test four-state early test-route-sessions
 
 # ============================================================================
 # Sign-off scripts
