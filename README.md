@@ -192,12 +192,17 @@ on the head's.
   (commit `ec94844`). In the first pass of run 039's ECO it took port
   skew from 51.6 ps to 45.5 ps by the ECO's session, with setup at SS and
   hold at FF +3.6 ps.
-* The clock stage's route reads the router's report: every signal net
-  that it names loses its wire and the route runs again, up to three
-  times, and a violation left stops the stage (commit `f324314`). The
-  first pass of run 039's clock stage, without it, left 179 violations
-  between touched nets and kept wires; with it, each round ended at the
-  same 179, so the step now stops that stage.
+* The clock stage's route calls the router once per session for the
+  nets to route (commit `add586f`). Where the router stops on DRT-1231
+  (a pin without an access point), or leaves violations, the nets that
+  it names lose their wires and the database goes to a new session
+  (`flow/scripts/eco_route_session.tcl`), up to four sessions in all
+  (`ECO_ROUTE_SESSIONS`); the stage fails if none routes clean. In run
+  039's clock stage the router, called again in its session after
+  DRT-1231, stood at 179 violations through every later call, while a
+  new session routed the same nets clean. `make test-route-sessions`
+  shows the hand-over on the flow's gcd design (below); on this block
+  the sessions have not run yet (run 040).
 
 The new flow's figures of run 031, on release 1.3's RTL, are below.
 
@@ -290,15 +295,17 @@ Open:
   commit `f3711ba` reaches the sign-off command. Release 1.3 (commit
   `17a69f7`, RTL `754e30d`) stays the signed-off release, with its views
   and `runs/signoff.csv`, and keeps the three defects.
-* The clock stage does not route clean on run 039's block: 179
-  violations, most of them shorts and spacing between the new wires of
-  its setup repeaters or moved hold cells and kept wires or supply rails,
-  stay after every round of rerouting the nets they name (run 039,
-  sections 6 and 8), in a session whose router had stopped once on
-  DRT-1231 and was called again. The same 99 nets routed with no
-  violation in about 16 min in a session of their own. Until the stage
-  routes in a new session after DRT-1231, no `6_clk`, `7_vt`, views or
-  sign-off verdict exists for the head's RTL.
+* No clock stage has routed clean on the head's RTL. On run 039's block
+  179 violations, most of them shorts and spacing between the new wires
+  of its setup repeaters or moved hold cells and kept wires or supply
+  rails, stayed after every round of rerouting the nets they name (run
+  039, sections 6 and 8), in a session whose router had stopped once on
+  DRT-1231 and was called again; the same 99 nets routed with no
+  violation in about 16 min in a session of their own. The stage now
+  routes in new sessions (commit `add586f`), which has run on the flow's
+  gcd design only (`make test-route-sessions`). Until it has run on this
+  block, no `6_clk`, `7_vt`, views or sign-off verdict exists for the
+  head's RTL.
 * The port register move before global routing judges arrivals on
   placement estimates, which in run 039 read the branch wire above
   `clknet_leaf_34_core_clk_regs` some 40 ps faster than it routed (a 65
@@ -421,7 +428,15 @@ check-clock-tree` also writes the hold buffers and lockup latches by class
 (`scripts/hold_classes.tcl`), and `make test-hold-classes` shows that table
 failing on a bad database. `make test-reroute` routes the routed database
 again with nothing changed and expects no violation (about 20 min on six
-threads for the same route by hand).
+threads for the same route by hand). `make test-route-sessions`, which CI
+runs last, lays out the flow's own gcd design for asap7 in
+`build/trembler_hrd/tests/route_sessions` (about 5 min on two threads),
+takes the wires off 40 of its nets and routes them with the clock
+stage's route, its first session stopped after one router iteration: that
+session must hand the nets on with violations (12 when it was written)
+and the next one must route them clean; with `ECO_ROUTE_SESSIONS=1` it
+fails. The hand-over after DRT-1231 is not in the test, which cannot make
+the router stop so.
 
 ## Contents
 
