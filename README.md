@@ -69,10 +69,17 @@ with that mend, met the same 179 violations after each round of
 rerouting the 99 nets they name, and was stopped. The same nets routed
 with no violation in a session of their own (run 039, section 8), which
 points at the stage's router being called again in its session after it
-had stopped once on DRT-1231. No layout of the head's RTL has passed its
-clock stage without routing violations.
+had stopped once on DRT-1231. The stage now calls the router once per
+session and goes on in a new session after DRT-1231 or leftover
+violations (commit `add586f`), shown on the flow's gcd design by `make
+test-route-sessions`. Run 040 (`runs/040-clock-route-sessions.rst`), the
+same flow inputs from an empty build folder on a slower machine, gave
+run 039's figures up to global routing, and its detailed route had not
+ended when this was written. No layout of the head's RTL has passed its
+clock stage without routing violations, so `make signoff` at this
+commit has not been seen to pass the clock stage on the block.
 
-Runs 032 to 039 lay out the head's RTL; `runs/README.rst` lists every
+Runs 032 to 040 lay out the head's RTL; `runs/README.rst` lists every
 run with its record.
 
 ## The head of `main`
