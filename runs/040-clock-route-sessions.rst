@@ -41,7 +41,8 @@ global route        23:37        2 h 12 min  11 port registers moved, port skew 
                                              at SS -41.1 ps (TNS -3.37 ns), hold at FF
                                              +10.0 ps (run 039: the same)
 detailed route      not ended    -           started 23:37; 30,397 violations after its
-                                             first iteration, 38 min in
+                                             first iteration, 38 min in; still in its
+                                             second iteration at 01:59 (3,447 at 60%)
 ==================  ===========  ==========  ============================================
 
 Each stage gave run 039's figures to the tenth of a picosecond, and took
