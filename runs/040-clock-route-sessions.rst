@@ -12,7 +12,8 @@ Run 040: the head's RTL from an empty build folder, again
 
 A new checkout of ``main`` at commit ``aedaa27`` on a machine whose build
 folder was empty (run 039's was gone): ``make final NUM_CORES=14``,
-started at 19:44. The RTL is that of commit ``6adca9e``; every flow input
+started at 19:44, and then ``make eco-vt NUM_CORES=14`` at commit
+``befec82`` on the same build folder from 03:01 the next day (section 4). The RTL is that of commit ``6adca9e``; every flow input
 up to the final report is that of run 039, so its stages are run 039's
 again. The clock stage's route in new sessions (commit ``add586f``) and
 its test (commit ``6718dd2``) were written while the run went on; they
@@ -40,15 +41,29 @@ global route        23:37        2 h 12 min  11 port registers moved, port skew 
                                              22.6 ps at SS on placement estimates; setup
                                              at SS -41.1 ps (TNS -3.37 ns), hold at FF
                                              +10.0 ps (run 039: the same)
-detailed route      not ended    -           started 23:37; 30,397 violations after its
-                                             first iteration, 38 min in; still in its
-                                             second iteration at 01:59 (3,447 at 60%)
+detailed route      06:42        3 h 41 min  0 violations after 7 iterations (21,571,
+                                             3,792, 2,539, 55, 18, 18, 0), 641,039 um,
+                                             1,027,485 vias, peak 37.2 GB, 47.3 h of CPU
+                                             time (run 039: the same counts, length and
+                                             vias); started again at 03:01 (section 4)
+final report        06:50        8 min       setup at SS -35.7 ps (TNS -1.76 ns), hold at
+                                             FF -2.7 ps; port skew of core_clk 54.4 ps at
+                                             SS and 56.8 ps at FF (run 039: the same)
+clock stage         07:53        1 h 3 min   11 clock leaf buffers, 10 repeaters, 3 hold
+                                             buffers moved to 6 hold cells (run 039's
+                                             first pass: the same); its route stopped on
+                                             DRT-1231 in the stage's session and ended
+                                             clean in a second session (section 5);
+                                             setup at SS -35.7 ps (TNS -1.01 ns), hold at
+                                             FF -22.6 ps
+Vt ECO              not ended    -           started at 07:53
 ==================  ===========  ==========  ============================================
 
-Each stage gave run 039's figures to the tenth of a picosecond, and took
-1.5 to 2 times run 039's time on the same thread count (clock tree 1 h
-8 min against 39 min, global route 2 h 12 min against 1 h 7 min, 8.7 h
-of CPU time), so this machine is slower than run 039's.
+Each stage up to the final report gave run 039's figures to the tenth
+of a picosecond, and took 1.5 to 2.8 times run 039's time on the same
+thread count (clock tree 1 h 8 min against 39 min, global route 2 h
+12 min against 1 h 7 min, 8.7 h of CPU time, detailed route 3 h 41 min
+against 1 h 19 min), so this machine is slower than run 039's.
 
 3 The clock stage's route in new sessions
 =========================================
@@ -91,13 +106,69 @@ that makes the router stop so (none was tried). Its code is the
 one that ran in run 039 but for the new session in place of a second
 call.
 
-4 Where the run stands
+4 Detailed route again
 ======================
 
-Its detailed route had not ended when this record was written, so the
-clock stage has not run with its new route on this block, and there is
-no ``6_clk``, ``7_vt``, views or sign-off verdict for the head's RTL. The
-build folder holds every stage to global routing with its input hash.
-Next: ``make signoff NUM_CORES=14 SIGNOFF_JOBS=12`` on that folder (the
-detailed route, the final report, the clock stage, the ECO, the views
-and the sign-off command with the project's scripts).
+The first detailed route was stopped at about 02:00, in its second
+iteration, when the work of the day was landed. On a new checkout of
+commit ``befec82`` with the same build folder, ``make eco-vt
+NUM_CORES=14`` started at 03:01. ``make`` kept every stage up to global
+routing by its input hash and ran the detailed route from its start.
+It read the same counts after each iteration as run 039 and ended with
+no violation and the same wire length and via count. The final report
+read run 039's figures.
+
+5 The clock stage on the block
+==============================
+
+The clock stage's own session made the same changes as the first pass
+of run 039's: 11 clock leaf buffers on 4 leaf nets, 10 repeaters on
+long wires of failing setup paths, and 3 hold buffers moved to 6 hold
+cells. Its router stopped on DRT-1231 after 5 min, as in run 039, at a
+pin (``g_lane[1].u_lane.read_slot_q[0]``, pin ``SE``) whose net
+``net22067`` had not been touched. That net lost its wires too, the
+database was written to ``7_clock_route_2.odb``, and the state said
+again. The second session (07:10 to 07:43, fourteen threads) routed
+with 273, 19, 4 and then 0 violations after its iterations, found no
+antenna violation, placed 130,656 fill cells and wrote ``6_1_fill.odb``.
+The final report and GDS followed, and the stage wrote ``6_clk`` at
+07:53. Its own lines: ``runs/excerpts/040/clock_route.txt``; the flow's
+slack and port skew reports after each stage:
+``runs/excerpts/040/slack.txt``.
+
+.. code-block:: text
+
+   eco_route: detailed_route stopped: DRT-1231
+   eco_route: 1 more nets lose their wires: net22067
+   eco_route: session 1 of 7_clock_route: again
+   [INFO DRT-0199]   Number of violations = 273.
+   [INFO DRT-0199]   Number of violations = 19.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0199]   Number of violations = 0.
+   eco_route: session 2 of 7_clock_route: done
+
+The flow's report on ``6_clk`` read setup at SS -35.7 ps (TNS
+-1.01 ns) and hold at FF -22.6 ps, and port skew of ``core_clk``
+54.4 ps at SS and 56.8 ps at FF. Run 039's first pass read the same but
+for TNS at SS (-1,009.2 ps against -1,013.9 ps) and setup at FF
+(+156.1 ps against +148.6 ps); its route had left 179 violations and
+this one none. These are the figures
+that the threshold-voltage ECO starts from; it closes setup, hold and
+port skew where it can.
+
+So ``make eco-clock`` passed on this block with the route in new
+sessions, where at commit ``aedaa27`` it stopped with "179 violations
+left after the route". This is the DRT-1231 hand-over that the gcd test
+does not cover (section 3), seen once here.
+
+6 Where the run stands
+======================
+
+The threshold-voltage ECO started at 07:53 and had not ended when this
+record was written; run 039's took 24 min, and this machine has been
+two to three times slower. There is no ``7_vt``, views or sign-off
+verdict for the head's RTL yet. The build folder holds every stage to
+``6_clk`` with its input hash. Next: ``make signoff NUM_CORES=14
+SIGNOFF_JOBS=12`` on that folder (the ECO, the views and the sign-off
+command with the project's scripts), with ``make release-views`` before
+the sign-off command runs.

@@ -50,34 +50,23 @@ cycle when a core reset starts during an output stall.
 to reach it, run 038's `7_vt` (`runs/038-mended-rtl-signoff.rst`),
 fails port skew on `core_clk`, 64.2 ps at SS and 52.6 ps at TT against
 50 ps, the row on `signoff/pending`; its `rtl` and `record` checks had
-not ended. The flow of commit `f3711ba` moves the port registers of
-`core_clk` that lie beyond 30 ps of the mean before global routing, and
-its threshold-voltage ECO swaps the clock buffers above any that lie
-beyond 45 ps once routed. Run 039 (`runs/039-port-registers-moved.rst`),
-that flow from an empty build folder, routed the block with no violation
-in 1 h 19 min. Its move before global routing took port skew after the
-tree from 53.4 ps to 22.6 ps at SS on placement estimates, but once
-routed one leaf of `u_base_unpack` sat 54.4 ps after the mean at SS and
-56.8 ps at FF, behind a 65 um branch wire that reads 60 ps extracted.
-The first pass of its clock stage left 179 routing violations, and the
-stage now stops on any that its rerouting rounds leave (commit
-`f324314`); the ECO on that first pass's database
-(commit `ec94844`) read port skew 28.0 ps at SS and 45.5 ps at FF, setup
-at SS +3.6 ps and hold at FF +3.6 ps by the flow's report, and no views
-or sign-off command were run on it. The second pass of its clock stage,
-with that mend, met the same 179 violations after each round of
-rerouting the 99 nets they name, and was stopped. The same nets routed
-with no violation in a session of their own (run 039, section 8), which
-points at the stage's router being called again in its session after it
-had stopped once on DRT-1231. The stage now calls the router once per
-session and goes on in a new session after DRT-1231 or leftover
-violations (commit `add586f`), shown on the flow's gcd design by `make
-test-route-sessions`. Run 040 (`runs/040-clock-route-sessions.rst`), the
-same flow inputs from an empty build folder on a slower machine, gave
-run 039's figures up to global routing, and its detailed route had not
-ended when this was written. No layout of the head's RTL has passed its
-clock stage without routing violations, so `make signoff` at this
-commit has not been seen to pass the clock stage on the block.
+not ended. The flow now moves the port registers of `core_clk` that lie
+beyond 30 ps of the mean before global routing (commit `f3711ba`), its
+threshold-voltage ECO swaps the clock buffers above any that lie beyond
+45 ps once routed, and its clock stage calls the router once per session
+and goes on in a new session after DRT-1231 or leftover violations
+(commit `add586f`). Run 040 (`runs/040-clock-route-sessions.rst`), that
+flow from an empty build folder, routed the block with no violation, and
+its clock stage's router stopped on DRT-1231 in the stage's session and
+routed the block clean in a second one, so `make eco-clock` passes on
+the block. The flow's report on that `6_clk` read setup at SS -35.7 ps
+and hold at FF -22.6 ps, with port skew of `core_clk` at 54.4 ps (SS)
+and 56.8 ps (FF), ahead of the threshold-voltage ECO. Run 039's ECO on
+a clock stage database with the same changes (but 179 routing
+violations) read port skew 28.0 ps at SS and 45.5 ps at FF, setup at SS
+and hold at FF +3.6 ps by the flow's report. Run 040's ECO had not ended
+when this was written, so there is no `7_vt`, views or sign-off verdict
+for the head's RTL yet.
 
 Runs 032 to 040 lay out the head's RTL; `runs/README.rst` lists every
 run with its record.
@@ -204,12 +193,11 @@ on the head's.
   (a pin without an access point), or leaves violations, the nets that
   it names lose their wires and the database goes to a new session
   (`flow/scripts/eco_route_session.tcl`), up to four sessions in all
-  (`ECO_ROUTE_SESSIONS`); the stage fails if none routes clean. In run
-  039's clock stage the router, called again in its session after
-  DRT-1231, stood at 179 violations through every later call, while a
-  new session routed the same nets clean. `make test-route-sessions`
-  shows the hand-over on the flow's gcd design (below); on this block
-  the sessions have not run yet (run 040).
+  (`ECO_ROUTE_SESSIONS`); the stage fails if none routes clean. `make
+  test-route-sessions` shows the hand-over after leftover violations on
+  the flow's gcd design (below). In run 040's clock stage the router
+  stopped on DRT-1231 in the stage's session and a second session routed
+  the block clean.
 
 The new flow's figures of run 031, on release 1.3's RTL, are below.
 
@@ -302,17 +290,13 @@ Open:
   commit `f3711ba` reaches the sign-off command. Release 1.3 (commit
   `17a69f7`, RTL `754e30d`) stays the signed-off release, with its views
   and `runs/signoff.csv`, and keeps the three defects.
-* No clock stage has routed clean on the head's RTL. On run 039's block
-  179 violations, most of them shorts and spacing between the new wires
-  of its setup repeaters or moved hold cells and kept wires or supply
-  rails, stayed after every round of rerouting the nets they name (run
-  039, sections 6 and 8), in a session whose router had stopped once on
-  DRT-1231 and was called again; the same 99 nets routed with no
-  violation in about 16 min in a session of their own. The stage now
-  routes in new sessions (commit `add586f`), which has run on the flow's
-  gcd design only (`make test-route-sessions`). Until it has run on this
-  block, no `6_clk`, `7_vt`, views or sign-off verdict exists for the
-  head's RTL.
+* The head's RTL has no `7_vt`, views or sign-off verdict yet. Run
+  040's clock stage routed clean in two sessions (above), and its
+  threshold-voltage ECO had not ended when this was written; the ECO
+  starts from port skew of `core_clk` at 54.4 ps (SS) and 56.8 ps (FF)
+  by the flow's report, against the 50 ps limit. The hand-over after
+  DRT-1231 has run once, on this block; `make test-route-sessions`
+  covers only the hand-over after leftover violations.
 * The port register move before global routing judges arrivals on
   placement estimates, which in run 039 read the branch wire above
   `clknet_leaf_34_core_clk_regs` some 40 ps faster than it routed (a 65
