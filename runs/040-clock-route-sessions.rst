@@ -56,7 +56,9 @@ clock stage         07:53        1 h 3 min   11 clock leaf buffers, 10 repeaters
                                              clean in a second session (section 5);
                                              setup at SS -35.7 ps (TNS -1.01 ns), hold at
                                              FF -22.6 ps
-Vt ECO              not ended    -           started at 07:53
+Vt ECO              not ended    -           started at 07:53; its choosing session
+                                             read setup at SS +5.2 ps, hold at FF -2.1 ps,
+                                             port skew 45.5 ps (section 6)
 ==================  ===========  ==========  ============================================
 
 Each stage up to the final report gave run 039's figures to the tenth
@@ -161,14 +163,39 @@ sessions, where at commit ``aedaa27`` it stopped with "179 violations
 left after the route". This is the DRT-1231 hand-over that the gcd test
 does not cover (section 3), seen once here.
 
-6 Where the run stands
+6 The threshold-voltage ECO
+===========================
+
+The ECO's choosing session on ``6_clk`` (07:53 to about 08:37) swapped
+1,677 cells. Its own lines (``7_1_vt_eco.log``):
+
+.. code-block:: text
+
+   vt_eco: setup at SS -6.8 ps, hold at FF -14.4 ps      (after setup round 1)
+   vt_eco: setup at SS 0.2 ps, hold at FF -14.4 ps       (setup rounds 2 to 6)
+   vt_eco: setup at SS 0.2 ps, hold at FF -6.0 ps        (hold rounds 1 to 4)
+   vt_eco: setup at SS 5.2 ps, hold at FF -2.1 ps        (clock branches round 1)
+   vt_eco: port skew of core_clk 53.2 ps over 711 port registers, 15 beyond the guard of 45.0 ps
+   vt_eco: port skew of core_clk 45.5 ps after the port swaps
+   vt_eco: 1677 cells swapped
+
+The hold miss left is at ``u_base_unpack.framing_q``, the port register
+behind the late leaf ``clkbuf_leaf_34_core_clk_regs`` (run 039,
+section 5). Its leaf, skew and delay buffers took faster twins (-5.7 to
+-1.9 ps); the split buffer and the branch buffers above it were kept,
+since a faster twin there takes setup at ``_150757_/D`` from 7.4 ps to
+between -1.7 and +2.9 ps, or clocks more than 400 cells. Run 039's first
+pass ended at +3.6 ps of hold at FF by the same session. The session
+prints no slack after its port swaps.
+
+7 Where the run stands
 ======================
 
-The threshold-voltage ECO started at 07:53 and had not ended when this
-record was written; run 039's took 24 min, and this machine has been
-two to three times slower. There is no ``7_vt``, views or sign-off
-verdict for the head's RTL yet. The build folder holds every stage to
-``6_clk`` with its input hash. Next: ``make signoff NUM_CORES=14
-SIGNOFF_JOBS=12`` on that folder (the ECO, the views and the sign-off
-command with the project's scripts), with ``make release-views`` before
-the sign-off command runs.
+The ECO's apply session, final report and GDS had not ended when this
+record was written, so there is no ``7_vt``, views or sign-off verdict
+for the head's RTL yet. The build folder holds every stage to ``6_clk``
+with its input hash. Next: ``make signoff NUM_CORES=14 SIGNOFF_JOBS=12``
+on that folder (the ECO, the views and the sign-off command with the
+project's scripts), with ``make release-views`` before the sign-off
+command runs. If the final report confirms a hold miss at FF, it stands
+as a miss with its figure until a mend for ``framing_q``'s leaf is run.

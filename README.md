@@ -64,9 +64,12 @@ and hold at FF -22.6 ps, with port skew of `core_clk` at 54.4 ps (SS)
 and 56.8 ps (FF), ahead of the threshold-voltage ECO. Run 039's ECO on
 a clock stage database with the same changes (but 179 routing
 violations) read port skew 28.0 ps at SS and 45.5 ps at FF, setup at SS
-and hold at FF +3.6 ps by the flow's report. Run 040's ECO had not ended
-when this was written, so there is no `7_vt`, views or sign-off verdict
-for the head's RTL yet.
+and hold at FF +3.6 ps by the flow's report. Run 040's ECO chose 1,677 swaps,
+and its own session read setup at SS +5.2 ps, hold at FF -2.1 ps (at
+`u_base_unpack.framing_q`, whose branch buffers it keeps for setup
+elsewhere) and port skew 45.5 ps; its apply session, final report and
+GDS had not ended when this was written, so there is no `7_vt`, views
+or sign-off verdict for the head's RTL yet.
 
 Runs 032 to 040 lay out the head's RTL; `runs/README.rst` lists every
 run with its record.
@@ -292,9 +295,12 @@ Open:
   and `runs/signoff.csv`, and keeps the three defects.
 * The head's RTL has no `7_vt`, views or sign-off verdict yet. Run
   040's clock stage routed clean in two sessions (above), and its
-  threshold-voltage ECO had not ended when this was written; the ECO
+  threshold-voltage ECO had not ended when this was written. The ECO
   starts from port skew of `core_clk` at 54.4 ps (SS) and 56.8 ps (FF)
-  by the flow's report, against the 50 ps limit. The hand-over after
+  by the flow's report, against the 50 ps limit, and its own session
+  left hold at FF at -2.1 ps on `u_base_unpack.framing_q` (run 040,
+  section 6), a miss unless the final report or the sign-off command
+  reads otherwise. The hand-over after
   DRT-1231 has run once, on this block; `make test-route-sessions`
   covers only the hand-over after leftover violations.
 * The port register move before global routing judges arrivals on
