@@ -56,9 +56,10 @@ clock stage         07:53        1 h 3 min   11 clock leaf buffers, 10 repeaters
                                              clean in a second session (section 5);
                                              setup at SS -35.7 ps (TNS -1.01 ns), hold at
                                              FF -22.6 ps
-Vt ECO              not ended    -           started at 07:53; its choosing session
-                                             read setup at SS +5.2 ps, hold at FF -2.1 ps,
-                                             port skew 45.5 ps (section 6)
+Vt ECO              08:46        53 min      1,677 swaps; setup at SS +3.6 ps, hold at
+                                             FF +3.6 ps; port skew of core_clk 28.0 ps at
+                                             SS and 45.5 ps at FF (section 6; run 039's
+                                             first pass: the same)
 ==================  ===========  ==========  ============================================
 
 Each stage up to the final report gave run 039's figures to the tenth
@@ -184,18 +185,20 @@ behind the late leaf ``clkbuf_leaf_34_core_clk_regs`` (run 039,
 section 5). Its leaf, skew and delay buffers took faster twins (-5.7 to
 -1.9 ps); the split buffer and the branch buffers above it were kept,
 since a faster twin there takes setup at ``_150757_/D`` from 7.4 ps to
-between -1.7 and +2.9 ps, or clocks more than 400 cells. Run 039's first
-pass ended at +3.6 ps of hold at FF by the same session. The session
-prints no slack after its port swaps.
+between -1.7 and +2.9 ps, or clocks more than 400 cells. The session
+prints no slack after its port room and port swaps, which moved that
+register to 45.0 ps from the mean. The flow's final report on ``7_vt``
+(08:46) read setup at SS +3.6 ps (TNS 0), hold at FF +3.6 ps, and port
+skew of ``core_clk`` 28.0 ps at SS and 45.5 ps at FF, run 039's first
+pass's figures; so the -2.1 ps above was not left.
 
 7 Where the run stands
 ======================
 
-The ECO's apply session, final report and GDS had not ended when this
-record was written, so there is no ``7_vt``, views or sign-off verdict
-for the head's RTL yet. The build folder holds every stage to ``6_clk``
-with its input hash. Next: ``make signoff NUM_CORES=14 SIGNOFF_JOBS=12``
-on that folder (the ECO, the views and the sign-off command with the
-project's scripts), with ``make release-views`` before the sign-off
-command runs. If the final report confirms a hold miss at FF, it stands
-as a miss with its figure until a mend for ``framing_q``'s leaf is run.
+``make eco-vt`` ended at 08:46 with ``7_vt``. The views and the sign-off
+command had not been run on it when this record was written, so there is
+no sign-off verdict for the head's RTL yet. The build folder holds every
+stage to ``7_vt`` with its input hash. Next: ``make views``, ``make
+release-views``, then the sign-off command with ``--record`` on
+``7_vt`` beside ``make -k check-scripts``, and ``--release`` if it
+passes.

@@ -51,7 +51,7 @@ Run    RTL commit   Stage         WNS (ps)    TNS (ns)  Hold (ps)  Overflow   DR
 037    ``6adca9e``  global route  -32.6       -1.3      +8.8       0          -         -           port steps, repair share kept
 038    ``6adca9e``  Vt ECO        +5.1        0.0       +3.6       0          0         -           port skew fails sign-off
 039    ``6adca9e``  Vt ECO        +3.6        0.0       +3.6       0          179       -           clock stage route open
-040    ``6adca9e``  clock stage   -35.7       -1.01     -22.6      0          0         -           clock route clean, 2 sessions
+040    ``6adca9e``  Vt ECO        +3.6        0.0       +3.6       0          0         -           clock route clean, 2 sessions
 =====  ===========  ============  ==========  ========  =========  =========  ========  ==========  ============================
 
 Area is the Yosys area of cells and macros at synthesis, and the standard
@@ -69,7 +69,7 @@ their own, which passed them. Run 019's are the sign-off command's slack check o
 with hold at FF. Run 023's are the sign-off command's on its ECO database
 ``7_vt``, with hold at FF and the sign-off command's cell area, and so are
 run 024's, whose ECO ran again on run 023's routed database. Run 025's are its ECO session's own, since the machine was replaced
-during its sign-off. Run 027's are the sign-off command's on ``7_vt`` of an ECO run on run 026's routed stages, with hold at FF. Run 028's DRC column counts the router's violations left by its clock stage, whose clock slew was read by the project's own script and no sign-off figure taken. Run 029's are the sign-off command's on ``7_vt`` after the clock stage (far registers of slow clock leaves on buffers of their own, the block routed again) and the ECO, on run 026's routed stages, with hold at FF; it ended in ``SIGNOFF PASS``. Run 030's are the flow's after global routing, with hold at FF, on run 026's placement with the scan chains stitched again by clock branch and the kit's hold cells. Run 031's are the sign-off command's on ``7_vt`` of a ``make signoff`` from an empty build folder (its clock stage and ECO run twice, the first pass stopped), with hold at FF and the command's cell area; it ended in ``SIGNOFF FAIL`` on the ``rtl`` check. Runs 032 and 033 lay out the mended RTL and were stopped in placement; their figures are the placement's setup repair at its start (end-point TNS), and run 032's area is the Yosys area of cells and macros. Run 034's are a timing session's on its clock tree database (placement parasitics, SS, propagated clocks); it was stopped in global routing. Run 035's are the flow's report after global routing, with hold at FF; it was stopped in detailed routing, and its clock tree stage had left -3.2 ps. Run 036's are the flow's report after its clock stage, on run 035's global route routed in detail, with hold at FF; it was stopped in the threshold-voltage ECO, whose own session read -69.1 ps at SS at its start and -17.6 ps after four rounds. Run 037's are the flow's report after global routing, with hold at FF, from run 035's placement with the clock tree of commit ``4a324fd`` and the repair share of commit ``5444b03``; it was stopped there. Run 038's are the flow's report after the threshold-voltage ECO (``7_vt``), with hold at FF, on run 037's global route routed in detail with the clock stage of commit ``8c410e1``; the sign-off command's figures are in its record. Run 039's are the flow's report on the first pass of its threshold-voltage ECO (``7_vt``), with hold at FF, from an empty build folder with the port register move of commit ``f3711ba``; its DRC column counts the violations that the first pass of its clock stage's route left, which a second pass that rerouted the nets they name left as they were, and the sign-off command was not run on it. Run 040's are the flow's report after its clock stage (``6_clk``), with hold at FF, from an empty build folder with run 039's flow inputs (the same figures to the final report); its DRC column counts the violations that the clock stage's route left, in two sessions with the route of commit ``add586f``, and its threshold-voltage ECO had not ended when its record was written. Run 020's are the flow's after the clock
+during its sign-off. Run 027's are the sign-off command's on ``7_vt`` of an ECO run on run 026's routed stages, with hold at FF. Run 028's DRC column counts the router's violations left by its clock stage, whose clock slew was read by the project's own script and no sign-off figure taken. Run 029's are the sign-off command's on ``7_vt`` after the clock stage (far registers of slow clock leaves on buffers of their own, the block routed again) and the ECO, on run 026's routed stages, with hold at FF; it ended in ``SIGNOFF PASS``. Run 030's are the flow's after global routing, with hold at FF, on run 026's placement with the scan chains stitched again by clock branch and the kit's hold cells. Run 031's are the sign-off command's on ``7_vt`` of a ``make signoff`` from an empty build folder (its clock stage and ECO run twice, the first pass stopped), with hold at FF and the command's cell area; it ended in ``SIGNOFF FAIL`` on the ``rtl`` check. Runs 032 and 033 lay out the mended RTL and were stopped in placement; their figures are the placement's setup repair at its start (end-point TNS), and run 032's area is the Yosys area of cells and macros. Run 034's are a timing session's on its clock tree database (placement parasitics, SS, propagated clocks); it was stopped in global routing. Run 035's are the flow's report after global routing, with hold at FF; it was stopped in detailed routing, and its clock tree stage had left -3.2 ps. Run 036's are the flow's report after its clock stage, on run 035's global route routed in detail, with hold at FF; it was stopped in the threshold-voltage ECO, whose own session read -69.1 ps at SS at its start and -17.6 ps after four rounds. Run 037's are the flow's report after global routing, with hold at FF, from run 035's placement with the clock tree of commit ``4a324fd`` and the repair share of commit ``5444b03``; it was stopped there. Run 038's are the flow's report after the threshold-voltage ECO (``7_vt``), with hold at FF, on run 037's global route routed in detail with the clock stage of commit ``8c410e1``; the sign-off command's figures are in its record. Run 039's are the flow's report on the first pass of its threshold-voltage ECO (``7_vt``), with hold at FF, from an empty build folder with the port register move of commit ``f3711ba``; its DRC column counts the violations that the first pass of its clock stage's route left, which a second pass that rerouted the nets they name left as they were, and the sign-off command was not run on it. Run 040's are the flow's report after its threshold-voltage ECO (``7_vt``), with hold at FF, from an empty build folder with run 039's flow inputs (the same figures to the final report); its DRC column counts the violations that the clock stage's route left, in two sessions with the route of commit ``add586f``, and the sign-off command had not run on it when its record was written. Run 020's are the flow's after the clock
 tree, with hold at FF, and run 021's the sign-off command's slack check on
 run 015's database after the widened swaps. The RTL was frozen at commit
 ``754e30d`` from run 006 to run 031, and runs 032 on lay out the RTL

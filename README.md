@@ -59,17 +59,11 @@ and goes on in a new session after DRT-1231 or leftover violations
 flow from an empty build folder, routed the block with no violation, and
 its clock stage's router stopped on DRT-1231 in the stage's session and
 routed the block clean in a second one, so `make eco-clock` passes on
-the block. The flow's report on that `6_clk` read setup at SS -35.7 ps
-and hold at FF -22.6 ps, with port skew of `core_clk` at 54.4 ps (SS)
-and 56.8 ps (FF), ahead of the threshold-voltage ECO. Run 039's ECO on
-a clock stage database with the same changes (but 179 routing
-violations) read port skew 28.0 ps at SS and 45.5 ps at FF, setup at SS
-and hold at FF +3.6 ps by the flow's report. Run 040's ECO chose 1,677 swaps,
-and its own session read setup at SS +5.2 ps, hold at FF -2.1 ps (at
-`u_base_unpack.framing_q`, whose branch buffers it keeps for setup
-elsewhere) and port skew 45.5 ps; its apply session, final report and
-GDS had not ended when this was written, so there is no `7_vt`, views
-or sign-off verdict for the head's RTL yet.
+the block. Run 040's threshold-voltage ECO (1,677 swaps) then wrote
+`7_vt`, on which the flow's report read setup at SS +3.6 ps and hold at
+FF +3.6 ps, and port skew of `core_clk` 28.0 ps at SS and 45.5 ps at FF.
+The views and the sign-off command have not run on it yet, so there is
+no sign-off verdict for the head's RTL.
 
 Runs 032 to 040 lay out the head's RTL; `runs/README.rst` lists every
 run with its record.
@@ -293,16 +287,12 @@ Open:
   commit `f3711ba` reaches the sign-off command. Release 1.3 (commit
   `17a69f7`, RTL `754e30d`) stays the signed-off release, with its views
   and `runs/signoff.csv`, and keeps the three defects.
-* The head's RTL has no `7_vt`, views or sign-off verdict yet. Run
-  040's clock stage routed clean in two sessions (above), and its
-  threshold-voltage ECO had not ended when this was written. The ECO
-  starts from port skew of `core_clk` at 54.4 ps (SS) and 56.8 ps (FF)
-  by the flow's report, against the 50 ps limit, and its own session
-  left hold at FF at -2.1 ps on `u_base_unpack.framing_q` (run 040,
-  section 6), a miss unless the final report or the sign-off command
-  reads otherwise. The hand-over after
-  DRT-1231 has run once, on this block; `make test-route-sessions`
-  covers only the hand-over after leftover violations.
+* The head's RTL has no sign-off verdict yet. Run 040's `7_vt` exists
+  (above), and the views and the sign-off command have not run on it.
+  Port skew stays on `signoff/pending` until the command reads it. The
+  hand-over after DRT-1231 has run once, on this block; `make
+  test-route-sessions` covers only the hand-over after leftover
+  violations.
 * The port register move before global routing judges arrivals on
   placement estimates, which in run 039 read the branch wire above
   `clknet_leaf_34_core_clk_regs` some 40 ps faster than it routed (a 65
